@@ -1,0 +1,157 @@
+# lisboa_acq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/lisboa_acq.toml
+export DESIGN_JSON FLOW_DIR FLOW_HOME
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/config.tcl flow/load.tcl
+FUNC_SDC := constraints/lisboa_acq_func.sdc
+SHIFT_SDC := constraints/lisboa_acq_shift.sdc
+
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/reset_into_enable.v
+FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.v $(FLOW_COMMON) $(FUNC_SDC) flow/floorplan.tcl flow/scan_replace.tcl
+PDN_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW_DIR)/4_1_global_place.odb $(FLOW_COMMON) $(FUNC_SDC) flow/place.tcl
+
+.PHONY: all synth floorplan pdn global-place place image ci-flow check-floorplan check-floorplan-bad \
+  bumps ci clean-flow FORCE
+
+all: place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+global-place: $(FLOW_DIR)/4_1_global_place.odb
+place: $(FLOW_DIR)/4_2_place.odb
+
+# Stage stamps hold the checksums of a stage's inputs. A stamp is rewritten only when the
+# checksums change, so a stage reruns when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one OpenROAD stage, keep its log and show its own progress lines
+define openroad_stage
+	@echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"
+	@$(OPENROAD) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; }
+	@grep -E '^(scan|floorplan|grid|place|cells|worst|total|standard):? ' $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+$(FLOW_DIR)/1_synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sum
+	@echo "synth: running, log in $(FLOW_DIR)/logs/1_synth.log"
+	@$(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/1_synth.log | tail -5; echo "synth: failed"; exit 1; }
+	@cat $(FLOW_DIR)/1_synth.cells_by_unit.txt
+
+$(FLOW_DIR)/2_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sum
+	$(call openroad_stage,floorplan)
+
+$(FLOW_DIR)/3_pdn.sum: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sum
+	$(call openroad_stage,pdn)
+
+$(FLOW_DIR)/4_1_global_place.sum: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS))
+
+$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/4_1_global_place.sum
+	$(call openroad_stage,global_place)
+
+$(FLOW_DIR)/4_2_place.sum: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/4_2_place.odb: $(FLOW_DIR)/4_2_place.sum
+	$(call openroad_stage,place)
+
+# Layout picture of the placed design
+image: $(FLOW_DIR)/4_2_place.png
+
+$(FLOW_DIR)/4_2_place.png: $(FLOW_DIR)/4_2_place.odb flow/image.tcl flow/image.py
+	IMAGE_DATABASE=4_2_place.odb $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
+	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/4_2_place.def $@ >> $(FLOW_DIR)/logs/image.log 2>&1
+	@echo "image: $@"
+
+# Flow through global placement, held to its constraints, macros and supplies in each mode
+ci-flow: $(FLOW_DIR)/4_1_global_place.odb
+	@for mode in func shift; do \
+	  echo "ci-flow: checking $$mode mode"; \
+	  CHECK_DATABASE=4_1_global_place.odb CHECK_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl \
+	    > $(FLOW_DIR)/logs/ci_checks_$$mode.log 2>&1 || \
+	    { grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$$mode.log; tail -5 $(FLOW_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
+	  grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$$mode.log; \
+	done
+
+# Floorplan and scan targets on the floorplan and the placed design
+CHECK_PLACED ?= 4_1_global_place.odb
+check-floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/$(CHECK_PLACED)
+	CHECK_STAGE=floorplan CHECK_DATABASE=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check)'
+	CHECK_STAGE=placed CHECK_DATABASE=$(FLOW_DIR)/$(CHECK_PLACED) $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check)'
+
+# The same check must fail on a floorplan built with rotated SRAMs and moved detector pins
+BAD_DIR := $(FLOW_DIR)/floorplan_bad
+check-floorplan-bad: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(BAD_DIR)
+	@cp $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.unscanned $(BAD_DIR)/
+	@echo "check-floorplan-bad: building a floorplan with tests/cases/floorplan_bad/config.tcl"
+	@FLOW_DIR=$(BAD_DIR) FLOW_CONFIG_OVERLAY=tests/cases/floorplan_bad/config.tcl \
+	  $(OPENROAD) flow/floorplan.tcl > $(BAD_DIR)/floorplan.log 2>&1
+	@if CHECK_STAGE=floorplan CHECK_DATABASE=$(BAD_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BAD_DIR)/check.log 2>&1; then \
+	  cat $(BAD_DIR)/check.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(BAD_DIR)/check.log
+	@for item in $$(grep -v '^#' tests/cases/floorplan_bad/expected_failures); do \
+	  grep -q "^FAIL $$item:" $(BAD_DIR)/check.log || \
+	    { echo "check-floorplan-bad: $$item was not reported"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed as expected"
+
+# Copy the bump feed points into the sign-off configuration
+bumps: $(FLOW_DIR)/3_pdn.odb
+	tclsh flow/bump_sources.tcl copy $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG)
+
+# Continuous integration: every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  echo "=== $$name"; start=$$(date +%s); \
+	  if "$$@"; then passed=$$((passed + 1)); verdict=passed; else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	  echo "=== $$name $$verdict in $$(( $$(date +%s) - start )) s"; \
+	}; \
+	step signoff-ci $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci; \
+	step ci-flow $(MAKE) --no-print-directory ci-flow; \
+	step bumps-current tclsh flow/bump_sources.tcl compare $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG); \
+	step signoff-early $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_global_place.odb --out build/signoff-early; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/logs
+
+FORCE:

@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
+cases through it in three reads, one for each kind of failure (ordinary operation; limits, errors
+and mode changes; budgets), and one more read across all kinds. A second review followed once the
+interface and arithmetic were detailed, and G1 came to light when the power grid was checked
+against the kit's DRC deck. Every fault below was shown with its failing case, and the plan was
+changed as given. The runs named are those of the testbench (``+test=NAME``), and the fixes are
+stated in the specification and the interface specification.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The kit's ``fakeram_256x128`` model ORs each write into the old word. Writing I = 0xC3 over
+       an old 0x3C reads back 0xFF, so every reused word is corrupted, and a first read is unknown.
+     - high
+     - The testbench and gate-level runs use the project's own plain-write model, equal to the
+       kit's otherwise.
+     - smoke (a rewritten word), workload and random (regions wrap)
+   * - O2
+     - The window counted from the first beat after the start tick, which lands anywhere in a
+       4-symbol span. An on-time burst sat at offset -3 and a 16-symbol-late one at 19, and the
+       filter's look-ahead for the last offsets was never read.
+     - high
+     - Pass one reads a window that covers the lead, the timing uncertainty and the beat phase, and
+       closes with the beat that completes the last offset (extended again under R1).
+     - window_edges (offsets 0 and 16 at every beat phase)
+   * - O3
+     - With 16 aligned bursts the estimator loaded the one NCO for carrier 14 while carrier 0's pass
+       two ran, which then used carrier 14's phase, step and descriptor, and its pass-two
+       correlation was overwritten before its trailer.
+     - high
+     - Each carrier has a context written by the estimator. Pass two loads the NCO from it at its
+       start and at every resume, and pass one runs with the NCO at zero.
+     - workload (bit-exact check of every burst)
+   * - O4
+     - The throughput figure was counted from the first to the last input beat. A correct design
+       read 488.8 Msymbol/s for one aligned slot, against a limit of 496.
+     - medium
+     - The figure counts the carriers offered bursts at 31 Msymbol/s each and the fraction of
+       offered bursts delivered complete and bit-exact.
+     - workload (``FIGURE throughput_msym_s``)
+   * - O5
+     - E\ :sup:`2` + O\ :sup:`2` summed over P symbols grows with P, so the amplitude read 170 for
+       A = 30 at P = 32, and another value at each span.
+     - medium
+     - The amplitude divides the summed powers by P, and the specification states the signal and
+       gain that it refers to, and why the phase is extrapolated by P/4.
+     - freq_offset (amplitude against the model and a known input level)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Back-to-back bursts 16 symbols late on one carrier share words. Either the second window was
+       refused (half the bursts lost, 248 Msymbol/s) or its pass one overwrote the carrier's single
+       context before the first pass two ended.
+     - high
+     - Overwrites are judged word by word against what pending passes still need, and a carrier's
+       next pass one waits until its previous pass two has ended.
+     - window_edges (back-to-back late bursts), workload
+   * - L2
+     - A coefficient load completed while carrier 5 was mid-burst. Symbols 0 to 79 used set A and
+       the rest set B, without a flag, and with staggered slots no job boundary is safe.
+     - high
+     - Each burst is bound to the set active at its window open, a load goes to the set that no
+       burst in flight uses, and a packet that finds it in use is refused and counted.
+     - config_errors
+   * - L3
+     - The configuration tables sit behind the cfg gate. With its enable low during a 100-cycle
+       reset the branch sees no edge, its synchronous reset never acts, and the first packet after
+       release is misparsed. The dp and wr branches fail alike.
+     - high
+     - The internal reset is ORed into the enable of every clock gate, root and inferred.
+     - reset, gate-level runs
+   * - L4
+     - With the counter at 0xFFFF_FF00, an entry for 0x0000_0010 fired 312 symbols early under an
+       unsigned compare, and under equality alone a late entry waited 159 s.
+     - high
+     - Compares are signed modulo 2\ :sup:`32`, and late entries are refused or dropped and
+       counted (see R4).
+     - counter_wrap
+   * - L5
+     - A reset of this slice alone at tick 10\ :sup:`9` restarted its counter at 0, so entries in
+       network time fired 37 s late with no way to realign.
+     - medium
+     - A configuration packet loads the counter at the next ``ncr_ref`` step, and each descriptor
+       carries the window-open tick.
+     - reset (counter reload and a burst acquired after it)
+   * - A1
+     - The final chunk of a burst sat behind a wr gate enabled only by writes. With no more writes
+       on the bank the last reads never completed.
+     - high
+     - The wr gate opens for a read as well as a write.
+     - latency, smoke
+   * - A2
+     - A reset inside a configuration packet left its tail, which was then parsed as a header.
+     - medium
+     - Every header carries a fixed marker and its length, and a beat that fails the header check
+       is dropped with the rest of its packet up to ``s_axis_tlast``.
+     - reset (mid-packet), config_errors
+   * - A3
+     - Output bursts of different carriers interleaved, told apart by TUSER alone, which AXI4-Stream
+       allows only between streams.
+     - medium
+     - ``m_axis_tid`` carries the carrier, and each carrier's beats form their own stream.
+     - workload, backpressure, random
+   * - A4
+     - With a synchronous reset everywhere, ``s_axis_tready`` was still 1 at the first edge after
+       ``rst_n`` fell, so the channelizer completed a transfer into logic in reset.
+     - medium
+     - ``s_axis_tready`` is a register fed by the reset pipeline. It falls when the internal reset
+       becomes active, and the beats accepted up to then enter logic that is not yet in reset and
+       are discarded by the reset (as settled under R2).
+     - reset (a beat offered just before the edge at which ``rst_n`` falls)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Bumps from (25, 25) gave three rows on a 163 um die, the top one 38 um below the SRAM row
+       and 95 um from the nearest VDD bump. A sheet model gave 7.1 mV from the SRAM current alone,
+       and the planned split of 5 + 4 + 8 mV exceeded the limit.
+     - high
+     - The array offset puts bump rows over the SRAM row, and the split is derived from a resistive
+       model and sums to no more than the limit.
+     - IR check at sign-off with the bumps as sources, and ``scripts/ir_budget.py``
+   * - B2
+     - 64-symbol bursts on all 16 carriers at 31 Msymbol/s cost 164 cycles each against 129
+       available, a load of 127%, so the backlog grew every slot and bursts were dropped.
+     - high
+     - The estimator runs beside the next job, and the specification states the envelope of
+       burst lengths served at full rate and that overload drops and counts windows, never
+       corrupting them.
+     - short_bursts
+   * - B3
+     - The throughput figure could not exceed its own limit for a correct design and could not see
+       dropped short bursts.
+     - medium
+     - As O4.
+     - workload
+   * - B4
+     - The ``s_axis`` pin registers (ungated branch) and the ``m_axis`` ones (dp branch) sat on
+       separately built trees. 84 ps between them put the output group 55 ps from the mean
+       arrival, past the 50 ps allowed.
+     - medium
+     - Every stream pin register hangs on the ungated branch, and port skew is checked right after
+       the clock tree.
+     - port-skew script after clock tree, and the sign-off clocks check
+   * - B5
+     - In R0 and its mirror the macros' clock pins sit at the north edge, 84 um from the logic, and
+       the wire alone gives about 114 ps of clock slew against the 60 ps limit.
+     - medium
+     - The macros are placed in MX and R180, so that clock, address and control pins face the
+       logic strip.
+     - floorplan check (macro orientation), and the sign-off clock slew
+   * - G1
+     - M8 and M9 straps 0.48 um wide at the LEF's 0.04 um spacing break the kit's DRC deck, which
+       asks 1 um beside every M8 or M9 edge longer than 1 um (M8.S.8, M9.S.8). A stock block has
+       no grid above M6, so the class of error is new.
+     - high
+     - The straps are 1.6 um wide at 1.0 um spacing, and the IR split is derived for that grid.
+     - DRC at sign-off, and IR check at sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - For some phases of the slot tick against the carrier's beats, a preamble 16 symbols late
+       fell beyond the last offset that the window of P + 24 symbols could test, and the burst was
+       missed.
+     - high
+     - Pass one reads W = P + 28 symbols (offsets 4 to 28), and the window's first beat is the
+       first beat of its carrier accepted six or more edges after the edge that samples the tick.
+     - window_edges (several tick phases, beats at the fifth and sixth edges)
+   * - R2
+     - ``s_axis_tready`` was gated by the asynchronously asserted reset, so ``rst_n`` reached an
+       output port through logic with no clock, an untimed path that could glitch the handshake.
+     - medium
+     - A two-flop reset pipeline follows the reset synchronizer, and ``s_axis_tready`` is a plain
+       register. No output is gated asynchronously.
+     - reset, and the sign-off crossings check
+   * - R3
+     - With set A in use and set B active but idle, a coefficient packet wrote its taps into B,
+       the set that no burst used, and was then truncated. It was dropped, but B stayed active
+       with part of the new taps, so later windows used a corrupted set without a flag.
+     - high
+     - Taps go only into the inactive set, the refusal is decided at the header, and the set
+       becomes active only when the whole packet has passed every check.
+     - config_errors (truncated packet while set A is in use and set B active)
+   * - R4
+     - A plan entry found one to three ticks late was not "more than a few ticks late", so it fired
+       on a later step and opened its window one or more ticks (37 cycles each) after its burst had
+       begun, without a flag.
+     - medium
+     - An entry fires only on equality. Any late entry is refused when stored, or dropped at the
+       step that finds it late, and counted.
+     - config_errors (late entry), counter_wrap (a late entry after a load)

@@ -1,0 +1,278 @@
+lisboa-acq interface
+====================
+
+``lisboa_acq`` receives samples and configuration packets from the channelizer on one 128-bit
+AXI4-Stream and sends each burst's descriptor, corrected samples and trailer, and any status beat,
+to the trellis detector on one 64-bit AXI4-Stream. The host configures the slice and reads its
+counters only through these two streams. The function behind the ports, the timing of window
+opens, the window length, the coefficient load rule and the datapath arithmetic are in the
+specification.
+
+Every port is on ``clk``. Cycle c is the c-th rising edge of ``clk``, and a beat is accepted at
+cycle c when ``tvalid`` and ``tready`` are both sampled high at that edge. Bits are numbered from 0
+at the least significant end, "signed" means two's complement, and a tick is one step of the slot
+counter.
+
+Ports
+-----
+
+=================  ===  =====  =====  ==========================================================
+Port               Dir  Width  Edge   Function
+=================  ===  =====  =====  ==========================================================
+``clk``            in   1      south  core clock, 1.0 GHz; 100 MHz in scan shift
+``rst_n``          in   1      south  asynchronous reset, active low
+``ncr_ref``        in   1      south  27 MHz network clock reference, sampled as data
+``s_axis_tvalid``  in   1      west   channelizer stream, beat valid
+``s_axis_tready``  out  1      west   channelizer stream, ready; 0 only around a reset
+``s_axis_tdata``   in   128    west   eight samples, or a configuration beat
+``s_axis_tuser``   in   5      west   [3:0] carrier, [4] 1 for a configuration beat
+``s_axis_tlast``   in   1      west   last beat of a configuration packet; ignored on sample beats
+``m_axis_tvalid``  out  1      east   detector stream, beat valid
+``m_axis_tready``  in   1      east   detector stream, ready
+``m_axis_tdata``   out  64     east   descriptor, two corrected samples, trailer or status
+``m_axis_tid``     out  4      east   carrier of the beat; 0 on a status beat
+``m_axis_tuser``   out  2      east   beat kind: 0 descriptor, 1 samples, 2 trailer, 3 status
+``m_axis_tlast``   out  1      east   1 on a trailer and on a status beat
+``scan_en``        in   1      south  scan shift enable
+``test_mode``      in   1      south  test mode; bypasses the reset synchronizer
+``scan_in``        in   16     south  scan chain inputs, stitched after placement
+``scan_out``       out  16     south  scan chain outputs, tied low in the RTL
+=================  ===  =====  =====  ==========================================================
+
+Every ``s_axis`` input and every ``m_axis`` output is registered at the pin. Both streams follow
+AXI4-Stream. Once ``m_axis_tvalid`` is high, the beat and its sidebands stay unchanged until
+``m_axis_tready`` is high, except when a reset clears the stream.
+
+Input stream
+------------
+
+Sample beats
+~~~~~~~~~~~~
+
+A beat with ``s_axis_tuser[4]`` = 0 carries eight samples of carrier ``s_axis_tuser[3:0]``, which
+are four symbols at two samples a symbol. Sample 0 is the oldest.
+
+============================  ===================================================
+Bits of ``s_axis_tdata``      Field
+============================  ===================================================
+[16k + 7 : 16k]               I of sample k (k = 0 to 7), 8-bit signed
+[16k + 15 : 16k + 8]          Q of sample k, 8-bit signed
+============================  ===================================================
+
+A sample beat is written to the burst buffer only while one of its carrier's windows needs words.
+Other sample beats are accepted and discarded.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+Beats with ``s_axis_tuser[4]`` = 1 form configuration packets, each ended by a beat with
+``s_axis_tlast`` = 1. ``s_axis_tuser[3:0]`` of a configuration beat is ignored. Sample beats may
+come between the beats of one packet and do not disturb it. The first configuration beat after a
+reset, or after a configuration beat with ``s_axis_tlast``, is a header.
+
+=====================  ==========  ==============================================================
+Header bits            Field       Value
+=====================  ==========  ==============================================================
+[15:0]                 marker      must be 0xA5C3
+[23:16]                type        1 PLAN, 2 COEF, 3 COUNTER_LOAD, 4 STATUS
+[31:24]                length      beats after the header: 1 for COEF, 0 for every other type
+=====================  ==========  ==============================================================
+
+=============  =========================  ==================================================
+Type           Bits                       Field
+=============  =========================  ==================================================
+PLAN           header [35:32]             carrier
+PLAN           header [44:36]             burst length L in symbols, valid from P to 256
+PLAN           header [95:64]             start tick T (a slot-counter value)
+COEF           header [32 + 8t + 7 :      matched-filter tap h[t] (t = 0 to 7), 8-bit signed
+               32 + 8t]
+COEF           payload [2k]               1 means r_i[k] = -1, else +1 (k = 0 to P - 1)
+COEF           payload [2k + 1]           1 means r_q[k] = -1, else +1
+COUNTER_LOAD   header [63:32]             value loaded into the slot counter at the next tick
+STATUS                                    no fields
+=============  =========================  ==================================================
+
+Every other bit is ignored.
+
+A packet is bad when its marker is wrong, its type is unknown, its length differs from its type's, a
+PLAN's L lies outside P to 256, ``s_axis_tlast`` comes before the expected last beat (truncated), or
+the expected last beat has no ``s_axis_tlast`` (too long). A bad packet is discarded up to and
+including the beat with ``s_axis_tlast``, is counted once in ``count_bad``, and nothing that it
+carried takes effect. After a reset inside a packet, the first configuration beat is taken as a
+header, so the leftover tail fails the header check and is counted once.
+
+A good packet takes effect when its last beat has passed the checks:
+
+* PLAN stores an entry (carrier, T, L) in the carrier's plan queue, which holds two entries in time
+  order. The entry is refused and counted in ``count_refused_plan`` if it is already late when it
+  is stored, if the queue is full, or if the queue holds one entry and ``(T - head T)`` read as
+  signed 32-bit is 0 or less. When an entry is late, and when it fires, is specified under "Late
+  plan entries" in the specification.
+* COEF loads the inactive coefficient set and then makes it the active one, under the rule given
+  under "Coefficient loads" in the specification. A COEF header that passes its own checks but finds
+  a burst in flight bound to the inactive set is refused. The packet is then dropped up to its
+  ``s_axis_tlast`` and is counted once, in ``count_refused_coef``.
+* COUNTER_LOAD sets a pending load. At the next tick the slot counter takes the value instead of
+  counting up.
+* STATUS requests one status beat on ``m_axis``.
+
+Output stream
+-------------
+
+Each burst leaves as one descriptor, L sample beats (one for each symbol, n0 to n0 + L - 1) and one
+trailer, in that order, all with ``m_axis_tid`` set to the carrier.
+
+==========  ================  ==============  ================
+Beat        ``m_axis_tuser``  ``m_axis_tid``  ``m_axis_tlast``
+==========  ================  ==============  ================
+Descriptor  0                 carrier         0
+Samples     1                 carrier         0
+Trailer     2                 carrier         1
+Status      3                 0               1
+==========  ================  ==============  ================
+
+===========  =========  =======================================================================
+Beat         Bits       Field
+===========  =========  =======================================================================
+Descriptor   [15:0]     window-open tick T, bits 15:0
+Descriptor   [31:16]    theta_end, end-of-preamble phase (2\ :sup:`16` is one turn)
+Descriptor   [47:32]    delta = theta2 - theta1, signed
+Descriptor   [59:48]    amp
+Descriptor   [63:60]    windows of this carrier dropped since its previous close event,
+                        saturating at 15
+Samples      [15:0]     I of y'[2n + p], the 14-bit value sign-extended to 16 bits
+Samples      [31:16]    Q of y'[2n + p]
+Samples      [47:32]    I of y'[2n + p + 1]
+Samples      [63:48]    Q of y'[2n + p + 1]
+Trailer      [19:0]     C_i, pass-two preamble correlation, signed
+Trailer      [39:20]    C_q, signed
+Trailer      [47:40]    n0, the peak offset
+Trailer      [48]       p, the timing phase
+Trailer      [49]       coefficient set of the burst
+Trailer      [57:50]    L - 1
+Trailer      [63:58]    0
+Status       [11:0]     ``count_bad``
+Status       [23:12]    ``count_refused_plan``
+Status       [35:24]    ``count_refused_coef``
+Status       [47:36]    ``count_dropped``
+Status       [63:48]    slot counter bits 15:0 when the status beat is built
+===========  =========  =======================================================================
+
+Counters
+--------
+
+=======================  =====  ===============================================================
+Counter                  Width  Counts
+=======================  =====  ===============================================================
+``count_bad``            12     bad configuration packets
+``count_refused_plan``   12     PLAN entries refused when stored, and entries popped late at a
+                                tick
+``count_refused_coef``   12     COEF packets refused at the header
+``count_dropped``        12     windows dropped, because the carrier already had two bursts in
+                                flight or because the write guard stopped a write
+Drop count               4      the same drops for one carrier, reported in its next descriptor
+Slot counter             32     ticks of ``ncr_ref``, or the value of a COUNTER_LOAD
+=======================  =====  ===============================================================
+
+The four 12-bit counters saturate at 4,095 and only a reset clears them. Every event is counted,
+also when several fall in the same cycle (for example late entries of several carriers at one tick).
+Each carrier's drop count saturates at 15. A close event carries the count gathered since that
+carrier's previous close event and then clears it, and the descriptor of that burst reports it. The
+slot counter wraps modulo 2\ :sup:`32`.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - SRAM bank
+     - a write and a read in one cycle
+     - The write is done and the read waits. A read and a write never reach one bank in the same
+       cycle.
+   * - SRAM slot of a carrier
+     - a write of word n while an older burst of the carrier still needs word n - 128
+     - The word is not written, and the newest window is dropped and counted. If its close event was
+       sent, its pass-one job is discarded before it starts.
+   * - Carrier region
+     - a read of a word not yet written
+     - Never requested. The segment yields and resumes when the write count reaches the yield word
+       plus 8 or the burst's last needed word is written.
+   * - Bursts of a carrier
+     - a window open while two bursts of the carrier are in flight
+     - The new window is dropped and counted.
+   * - Words of a carrier
+     - two open windows of one carrier (back-to-back late bursts)
+     - Both take the same beats, each from its own start word.
+   * - Plan queue of a carrier
+     - a third entry, or an entry not later than the one queued
+     - The entry is refused and counted.
+   * - Plan queues at one tick
+     - the heads of several carriers due
+     - Every one fires, or is dropped as late, at the same tick.
+   * - Plan queue and a tick
+     - a PLAN packet stored near a tick
+     - The storing cycle is not specified. Stimulus keeps PLAN packets at least 3 ticks ahead or
+       clearly late.
+   * - Slot counter
+     - a COUNTER_LOAD pending at a tick
+     - The counter takes the loaded value, and the plan compares against it.
+   * - Slot counter
+     - two COUNTER_LOAD packets before one tick
+     - The later value replaces the earlier.
+   * - Coefficient sets
+     - a COEF header while a burst in flight is bound to the inactive set
+     - The packet is refused and counted.
+   * - Coefficient sets
+     - a window open while a COEF packet loads
+     - The window binds to the active set, which the packet does not touch.
+   * - Coefficient sets
+     - a window open in the cycle in which a COEF packet's last beat is checked
+     - The order is free. Stimulus completes COEF packets at least one tick away from a start tick.
+   * - Datapath
+     - the head of the pass-one queue and ready pass-two segments
+     - The head runs first if its carrier has no pass two pending or running. Otherwise pass-two
+       segments run, and no other pass one overtakes the head.
+   * - Datapath
+     - ready pass-two segments of several carriers
+     - The order is free.
+   * - Context of a carrier
+     - the carrier's next pass one and its previous pass two
+     - The pass one waits until the pass two has ended.
+   * - ``m_axis``
+     - beats of several carriers
+     - They interleave only between segments, and the order between carriers is free. One carrier's
+       bursts never interleave, and each burst's beats stay in order.
+   * - ``m_axis``
+     - a status beat and burst beats
+     - The status beat goes out at a segment boundary. Its order against burst beats is free.
+   * - ``m_axis``
+     - ``m_axis_tready`` low
+     - The reader stops issuing pairs. No beat is lost, and the datapath never stalls inside.
+   * - ``s_axis``
+     - sample beats between the beats of a configuration packet
+     - Both are taken, and the packet goes on with its next configuration beat.
+
+Reset
+-----
+
+``rst_n`` resets the whole slice, which has one clock domain. The edges at which
+``s_axis_tready`` falls and rises around a reset, and the beats that a reset discards, are given
+under "Reset pipeline" in the specification.
+
+A reset clears:
+
+* the plan entries, the slot counter (to 0) and any pending counter load,
+* both coefficient sets (to all zeros) and the active set (to set 0),
+* every window, burst, job and context, and the output FIFO,
+* ``m_axis_tvalid``,
+* the configuration parser, so that the next configuration beat is taken as a header,
+* every counter.
+
+After a reset you reload the slot counter with a COUNTER_LOAD packet, then the coefficients and
+the plan. The descriptor's window-open tick lets you check that the slice follows network time
+again.

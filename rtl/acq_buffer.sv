@@ -1,0 +1,570 @@
+// Burst buffer
+
+module acq_buffer #(
+  parameter int CORR_SPAN = acq_pkg::CORR_SPAN
+) (
+  input  logic         clk,
+  input  logic         wr_gclk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         sample_valid,
+  input  logic [3:0]   sample_carrier,
+  input  logic [15:0]  sample_select,
+  input  logic [127:0] sample_data,
+  input  logic [15:0]  open_valid,
+  input  logic [143:0] open_length,
+  input  logic [31:0]  open_tick,
+  input  logic         active_set,
+  output logic [1:0]   set_busy,
+  output logic         close_valid,
+  output logic [3:0]   close_carrier,
+  output logic [7:0]   close_start_word,
+  output logic [8:0]   close_length,
+  output logic         close_set,
+  output logic [31:0]  close_tick,
+  output logic [3:0]   close_drops,
+  output logic         abort_valid,
+  output logic [3:0]   abort_carrier,
+  output logic [127:0] wr_count,
+  input  logic [15:0]  floor_valid,
+  input  logic [127:0] floor_word,
+  input  logic         retire_valid,
+  input  logic [3:0]   retire_carrier,
+  input  logic         rd_valid,
+  input  logic [3:0]   rd_carrier,
+  // The word's top bit is not needed, because a carrier's region is 128 words.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]   rd_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         rd_ready,
+  output logic         rd_data_valid,
+  output logic [127:0] rd_data,
+  output logic [11:0]  count_dropped,
+  output logic         wr_enable
+);
+
+  // Offset of the word whose write closes a window (NW1 - 1)
+  localparam logic [7:0] CLOSE_OFFSET = 8'(acq_pkg::window_symbols(CORR_SPAN) / 4 - 1);
+
+  // Carrier state
+  logic [7:0]   write_count_q [16];
+  logic [1:0]   slot_valid_q [16];
+  logic [1:0]   slot_filling_q [16];
+  logic [1:0]   slot_fresh_q [16];
+  logic [1:0]   slot_pending_q [16];
+  logic [1:0]   slot_sent_q [16];
+  logic [15:0]  oldest_q;
+  logic [3:0]   drop_count_q [16];
+  logic [15:0]  oldest_index;
+  logic [15:0]  filling_any;
+
+  // Burst records
+  logic [7:0]   slot_start_q [16][2];
+  logic [7:0]   slot_offset_q [16][2];
+  logic [8:0]   slot_length_q [16][2];
+  logic         slot_set_q [16][2];
+  logic [31:0]  slot_tick_q [16][2];
+
+  // Floors from the scheduler, relative to the oldest start
+  logic [15:0]  floor_valid_q;
+  logic [7:0]   floor_offset_q [16];
+
+  // Beat decision
+  logic [6:0]   beat_word;
+  logic [1:0]   beat_valid;
+  logic [1:0]   beat_filling;
+  logic [1:0]   beat_fresh;
+  logic         beat_oldest;
+  logic         beat_floor_valid;
+  logic [7:0]   beat_floor_offset;
+  logic [7:0]   beat_count_offset [2];
+  logic [8:0]   beat_length [2];
+  logic         forward_same;
+  logic         forward_write;
+  logic         forward_drop;
+  logic [1:0]   forward_free;
+  logic [1:0]   forward_done;
+  logic [6:0]   word_now;
+  logic [1:0]   valid_now;
+  logic [1:0]   filling_now;
+  logic [7:0]   beat_offset [2];
+  logic [7:0]   beat_last_offset [2];
+  logic         beat_needed;
+  logic         beat_both;
+  logic [7:0]   older_offset;
+  logic [7:0]   older_last_offset;
+  logic [7:0]   overwritten_offset;
+  logic         guard_hit;
+  logic         write_now;
+  logic         guard_drop;
+  logic [1:0]   close_now;
+  logic [1:0]   fill_done;
+
+  // Registered decision
+  logic         decision_write_q;
+  logic         decision_drop_q;
+  logic [3:0]   decision_carrier_q;
+  logic [15:0]  decision_select_q;
+  logic [1:0]   decision_close_q;
+  logic [1:0]   decision_done_q;
+  logic         decision_newest_q;
+  logic [1:0]   decision_sent;
+  logic         newest_emitting;
+  logic         abort_now;
+
+  // Close events
+  logic         emit_valid;
+  logic [3:0]   emit_carrier;
+  logic         emit_slot;
+  logic         close_valid_q;
+  logic [3:0]   close_carrier_q;
+  logic [7:0]   close_start_q;
+  logic [8:0]   close_length_q;
+  logic         close_set_q;
+  logic [31:0]  close_tick_q;
+  logic [3:0]   close_drops_q;
+  logic         abort_stage_q;
+  logic [3:0]   abort_stage_carrier_q;
+  logic         abort_valid_q;
+  logic [3:0]   abort_carrier_q;
+
+  // Drop counting
+  logic [15:0]  open_drop;
+  logic [16:0]  drop_events_q;
+  logic [4:0]   drop_total;
+  logic [12:0]  dropped_sum;
+  logic [11:0]  count_dropped_q;
+
+  // Status to the decoder and the gate
+  logic         busy_zero;
+  logic         busy_one;
+  logic         any_sent;
+
+  // Bank side
+  logic         write_request_q;
+  logic [2:0]   write_bank_q;
+  logic [7:0]   write_address_q;
+  logic [127:0] write_data_q;
+  logic [7:0]   read_bank;
+  logic         read_grant;
+  logic [7:0]   bank_write;
+  logic [7:0]   bank_read;
+  logic [7:0]   bank_enable_q;
+  logic [7:0]   bank_write_q;
+  logic [7:0]   bank_address_q [8];
+  logic [127:0] sram_write_data_q;
+  logic [127:0] bank_read_data [8];
+  logic         read_stage_q;
+  logic [2:0]   read_bank_q;
+  logic         read_valid_q;
+  logic [127:0] read_data_q;
+
+  // Pick each carrier's oldest slot
+  for (genvar c = 0; c < 16; c++) begin : g_oldest
+    assign oldest_index[c] = (&slot_valid_q[c]) ? oldest_q[c] : slot_valid_q[c][1];
+    assign filling_any[c] = |(slot_valid_q[c] & slot_filling_q[c]);
+  end
+
+  // Register the floors
+  // A floor one cycle old is never above the current one, so the guard can
+  // only become stricter by it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      floor_valid_q <= 16'd0;
+    end else begin
+      floor_valid_q <= floor_valid;
+    end
+  end
+
+  // Select the beat's carrier
+  always_comb begin
+    beat_word = 7'd0;
+    beat_valid = 2'b00;
+    beat_filling = 2'b00;
+    beat_fresh = 2'b00;
+    beat_oldest = 1'b0;
+    beat_floor_valid = 1'b0;
+    beat_floor_offset = 8'd0;
+    beat_count_offset[0] = 8'd0;
+    beat_count_offset[1] = 8'd0;
+    beat_length[0] = 9'd0;
+    beat_length[1] = 9'd0;
+    for (int c = 0; c < 16; c++) begin
+      beat_word = beat_word | (write_count_q[c][6:0] & {7{sample_select[c]}});
+      beat_valid = beat_valid | (slot_valid_q[c] & {2{sample_select[c]}});
+      beat_filling = beat_filling | (slot_filling_q[c] & {2{sample_select[c]}});
+      beat_fresh = beat_fresh | (slot_fresh_q[c] & {2{sample_select[c]}});
+      beat_oldest = beat_oldest | (oldest_q[c] & sample_select[c]);
+      beat_floor_valid = beat_floor_valid | (floor_valid_q[c] & sample_select[c]);
+      beat_floor_offset = beat_floor_offset | (floor_offset_q[c] & {8{sample_select[c]}});
+      for (int s = 0; s < 2; s++) begin
+        beat_count_offset[s] = beat_count_offset[s] | (slot_offset_q[c][s] & {8{sample_select[c]}});
+        beat_length[s] = beat_length[s] | (slot_length_q[c][s] & {9{sample_select[c]}});
+      end
+    end
+  end
+
+  // Forward the previous decision
+  // The carrier state takes a decision one cycle after it was made, so a
+  // beat of the same carrier right behind it sees that decision here.
+  assign forward_same = |(decision_select_q & sample_select);
+  assign forward_write = decision_write_q & forward_same;
+  assign forward_drop = decision_drop_q & forward_same;
+  assign forward_free = forward_drop ? (decision_newest_q ? 2'b10 : 2'b01) : 2'b00;
+  assign forward_done = forward_write ? decision_done_q : 2'b00;
+  assign word_now = beat_word + {6'd0, forward_write};
+  assign valid_now = beat_valid & ~forward_free;
+  assign filling_now = beat_filling & ~forward_free & ~forward_done;
+
+  // Offsets inside each record
+  // The last word offset is N(L) - 1 = (L + 27) / 4, rounded down.
+  for (genvar s = 0; s < 2; s++) begin : g_beat_slot
+    assign beat_offset[s] = beat_count_offset[s] + {7'd0, forward_write};
+    assign beat_last_offset[s] = 8'(({1'b0, beat_length[s]} + 10'd27) >> 2);
+  end
+
+  // Write guard
+  // Word n replaces word n - 128 of the region. The write is stopped when
+  // that word lies between the older burst's floor and its end. Both bounds
+  // are taken relative to the older burst's start, so a floor outside that
+  // burst never stops a write.
+  assign beat_needed = |(valid_now & filling_now);
+  assign beat_both = &valid_now;
+  assign older_offset = beat_oldest ? beat_offset[1] : beat_offset[0];
+  assign older_last_offset = beat_oldest ? beat_last_offset[1] : beat_last_offset[0];
+  assign overwritten_offset = older_offset ^ 8'h80;
+  assign guard_hit = beat_both & beat_floor_valid & (beat_floor_offset <= overwritten_offset) & (overwritten_offset <= older_last_offset);
+
+  // Write or drop the beat
+  assign write_now = sample_valid & beat_needed & ~guard_hit;
+  assign guard_drop = sample_valid & beat_needed & guard_hit;
+
+  // Close and end of each window
+  // A record opened at this edge has no start yet; its first word is at
+  // offset zero, which can neither close nor end it.
+  for (genvar s = 0; s < 2; s++) begin : g_beat_event
+    assign close_now[s] = valid_now[s] & filling_now[s] & ~beat_fresh[s] & (beat_offset[s] == CLOSE_OFFSET);
+    assign fill_done[s] = valid_now[s] & filling_now[s] & ~beat_fresh[s] & (beat_offset[s] == beat_last_offset[s]);
+  end
+
+  // Register the decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_write_q <= 1'b0;
+      decision_drop_q <= 1'b0;
+    end else begin
+      decision_write_q <= write_now;
+      decision_drop_q <= guard_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      decision_carrier_q <= sample_carrier;
+      decision_select_q <= sample_select;
+      decision_close_q <= close_now;
+      decision_done_q <= fill_done;
+      decision_newest_q <= ~beat_oldest;
+    end
+  end
+
+  // Abort a dropped window whose close went out
+  // A close leaving at this very edge counts as sent.
+  assign decision_sent = slot_sent_q[decision_carrier_q];
+  assign newest_emitting = emit_valid & (emit_carrier == decision_carrier_q) & (emit_slot == decision_newest_q);
+  assign abort_now = decision_drop_q & (decision_sent[decision_newest_q] | newest_emitting);
+
+  // Select one close per cycle
+  // The lowest carrier goes first, and a carrier's older window before its
+  // newer one. Two windows of one carrier close together when both opened
+  // between the same two written beats.
+  always_comb begin
+    emit_valid = 1'b0;
+    emit_carrier = 4'd0;
+    emit_slot = 1'b0;
+    for (int c = 15; c >= 0; c--) begin
+      if (|slot_pending_q[c]) begin
+        emit_valid = 1'b1;
+        emit_carrier = 4'(c);
+        emit_slot = slot_pending_q[c][oldest_index[c]] ? oldest_index[c] : ~oldest_index[c];
+      end
+    end
+  end
+
+  // Carrier state update
+  for (genvar c = 0; c < 16; c++) begin : g_carrier
+    logic       write_here;
+    logic       drop_here;
+    logic       retire_here;
+    logic       emit_here;
+    logic [1:0] free_mask;
+    logic [1:0] valid_after;
+    logic       alloc_slot;
+    logic [1:0] alloc_mask;
+    logic [1:0] emit_mask;
+    logic [1:0] close_mask;
+    logic [1:0] done_mask;
+    logic [7:0] count_next;
+    logic [1:0] valid_next;
+    logic       oldest_next;
+    logic       oldest_index_next;
+    logic [7:0] start_next [2];
+    logic [1:0] drop_increment;
+    logic [4:0] drop_sum;
+
+    assign write_here = decision_write_q & decision_select_q[c];
+    assign drop_here = decision_drop_q & decision_select_q[c];
+    assign retire_here = retire_valid & (retire_carrier == 4'(c)) & (|slot_valid_q[c]);
+    assign emit_here = emit_valid & (emit_carrier == 4'(c));
+
+    // Free the retired oldest and the dropped newest
+    assign free_mask[0] = (retire_here & ~oldest_index[c]) | (drop_here & ~decision_newest_q);
+    assign free_mask[1] = (retire_here & oldest_index[c]) | (drop_here & decision_newest_q);
+    assign valid_after = slot_valid_q[c] & ~free_mask;
+
+    // Open into a free slot, else drop
+    assign open_drop[c] = open_valid[c] & (&valid_after);
+    assign alloc_slot = valid_after[0];
+    assign alloc_mask[0] = open_valid[c] & ~open_drop[c] & ~alloc_slot;
+    assign alloc_mask[1] = open_valid[c] & ~open_drop[c] & alloc_slot;
+
+    // Events of this cycle
+    assign emit_mask[0] = emit_here & ~emit_slot;
+    assign emit_mask[1] = emit_here & emit_slot;
+    assign close_mask = write_here ? decision_close_q : 2'b00;
+    assign done_mask = write_here ? decision_done_q : 2'b00;
+    assign count_next = write_count_q[c] + {7'd0, write_here};
+    assign valid_next = valid_after | alloc_mask;
+    assign oldest_next = (|alloc_mask) ? valid_after[1] : oldest_q[c];
+    assign oldest_index_next = (&valid_next) ? oldest_next : valid_next[1];
+    assign drop_increment = {1'b0, open_drop[c]} + {1'b0, drop_here};
+    assign drop_sum = (emit_here ? 5'd0 : {1'b0, drop_count_q[c]}) + {3'd0, drop_increment};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_count_q[c] <= 8'd0;
+        slot_valid_q[c] <= 2'b00;
+        slot_filling_q[c] <= 2'b00;
+        slot_fresh_q[c] <= 2'b00;
+        slot_pending_q[c] <= 2'b00;
+        slot_sent_q[c] <= 2'b00;
+        oldest_q[c] <= 1'b0;
+        drop_count_q[c] <= 4'd0;
+      end else begin
+        write_count_q[c] <= count_next;
+        slot_valid_q[c] <= valid_next;
+        slot_filling_q[c] <= (slot_filling_q[c] & ~done_mask & ~free_mask) | alloc_mask;
+        slot_fresh_q[c] <= alloc_mask;
+        slot_pending_q[c] <= (slot_pending_q[c] | close_mask) & ~emit_mask & ~free_mask & ~alloc_mask;
+        slot_sent_q[c] <= (slot_sent_q[c] | emit_mask) & ~free_mask & ~alloc_mask;
+        oldest_q[c] <= oldest_next;
+        drop_count_q[c] <= drop_sum[4] ? 4'hF : drop_sum[3:0];
+      end
+    end
+
+    // Record a new window
+    // The start is taken one edge after the open, when every beat decided
+    // before the open has reached the count and no beat after it has. The
+    // offset counts the words written since the start.
+    for (genvar s = 0; s < 2; s++) begin : g_record
+      assign start_next[s] = slot_fresh_q[c][s] ? count_next : slot_start_q[c][s];
+
+      always_ff @(posedge clk) begin
+        if (alloc_mask[s]) begin
+          slot_length_q[c][s] <= open_length[9*c +: 9];
+          slot_set_q[c][s] <= active_set;
+          slot_tick_q[c][s] <= open_tick;
+        end
+        slot_start_q[c][s] <= start_next[s];
+        slot_offset_q[c][s] <= slot_fresh_q[c][s] ? 8'd0 : slot_offset_q[c][s] + {7'd0, write_here};
+      end
+    end
+
+    // Floor relative to the oldest start of the next cycle
+    always_ff @(posedge clk) begin
+      floor_offset_q[c] <= floor_word[8*c +: 8] - start_next[oldest_index_next];
+    end
+
+    assign wr_count[8*c +: 8] = write_count_q[c];
+  end
+
+  // Close event register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid_q <= 1'b0;
+    end else begin
+      close_valid_q <= emit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      close_carrier_q <= emit_carrier;
+      close_start_q <= slot_start_q[emit_carrier][emit_slot];
+      close_length_q <= slot_length_q[emit_carrier][emit_slot];
+      close_set_q <= slot_set_q[emit_carrier][emit_slot];
+      close_tick_q <= slot_tick_q[emit_carrier][emit_slot];
+      close_drops_q <= drop_count_q[emit_carrier];
+    end
+  end
+
+  // Abort event register
+  // The abort waits one more cycle so that it always follows its own close.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_stage_q <= 1'b0;
+      abort_valid_q <= 1'b0;
+    end else begin
+      abort_stage_q <= abort_now;
+      abort_valid_q <= abort_stage_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_now) begin
+      abort_stage_carrier_q <= decision_carrier_q;
+    end
+    if (abort_stage_q) begin
+      abort_carrier_q <= abort_stage_carrier_q;
+    end
+  end
+
+  // Count dropped windows
+  always_comb begin
+    drop_total = 5'd0;
+    for (int i = 0; i < 17; i++) begin
+      drop_total = drop_total + {4'd0, drop_events_q[i]};
+    end
+  end
+
+  assign dropped_sum = {1'b0, count_dropped_q} + {8'd0, drop_total};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_events_q <= 17'd0;
+      count_dropped_q <= 12'd0;
+    end else begin
+      drop_events_q <= {decision_drop_q, open_drop};
+      count_dropped_q <= dropped_sum[12] ? 12'hFFF : dropped_sum[11:0];
+    end
+  end
+
+  // Sets in use and readable bursts
+  always_comb begin
+    busy_zero = 1'b0;
+    busy_one = 1'b0;
+    any_sent = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      for (int s = 0; s < 2; s++) begin
+        busy_zero = busy_zero | (slot_valid_q[c][s] & ~slot_set_q[c][s]);
+        busy_one = busy_one | (slot_valid_q[c][s] & slot_set_q[c][s]);
+        any_sent = any_sent | (slot_valid_q[c][s] & slot_sent_q[c][s]);
+      end
+    end
+  end
+
+  assign set_busy = {busy_one, busy_zero};
+
+  // Write request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_request_q <= 1'b0;
+    end else begin
+      write_request_q <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      write_bank_q <= sample_carrier[3:1];
+      write_address_q <= {sample_carrier[0], word_now};
+    end
+  end
+
+  // The gate opens for every write, so this stage needs no enable of its own.
+  always_ff @(posedge wr_gclk) begin
+    write_data_q <= sample_data;
+  end
+
+  // Bank arbitration
+  // A read waits only for a write to its own bank, so each bank's read
+  // enable needs no compare of the two bank numbers.
+  assign read_bank = 8'd1 << rd_carrier[3:1];
+  assign rd_ready = ~|(read_bank & bank_write);
+  assign read_grant = rd_valid & rd_ready;
+
+  // Falling-edge bank inputs
+  // Launching half a cycle early gives the macro inputs hold margin without
+  // delay cells, so only the arbiter's select may sit in front of them.
+  always_ff @(negedge wr_gclk) begin
+    sram_write_data_q <= write_data_q;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    assign bank_write[b] = write_request_q & (write_bank_q == 3'(b));
+    assign bank_read[b] = rd_valid & read_bank[b] & ~bank_write[b];
+
+    // These take no reset of their own, because the write request and the
+    // read request are both low from the first reset edge on and the gate
+    // stays open during reset; this keeps the half-cycle path short.
+    always_ff @(negedge wr_gclk) begin
+      bank_enable_q[b] <= bank_write[b] | bank_read[b];
+      bank_write_q[b] <= bank_write[b];
+    end
+
+    always_ff @(negedge wr_gclk) begin
+      bank_address_q[b] <= bank_write[b] ? write_address_q : {rd_carrier[0], rd_word[6:0]};
+    end
+
+    acq_sram u_bank (
+      .clk          (wr_gclk),
+      .scan_en      (scan_en),
+      .chip_enable  (bank_enable_q[b]),
+      .write_enable (bank_write_q[b]),
+      .address      (bank_address_q[b]),
+      .write_data   (sram_write_data_q),
+      .read_data    (bank_read_data[b])
+    );
+  end
+
+  // Read pipeline
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_stage_q <= 1'b0;
+      read_valid_q <= 1'b0;
+    end else begin
+      read_stage_q <= read_grant;
+      read_valid_q <= read_stage_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      read_bank_q <= rd_carrier[3:1];
+    end
+  end
+
+  always_ff @(posedge wr_gclk) begin
+    read_data_q <= bank_read_data[read_bank_q];
+  end
+
+  // Open the bank clock one cycle ahead
+  // The gate must pass the edge before an access (falling-edge inputs), the
+  // access edge itself, and for a read the capture edge after it. Reads are
+  // only made for bursts whose close went out, so those keep it open.
+  assign wr_enable = rst | (|(filling_any & sample_select)) | write_request_q | rd_valid | read_stage_q | any_sent;
+
+  assign close_valid = close_valid_q;
+  assign close_carrier = close_carrier_q;
+  assign close_start_word = close_start_q;
+  assign close_length = close_length_q;
+  assign close_set = close_set_q;
+  assign close_tick = close_tick_q;
+  assign close_drops = close_drops_q;
+  assign abort_valid = abort_valid_q;
+  assign abort_carrier = abort_carrier_q;
+  assign rd_data_valid = read_valid_q;
+  assign rd_data = read_data_q;
+  assign count_dropped = count_dropped_q;
+
+endmodule

@@ -1,0 +1,27 @@
+// Buffer SRAM bank
+
+module acq_sram (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic macro_enable;
+
+  // Hold the macro idle during scan shift
+  assign macro_enable = chip_enable & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (macro_enable)
+  );
+
+endmodule
