@@ -69,7 +69,8 @@ class Span:
         self.start_mul = 3 * span // 2 + 4
 
     def burst_words(self, length):
-        return (length + 28 + 3) // 4
+        # The latest candidate (offset_max, late lane) needs word (offset_max + length) // 4
+        return (self.offset_max + length) // 4 + 1
 
 
 @dataclass

@@ -38,7 +38,8 @@ def test_span_constants():
         span = model.Span(p)
         got = (span.window, span.window_words, span.offset_max, span.k_step, span.k_amp, span.start_mul)
         assert got == values, (p, got)
-    assert model.Span(32).burst_words(256) == 71
+    assert model.Span(32).burst_words(256) == 72
+    assert model.Span(30).burst_words(256) == 72
 
 
 def test_tables():

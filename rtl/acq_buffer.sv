@@ -46,6 +46,9 @@ module acq_buffer #(
   // Offset of the word whose write closes a window (NW1 - 1)
   localparam logic [7:0] CLOSE_OFFSET = 8'(acq_pkg::window_symbols(CORR_SPAN) / 4 - 1);
 
+  // Last word of a burst: the latest peak offset with the late lane needs word (OFFSET_MAX + L) / 4
+  localparam logic [9:0] LAST_WORD_BIAS = 10'(acq_pkg::window_symbols(CORR_SPAN) - CORR_SPAN);
+
   // Carrier state
   logic [7:0]   write_count_q [16];
   logic [1:0]   slot_valid_q [16];
@@ -65,21 +68,38 @@ module acq_buffer #(
   logic         slot_set_q [16][2];
   logic [31:0]  slot_tick_q [16][2];
 
-  // Floors from the scheduler, relative to the oldest start
-  logic [15:0]  floor_valid_q;
-  logic [7:0]   floor_offset_q [16];
+  // Start of each carrier's oldest record
+  logic [7:0]   oldest_start [16];
 
-  // Beat decision
-  logic [6:0]   beat_word;
-  logic [1:0]   beat_valid;
-  logic [1:0]   beat_filling;
-  logic [1:0]   beat_fresh;
-  logic         beat_oldest;
-  logic         beat_floor_valid;
-  logic [7:0]   beat_floor_offset;
-  logic [7:0]   beat_count_offset [2];
-  logic [8:0]   beat_length [2];
-  logic         forward_same;
+  // Select stage
+  logic         view_valid_q;
+  logic [15:0]  view_select_q;
+  logic [3:0]   view_carrier_q;
+  logic [6:0]   view_word_q;
+  logic [1:0]   view_slots_q;
+  logic [1:0]   view_filling_q;
+  logic [1:0]   view_fresh_q;
+  logic         view_oldest_q;
+  logic         view_floor_valid_q;
+  logic [7:0]   view_floor_q;
+  logic [7:0]   view_oldest_start_q;
+  logic         view_same_q;
+  logic [7:0]   view_offset_q [2];
+  logic [7:0]   view_offset_next_q [2];
+  logic [7:0]   view_last_q [2];
+  logic [127:0] view_data_q;
+  logic [6:0]   select_word;
+  logic [1:0]   select_slots;
+  logic [1:0]   select_filling;
+  logic [1:0]   select_fresh;
+  logic         select_oldest;
+  logic         select_floor_valid;
+  logic [7:0]   select_floor;
+  logic [7:0]   select_oldest_start;
+  logic [7:0]   select_offset [2];
+  logic [8:0]   select_length [2];
+
+  // Decision stage
   logic         forward_write;
   logic         forward_drop;
   logic [1:0]   forward_free;
@@ -87,30 +107,28 @@ module acq_buffer #(
   logic [6:0]   word_now;
   logic [1:0]   valid_now;
   logic [1:0]   filling_now;
-  logic [7:0]   beat_offset [2];
-  logic [7:0]   beat_last_offset [2];
+  logic [7:0]   offset_now [2];
   logic         beat_needed;
   logic         beat_both;
   logic [7:0]   older_offset;
   logic [7:0]   older_last_offset;
   logic [7:0]   overwritten_offset;
+  logic [7:0]   floor_offset;
   logic         guard_hit;
   logic         write_now;
   logic         guard_drop;
   logic [1:0]   close_now;
   logic [1:0]   fill_done;
-
-  // Registered decision
-  logic         decision_write_q;
-  logic         decision_drop_q;
-  logic [3:0]   decision_carrier_q;
-  logic [15:0]  decision_select_q;
-  logic [1:0]   decision_close_q;
-  logic [1:0]   decision_done_q;
-  logic         decision_newest_q;
-  logic [1:0]   decision_sent;
+  logic         newest_slot;
+  logic [1:0]   live_sent;
   logic         newest_emitting;
   logic         abort_now;
+
+  // Previous decision
+  logic         decision_write_q;
+  logic         decision_drop_q;
+  logic [1:0]   decision_done_q;
+  logic         decision_newest_q;
 
   // Close events
   logic         emit_valid;
@@ -142,7 +160,7 @@ module acq_buffer #(
 
   // Bank side
   logic         write_request_q;
-  logic [2:0]   write_bank_q;
+  logic [7:0]   write_select_q;
   logic [7:0]   write_address_q;
   logic [127:0] write_data_q;
   logic [7:0]   read_bank;
@@ -155,72 +173,101 @@ module acq_buffer #(
   logic [127:0] sram_write_data_q;
   logic [127:0] bank_read_data [8];
   logic         read_stage_q;
-  logic [2:0]   read_bank_q;
+  logic [7:0]   read_select_q;
   logic         read_valid_q;
+  logic [127:0] read_word_data;
   logic [127:0] read_data_q;
 
   // Pick each carrier's oldest slot
   for (genvar c = 0; c < 16; c++) begin : g_oldest
     assign oldest_index[c] = (&slot_valid_q[c]) ? oldest_q[c] : slot_valid_q[c][1];
+    assign oldest_start[c] = oldest_index[c] ? slot_start_q[c][1] : slot_start_q[c][0];
     assign filling_any[c] = |(slot_valid_q[c] & slot_filling_q[c]);
-  end
-
-  // Register the floors
-  // A floor one cycle old is never above the current one, so the guard can
-  // only become stricter by it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      floor_valid_q <= 16'd0;
-    end else begin
-      floor_valid_q <= floor_valid;
-    end
   end
 
   // Select the beat's carrier
   always_comb begin
-    beat_word = 7'd0;
-    beat_valid = 2'b00;
-    beat_filling = 2'b00;
-    beat_fresh = 2'b00;
-    beat_oldest = 1'b0;
-    beat_floor_valid = 1'b0;
-    beat_floor_offset = 8'd0;
-    beat_count_offset[0] = 8'd0;
-    beat_count_offset[1] = 8'd0;
-    beat_length[0] = 9'd0;
-    beat_length[1] = 9'd0;
+    select_word = 7'd0;
+    select_slots = 2'b00;
+    select_filling = 2'b00;
+    select_fresh = 2'b00;
+    select_oldest = 1'b0;
+    select_floor_valid = 1'b0;
+    select_floor = 8'd0;
+    select_oldest_start = 8'd0;
+    select_offset[0] = 8'd0;
+    select_offset[1] = 8'd0;
+    select_length[0] = 9'd0;
+    select_length[1] = 9'd0;
     for (int c = 0; c < 16; c++) begin
-      beat_word = beat_word | (write_count_q[c][6:0] & {7{sample_select[c]}});
-      beat_valid = beat_valid | (slot_valid_q[c] & {2{sample_select[c]}});
-      beat_filling = beat_filling | (slot_filling_q[c] & {2{sample_select[c]}});
-      beat_fresh = beat_fresh | (slot_fresh_q[c] & {2{sample_select[c]}});
-      beat_oldest = beat_oldest | (oldest_q[c] & sample_select[c]);
-      beat_floor_valid = beat_floor_valid | (floor_valid_q[c] & sample_select[c]);
-      beat_floor_offset = beat_floor_offset | (floor_offset_q[c] & {8{sample_select[c]}});
+      select_word = select_word | (write_count_q[c][6:0] & {7{sample_select[c]}});
+      select_slots = select_slots | (slot_valid_q[c] & {2{sample_select[c]}});
+      select_filling = select_filling | (slot_filling_q[c] & {2{sample_select[c]}});
+      select_fresh = select_fresh | (slot_fresh_q[c] & {2{sample_select[c]}});
+      select_oldest = select_oldest | (oldest_q[c] & sample_select[c]);
+      select_floor_valid = select_floor_valid | (floor_valid[c] & sample_select[c]);
+      select_floor = select_floor | (floor_word[8*c +: 8] & {8{sample_select[c]}});
+      select_oldest_start = select_oldest_start | (oldest_start[c] & {8{sample_select[c]}});
       for (int s = 0; s < 2; s++) begin
-        beat_count_offset[s] = beat_count_offset[s] | (slot_offset_q[c][s] & {8{sample_select[c]}});
-        beat_length[s] = beat_length[s] | (slot_length_q[c][s] & {9{sample_select[c]}});
+        select_offset[s] = select_offset[s] | (slot_offset_q[c][s] & {8{sample_select[c]}});
+        select_length[s] = select_length[s] | (slot_length_q[c][s] & {9{sample_select[c]}});
       end
     end
   end
 
+  // Register the selected state
+  // The decision runs in the next cycle on these registers. The last word
+  // offset is N(L) - 1 = (L + 27) / 4, rounded down. The floor is taken one
+  // cycle early; an older floor is never above the current one, so the
+  // guard can only become stricter by it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_valid_q <= 1'b0;
+      view_select_q <= 16'd0;
+      view_same_q <= 1'b0;
+    end else begin
+      view_valid_q <= sample_valid;
+      view_select_q <= sample_select;
+      view_same_q <= |(sample_select & view_select_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    view_carrier_q <= sample_carrier;
+    view_word_q <= select_word;
+    view_slots_q <= select_slots;
+    view_filling_q <= select_filling;
+    view_fresh_q <= select_fresh;
+    view_oldest_q <= select_oldest;
+    view_floor_valid_q <= select_floor_valid;
+    view_floor_q <= select_floor;
+    view_oldest_start_q <= select_oldest_start;
+    for (int s = 0; s < 2; s++) begin
+      view_offset_q[s] <= select_offset[s];
+      view_offset_next_q[s] <= select_offset[s] + 8'd1;
+      view_last_q[s] <= 8'(({1'b0, select_length[s]} + LAST_WORD_BIAS) >> 2);
+    end
+  end
+
+  // The beat data waits here for its decision; the gate opens for it
+  // whenever the beat's carrier has a window filling.
+  always_ff @(posedge wr_gclk) begin
+    view_data_q <= sample_data;
+  end
+
   // Forward the previous decision
-  // The carrier state takes a decision one cycle after it was made, so a
-  // beat of the same carrier right behind it sees that decision here.
-  assign forward_same = |(decision_select_q & sample_select);
-  assign forward_write = decision_write_q & forward_same;
-  assign forward_drop = decision_drop_q & forward_same;
+  // The selected state was taken before the previous beat's decision
+  // reached the carrier state, so a beat of the same carrier sees it here.
+  assign forward_write = decision_write_q & view_same_q;
+  assign forward_drop = decision_drop_q & view_same_q;
   assign forward_free = forward_drop ? (decision_newest_q ? 2'b10 : 2'b01) : 2'b00;
   assign forward_done = forward_write ? decision_done_q : 2'b00;
-  assign word_now = beat_word + {6'd0, forward_write};
-  assign valid_now = beat_valid & ~forward_free;
-  assign filling_now = beat_filling & ~forward_free & ~forward_done;
+  assign word_now = view_word_q + {6'd0, forward_write};
+  assign valid_now = view_slots_q & ~forward_free;
+  assign filling_now = view_filling_q & ~forward_free & ~forward_done;
 
-  // Offsets inside each record
-  // The last word offset is N(L) - 1 = (L + 27) / 4, rounded down.
-  for (genvar s = 0; s < 2; s++) begin : g_beat_slot
-    assign beat_offset[s] = beat_count_offset[s] + {7'd0, forward_write};
-    assign beat_last_offset[s] = 8'(({1'b0, beat_length[s]} + 10'd27) >> 2);
+  for (genvar s = 0; s < 2; s++) begin : g_offset
+    assign offset_now[s] = forward_write ? view_offset_next_q[s] : view_offset_q[s];
   end
 
   // Write guard
@@ -230,24 +277,25 @@ module acq_buffer #(
   // burst never stops a write.
   assign beat_needed = |(valid_now & filling_now);
   assign beat_both = &valid_now;
-  assign older_offset = beat_oldest ? beat_offset[1] : beat_offset[0];
-  assign older_last_offset = beat_oldest ? beat_last_offset[1] : beat_last_offset[0];
+  assign older_offset = view_oldest_q ? offset_now[1] : offset_now[0];
+  assign older_last_offset = view_oldest_q ? view_last_q[1] : view_last_q[0];
   assign overwritten_offset = older_offset ^ 8'h80;
-  assign guard_hit = beat_both & beat_floor_valid & (beat_floor_offset <= overwritten_offset) & (overwritten_offset <= older_last_offset);
+  assign floor_offset = view_floor_q - view_oldest_start_q;
+  assign guard_hit = beat_both & view_floor_valid_q & (floor_offset <= overwritten_offset) & (overwritten_offset <= older_last_offset);
 
   // Write or drop the beat
-  assign write_now = sample_valid & beat_needed & ~guard_hit;
-  assign guard_drop = sample_valid & beat_needed & guard_hit;
+  assign write_now = view_valid_q & beat_needed & ~guard_hit;
+  assign guard_drop = view_valid_q & beat_needed & guard_hit;
 
   // Close and end of each window
-  // A record opened at this edge has no start yet; its first word is at
-  // offset zero, which can neither close nor end it.
+  // A record opened at the beat's own acceptance edge has no start yet; its
+  // first word is at offset zero, which can neither close nor end it.
   for (genvar s = 0; s < 2; s++) begin : g_beat_event
-    assign close_now[s] = valid_now[s] & filling_now[s] & ~beat_fresh[s] & (beat_offset[s] == CLOSE_OFFSET);
-    assign fill_done[s] = valid_now[s] & filling_now[s] & ~beat_fresh[s] & (beat_offset[s] == beat_last_offset[s]);
+    assign close_now[s] = write_now & valid_now[s] & filling_now[s] & ~view_fresh_q[s] & (offset_now[s] == CLOSE_OFFSET);
+    assign fill_done[s] = write_now & valid_now[s] & filling_now[s] & ~view_fresh_q[s] & (offset_now[s] == view_last_q[s]);
   end
 
-  // Register the decision
+  // Register the decision for the next beat
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_write_q <= 1'b0;
@@ -259,20 +307,23 @@ module acq_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      decision_carrier_q <= sample_carrier;
-      decision_select_q <= sample_select;
-      decision_close_q <= close_now;
-      decision_done_q <= fill_done;
-      decision_newest_q <= ~beat_oldest;
-    end
+    decision_done_q <= fill_done;
+    decision_newest_q <= newest_slot;
   end
 
   // Abort a dropped window whose close went out
   // A close leaving at this very edge counts as sent.
-  assign decision_sent = slot_sent_q[decision_carrier_q];
-  assign newest_emitting = emit_valid & (emit_carrier == decision_carrier_q) & (emit_slot == decision_newest_q);
-  assign abort_now = decision_drop_q & (decision_sent[decision_newest_q] | newest_emitting);
+  assign newest_slot = ~view_oldest_q;
+
+  always_comb begin
+    live_sent = 2'b00;
+    for (int c = 0; c < 16; c++) begin
+      live_sent = live_sent | (slot_sent_q[c] & {2{view_select_q[c]}});
+    end
+  end
+
+  assign newest_emitting = emit_valid & (emit_carrier == view_carrier_q) & (emit_slot == newest_slot);
+  assign abort_now = guard_drop & (live_sent[newest_slot] | newest_emitting);
 
   // Select one close per cycle
   // The lowest carrier goes first, and a carrier's older window before its
@@ -307,19 +358,17 @@ module acq_buffer #(
     logic [7:0] count_next;
     logic [1:0] valid_next;
     logic       oldest_next;
-    logic       oldest_index_next;
-    logic [7:0] start_next [2];
     logic [1:0] drop_increment;
     logic [4:0] drop_sum;
 
-    assign write_here = decision_write_q & decision_select_q[c];
-    assign drop_here = decision_drop_q & decision_select_q[c];
+    assign write_here = write_now & view_select_q[c];
+    assign drop_here = guard_drop & view_select_q[c];
     assign retire_here = retire_valid & (retire_carrier == 4'(c)) & (|slot_valid_q[c]);
     assign emit_here = emit_valid & (emit_carrier == 4'(c));
 
     // Free the retired oldest and the dropped newest
-    assign free_mask[0] = (retire_here & ~oldest_index[c]) | (drop_here & ~decision_newest_q);
-    assign free_mask[1] = (retire_here & oldest_index[c]) | (drop_here & decision_newest_q);
+    assign free_mask[0] = (retire_here & ~oldest_index[c]) | (drop_here & ~newest_slot);
+    assign free_mask[1] = (retire_here & oldest_index[c]) | (drop_here & newest_slot);
     assign valid_after = slot_valid_q[c] & ~free_mask;
 
     // Open into a free slot, else drop
@@ -331,12 +380,11 @@ module acq_buffer #(
     // Events of this cycle
     assign emit_mask[0] = emit_here & ~emit_slot;
     assign emit_mask[1] = emit_here & emit_slot;
-    assign close_mask = write_here ? decision_close_q : 2'b00;
-    assign done_mask = write_here ? decision_done_q : 2'b00;
+    assign close_mask = view_select_q[c] ? close_now : 2'b00;
+    assign done_mask = view_select_q[c] ? fill_done : 2'b00;
     assign count_next = write_count_q[c] + {7'd0, write_here};
     assign valid_next = valid_after | alloc_mask;
     assign oldest_next = (|alloc_mask) ? valid_after[1] : oldest_q[c];
-    assign oldest_index_next = (&valid_next) ? oldest_next : valid_next[1];
     assign drop_increment = {1'b0, open_drop[c]} + {1'b0, drop_here};
     assign drop_sum = (emit_here ? 5'd0 : {1'b0, drop_count_q[c]}) + {3'd0, drop_increment};
 
@@ -363,26 +411,21 @@ module acq_buffer #(
     end
 
     // Record a new window
-    // The start is taken one edge after the open, when every beat decided
-    // before the open has reached the count and no beat after it has. The
+    // The start is taken one edge after the open, when every beat accepted
+    // before the open has reached the count and no later beat has. The
     // offset counts the words written since the start.
     for (genvar s = 0; s < 2; s++) begin : g_record
-      assign start_next[s] = slot_fresh_q[c][s] ? count_next : slot_start_q[c][s];
-
       always_ff @(posedge clk) begin
         if (alloc_mask[s]) begin
           slot_length_q[c][s] <= open_length[9*c +: 9];
           slot_set_q[c][s] <= active_set;
           slot_tick_q[c][s] <= open_tick;
         end
-        slot_start_q[c][s] <= start_next[s];
+        if (slot_fresh_q[c][s]) begin
+          slot_start_q[c][s] <= count_next;
+        end
         slot_offset_q[c][s] <= slot_fresh_q[c][s] ? 8'd0 : slot_offset_q[c][s] + {7'd0, write_here};
       end
-    end
-
-    // Floor relative to the oldest start of the next cycle
-    always_ff @(posedge clk) begin
-      floor_offset_q[c] <= floor_word[8*c +: 8] - start_next[oldest_index_next];
     end
 
     assign wr_count[8*c +: 8] = write_count_q[c];
@@ -422,7 +465,7 @@ module acq_buffer #(
 
   always_ff @(posedge clk) begin
     if (abort_now) begin
-      abort_stage_carrier_q <= decision_carrier_q;
+      abort_stage_carrier_q <= view_carrier_q;
     end
     if (abort_stage_q) begin
       abort_carrier_q <= abort_stage_carrier_q;
@@ -444,7 +487,7 @@ module acq_buffer #(
       drop_events_q <= 17'd0;
       count_dropped_q <= 12'd0;
     end else begin
-      drop_events_q <= {decision_drop_q, open_drop};
+      drop_events_q <= {guard_drop, open_drop};
       count_dropped_q <= dropped_sum[12] ? 12'hFFF : dropped_sum[11:0];
     end
   end
@@ -466,24 +509,27 @@ module acq_buffer #(
   assign set_busy = {busy_one, busy_zero};
 
   // Write request
+  // The bank is kept decoded, so the half-cycle path to the bank inputs
+  // starts without a decoder.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_request_q <= 1'b0;
+      write_select_q <= 8'd0;
     end else begin
       write_request_q <= write_now;
+      write_select_q <= write_now ? (8'd1 << view_carrier_q[3:1]) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_now) begin
-      write_bank_q <= sample_carrier[3:1];
-      write_address_q <= {sample_carrier[0], word_now};
+      write_address_q <= {view_carrier_q[0], word_now};
     end
   end
 
   // The gate opens for every write, so this stage needs no enable of its own.
   always_ff @(posedge wr_gclk) begin
-    write_data_q <= sample_data;
+    write_data_q <= view_data_q;
   end
 
   // Bank arbitration
@@ -501,12 +547,12 @@ module acq_buffer #(
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    assign bank_write[b] = write_request_q & (write_bank_q == 3'(b));
+    assign bank_write[b] = write_select_q[b];
     assign bank_read[b] = rd_valid & read_bank[b] & ~bank_write[b];
 
-    // These take no reset of their own, because the write request and the
-    // read request are both low from the first reset edge on and the gate
-    // stays open during reset; this keeps the half-cycle path short.
+    // These have no reset of their own, which keeps the half-cycle path
+    // short. Both requests are low from the first reset edge on and the gate
+    // stays open during reset, so they clear within one cycle.
     always_ff @(negedge wr_gclk) begin
       bank_enable_q[b] <= bank_write[b] | bank_read[b];
       bank_write_q[b] <= bank_write[b];
@@ -540,19 +586,27 @@ module acq_buffer #(
 
   always_ff @(posedge clk) begin
     if (read_grant) begin
-      read_bank_q <= rd_carrier[3:1];
+      read_select_q <= read_bank;
+    end
+  end
+
+  // Read mux with a decoded select
+  always_comb begin
+    read_word_data = 128'd0;
+    for (int b = 0; b < 8; b++) begin
+      read_word_data = read_word_data | (bank_read_data[b] & {128{read_select_q[b]}});
     end
   end
 
   always_ff @(posedge wr_gclk) begin
-    read_data_q <= bank_read_data[read_bank_q];
+    read_data_q <= read_word_data;
   end
 
   // Open the bank clock one cycle ahead
   // The gate must pass the edge before an access (falling-edge inputs), the
   // access edge itself, and for a read the capture edge after it. Reads are
   // only made for bursts whose close went out, so those keep it open.
-  assign wr_enable = rst | (|(filling_any & sample_select)) | write_request_q | rd_valid | read_stage_q | any_sent;
+  assign wr_enable = rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_valid | read_stage_q | any_sent;
 
   assign close_valid = close_valid_q;
   assign close_carrier = close_carrier_q;

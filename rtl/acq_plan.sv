@@ -160,6 +160,10 @@ module acq_plan (
   end
 
   // Window opens and late pops
+  // Counted from the first edge that samples the reference pin high, the
+  // counter changes at edge 3, the compare flags at 4 and this pulse at 5.
+  // The buffer records the window at edge 6, the exact boundary for the
+  // window's first beat, so no register may be added or removed here.
   always_ff @(posedge clk) begin
     if (rst) begin
       open_valid_q <= 16'd0;
@@ -221,12 +225,14 @@ module acq_plan (
   end
 
   // Check a new entry, second stage
-  // An entry right behind one that has just become its carrier's head was
-  // compared with a stale head, so its compare with that entry is used.
-  // Out of order when the difference to the head is not positive
+  // The entry is out of order when its difference to the head is not
+  // positive.
   assign check_sign = check_top_differ_q ^ (check_low_less_q ? (check_high_less_q | check_high_same_q) : check_high_less_q);
   assign check_equal = check_low_same_q & check_high_same_q & ~check_top_differ_q;
   assign check_order = check_head_valid_q & (check_sign | check_equal);
+
+  // An entry right behind one that has just become its carrier's head was
+  // compared with a stale head, so its compare with that entry is used.
   assign check_stale = pushed_head_q & (pushed_carrier_q == check_carrier_q);
   assign check_full = next_valid_q[check_carrier_q];
   assign check_accept = check_valid_q & ~check_late_q & ~check_full & ~(check_stale ? check_behind_q : check_order);
