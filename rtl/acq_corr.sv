@@ -27,66 +27,106 @@ module acq_corr
 );
 
   localparam int HALF = CORR_SPAN / 2;
-  localparam int GROUPS = (HALF + 3) / 4;
-  localparam int GROUP_WIDTH = 17;
+  localparam int GROUPS = (HALF + 7) / 8;
+  localparam int GROUP_WIDTH = 18;
+  localparam int COUNT_WIDTH = 6;
 
   // Real part of conj(r) * y from A = y_i + y_q and B = y_i - y_q, before
   // the carry of a negation. Bit 0 of a tap is set for r_i = -1, bit 1 for
   // r_q = -1.
-  function automatic logic signed [14:0] tap_real(input logic [1:0] tap, input logic signed [14:0] sum_value,
-                                                  input logic signed [14:0] difference_value);
+  function automatic logic [14:0] tap_real(input logic [1:0] tap, input logic [14:0] sum_value,
+                                           input logic [14:0] difference_value);
+    logic [14:0] selected;
     if (tap[0] == tap[1]) begin
-      return sum_value ^ {15{tap[0]}};
+      selected = sum_value;
+    end else begin
+      selected = difference_value;
     end
-    return difference_value ^ {15{tap[0]}};
+    return selected ^ {15{tap[0]}};
   endfunction
 
   // Imaginary part, negated for r_q = +1
-  function automatic logic signed [14:0] tap_imaginary(input logic [1:0] tap, input logic signed [14:0] sum_value,
-                                                       input logic signed [14:0] difference_value);
+  function automatic logic [14:0] tap_imaginary(input logic [1:0] tap, input logic [14:0] sum_value,
+                                                input logic [14:0] difference_value);
+    logic [14:0] selected;
     if (tap[0] == tap[1]) begin
-      return difference_value ^ {15{~tap[1]}};
+      selected = difference_value;
+    end else begin
+      selected = sum_value;
     end
-    return sum_value ^ {15{~tap[1]}};
+    return selected ^ {15{~tap[1]}};
+  endfunction
+
+  // Square of a signed value from its ones' complement magnitude t,
+  // s^2 = t^2 + sign * (2t + 1), with t^2 folded into one row per bit
+  function automatic logic [26:0] square(input logic [13:0] value);
+    logic [12:0] magnitude;
+    logic [26:0] result;
+    magnitude = value[12:0] ^ {13{value[13]}};
+    result = 27'({magnitude, 1'b1} & {14{value[13]}});
+    for (int row = 0; row < 13; row++) begin
+      result = result + ((27'({magnitude >> (row + 1), 2'b01}) << (2 * row)) & {27{magnitude[row]}});
+    end
+    return result;
   endfunction
 
   // Pair index within the segment
   logic [6:0]              index_q;
   logic [6:0]              index_now;
   logic                    candidate;
-  logic                    window_needed;
   logic                    line_shift;
   logic                    power_needed;
+  logic [2*CORR_SPAN-1:0]  reference_now;
 
-  // Sums and differences, {A, B[14:1]} with B[0] equal to A[0]
-  logic signed [14:0]      sum_new [2];
-  logic signed [14:0]      difference_new [2];
-  logic [28:0]             line [2][CORR_SPAN-1];
+  // Window of sums and differences, newest first, {A, B[14:1]} with B[0]
+  // equal to A[0], and its reference taps
+  logic [14:0]             sum_new [2];
+  logic [14:0]             difference_new [2];
+  logic [28:0]             line [2][CORR_SPAN];
   logic [2*CORR_SPAN-1:0]  reference;
-  logic signed [14:0]      sum_at [2][CORR_SPAN];
-  logic signed [14:0]      difference_at [2][CORR_SPAN];
-  logic signed [GROUP_WIDTH-1:0] group_next [2][2][2][GROUPS];
-  logic signed [GROUP_WIDTH-1:0] group_sum [2][2][2][GROUPS];
-  logic signed [SUM_WIDTH-1:0]   total_next [2][2][2];
+  logic [COUNT_WIDTH-1:0]  negations_now [2][2];
+  logic [COUNT_WIDTH-1:0]  negations [2][2];
 
-  // Lane powers and the running power sum
-  logic [16:0]             power_new [2];
+  // Group sums of up to eight taps, then the half sums
+  logic [GROUP_WIDTH-1:0]  group_next [2][2][2][GROUPS];
+  logic [GROUP_WIDTH-1:0]  group_sum [2][2][2][GROUPS];
+  logic [COUNT_WIDTH-1:0]  group_negations [2][2];
+  logic [SUM_WIDTH-1:0]    total [2][2][2];
+  logic [14:0]             term_real;
+  logic [14:0]             term_imaginary;
+
+  // Component squares, lane powers and the running power sum
+  logic [26:0]             square_part [4];
   logic [16:0]             power_lane [2];
-  logic [17:0]             power_pair;
   logic [17:0]             power_line [CORR_SPAN];
   logic [POWER_WIDTH-1:0]  power_sum;
 
-  // Stage flags
-  logic                    tree_valid;
-  logic                    tree_candidate;
-  logic                    tree_first;
-  logic                    tree_last;
-  logic                    tree_corr;
-  logic                    tree_pass2;
-  logic                    tree_restart;
-  logic                    tree_full;
-  logic [7:0]              tree_offset;
-  logic [3:0]              tree_carrier;
+  // Window stage flags
+  logic                    window_valid;
+  logic                    window_load;
+  logic                    window_candidate;
+  logic                    window_first;
+  logic                    window_last;
+  logic                    window_corr;
+  logic                    window_pass2;
+  logic                    window_loaded;
+  logic                    window_restart;
+  logic                    window_full;
+  logic [7:0]              window_offset;
+  logic [3:0]              window_carrier;
+
+  // Group stage flags
+  logic                    group_valid;
+  logic                    group_load;
+  logic                    group_candidate;
+  logic                    group_first;
+  logic                    group_last;
+  logic                    group_corr;
+  logic                    group_pass2;
+  logic                    group_restart;
+  logic                    group_full;
+  logic [7:0]              group_offset;
+  logic [3:0]              group_carrier;
   logic                    trl_load;
 
   // Count pairs from the first of the segment. The count wraps in long pass-two
@@ -99,12 +139,11 @@ module acq_corr
     end
   end
 
-  // Decode the window kind
+  // Decode the window kind. Pass two needs the window only up to the trailer
+  // pair, so the line stops there to save power.
   assign candidate = ~mf_tag[TAG_PASS2] & (index_now >= 7'(CORR_SPAN + 3));
-  assign window_needed = candidate | mf_tag[TAG_CORR];
   assign line_shift = mf_valid & (~mf_tag[TAG_PASS2] | (index_now <= 7'(CORR_SPAN + 3)));
   assign power_needed = mf_valid & ~mf_tag[TAG_PASS2];
-  assign reference = mf_tag[TAG_SET] ? coef_ref1 : coef_ref0;
 
   // Form lane sums and differences
   always_comb begin
@@ -119,28 +158,52 @@ module acq_corr
     if (line_shift) begin
       for (int lane = 0; lane < 2; lane++) begin
         line[lane][0] <= {sum_new[lane], difference_new[lane][14:1]};
-        for (int age = 1; age < CORR_SPAN - 1; age++) begin
+        for (int age = 1; age < CORR_SPAN; age++) begin
           line[lane][age] <= line[lane][age-1];
         end
       end
     end
   end
 
-  // Read the window, position 0 oldest
+  // Select the reference and count its negated taps per half and component
+  assign reference_now = mf_tag[TAG_SET] ? coef_ref1 : coef_ref0;
+
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      sum_at[lane][CORR_SPAN-1] = sum_new[lane];
-      difference_at[lane][CORR_SPAN-1] = difference_new[lane];
-      for (int position = 0; position < CORR_SPAN - 1; position++) begin
-        sum_at[lane][position] = line[lane][CORR_SPAN-2-position][28:14];
-        difference_at[lane][position] = {line[lane][CORR_SPAN-2-position][13:0], line[lane][CORR_SPAN-2-position][14]};
+    for (int half = 0; half < 2; half++) begin
+      negations_now[half][0] = '0;
+      negations_now[half][1] = '0;
+      for (int tap = 0; tap < HALF; tap++) begin
+        negations_now[half][0] = negations_now[half][0] + COUNT_WIDTH'(reference_now[2*(HALF*half+tap)]);
+        negations_now[half][1] = negations_now[half][1] + COUNT_WIDTH'(!reference_now[2*(HALF*half+tap)+1]);
       end
     end
   end
 
-  // Sum groups of four reference taps. Each tap adds +-A or +-B; a negated
-  // term is taken as its complement, and the missing ones of a group are
-  // added as single bits.
+  // Carry the window flags
+  always_ff @(posedge clk) begin
+    if (mf_valid) begin
+      reference <= reference_now;
+      for (int half = 0; half < 2; half++) begin
+        for (int component = 0; component < 2; component++) begin
+          negations[half][component] <= negations_now[half][component];
+        end
+      end
+      window_candidate <= candidate;
+      window_first <= (index_now == 7'(CORR_SPAN + 3));
+      window_last <= mf_tag[TAG_LAST];
+      window_corr <= mf_tag[TAG_CORR];
+      window_pass2 <= mf_tag[TAG_PASS2];
+      window_loaded <= (index_now >= 7'd4);
+      window_restart <= mf_tag[TAG_FIRST];
+      window_full <= (index_now >= 7'(CORR_SPAN));
+      window_offset <= 8'(index_now) - 8'(CORR_SPAN - 1);
+      window_carrier <= mf_tag[TAG_CARRIER+:4];
+    end
+  end
+
+  // Sum groups of eight taps, position 0 oldest at line entry P - 1. The sign
+  // bit of every term is inverted, which adds 2^14 to it. The half sums take
+  // these offsets back and add the ones of the negated terms.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int half = 0; half < 2; half++) begin
@@ -149,21 +212,29 @@ module acq_corr
           group_next[lane][half][1][group] = '0;
         end
         for (int tap = 0; tap < HALF; tap++) begin
-          group_next[lane][half][0][tap/4] = group_next[lane][half][0][tap/4]
-            + GROUP_WIDTH'(tap_real(reference[2*(HALF*half+tap)+:2], sum_at[lane][HALF*half+tap], difference_at[lane][HALF*half+tap]))
-            + {{(GROUP_WIDTH-1){1'b0}}, reference[2*(HALF*half+tap)]};
-          group_next[lane][half][1][tap/4] = group_next[lane][half][1][tap/4]
-            + GROUP_WIDTH'(tap_imaginary(reference[2*(HALF*half+tap)+:2], sum_at[lane][HALF*half+tap], difference_at[lane][HALF*half+tap]))
-            + {{(GROUP_WIDTH-1){1'b0}}, ~reference[2*(HALF*half+tap)+1]};
+          term_real = tap_real(reference[2*(HALF*half+tap)+:2], line[lane][CORR_SPAN-1-HALF*half-tap][28:14],
+                               {line[lane][CORR_SPAN-1-HALF*half-tap][13:0], line[lane][CORR_SPAN-1-HALF*half-tap][14]});
+          term_imaginary = tap_imaginary(reference[2*(HALF*half+tap)+:2], line[lane][CORR_SPAN-1-HALF*half-tap][28:14],
+                                         {line[lane][CORR_SPAN-1-HALF*half-tap][13:0], line[lane][CORR_SPAN-1-HALF*half-tap][14]});
+          group_next[lane][half][0][tap/8] = group_next[lane][half][0][tap/8] + GROUP_WIDTH'({~term_real[14], term_real[13:0]});
+          group_next[lane][half][1][tap/8] = group_next[lane][half][1][tap/8] + GROUP_WIDTH'({~term_imaginary[14], term_imaginary[13:0]});
         end
       end
     end
   end
 
-  // Register the group sums
   always_ff @(posedge clk) begin
-    if (mf_valid & window_needed) begin
-      group_sum <= group_next;
+    if (window_load) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int component = 0; component < 2; component++) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            for (int group = 0; group < GROUPS; group++) begin
+              group_sum[lane][half][component][group] <= group_next[lane][half][component][group];
+            end
+          end
+          group_negations[half][component] <= negations[half][component];
+        end
+      end
     end
   end
 
@@ -172,10 +243,9 @@ module acq_corr
     for (int lane = 0; lane < 2; lane++) begin
       for (int half = 0; half < 2; half++) begin
         for (int component = 0; component < 2; component++) begin
-          total_next[lane][half][component] = '0;
+          total[lane][half][component] = SUM_WIDTH'(group_negations[half][component]) - SUM_WIDTH'(HALF << 14);
           for (int group = 0; group < GROUPS; group++) begin
-            total_next[lane][half][component] = total_next[lane][half][component]
-              + SUM_WIDTH'(group_sum[lane][half][component][group]);
+            total[lane][half][component] = total[lane][half][component] + SUM_WIDTH'(group_sum[lane][half][component][group]);
           end
         end
       end
@@ -183,71 +253,75 @@ module acq_corr
   end
 
   always_ff @(posedge clk) begin
-    if (tree_valid & (tree_candidate | tree_corr)) begin
+    if (group_load) begin
       for (int lane = 0; lane < 2; lane++) begin
         for (int half = 0; half < 2; half++) begin
           for (int component = 0; component < 2; component++) begin
-            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= total_next[lane][half][component];
+            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= total[lane][half][component];
           end
         end
       end
     end
   end
 
-  // Square both lanes, masking the first four pairs whose filter input is
-  // not yet complete
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      power_new[lane] = 17'((28'(signed'(sym_data[28*lane+:14])) * 28'(signed'(sym_data[28*lane+:14]))
-                           + 28'(signed'(sym_data[28*lane+14+:14])) * 28'(signed'(sym_data[28*lane+14+:14]))) >> 8);
+  // Square the components of both lanes
+  always_ff @(posedge clk) begin
+    if (power_needed) begin
+      for (int part = 0; part < 4; part++) begin
+        square_part[part] <= square(sym_data[14*part+:14]);
+      end
     end
   end
 
+  // Scale the lane powers, masking the first four pairs whose filter input is
+  // not yet complete
   always_ff @(posedge clk) begin
-    if (power_needed) begin
+    if (window_valid & ~window_pass2) begin
       for (int lane = 0; lane < 2; lane++) begin
-        power_lane[lane] <= (index_now >= 7'd4) ? power_new[lane] : 17'd0;
+        if (window_loaded) begin
+          power_lane[lane] <= 17'((28'(square_part[2*lane]) + 28'(square_part[2*lane+1])) >> 8);
+        end else begin
+          power_lane[lane] <= 17'd0;
+        end
       end
     end
   end
 
   // Slide the power sum over the last P pairs of the segment
-  assign power_pair = 18'(power_lane[0]) + 18'(power_lane[1]);
-
   always_ff @(posedge clk) begin
-    if (tree_valid & ~tree_pass2) begin
-      power_line[0] <= power_pair;
+    if (group_valid & ~group_pass2) begin
+      power_line[0] <= 18'(power_lane[0]) + 18'(power_lane[1]);
       for (int age = 1; age < CORR_SPAN; age++) begin
         power_line[age] <= power_line[age-1];
       end
-      power_sum <= (tree_restart ? POWER_WIDTH'(0) : power_sum) + POWER_WIDTH'(power_pair)
-                 - (tree_full ? POWER_WIDTH'(power_line[CORR_SPAN-1]) : POWER_WIDTH'(0));
+      power_sum <= (group_restart ? POWER_WIDTH'(0) : power_sum) + POWER_WIDTH'(power_lane[0]) + POWER_WIDTH'(power_lane[1])
+                 - (group_full ? POWER_WIDTH'(power_line[CORR_SPAN-1]) : POWER_WIDTH'(0));
     end
   end
 
   assign corr_power = power_sum;
 
-  // Carry the window flags
+  // Carry the group flags
   always_ff @(posedge clk) begin
-    if (mf_valid) begin
-      tree_candidate <= candidate;
-      tree_first <= (index_now == 7'(CORR_SPAN + 3));
-      tree_last <= mf_tag[TAG_LAST];
-      tree_corr <= mf_tag[TAG_CORR];
-      tree_pass2 <= mf_tag[TAG_PASS2];
-      tree_restart <= mf_tag[TAG_FIRST];
-      tree_full <= (index_now >= 7'(CORR_SPAN));
-      tree_offset <= 8'(index_now) - 8'(CORR_SPAN - 1);
-      tree_carrier <= mf_tag[TAG_CARRIER+:4];
+    if (window_valid) begin
+      group_candidate <= window_candidate;
+      group_first <= window_first;
+      group_last <= window_last;
+      group_corr <= window_corr;
+      group_pass2 <= window_pass2;
+      group_restart <= window_restart;
+      group_full <= window_full;
+      group_offset <= window_offset;
+      group_carrier <= window_carrier;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      corr_first <= tree_first;
-      corr_last <= tree_last;
-      corr_offset <= tree_offset;
-      corr_carrier <= tree_carrier;
+    if (group_valid) begin
+      corr_first <= group_first;
+      corr_last <= group_last;
+      corr_offset <= group_offset;
+      corr_carrier <= group_carrier;
     end
   end
 
@@ -263,14 +337,20 @@ module acq_corr
   // Pipeline valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      tree_valid <= 1'b0;
+      window_valid <= 1'b0;
+      window_load <= 1'b0;
+      group_valid <= 1'b0;
+      group_load <= 1'b0;
       corr_valid <= 1'b0;
       trl_load <= 1'b0;
       trl_valid <= 1'b0;
     end else begin
-      tree_valid <= mf_valid;
-      corr_valid <= tree_valid & tree_candidate;
-      trl_load <= tree_valid & tree_corr;
+      window_valid <= mf_valid;
+      window_load <= mf_valid & (candidate | mf_tag[TAG_CORR]);
+      group_valid <= window_valid;
+      group_load <= window_load;
+      corr_valid <= group_valid & group_candidate;
+      trl_load <= group_valid & group_corr;
       trl_valid <= trl_load;
     end
   end

@@ -31,31 +31,22 @@ module acq_estimator
   localparam int VECTOR_WIDTH = 22;
   localparam int SCALED_WIDTH = POWER_WIDTH + 12;
 
-  // Arctangent of 2^-i in units of 2^-16 turn, i = 0 in the low bits
-  localparam logic [16*12-1:0] ARCTANGENT = {
-    16'd5,   16'd10,  16'd20,   16'd41,   16'd81,   16'd163,
-    16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
-  };
-
   // Sequencing
   logic                           busy;
-  logic [2:0]                     count;
+  logic [3:0]                     count;
   logic                           angle_ready;
-  logic                           delta_ready;
   logic                           step_ready;
 
-  // Vectoring state, three iterations a cycle
-  logic signed [VECTOR_WIDTH-1:0] vector_x;
-  logic signed [VECTOR_WIDTH-1:0] vector_y;
+  // Vectoring of S1 (unit 0) and S2 (unit 1), one iteration a cycle
+  logic signed [VECTOR_WIDTH-1:0] vector_x [2];
+  logic signed [VECTOR_WIDTH-1:0] vector_y [2];
   logic [15:0]                    angle;
-  logic signed [VECTOR_WIDTH-1:0] step_x [4];
-  logic signed [VECTOR_WIDTH-1:0] step_y [4];
-  logic [15:0]                    step_angle [4];
-  logic signed [VECTOR_WIDTH-1:0] shifted_x [3];
-  logic signed [VECTOR_WIDTH-1:0] shifted_y [3];
-  logic [15:0]                    rotation [3];
-  logic [2*SUM_WIDTH-1:0]         second_sums;
-  logic [15:0]                    theta_first;
+  logic [15:0]                    difference;
+  logic                           upward [2];
+  logic signed [VECTOR_WIDTH-1:0] shifted_x [2];
+  logic signed [VECTOR_WIDTH-1:0] shifted_y [2];
+  logic [15:0]                    rotation;
+  logic [2*VECTOR_WIDTH+15:0]     start_vector [2];
 
   // Square root, two result bits a cycle
   logic [19:0]                    radicand;
@@ -67,19 +58,27 @@ module acq_estimator
   logic [9:0]                     step_root [3];
 
   // Results
-  logic [15:0]                    delta_next;
   logic signed [39:0]             step_product;
+
+  // Arctangent of 2^-i in units of 2^-16 turn, entry i in bits 16i + 15 to 16i
+  localparam logic [16*12-1:0] ARCTANGENT = {
+    16'd5,   16'd10,  16'd20,   16'd41,   16'd81,   16'd163,
+    16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
+  };
 
   // Start vector in the right half plane, {x, y, angle}
   function automatic logic [2*VECTOR_WIDTH+15:0] prerotate(input logic [2*SUM_WIDTH-1:0] sums);
     logic signed [VECTOR_WIDTH-1:0] real_part;
     logic signed [VECTOR_WIDTH-1:0] imaginary_part;
+    logic [2*VECTOR_WIDTH+15:0]     result;
     real_part = VECTOR_WIDTH'(signed'(sums[0+:SUM_WIDTH]));
     imaginary_part = VECTOR_WIDTH'(signed'(sums[SUM_WIDTH+:SUM_WIDTH]));
     if (real_part < 0) begin
-      return {-real_part, -imaginary_part, 16'h8000};
+      result = {-real_part, -imaginary_part, 16'h8000};
+    end else begin
+      result = {real_part, imaginary_part, 16'h0000};
     end
-    return {real_part, imaginary_part, 16'h0000};
+    return result;
   endfunction
 
   // Scaled power sum, ((E + O) * K_AMP) >> 18
@@ -89,43 +88,18 @@ module acq_estimator
     return 20'(product >> 18);
   endfunction
 
-  // Run three vectoring iterations of the current group
+  // Prerotate both half-preamble sums
+  assign start_vector[0] = prerotate(peak_sums[0+:2*SUM_WIDTH]);
+  assign start_vector[1] = prerotate(peak_sums[2*SUM_WIDTH+:2*SUM_WIDTH]);
+
+  // Shift by the iteration count
+  assign rotation = ARCTANGENT[16*count+:16];
+
   always_comb begin
-    step_x[0] = vector_x;
-    step_y[0] = vector_y;
-    step_angle[0] = angle;
-    for (int slot = 0; slot < 3; slot++) begin
-      case (count[1:0])
-        2'd0: begin
-          shifted_x[slot] = step_x[slot] >>> slot;
-          shifted_y[slot] = step_y[slot] >>> slot;
-          rotation[slot] = ARCTANGENT[16*slot+:16];
-        end
-        2'd1: begin
-          shifted_x[slot] = step_x[slot] >>> (3 + slot);
-          shifted_y[slot] = step_y[slot] >>> (3 + slot);
-          rotation[slot] = ARCTANGENT[16*(3+slot)+:16];
-        end
-        2'd2: begin
-          shifted_x[slot] = step_x[slot] >>> (6 + slot);
-          shifted_y[slot] = step_y[slot] >>> (6 + slot);
-          rotation[slot] = ARCTANGENT[16*(6+slot)+:16];
-        end
-        default: begin
-          shifted_x[slot] = step_x[slot] >>> (9 + slot);
-          shifted_y[slot] = step_y[slot] >>> (9 + slot);
-          rotation[slot] = ARCTANGENT[16*(9+slot)+:16];
-        end
-      endcase
-      if (step_y[slot] >= 0) begin
-        step_x[slot+1] = step_x[slot] + shifted_y[slot];
-        step_y[slot+1] = step_y[slot] - shifted_x[slot];
-        step_angle[slot+1] = step_angle[slot] + rotation[slot];
-      end else begin
-        step_x[slot+1] = step_x[slot] - shifted_y[slot];
-        step_y[slot+1] = step_y[slot] + shifted_x[slot];
-        step_angle[slot+1] = step_angle[slot] - rotation[slot];
-      end
+    for (int unit = 0; unit < 2; unit++) begin
+      upward[unit] = (vector_y[unit] >= 0);
+      shifted_x[unit] = vector_x[unit] >>> count;
+      shifted_y[unit] = vector_y[unit] >>> count;
     end
   end
 
@@ -146,35 +120,36 @@ module acq_estimator
     end
   end
 
-  // Sequence theta1 in counts 0 to 3, theta2 in counts 4 to 7
+  // Sequence twelve iterations, then the step and the start phase
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-      count <= 3'd0;
+      count <= 4'd0;
       angle_ready <= 1'b0;
-      delta_ready <= 1'b0;
       step_ready <= 1'b0;
       est_valid <= 1'b0;
     end else begin
       if (peak_valid) begin
         busy <= 1'b1;
-        count <= 3'd0;
+        count <= 4'd0;
       end else if (busy) begin
-        busy <= (count != 3'd7);
-        count <= count + 3'd1;
+        busy <= (count != 4'd11);
+        count <= (count == 4'd11) ? 4'd0 : count + 4'd1;
       end
-      angle_ready <= busy & (count == 3'd7);
-      delta_ready <= angle_ready;
-      step_ready <= delta_ready;
+      angle_ready <= busy & (count == 4'd11);
+      step_ready <= angle_ready;
       est_valid <= step_ready;
     end
   end
 
-  // Load a new search result or iterate
+  // Load a new search result or iterate. Only theta2 is kept as an angle.
+  // The phase difference is a sum of its own, which changes by twice the
+  // arctangent when the units turn apart.
   always_ff @(posedge clk) begin
     if (peak_valid) begin
-      {vector_x, vector_y, angle} <= prerotate(peak_sums[0+:2*SUM_WIDTH]);
-      second_sums <= peak_sums[2*SUM_WIDTH+:2*SUM_WIDTH];
+      {vector_x[0], vector_y[0]} <= start_vector[0][2*VECTOR_WIDTH+15:16];
+      {vector_x[1], vector_y[1], angle} <= start_vector[1];
+      difference <= start_vector[1][15:0] - start_vector[0][15:0];
       radicand <= scaled_power(peak_power);
       remainder <= 11'd0;
       root <= 10'd0;
@@ -182,15 +157,26 @@ module acq_estimator
       est_phase <= peak_phase;
       est_carrier <= peak_carrier;
     end else if (busy) begin
-      if (count == 3'd3) begin
-        {vector_x, vector_y, angle} <= prerotate(second_sums);
-        theta_first <= step_angle[3];
-      end else begin
-        vector_x <= step_x[3];
-        vector_y <= step_y[3];
-        angle <= step_angle[3];
+      for (int unit = 0; unit < 2; unit++) begin
+        if (upward[unit]) begin
+          vector_x[unit] <= vector_x[unit] + shifted_y[unit];
+          vector_y[unit] <= vector_y[unit] - shifted_x[unit];
+        end else begin
+          vector_x[unit] <= vector_x[unit] - shifted_y[unit];
+          vector_y[unit] <= vector_y[unit] + shifted_x[unit];
+        end
       end
-      if (count < 3'd5) begin
+      if (upward[1]) begin
+        angle <= angle + rotation;
+      end else begin
+        angle <= angle - rotation;
+      end
+      if (upward[1] & ~upward[0]) begin
+        difference <= difference + {rotation[14:0], 1'b0};
+      end else if (upward[0] & ~upward[1]) begin
+        difference <= difference - {rotation[14:0], 1'b0};
+      end
+      if (count < 4'd5) begin
         radicand <= {radicand[15:0], 4'd0};
         remainder <= step_remainder[2];
         root <= step_root[2];
@@ -200,21 +186,14 @@ module acq_estimator
 
   assign est_amp = {2'd0, root};
 
-  // Phase difference and end-of-preamble phase
-  assign delta_next = angle - theta_first;
+  // Phase difference, end-of-preamble phase and NCO step per sample,
+  // (delta * K_STEP) >>> 16
+  assign step_product = 40'(signed'(difference)) * 40'(STEP_GAIN);
 
   always_ff @(posedge clk) begin
     if (angle_ready) begin
-      est_delta <= delta_next;
-      est_theta_end <= angle + {delta_next[15], delta_next[15:1]};
-    end
-  end
-
-  // NCO step per sample, (delta * K_STEP) >>> 16
-  assign step_product = 40'(signed'(est_delta)) * 40'(STEP_GAIN);
-
-  always_ff @(posedge clk) begin
-    if (delta_ready) begin
+      est_delta <= difference;
+      est_theta_end <= angle + {difference[15], difference[15:1]};
       est_step <= step_product[39:16];
     end
   end

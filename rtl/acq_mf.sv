@@ -24,13 +24,12 @@ module acq_mf
   logic [63:0]          taps;
   logic                 partial_valid;
   logic [TAG_WIDTH-1:0] partial_tag;
-  logic signed [19:0]   partial_near [4];
-  logic signed [19:0]   partial_far [4];
+  logic signed [18:0]   partial [4][4];
   logic signed [20:0]   filtered [4];
 
   // Product of one tap and one sample component
-  function automatic logic signed [19:0] weigh(input logic [7:0] tap, input logic [9:0] sample);
-    return 20'(signed'(tap)) * 20'(signed'(sample));
+  function automatic logic signed [18:0] weigh(input logic [7:0] tap, input logic [9:0] sample);
+    return 19'(signed'(tap)) * 19'(signed'(sample));
   endfunction
 
   // Shift the sample history on valid pairs
@@ -54,30 +53,33 @@ module acq_mf
     window[8] = history_odd;
   end
 
-  assign taps = rot_tag[TAG_SET] ? coef_mf1 : coef_mf0;
+  // Register the taps of the pair's set. They serve the next pair, one pair
+  // late, which only affects the first pair of a segment, whose filter input
+  // is incomplete and whose result is never used.
+  always_ff @(posedge clk) begin
+    if (rot_valid) begin
+      taps <= rot_tag[TAG_SET] ? coef_mf1 : coef_mf0;
+    end
+  end
 
-  // Sum the near and far tap halves. Part 0 and 1 are the I and Q of the
-  // first sample of the pair, which starts one sample further back.
+  // Sum the taps in pairs. Part 0 and 1 are the I and Q of the first sample
+  // of the pair, which starts one sample further back.
   always_ff @(posedge clk) begin
     if (rot_valid) begin
       for (int part = 0; part < 4; part++) begin
-        partial_near[part] <= weigh(taps[7:0], window[1-part/2][10*(part%2)+:10])
-                            + weigh(taps[15:8], window[2-part/2][10*(part%2)+:10])
-                            + weigh(taps[23:16], window[3-part/2][10*(part%2)+:10])
-                            + weigh(taps[31:24], window[4-part/2][10*(part%2)+:10]);
-        partial_far[part] <= weigh(taps[39:32], window[5-part/2][10*(part%2)+:10])
-                           + weigh(taps[47:40], window[6-part/2][10*(part%2)+:10])
-                           + weigh(taps[55:48], window[7-part/2][10*(part%2)+:10])
-                           + weigh(taps[63:56], window[8-part/2][10*(part%2)+:10]);
+        for (int couple = 0; couple < 4; couple++) begin
+          partial[part][couple] <= weigh(taps[16*couple+:8], window[2*couple+1-part/2][10*(part%2)+:10])
+                                 + weigh(taps[16*couple+8+:8], window[2*couple+2-part/2][10*(part%2)+:10]);
+        end
       end
       partial_tag <= rot_tag;
     end
   end
 
-  // Add the halves and scale by 2^-7
+  // Add the pairs and scale by 2^-7
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      filtered[part] = 21'(partial_near[part]) + 21'(partial_far[part]);
+      filtered[part] = 21'(partial[part][0]) + 21'(partial[part][1]) + 21'(partial[part][2]) + 21'(partial[part][3]);
     end
   end
 

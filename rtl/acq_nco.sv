@@ -24,65 +24,51 @@ module acq_nco
   output logic                 dp_busy
 );
 
-  // Quarter wave, round(127 * cos(2 * pi * k / 256)) for k = 0 to 64, with
-  // k = 0 in the top bits
+  // Quarter wave, round(127 * cos(2 * pi * k / 256)) for k = 64 down to 0,
+  // entry k in bits 7k + 6 to 7k
   localparam logic [7*65-1:0] QUARTER_WAVE = {
-    7'd127, 7'd127, 7'd127, 7'd127, 7'd126, 7'd126, 7'd126, 7'd125,
-    7'd125, 7'd124, 7'd123, 7'd122, 7'd122, 7'd121, 7'd120, 7'd118,
-    7'd117, 7'd116, 7'd115, 7'd113, 7'd112, 7'd111, 7'd109, 7'd107,
-    7'd106, 7'd104, 7'd102, 7'd100, 7'd98, 7'd96, 7'd94, 7'd92,
-    7'd90, 7'd88, 7'd85, 7'd83, 7'd81, 7'd78, 7'd76, 7'd73,
-    7'd71, 7'd68, 7'd65, 7'd63, 7'd60, 7'd57, 7'd54, 7'd51,
-    7'd49, 7'd46, 7'd43, 7'd40, 7'd37, 7'd34, 7'd31, 7'd28,
-    7'd25, 7'd22, 7'd19, 7'd16, 7'd12, 7'd9, 7'd6, 7'd3,
-    7'd0
+    7'd0, 7'd3, 7'd6, 7'd9, 7'd12, 7'd16, 7'd19, 7'd22,
+    7'd25, 7'd28, 7'd31, 7'd34, 7'd37, 7'd40, 7'd43, 7'd46,
+    7'd49, 7'd51, 7'd54, 7'd57, 7'd60, 7'd63, 7'd65, 7'd68,
+    7'd71, 7'd73, 7'd76, 7'd78, 7'd81, 7'd83, 7'd85, 7'd88,
+    7'd90, 7'd92, 7'd94, 7'd96, 7'd98, 7'd100, 7'd102, 7'd104,
+    7'd106, 7'd107, 7'd109, 7'd111, 7'd112, 7'd113, 7'd115, 7'd116,
+    7'd117, 7'd118, 7'd120, 7'd121, 7'd122, 7'd122, 7'd123, 7'd124,
+    7'd125, 7'd125, 7'd126, 7'd126, 7'd126, 7'd127, 7'd127, 7'd127,
+    7'd127
   };
 
-  // Cosine of an 8-bit angle. The rounded table is odd about a quarter turn
-  // because no entry rounds from an exact half, so the quarter wave rebuilds
-  // the whole table exactly.
+  // Cosine of an 8-bit angle as {sign, magnitude}. The rounded table is odd
+  // about a quarter turn because no entry rounds from an exact half, so the
+  // quarter wave rebuilds the whole table exactly. The derotator applies the
+  // sign, which keeps a negation out of this stage.
   function automatic logic [7:0] cosine(input logic [7:0] angle);
     logic [6:0] position;
-    logic [7:0] magnitude;
     if (angle[6]) begin
       position = 7'd64 - {1'b0, angle[5:0]};
     end else begin
       position = {1'b0, angle[5:0]};
     end
-    magnitude = {1'b0, QUARTER_WAVE[7*(64-position)+:7]};
-    if (angle[7] ^ angle[6]) begin
-      return 8'd0 - magnitude;
-    end
-    return magnitude;
+    return {angle[7] ^ angle[6], QUARTER_WAVE[7*position+:7]};
   endfunction
 
-  logic [23:0] accumulator_even;
-  logic [23:0] accumulator_odd;
-  logic [23:0] step_double_q;
+  logic [23:0] accumulator;
+  logic [23:0] step_q;
   logic [23:0] phase_even;
   logic [23:0] phase_odd;
-  logic [23:0] step_double;
+  logic [23:0] step_now;
   logic [4:0]  drain_count;
 
   // Load on the first pair of a segment
-  always_comb begin
-    if (pair_first) begin
-      phase_even = nco_phase;
-      phase_odd = nco_phase + nco_step;
-      step_double = {nco_step[22:0], 1'b0};
-    end else begin
-      phase_even = accumulator_even;
-      phase_odd = accumulator_odd;
-      step_double = step_double_q;
-    end
-  end
+  assign phase_even = pair_first ? nco_phase : accumulator;
+  assign step_now = pair_first ? nco_step : step_q;
+  assign phase_odd = phase_even + step_now;
 
-  // Step both samples
+  // Step twice a pair
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      accumulator_even <= phase_even + step_double;
-      accumulator_odd <= phase_odd + step_double;
-      step_double_q <= step_double;
+      accumulator <= phase_even + {step_now[22:0], 1'b0};
+      step_q <= step_now;
     end
   end
 

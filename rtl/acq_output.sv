@@ -190,8 +190,8 @@ module acq_output #(
   end
 
   // Load the pin register
-  // A status beat goes ahead of queued beats; its order against burst
-  // beats is free. A beat pushed into an empty queue goes to the pin
+  // A status beat goes ahead of queued beats, because its order against
+  // burst beats is free. A beat pushed into an empty queue goes to the pin
   // register in the same cycle, so its entry is written and read at once.
   assign pin_free = ~tvalid_q | m_axis_tready;
   assign send_status = pin_free & (status_pending_q != 4'd0);

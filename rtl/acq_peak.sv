@@ -23,7 +23,7 @@ module acq_peak
   output logic [POWER_WIDTH-1:0] peak_power
 );
 
-  localparam int HALF_WIDTH = 30;
+  localparam int SQUARE_WIDTH = 29;
   localparam int METRIC_WIDTH = 31;
 
   // Square stage
@@ -34,7 +34,7 @@ module acq_peak
   logic [3:0]              square_carrier;
   logic [8*SUM_WIDTH-1:0]  square_sums;
   logic [POWER_WIDTH-1:0]  square_power;
-  logic [HALF_WIDTH-1:0]   half_metric [2][2];
+  logic [SQUARE_WIDTH-1:0] square_part [8];
 
   // Metric stage
   logic                    metric_valid;
@@ -52,22 +52,25 @@ module acq_peak
   logic                    take;
   logic [METRIC_WIDTH-1:0] best_metric;
 
-  // Power of one half-preamble sum after the 4-bit floor shift
-  function automatic logic [HALF_WIDTH-1:0] half_power(input logic [2*SUM_WIDTH-1:0] sums);
-    logic signed [HALF_WIDTH-1:0] real_part;
-    logic signed [HALF_WIDTH-1:0] imaginary_part;
-    real_part = HALF_WIDTH'(signed'(sums[4+:SUM_WIDTH-4]));
-    imaginary_part = HALF_WIDTH'(signed'(sums[SUM_WIDTH+4+:SUM_WIDTH-4]));
-    return real_part * real_part + imaginary_part * imaginary_part;
+  // Square of one sum after the 4-bit floor shift. The square is taken from
+  // the ones' complement magnitude t of the shifted value,
+  // s^2 = t^2 + sign * (2t + 1), with t^2 folded into one row per bit.
+  function automatic logic [SQUARE_WIDTH-1:0] square(input logic [SUM_WIDTH-1:0] sum_value);
+    logic [13:0]             magnitude;
+    logic [SQUARE_WIDTH-1:0] result;
+    magnitude = sum_value[17:4] ^ {14{sum_value[SUM_WIDTH-1]}};
+    result = SQUARE_WIDTH'({magnitude, 1'b1} & {15{sum_value[SUM_WIDTH-1]}});
+    for (int row = 0; row < 14; row++) begin
+      result = result + ((SQUARE_WIDTH'({magnitude >> (row + 1), 2'b01}) << (2 * row)) & {SQUARE_WIDTH{magnitude[row]}});
+    end
+    return result;
   endfunction
 
   // Square the shifted sums
   always_ff @(posedge clk) begin
     if (corr_valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        for (int half = 0; half < 2; half++) begin
-          half_metric[lane][half] <= half_power(corr_sums[2*SUM_WIDTH*(2*lane+half)+:2*SUM_WIDTH]);
-        end
+      for (int part = 0; part < 8; part++) begin
+        square_part[part] <= square(corr_sums[SUM_WIDTH*part+:SUM_WIDTH]);
       end
       square_first <= corr_first;
       square_last <= corr_last;
@@ -78,11 +81,12 @@ module acq_peak
     end
   end
 
-  // Add the halves of each lane
+  // Add the four squares of each lane
   always_ff @(posedge clk) begin
     if (square_valid) begin
       for (int lane = 0; lane < 2; lane++) begin
-        metric[lane] <= METRIC_WIDTH'(half_metric[lane][0]) + METRIC_WIDTH'(half_metric[lane][1]);
+        metric[lane] <= METRIC_WIDTH'(square_part[4*lane]) + METRIC_WIDTH'(square_part[4*lane+1])
+                      + METRIC_WIDTH'(square_part[4*lane+2]) + METRIC_WIDTH'(square_part[4*lane+3]);
       end
       metric_first <= square_first;
       metric_last <= square_last;

@@ -71,8 +71,8 @@ package acq_pkg;
   // Datapath latencies in cycles: pair to sym_valid, pair to trl_valid,
   // pass-one last pair to est_valid, and pair to the end of all its work
   localparam int DP_LATENCY = 5;
-  localparam int DP_TRL_LATENCY = 8;
-  localparam int DP_EST_LATENCY = 22;
+  localparam int DP_TRL_LATENCY = 9;
+  localparam int DP_EST_LATENCY = 26;
   localparam int DP_DRAIN_CYCLES = DP_EST_LATENCY + 2;
 
 endpackage

@@ -78,6 +78,7 @@ module acq_reader #(
   logic [6:0]              fetch_count_q;
   logic                    fetch_finished_q;
   logic [7:0]              write_count_q;
+  logic                    written_q;
 
   // Word buffer
   logic [127:0]            buffer_word_q [4];
@@ -115,7 +116,11 @@ module acq_reader #(
   logic                    seg_accept;
   logic                    first_request;
   logic                    room;
-  logic                    written;
+  logic [7:0]              accept_count;
+  logic                    accept_same;
+  logic                    accept_after;
+  logic                    written_same;
+  logic                    written_after;
   logic                    fetch_try;
   logic                    fetch_request;
   logic                    fetch_yield;
@@ -127,7 +132,6 @@ module acq_reader #(
   logic [8:0]              available_pairs;
   logic [8:0]              stop_pairs;
   logic [9:0]              resume_sample;
-  logic                    stop_advances;
   logic [7:0]              stop_next_word;
   logic [2:0]              stop_next_offset;
   logic [8:0]              stop_next_pairs;
@@ -161,12 +165,14 @@ module acq_reader #(
 
   // Request words
   // The first word of a segment is always written when it is dispatched, so
-  // it is requested in the accepting cycle without a check.
+  // it is requested in the accepting cycle without a check. The check of
+  // the next word is registered, which keeps the write-count compare out of
+  // the request and grant path. Its write count is up to two cycles old,
+  // which can only make a segment yield early.
   assign room = words_held_q < 3'd4;
-  assign written = 8'(write_count_q - fetch_word_q - 8'd1) < 8'd128;
   assign fetch_try = fetch_active_q & room;
-  assign fetch_request = fetch_try & written;
-  assign fetch_yield = fetch_try & ~written;
+  assign fetch_request = fetch_try & written_q;
+  assign fetch_yield = fetch_try & ~written_q;
   assign first_request = seg_accept & room;
   assign rd_valid = fetch_request | first_request;
   assign rd_carrier = fetch_active_q ? fetch_carrier_q : seg_carrier;
@@ -180,9 +186,19 @@ module acq_reader #(
 
   // Follow the carrier's write count
   assign next_carrier = seg_accept ? seg_carrier : fetch_carrier_q;
+  assign accept_count = wr_count[8*seg_carrier +: 8];
+  assign accept_same = 8'(accept_count - seg_word - 8'd1) < 8'd128;
+  assign accept_after = 8'(accept_count - seg_word - 8'd2) < 8'd128;
+  assign written_same = 8'(write_count_q - fetch_word_q - 8'd1) < 8'd128;
+  assign written_after = 8'(write_count_q - fetch_word_q - 8'd2) < 8'd128;
 
   always_ff @(posedge clk) begin
     write_count_q <= wr_count[8*next_carrier +: 8];
+    if (seg_accept) begin
+      written_q <= grant ? accept_after : accept_same;
+    end else begin
+      written_q <= fetch_grant ? written_after : written_same;
+    end
   end
 
   // Fetch state
@@ -238,14 +254,15 @@ module acq_reader #(
   // End of the segment's reads
   // A yield keeps only the pairs whose both samples were read. The next
   // segment restarts four symbols before the first symbol not sent, with
-  // the yield word plus 8, or the burst's last word, as its threshold.
+  // the yield word plus 8, or the burst's last word, as its threshold. A
+  // yield never falls within the four lead pairs, because a first segment
+  // holds its correlation pair and a resume waits for eight more words.
   assign available_pairs = {fetch_count_q, 2'b00} - {6'd0, 3'((4'(fetch_offset_q) + 4'd1) >> 1)};
-  assign stop_pairs = (fetch_finished_q | (fetch_pairs_q < available_pairs)) ? fetch_pairs_q : available_pairs;
-  assign stop_advances = stop_pairs >= 9'd4;
+  assign stop_pairs = fetch_finished_q ? fetch_pairs_q : available_pairs;
   assign resume_sample = {7'd0, fetch_offset_q} + {stop_pairs, 1'b0} - 10'd8;
-  assign stop_next_word = stop_advances ? (fetch_start_q + {1'b0, resume_sample[9:3]}) : fetch_start_q;
-  assign stop_next_offset = stop_advances ? resume_sample[2:0] : fetch_offset_q;
-  assign stop_next_pairs = stop_advances ? (fetch_pairs_q - stop_pairs + 9'd4) : fetch_pairs_q;
+  assign stop_next_word = fetch_start_q + {1'b0, resume_sample[9:3]};
+  assign stop_next_offset = resume_sample[2:0];
+  assign stop_next_pairs = fetch_pairs_q - stop_pairs + 9'd4;
   assign stop_threshold = fetch_word_q + ((fetch_remaining_q > 7'd7) ? 8'd7 : 8'(fetch_remaining_q - 7'd1));
   assign fetch_release = fetch_valid_q & ~fetch_active_q & (fetch_handed_q | unpack_take);
 

@@ -88,8 +88,10 @@ module acq_sched #(
   logic [3:0]           abort_pending_carrier_q;
 
   // Burst records, slot 0 is the carrier's oldest burst
+  // A record's word is the burst's start word until its estimate, and then
+  // the word where its next pass-two segment starts.
   logic [1:0]           record_count_q [16];
-  logic [7:0]           record_start_q [16][2];
+  logic [7:0]           record_word_q [16][2];
   logic [7:0]           record_last_q [16][2];
   logic                 record_set_q [16][2];
   logic [15:0]          record_tick_q [16][2];
@@ -100,19 +102,14 @@ module acq_sched #(
   context_state_t       context_state_q [16];
   logic [15:0]          context_first_q;
   logic [15:0]          context_correlated_q;
-  logic [15:0]          context_theta_end_q [16];
-  logic [15:0]          context_delta_q [16];
-  logic [11:0]          context_amp_q [16];
+  logic [43:0]          context_payload_q [16];
   logic [23:0]          context_step_q [16];
   logic [23:0]          context_phase_q [16];
-  logic [7:0]           context_word_q [16];
   logic [2:0]           context_offset_q [16];
   logic [8:0]           context_pairs_q [16];
   logic [7:0]           context_threshold_q [16];
   logic [4:0]           context_peak_q [16];
   logic [15:0]          context_lane_q;
-  logic [19:0]          context_trl_i_q [16];
-  logic [19:0]          context_trl_q_q [16];
 
   // Dispatch
   logic                 seg_valid_q;
@@ -155,14 +152,21 @@ module acq_sched #(
 
   logic [QUEUE_DEPTH-1:0] queue_match;
   logic [QUEUE_DEPTH-1:0] queue_newest;
+  logic [QUEUE_DEPTH-1:0] queue_behind;
   logic [QUEUE_DEPTH-1:0] queue_shift;
-  logic                   queue_kill;
+  logic                   queue_found;
+  logic                   kill_valid_q;
+  logic [QUEUE_DEPTH-1:0] kill_shift_q;
+  logic [3:0]             kill_carrier_q;
   logic [5:0]             queue_count_after;
 
   logic [7:0]           estimate_start;
   logic [7:0]           estimate_last;
   logic [5:0]           estimate_sample;
   logic [7:0]           estimate_correlated;
+  logic [7:0]           estimate_word;
+  logic [15:0]          estimate_hit;
+  logic [15:0]          report_hit;
 
   // True when a word lies below the carrier's write count
   // Counts and words are modulo 256. A pending pass never trails the write
@@ -189,14 +193,14 @@ module acq_sched #(
   endfunction
 
   // Head of the pass-one queue
-  // A pending abort holds the head for a cycle, because the abort may shift
-  // the queue under it. A close that finds the queue empty and its carrier
+  // A pending abort holds the head for two cycles, because the abort may
+  // shift the queue under it. A close that finds the queue empty and its carrier
   // free starts at once without entering the queue.
   assign head_carrier = queue_carrier_q[0];
-  assign head_eligible = (queue_count_q != 6'd0) & ~context_active_q[head_carrier] & ~abort_pending_q;
+  assign head_eligible = (queue_count_q != 6'd0) & ~context_active_q[head_carrier] & ~abort_pending_q & ~kill_valid_q;
   assign dispatch_free = ~seg_valid_q & ~pick_valid_q;
   assign start_pass_one = dispatch_free & head_eligible;
-  assign start_direct = dispatch_free & close_valid & (queue_count_q == 6'd0) & ~context_active_q[close_carrier] & ~abort_pending_q;
+  assign start_direct = dispatch_free & close_valid & (queue_count_q == 6'd0) & ~context_active_q[close_carrier] & ~abort_pending_q & ~kill_valid_q;
   assign start_any = start_pass_one | start_direct;
   assign start_carrier = start_direct ? close_carrier : head_carrier;
 
@@ -268,7 +272,7 @@ module acq_sched #(
       seg_pass2_q <= 1'b0;
       seg_set_q <= start_direct ? close_set : record_set_q[head_carrier][0];
       seg_first_q <= 1'b0;
-      seg_word_q <= start_direct ? close_start_word : record_start_q[head_carrier][0];
+      seg_word_q <= start_direct ? close_start_word : record_word_q[head_carrier][0];
       seg_offset_q <= 3'd0;
       seg_pairs_q <= 9'(WINDOW);
       seg_phase_q <= 24'd0;
@@ -278,12 +282,12 @@ module acq_sched #(
       seg_pass2_q <= 1'b1;
       seg_set_q <= record_set_q[load_carrier][0];
       seg_first_q <= context_first_q[load_carrier];
-      seg_word_q <= context_word_q[load_carrier];
+      seg_word_q <= record_word_q[load_carrier][0];
       seg_offset_q <= context_offset_q[load_carrier];
       seg_pairs_q <= context_pairs_q[load_carrier];
       seg_phase_q <= context_phase_q[load_carrier];
       seg_step_q <= context_step_q[load_carrier];
-      seg_descriptor_q <= {record_drops_q[load_carrier][0], context_amp_q[load_carrier], context_delta_q[load_carrier], context_theta_end_q[load_carrier], record_tick_q[load_carrier][0]};
+      seg_descriptor_q <= {record_drops_q[load_carrier][0], context_payload_q[load_carrier], record_tick_q[load_carrier][0]};
     end
   end
 
@@ -303,8 +307,11 @@ module acq_sched #(
   end
 
   // Find the aborted job
-  // The aborted burst is its carrier's newest, so its job is the last entry
-  // of that carrier; it and every entry behind it move up one place.
+  // The aborted burst is its carrier's newest, so its job is that carrier's
+  // last entry. That entry and every entry behind it move up one place. The
+  // search is registered and applied a cycle later. The head is held in
+  // both cycles, so no pop moves the entries under the mask, and a push
+  // always lands behind the mask's start.
   always_comb begin
     logic found;
     found = 1'b0;
@@ -313,7 +320,7 @@ module acq_sched #(
       queue_newest[j] = queue_match[j] & ~found;
       found = found | queue_match[j];
     end
-    queue_kill = abort_pending_q & found;
+    queue_found = found;
   end
 
   always_comb begin
@@ -321,11 +328,30 @@ module acq_sched #(
     behind = 1'b0;
     for (int j = 0; j < QUEUE_DEPTH; j++) begin
       behind = behind | queue_newest[j];
-      queue_shift[j] = start_pass_one | (queue_kill & behind);
+      queue_behind[j] = behind;
     end
   end
 
-  assign queue_count_after = queue_count_q - {5'd0, start_pass_one} - {5'd0, queue_kill};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kill_valid_q <= 1'b0;
+    end else begin
+      kill_valid_q <= abort_pending_q & queue_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_pending_q) begin
+      kill_shift_q <= queue_behind;
+      kill_carrier_q <= abort_pending_carrier_q;
+    end
+  end
+
+  for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_shift
+    assign queue_shift[j] = start_pass_one | (kill_valid_q & kill_shift_q[j]);
+  end
+
+  assign queue_count_after = queue_count_q - {5'd0, start_pass_one} - {5'd0, kill_valid_q};
 
   // Queue update
   always_ff @(posedge clk) begin
@@ -355,7 +381,7 @@ module acq_sched #(
 
     assign close_here = close_valid & (close_carrier == 4'(c));
     assign retire_here = trailer_push & (trailer_carrier == 4'(c));
-    assign abort_here = queue_kill & (abort_pending_carrier_q == 4'(c));
+    assign abort_here = kill_valid_q & (kill_carrier_q == 4'(c));
     assign count_after = record_count_q[c] - {1'b0, retire_here} - {1'b0, abort_here};
 
     always_ff @(posedge clk) begin
@@ -369,20 +395,24 @@ module acq_sched #(
     // Write the new burst behind the ones that stay
     always_ff @(posedge clk) begin
       if (close_here & (count_after == 2'd0)) begin
-        record_start_q[c][0] <= close_start_word;
+        record_word_q[c][0] <= close_start_word;
         record_last_q[c][0] <= 8'(close_length - 9'd1);
         record_set_q[c][0] <= close_set;
         record_tick_q[c][0] <= close_tick[15:0];
         record_drops_q[c][0] <= close_drops;
       end else if (retire_here) begin
-        record_start_q[c][0] <= record_start_q[c][1];
+        record_word_q[c][0] <= record_word_q[c][1];
         record_last_q[c][0] <= record_last_q[c][1];
         record_set_q[c][0] <= record_set_q[c][1];
         record_tick_q[c][0] <= record_tick_q[c][1];
         record_drops_q[c][0] <= record_drops_q[c][1];
+      end else if (estimate_hit[c]) begin
+        record_word_q[c][0] <= estimate_word;
+      end else if (report_hit[c] & ~report_finished) begin
+        record_word_q[c][0] <= report_word;
       end
       if (close_here & (count_after != 2'd0)) begin
-        record_start_q[c][1] <= close_start_word;
+        record_word_q[c][1] <= close_start_word;
         record_last_q[c][1] <= 8'(close_length - 9'd1);
         record_set_q[c][1] <= close_set;
         record_tick_q[c][1] <= close_tick[15:0];
@@ -395,10 +425,11 @@ module acq_sched #(
   // It starts at sample j_s = 2*n0 + p - 8 and may run only once the word of
   // the trailer correlation's last sample, 2*(n0 + P) + p - 1, is written,
   // so that it cannot yield before that pair.
-  assign estimate_start = record_start_q[est_carrier][0];
+  assign estimate_start = record_word_q[est_carrier][0];
   assign estimate_last = record_last_q[est_carrier][0];
   assign estimate_sample = 6'({est_offset[4:0], est_phase} - 6'd8);
   assign estimate_correlated = 8'((9'(est_offset[4:0]) + 9'(CORR_SPAN - 1) + {8'd0, est_phase}) >> 2);
+  assign estimate_word = estimate_start + {5'd0, estimate_sample[5:3]};
 
   // Carrier contexts
   for (genvar c = 0; c < 16; c++) begin : g_context
@@ -409,6 +440,8 @@ module acq_sched #(
     logic pick_here;
     logic retire_here;
 
+    assign estimate_hit[c] = estimate_here;
+    assign report_hit[c] = report_here;
     assign estimate_here = est_valid & (est_carrier == 4'(c)) & context_active_q[c] & (context_state_q[c] == STATE_ESTIMATE);
     assign report_here = report_valid & (report_carrier == 4'(c)) & context_active_q[c] & (context_state_q[c] == STATE_RUN);
     assign trl_here = trl_valid & (trl_carrier == 4'(c));
@@ -458,12 +491,8 @@ module acq_sched #(
     // Estimates and pass-two progress
     always_ff @(posedge clk) begin
       if (estimate_here) begin
-        context_theta_end_q[c] <= est_theta_end;
-        context_delta_q[c] <= est_delta;
-        context_amp_q[c] <= est_amp;
         context_step_q[c] <= est_step;
         context_phase_q[c] <= est_start;
-        context_word_q[c] <= estimate_start + {5'd0, estimate_sample[5:3]};
         context_offset_q[c] <= estimate_sample[2:0];
         context_pairs_q[c] <= {1'b0, estimate_last} + 9'd5;
         context_threshold_q[c] <= estimate_start + estimate_correlated;
@@ -471,14 +500,20 @@ module acq_sched #(
         context_lane_q[c] <= est_phase;
       end else if (report_here & ~report_finished) begin
         context_phase_q[c] <= report_phase;
-        context_word_q[c] <= report_word;
         context_offset_q[c] <= report_offset;
         context_pairs_q[c] <= report_pairs;
         context_threshold_q[c] <= report_threshold;
       end
-      if (trl_here) begin
-        context_trl_i_q[c] <= trl_i;
-        context_trl_q_q[c] <= trl_q;
+    end
+
+    // Descriptor estimates, then the trailer correlation
+    // The correlation arrives only after the first pass-two segment has
+    // taken the descriptor, so both share one register.
+    always_ff @(posedge clk) begin
+      if (estimate_here) begin
+        context_payload_q[c] <= {est_amp, est_delta, est_theta_end};
+      end else if (trl_here) begin
+        context_payload_q[c] <= {4'd0, trl_q, trl_i};
       end
     end
 
@@ -486,7 +521,7 @@ module acq_sched #(
     // The buffer registers the floor, so it is driven straight from the
     // context here.
     assign floor_valid[c] = context_active_q[c] ? (context_state_q[c] != STATE_DONE) : (record_count_q[c] != 2'd0);
-    assign floor_word[8*c +: 8] = (context_active_q[c] & (context_state_q[c] != STATE_ESTIMATE)) ? context_word_q[c] : record_start_q[c][0];
+    assign floor_word[8*c +: 8] = record_word_q[c][0];
   end
 
   // Retire after the trailer
@@ -505,7 +540,7 @@ module acq_sched #(
   end
 
   // Trailer of the carrier that the output asks for
-  assign trailer_beat = {6'd0, record_last_q[trailer_carrier][0], record_set_q[trailer_carrier][0], context_lane_q[trailer_carrier], 3'd0, context_peak_q[trailer_carrier], context_trl_q_q[trailer_carrier], context_trl_i_q[trailer_carrier]};
+  assign trailer_beat = {6'd0, record_last_q[trailer_carrier][0], record_set_q[trailer_carrier][0], context_lane_q[trailer_carrier], 3'd0, context_peak_q[trailer_carrier], context_payload_q[trailer_carrier][39:0]};
   assign trailer_ready = context_correlated_q[trailer_carrier];
 
   assign retire_valid = retire_valid_q;

@@ -214,6 +214,9 @@ module lisboa_acq #(
   assign s_axis_tready = tready_q;
 
   // Root clock gates
+  // The datapath branch runs while a segment waits or runs, while pairs
+  // drain through the datapath and the estimator, and while output beats
+  // are pending.
   assign dp_enable = rst | sched_busy | reader_busy | dp_busy | output_busy;
 
   acq_clock_gate u_gate_dp (
