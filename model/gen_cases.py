@@ -30,7 +30,8 @@ ZONE_FIRST = 8
 ZONE_LAST = 19
 LATE_MAX = 32
 # The estimator is checked twice. Against the same algorithm in floating point on the noiseless burst, the
-# noise (sigma 1.5) and 8-bit quantization allow about 50 units rms. Against the true offset P*f*65536, data
+# noise (sigma 1.5) and 8-bit quantization allow about 50 units rms at P = 32, growing as sqrt(32 / P) because
+# each half-preamble sum averages P/2 symbols. Against the true offset P*f*65536, data
 # symbols after the preamble leak into the last two symbols of S2 through the pulse and move theta2 by up to
 # about 3/P radians, and interference inside the preamble adds an error that grows with the offset.
 ALGORITHM_DELTA_TOLERANCE = 200
@@ -859,14 +860,15 @@ def freq_offset(builder):
             algorithm = ideal_delta(design, span)
             ideal = ideal_amp(design, span)
             errors = (abs(result.delta - algorithm), abs(result.delta - delta), abs(result.amp - ideal) / ideal)
-            if (errors[0] > ALGORITHM_DELTA_TOLERANCE
+            algorithm_tolerance = ALGORITHM_DELTA_TOLERANCE * math.sqrt(32 / span.span)
+            if (errors[0] > algorithm_tolerance
                     or errors[1] > TRUE_DELTA_DATA / span.span + TRUE_DELTA_RELATIVE * abs(delta)
                     or errors[2] > AMP_TOLERANCE):
                 raise GenerationError(f"freq_offset: delta {result.delta} for true {delta} (algorithm "
                                       f"{algorithm:.0f}), amp {result.amp} for {ideal:.1f}")
             worst = [max(a, b) for a, b in zip(worst, errors)]
         builder.lines.append(f"delta within {worst[0]:.0f} of the floating-point estimator "
-                             f"(limit {ALGORITHM_DELTA_TOLERANCE}) and within {worst[1]:.0f} of P*f*65536 "
+                             f"(limit {ALGORITHM_DELTA_TOLERANCE * math.sqrt(32 / span.span):.0f}) and within {worst[1]:.0f} of P*f*65536 "
                              f"(limit {TRUE_DELTA_DATA}/P + {TRUE_DELTA_RELATIVE:.0%} of the offset); "
                              f"amp within {worst[2]:.1%} of the ideal value (limit {AMP_TOLERANCE:.0%})")
     builder.checks.append(check)

@@ -3,7 +3,7 @@
 package acq_pkg;
 
   // Correlator span in symbols
-  localparam int CORR_SPAN = 32;
+  localparam int CORR_SPAN = 24;
 
   // Ceiling of the base-two logarithm
   function automatic int ceil_log2(input int value);
