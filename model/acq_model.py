@@ -36,6 +36,7 @@ BEAT_STATUS = 3
 EVENT_NCR = 1
 EVENT_RESET = 2
 EVENT_READY = 3
+EVENT_TEST = 4
 EVENT_END = 255
 
 
@@ -608,7 +609,10 @@ class Burst:
     close_position: int = None
     close_drops: int = 0
     dropped: str = ""
+    drop_cycle: int = None
+    drop_beat: int = None
     cleared: bool = False
+    cut: int = None
     peak: Peak = None
     result: Estimate = None
     symbols: list = None
@@ -643,6 +647,8 @@ class Slice:
         self.config_marks = []
         self.resets = []
         self.releases = []
+        self.test_changes = []
+        self.cuts = []
         self.logs = {timing.name: {} for timing in timings}
         self.epoch = 0
         self.clear()
@@ -681,9 +687,11 @@ class Slice:
     # Main loop
 
     def run(self):
-        levels = {EVENT_NCR: 0, EVENT_RESET: 0, EVENT_READY: 0}
+        levels = {EVENT_NCR: 0, EVENT_RESET: 0, EVENT_READY: 0, EVENT_TEST: 0}
         event_position = 0
         self.ncr_history = ncr_history = []
+        self.ready_history = ready_history = []
+        previous_test = 0
         steps_due = set()
         stage1 = stage2 = 0
         reset_a = reset_b = 0
@@ -702,7 +710,12 @@ class Slice:
             reset_level = levels[EVENT_RESET]
             ncr_level = levels[EVENT_NCR]
             ready_level = levels[EVENT_READY]
+            test_level = levels[EVENT_TEST]
             ncr_history.append(ncr_level)
+            ready_history.append(ready_level)
+            if test_level != previous_test:
+                self.test_changes.append(cycle)
+            previous_test = test_level
 
             # take the offered beat
             accepted = None
@@ -711,10 +724,13 @@ class Slice:
                 self.accepted[beat_position] = cycle
                 beat_position += 1
 
-            # advance the reset pipeline
+            # advance the reset pipeline; test_mode passes rst_n around the synchronizer
             if not reset_level:
                 stage1 = stage2 = 0
-            synchronized = stage2 if reset_level else 0
+            if test_level:
+                synchronized = reset_level
+            else:
+                synchronized = stage2 if reset_level else 0
             resetting = not reset_b
             stage1, stage2 = (1, stage1) if reset_level else (0, 0)
             reset_a, reset_b, tready = synchronized, reset_a, reset_a & reset_b
@@ -757,26 +773,47 @@ class Slice:
     # Reset
 
     def begin_reset(self, cycle):
-        # refuse a reset that would cut a burst or status beat half way through the output
+        # refuse a reset that would cut a burst or status beat half way through the output, unless the
+        # beats that left before it are known exactly
         self.resets.append(cycle)
+        cut = {}
         for shadow in self.shadows:
             for job in shadow.jobs.values():
                 complete = job.done_cycle is not None
                 untouched = job.produced == 0 and (job.burst.close_cycle is None
                                                    or job.burst.close_cycle > cycle - 40)
-                if not (complete or untouched):
-                    self.problem(cycle, f"reset meets burst {job.burst.ident} in {job.state} "
-                                        f"({shadow.timing.name} timing)")
+                if complete or untouched:
+                    continue
+                if self.drained_exactly(job, cycle):
+                    cut.setdefault(job.burst.ident, []).append(job.transferred)
+                    continue
+                self.problem(cycle, f"reset meets burst {job.burst.ident} in {job.state} "
+                                    f"({shadow.timing.name} timing)")
             if shadow.status_requests or shadow.status_out != shadow.status_built:
                 self.problem(cycle, f"reset meets a status beat ({shadow.timing.name} timing)")
+        for ident, counts in cut.items():
+            if len(counts) != len(self.shadows) or len(set(counts)) > 1:
+                self.problem(cycle, f"reset cuts burst {ident} after {counts} beats, which depends on timing")
+                continue
+            self.bursts[ident].cut = counts[0]
+            self.cuts.append((cycle, ident))
         for burst in self.bursts:
-            if not burst.dropped and (burst.epoch == self.epoch) and not self.complete_before_reset(burst):
+            if (not burst.dropped and burst.cut is None and burst.epoch == self.epoch
+                    and not self.complete_before_reset(burst)):
                 burst.cleared = True
         for request in self.statuses:
             if request.data is None and len(request.snapshots) < len(self.timings):
                 request.data = "cleared"
         self.epoch += 1
         self.clear()
+
+    def drained_exactly(self, job, cycle):
+        # Every cycle with m_axis_tready high since the burst closed moved one of its own beats, so no
+        # faster or slower datapath could have moved a different number.
+        close = job.burst.close_cycle
+        if close is None or job.transferred == 0:
+            return False
+        return sum(self.ready_history[close:cycle]) == job.transferred
 
     def complete_before_reset(self, burst):
         return all(log.get(burst.ident) is not None and log[burst.ident].done_cycle is not None
@@ -942,6 +979,8 @@ class Slice:
         if self.agree(cycle, decisions, f"write guard on carrier {carrier} word {written}"):
             newest = live[-1]
             newest.dropped = "write guard"
+            newest.drop_cycle = cycle
+            newest.drop_beat = beat.index
             self.count_drop(carrier)
             for shadow in self.shadows:
                 text = shadow.remove(newest)
@@ -1011,6 +1050,15 @@ class Slice:
             for step in self.step_cycles:
                 if reset_cycle - MARGIN <= step["cycle"] <= reset_cycle + MARGIN:
                     self.problem(reset_cycle, "reset lies close to a counter step")
+        # A test_mode change while the synchronizer releases would pulse the internal reset.
+        for change in self.test_changes:
+            for edge in self.resets + self.releases:
+                if abs(change - edge) <= MARGIN:
+                    self.problem(change, "test_mode changes close to a reset edge")
+        # The pin register may still move a beat at the first two edges of a reset.
+        for reset_cycle, ident in self.cuts:
+            if any(self.ready_history[reset_cycle:reset_cycle + 3]):
+                self.problem(reset_cycle, f"m_axis_tready is high while the reset cuts burst {ident}")
         for burst in self.bursts:
             if burst.dropped or burst.cleared:
                 continue
@@ -1047,7 +1095,10 @@ class Slice:
                 self.problem(self.end_cycle, f"status beat {request.identifier} never built")
 
     def delivered(self):
-        return [burst for burst in self.bursts if not burst.dropped and not burst.cleared]
+        return [burst for burst in self.bursts if not burst.dropped and not burst.cleared and burst.cut is None]
+
+    def partial(self):
+        return [burst for burst in self.bursts if burst.cut is not None]
 
     def status_beats(self):
         return [OutBeat(0, BEAT_STATUS, 1, request.data) for request in self.statuses

@@ -41,6 +41,9 @@ AMP_TOLERANCE = 0.06
 QUIET_SIDELOBE = 0.22
 # Word of the 128-symbol holder by which more than 100 of its beats are waiting behind a low m_axis_tready
 HOLDER_STALL_WORD = 34
+# Beats let out one at a time before a reset cuts a burst, and a plan tick that is late after any reset
+DRAIN_PULSES = 3
+STALE_TICK = 0xF0000000
 
 
 class GenerationError(Exception):
@@ -158,6 +161,7 @@ class Builder:
         self.forced = {}
         self.ready_events = [(0, 1)]
         self.reset_events = [(0, 0), (release, 1)]
+        self.test_events = []
         self.zone_used = {}
         self.epoch = 0
         self.release_ticks = [self.first_counting_tick(release)]
@@ -325,6 +329,21 @@ class Builder:
         self.forced[(carrier, index)] = (target, "edge")
         return index
 
+    def force_pair(self, carrier, index):
+        """Presents a carrier's beat and its next one in consecutive cycles, away from the configuration zones."""
+        cycle = round(self.beat_cycle(carrier, index))
+        k = self.tick_at(cycle)
+        while self.rising(k) > cycle:
+            k -= 1
+        if ZONE_FIRST - 2 <= cycle - self.rising(k) <= ZONE_LAST + 1:
+            cycle = self.rising(k) + ZONE_LAST + 2
+        self.forced[(carrier, index)] = (cycle, "pair")
+        self.forced[(carrier, index + 1)] = (cycle + 1, "pair")
+        return cycle
+
+    def close_time_at(self, carrier, k):
+        return self.word_time_at(carrier, k, self.span.window_words - 1)
+
     # Output ready and reset
 
     def ready_low(self, start, end):
@@ -340,8 +359,14 @@ class Builder:
             self.ready_events.append((min(cycle, end), 1))
             cycle += self.rng.randint(*high)
 
-    def reset(self, fall, rise):
+    def ready_pulse(self, cycle):
+        self.ready_events += [(round(cycle), 1), (round(cycle) + 1, 0)]
+
+    def reset(self, fall, rise, test_mode=False):
         self.reset_events += [(fall, 0), (rise, 1)]
+        if test_mode:
+            # hold test_mode well clear of both reset edges
+            self.test_events += [(fall - 2 * model.MARGIN, 1), (rise + 3 * model.MARGIN, 0)]
         self.epoch += 1
         self.release_ticks.append(self.first_counting_tick(rise))
         self.anchors.append((self.release_ticks[-1], 1, len(self.anchors)))
@@ -419,6 +444,7 @@ class Builder:
             events += [(self.rising(k), model.EVENT_NCR, 1), (self.falling(k), model.EVENT_NCR, 0)]
             k += 1
         events += [(cycle, model.EVENT_RESET, value) for cycle, value in self.reset_events]
+        events += [(cycle, model.EVENT_TEST, value) for cycle, value in self.test_events]
         levels = {}
         for cycle, value in self.ready_events:
             levels[cycle] = value
@@ -454,11 +480,11 @@ class Builder:
             if burst is None:
                 raise GenerationError(f"{self.name}: no window for carrier {design.carrier} tick {design.tick:#x}")
             design.burst = burst
-            outcome = "cleared" if burst.cleared else burst.dropped or "delivered"
+            outcome = "cleared" if burst.cleared else burst.dropped or ("cut" if burst.cut is not None else "delivered")
             if outcome != design.outcome:
                 raise GenerationError(f"{self.name}: burst on carrier {design.carrier} tick {design.tick:#x} "
                                       f"was {outcome}, designed {design.outcome}")
-            if outcome != "delivered":
+            if outcome not in ("delivered", "cut"):
                 continue
             if burst.set_index != design.set_index:
                 raise GenerationError(f"{self.name}: burst {burst.ident} bound to set {burst.set_index}")
@@ -476,6 +502,7 @@ class Builder:
 
     def expected(self):
         units = [(burst.close_cycle, burst.beats) for burst in self.run.delivered()]
+        units += [(burst.close_cycle, burst.beats[:burst.cut]) for burst in self.run.partial()]
         units += [(request.cycle, [beat]) for request, beat in zip(
             [r for r in self.run.statuses if isinstance(r.data, int)], self.run.status_beats())]
         beats = []
@@ -544,7 +571,31 @@ def latency(builder):
         probes.append(design)
         free = builder.end_time(design) + 450
         k = builder.tick_at(free - builder.close_time(design) + builder.rising(k)) + 1
-    builder.finish(probes, tail=300)
+
+    # open a second window on one carrier while its first burst is in flight, so that it takes the
+    # carrier's other record, and read it with no other burst in flight
+    first = builder.burst(5, k, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3))
+    k_second = k + 1
+    while builder.first_beat_at(5, k_second) < builder.first_beat_at(5, k) + 3:
+        k_second += 1
+    second = builder.burst(5, k_second, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3))
+    builder.finish(probes + [first, second], tail=300)
+
+    def check_alone(run):
+        for log in run.logs.values():
+            older = log[first.burst.ident]
+            newer = log[second.burst.ident]
+            if not second.burst.open_cycle < older.retire_cycle <= newer.pass_one_cycle:
+                raise GenerationError("latency: the second window on carrier 5 did not open beside the first")
+            for other in run.bursts:
+                job = log.get(other.ident)
+                if other in (first.burst, second.burst) or other.dropped or job is None:
+                    continue
+                if other.close_cycle <= newer.retire_cycle and job.retire_cycle >= newer.pass_one_cycle:
+                    raise GenerationError(f"latency: burst {other.ident} is in flight beside carrier 5's second burst")
+        builder.lines.append(f"carrier 5 window at tick {second.tick:#x} opens beside the one at {first.tick:#x} "
+                             f"and is read with no other burst in flight")
+    builder.checks.append(check_alone)
 
     def check(run):
         worst = 0
@@ -640,6 +691,30 @@ def reset(builder):
     acquired = builder.burst(5, k + 5 + 9, 64, lateness=21, choice=2, send=False)
     if acquired.tick != reload + 9:
         raise GenerationError("reset: counter prediction disagrees with the reload")
+
+    # hold a burst's beats behind m_axis_tready and let three leave one at a time
+    drained = builder.burst(9, builder.tick_at(builder.end_time(acquired) + 600), 64, lateness=13, choice=1,
+                            outcome="cut")
+    pulses = [round(builder.end_time(drained)) + 300 + 60 * i for i in range(DRAIN_PULSES)]
+    for cycle in pulses:
+        builder.ready_pulse(cycle)
+
+    # reset with the next beat waiting on m_axis, and release it in test mode
+    drain_tick = builder.tick_at(pulses[-1] + 60)
+    drain_fall = builder.rising(drain_tick) + 20
+    k = drain_tick
+    while builder.falling(k) + 8 < drain_fall + 40:
+        k += 1
+    drain_rise = builder.falling(k) + 8
+    builder.ready_low(builder.close_time(drained) - 100, drain_fall + 2 * model.MARGIN)
+    builder.reset(drain_fall, drain_rise, test_mode=True)
+    for offset in (0, 1):
+        builder.config.append(model.Beat(drain_fall + offset, CONFIG_USER, 1, late_status | builder.junk(32, 128),
+                                         tag="reset"))
+    stale = model.header_data(model.PLAN) | model.plan_fields(10, 64, STALE_TICK) | builder.junk(96, 128)
+    held = model.Beat(drain_fall + 2, CONFIG_USER, 1, stale, tag="reset")
+    builder.config.append(held)
+    builder.stream_end = drain_rise + 300
     builder.finish([acquired])
 
     def check(run):
@@ -648,12 +723,30 @@ def reset(builder):
             raise GenerationError(f"reset: first beat after release accepted at {run.accepted[position]}, "
                                   f"not {rise + 5}")
         discarded = [i for i, flag in enumerate(run.discarded) if flag]
-        cycles = [run.accepted[i] for i in discarded]
+        cycles = [run.accepted[i] for i in discarded if run.accepted[i] < drain_fall]
         if cycles != [fall, fall + 1]:
             raise GenerationError(f"reset: discarded beats at {cycles}, expected {[fall, fall + 1]}")
         builder.lines.append(f"rst_n falls before edge {fall}, rises before edge {rise}; beats at {fall} and "
                              f"{fall + 1} discarded, held beat accepted at {rise + 5}")
     builder.checks.append(check)
+
+    def check_drain(run):
+        if drained.burst.cut != DRAIN_PULSES:
+            raise GenerationError(f"reset: {drained.burst.cut} beats of the drained burst left, not {DRAIN_PULSES}")
+        position = next(i for i, beat in enumerate(builder.beats) if beat is held)
+        if run.accepted[position] != drain_rise + 3:
+            raise GenerationError(f"reset: first beat after the test-mode release accepted at "
+                                  f"{run.accepted[position]}, not {drain_rise + 3}")
+        cycles = [run.accepted[i] for i, flag in enumerate(run.discarded) if flag and run.accepted[i] >= drain_fall]
+        if cycles != [drain_fall, drain_fall + 1]:
+            raise GenerationError(f"reset: discarded beats at {cycles}, expected {[drain_fall, drain_fall + 1]}")
+        status = run.statuses[-1].data
+        if (status & 0xFFF, (status >> 12) & 0xFFF) != (0, 1):
+            raise GenerationError(f"reset: status after the test-mode reset is {status:#x}")
+        builder.lines.append(f"burst on tick {drained.tick:#x} cut after {DRAIN_PULSES} beats by the reset before edge "
+                             f"{drain_fall}; test-mode release before edge {drain_rise}, held beat accepted at "
+                             f"{drain_rise + 3}")
+    builder.checks.append(check_drain)
 
 
 def config_errors(builder):
@@ -699,12 +792,23 @@ def config_errors(builder):
     k = builder.tick_at(builder.end_time(after) + 900)
     builder.load(k, (builder.counter(k) + 5000) & 0xFFFFFFFF)
     final = builder.status(k + 4)
-    builder.stream_end = final + 400
+
+    # refuse an entry for the current tick at once, so that two good entries sent right behind it both fit
+    # in the carrier's queue
+    k = builder.tick_at(final) + 6
+    now = builder.counter(k)
+    near = builder.burst(4, k + 4, p, lateness=builder.rng.randrange(LATE_MAX + 1), choice=1, send=False)
+    later = builder.burst(4, k + 64, p, lateness=builder.rng.randrange(LATE_MAX + 1), choice=2, send=False)
+    builder.send(k, [(builder.plan_data(4, now, 64), 1), (builder.plan_data(4, near.tick, p), 1),
+                     (builder.plan_data(4, later.tick, p), 1)])
+    builder.plans[4] += [(k, near.tick_index), (k, later.tick_index)]
+    closing = builder.status(builder.tick_at(builder.end_time(later) + 900))
+    builder.stream_end = closing + 400
 
     def check(run):
         values = [request.data for request in run.statuses]
         counts = [(v & 0xFFF, (v >> 12) & 0xFFF, (v >> 24) & 0xFFF, (v >> 36) & 0xFFF) for v in values]
-        wanted = [(7, 0, 0, 0), (7, 3, 0, 0), (8, 3, 1, 0), (9, 6, 1, 0)]
+        wanted = [(7, 0, 0, 0), (7, 3, 0, 0), (8, 3, 1, 0), (9, 6, 1, 0), (9, 7, 1, 0)]
         if counts != wanted:
             raise GenerationError(f"config_errors: status counts {counts}, designed {wanted}")
         if after.burst.set_index != 0 or held.burst.set_index != 1:
@@ -720,9 +824,37 @@ def backpressure(builder):
     builder.load(2, 0x00030000)
     builder.coef(3, make_set("A", PULSE, span))
 
-    # stall the datapath on a burst that the output FIFO cannot hold
-    holder = builder.burst(1, 8, 128, lateness=7, choice=0)
+    # carrier 7's first burst, out before the stall
+    first_seven = builder.burst(7, 8, span.span, lateness=9, choice=1)
+
+    # stall the datapath on a burst that the output FIFO cannot hold, once carrier 7's first burst is out
+    k = first_seven.tick_index + 1
+    while builder.close_time_at(1, k) - 150 < builder.close_time(first_seven) + 600:
+        k += 1
+    holder = builder.burst(1, k, 128, lateness=7, choice=0)
     hold_start = round(builder.close_time(holder) - 150)
+
+    # plan the holder's burst again one beat later: its pass one cannot start before the holder ends, so no
+    # pass one queued behind it runs in the stall
+    k = holder.tick_index + 1
+    while builder.first_beat_at(1, k) < builder.first_beat_at(1, holder.tick_index) + 1:
+        k += 1
+    blocker = builder.burst(1, k, span.span, s_pre=holder.s_pre, amplitude=0.0)
+
+    # open carrier 7's second window while its first burst is in flight, so that it takes the other record,
+    # and close it behind the blocker
+    k = blocker.tick_index
+    while builder.close_time_at(7, k) < builder.close_time(blocker) + 200:
+        k += 1
+    second_seven = builder.burst(7, k, model.MAX_LENGTH, lateness=5, choice=0)
+    start_seven = builder.first_beat_at(7, k) - builder.first_beat_at(7, first_seven.tick_index)
+
+    # fill carrier 5's other record too, starting two words further into its region than carrier 7's
+    first_five = builder.burst(5, 8, span.span, lateness=14, choice=0)
+    k = 9
+    while builder.first_beat_at(5, k) - builder.first_beat_at(5, 8) < start_seven + 2:
+        k += 1
+    second_five = builder.burst(5, k, span.span, lateness=2, choice=1)
 
     # overrun carrier 0 while its oldest burst cannot start
     k = holder.tick_index
@@ -736,10 +868,21 @@ def backpressure(builder):
     extra = builder.burst(0, builder.tick_at(builder.close_time(victim) + 4 * BEAT), span.span, amplitude=0.0,
                           outcome="two in flight")
     hold_end = round(builder.word_time(victim, model.REGION_WORDS - words) + 3 * BEAT)
+
+    # present the beat that the guard refuses and the carrier's next beat in consecutive cycles
+    refused = builder.first_beat_at(0, victim.tick_index) + model.REGION_WORDS - words
+    builder.force_pair(0, refused)
+
+    # overrun carrier 7 while its oldest burst sits in the second record
+    k = builder.next_tick(second_seven)
+    while builder.first_beat_at(7, k) < builder.first_beat_at(7, second_seven.tick_index) + words:
+        k += 1
+    overrun = builder.burst(7, k, model.MAX_LENGTH, lateness=0, choice=1, outcome="write guard")
+    hold_end = max(hold_end, round(builder.word_time(overrun, model.REGION_WORDS - words) + 3 * BEAT))
     builder.ready_low(hold_start, hold_end)
 
     # random back-pressure while the backlog drains and new bursts arrive
-    k = builder.tick_at(hold_end + 1000)
+    k = builder.tick_at(hold_end + 1600)
     report = builder.burst(0, k, span.span, lateness=11, choice=1)
     others = [builder.burst(carrier, k + 1 + carrier % 3, span.span + 16 * (carrier % 2),
                             lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3)) for carrier in (2, 3, 4, 5)]
@@ -755,6 +898,29 @@ def backpressure(builder):
                              f"(two in flight), window on tick {victim.tick:#x} dropped by the write guard "
                              f"after its close; descriptor of tick {report.tick:#x} reports 2 drops")
     builder.checks.append(check)
+
+    def check_records(run):
+        if victim.burst.drop_beat != refused:
+            raise GenerationError(f"backpressure: the guard refused beat {victim.burst.drop_beat}, not the paired "
+                                  f"beat {refused}")
+        overrun_beat = overrun.burst.first_beat + model.REGION_WORDS - words
+        if overrun.burst.close_cycle is None or overrun.burst.drop_beat != overrun_beat:
+            raise GenerationError(f"backpressure: carrier 7 overrun refused at beat {overrun.burst.drop_beat}")
+        starts = (second_seven.burst.start, second_five.burst.start)
+        if starts != (start_seven, start_seven + 2):
+            raise GenerationError(f"backpressure: second records start at words {starts}")
+        for log in run.logs.values():
+            for older, newer in ((first_seven, second_seven), (first_five, second_five)):
+                if not newer.burst.open_cycle < log[older.burst.ident].retire_cycle:
+                    raise GenerationError(f"backpressure: carrier {newer.carrier}'s second window opened alone")
+            if not log[first_seven.burst.ident].retire_cycle < overrun.burst.open_cycle:
+                raise GenerationError("backpressure: carrier 7's overrun window opened beside two bursts")
+            if log[second_seven.burst.ident].pass_one_cycle < overrun.burst.drop_cycle:
+                raise GenerationError("backpressure: carrier 7's oldest burst started before the overrun")
+        builder.lines.append(f"carrier 7's oldest burst in its second record (start word {start_seven}, carrier 5's "
+                             f"second record at {start_seven + 2}); window on tick {overrun.tick:#x} dropped by the "
+                             f"guard; refused beat {refused} of carrier 0 and the next one in consecutive cycles")
+    builder.checks.append(check_records)
 
 
 def short_bursts(builder):

@@ -202,6 +202,42 @@ def test_reset_acceptance():
     assert run.statuses[0].data >> 48 == 0 and run.statuses[1].data >> 48 == 0
 
 
+def test_test_mode_release():
+    status = model.header_data(model.STATUS)
+    beats = [config(25, status), config(200, status), config(201, status), config(202, status)]
+    events = base_events() + [(190, model.EVENT_TEST, 1), (200, model.EVENT_RESET, 0), (240, model.EVENT_RESET, 1),
+                              (252, model.EVENT_TEST, 0)]
+    run = control_run(beats, events, 600)
+    assert run.accepted == [25, 200, 201, 243], run.accepted
+    assert run.discarded == [False, True, True, False] and not run.problems, run.problems
+    events = base_events() + [(190, model.EVENT_TEST, 1), (200, model.EVENT_RESET, 0), (240, model.EVENT_RESET, 1),
+                              (242, model.EVENT_TEST, 0)]
+    run = control_run(beats, events, 600)
+    assert any("test_mode changes close to a reset edge" in text for text in run.problems), run.problems
+
+
+def drained_run(pulses, end=1200):
+    plan = model.header_data(model.PLAN) | model.plan_fields(3, 32, 3)
+    beats = [config(30, plan)] + [model.Beat(150 + 4 * n, 3, 0, 0, 3, n) for n in range(20)]
+    events = base_events() + [(150, model.EVENT_READY, 0), (800, model.EVENT_RESET, 0),
+                              (840, model.EVENT_RESET, 1)]
+    for cycle in pulses:
+        events += [(cycle, model.EVENT_READY, 1), (cycle + 1, model.EVENT_READY, 0)]
+    return control_run(beats, events, end)
+
+
+def test_reset_cuts_output():
+    run = drained_run([600, 660])
+    assert not run.problems, run.problems
+    burst = run.bursts[0]
+    assert burst.cut == 2 and not burst.cleared and run.partial() == [burst] and not run.delivered()
+    assert len(burst.beats) == 34 and burst.beats[0].user == model.BEAT_DESCRIPTOR
+    run = drained_run([600, 801])
+    assert any("m_axis_tready is high while the reset cuts" in text for text in run.problems), run.problems
+    run = drained_run([210, 600])
+    assert any("reset meets burst 0" in text for text in run.problems), run.problems
+
+
 def test_window_boundary():
     plan = model.header_data(model.PLAN) | model.plan_fields(3, 32, 3)
     beats = [config(30, plan), model.Beat(139, 3, 0, 0, 3, 0, "edge"), model.Beat(140, 3, 0, 0, 3, 1, "edge")]
@@ -230,7 +266,8 @@ def test_config_errors():
 
 TESTS = [test_span_constants, test_tables, test_cordic_quadrants, test_delta_wrap, test_amp_square_root,
          test_zero_input, test_clean_burst_peak, test_known_answer, test_other_spans, test_line_formats,
-         test_comparison_detects_corruption, test_reset_acceptance, test_window_boundary, test_config_errors]
+         test_comparison_detects_corruption, test_reset_acceptance, test_test_mode_release, test_reset_cuts_output,
+         test_window_boundary, test_config_errors]
 
 
 def main():

@@ -19,6 +19,7 @@ module lisboa_acq_tb;
   localparam int KIND_NCR = 1;
   localparam int KIND_RESET = 2;
   localparam int KIND_READY = 3;
+  localparam int KIND_TEST = 4;
   localparam int KIND_END = 255;
 
   // Output streams
@@ -38,6 +39,12 @@ module lisboa_acq_tb;
   // first clock edge, one edge later than after a later fall of rst_n.
   localparam int FIRST_READY_CYCLE = 4;
   localparam int FIRST_OUTPUT_CYCLE = 5;
+
+  // Edges from the release of rst_n to s_axis_tready high: two synchronizer flops and the reset
+  // pipeline, or the pipeline alone when test_mode bypasses the synchronizer
+  localparam int RELEASE_EDGES = 4;
+  localparam int TEST_RELEASE_EDGES = 2;
+  localparam int TEST_MODE_GUARD = 4;
 
   // Ports
   logic clk;
@@ -109,6 +116,7 @@ module lisboa_acq_tb;
   // Reset pulses
   int pulse_fall [MAX_PULSES];
   int pulse_rise [MAX_PULSES];
+  int pulse_release [MAX_PULSES];
   int pulse_count;
 
   // Latency probes
@@ -201,7 +209,7 @@ module lisboa_acq_tb;
   // Reset windows seen at the ports
   function automatic bit ready_low_expected(int cycle);
     for (int i = 0; i < pulse_count; i++) begin
-      if (cycle >= pulse_fall[i] + 2 && cycle <= pulse_rise[i] + 4) begin
+      if (cycle >= pulse_fall[i] + 2 && cycle <= pulse_rise[i] + pulse_release[i]) begin
         return 1'b1;
       end
     end
@@ -210,7 +218,7 @@ module lisboa_acq_tb;
 
   function automatic bit output_blocked(int cycle);
     for (int i = 0; i < pulse_count; i++) begin
-      if (cycle >= pulse_fall[i] + 3 && cycle <= pulse_rise[i] + 4) begin
+      if (cycle >= pulse_fall[i] + 3 && cycle <= pulse_rise[i] + pulse_release[i]) begin
         return 1'b1;
       end
     end
@@ -219,7 +227,7 @@ module lisboa_acq_tb;
 
   function automatic bit first_after_release(int cycle);
     for (int i = 0; i < pulse_count; i++) begin
-      if (pulse_rise[i] != NEVER && cycle == pulse_rise[i] + 5) begin
+      if (pulse_rise[i] != NEVER && cycle == pulse_rise[i] + pulse_release[i] + 1) begin
         return 1'b1;
       end
     end
@@ -241,7 +249,9 @@ module lisboa_acq_tb;
   task automatic load_vectors();
     string directory;
     bit level;
+    bit test_level;
     int cycle;
+    int test_cycle;
     int kind;
     int stream;
     int position;
@@ -308,11 +318,13 @@ module lisboa_acq_tb;
     pulse_count = 1;
     pulse_fall[0] = 0;
     pulse_rise[0] = NEVER;
+    pulse_release[0] = RELEASE_EDGES;
     for (int i = 0; i < event_count; i++) begin
       cycle = int'(event_memory[i][63:32]);
       kind = int'(event_memory[i][31:24]);
       if ($isunknown(event_memory[i]) || event_memory[i][23:1] != 0 || cycle < 0 ||
-          !(kind == KIND_NCR || kind == KIND_RESET || kind == KIND_READY || kind == KIND_END)) begin
+          !(kind == KIND_NCR || kind == KIND_RESET || kind == KIND_READY || kind == KIND_TEST ||
+            kind == KIND_END)) begin
         fail(0, $sformatf("events.hex entry %0d is malformed", i + 1));
         return;
       end
@@ -331,6 +343,7 @@ module lisboa_acq_tb;
           end
           pulse_fall[pulse_count] = cycle;
           pulse_rise[pulse_count] = NEVER;
+          pulse_release[pulse_count] = RELEASE_EDGES;
           pulse_count++;
         end
         if (!level && event_memory[i][0]) begin
@@ -342,6 +355,36 @@ module lisboa_acq_tb;
     if (end_cycle < 0) begin
       fail(0, "events.hex has no end event");
       return;
+    end
+
+    // Check test_mode changes
+    // A change of test_mode near a reset edge would pulse the internal reset, so the vectors keep clear of it.
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_memory[i][31:24]) != KIND_TEST || int'(event_memory[i][63:32]) >= end_cycle) begin
+        continue;
+      end
+      test_cycle = int'(event_memory[i][63:32]);
+      for (int j = 0; j < pulse_count; j++) begin
+        if ((j > 0 && test_cycle >= pulse_fall[j] - TEST_MODE_GUARD &&
+             test_cycle <= pulse_fall[j] + TEST_MODE_GUARD) ||
+            (pulse_rise[j] != NEVER && test_cycle >= pulse_rise[j] - TEST_MODE_GUARD &&
+             test_cycle <= pulse_rise[j] + TEST_MODE_GUARD)) begin
+          fail(0, $sformatf("events.hex entry %0d changes test_mode within %0d cycles of a reset edge", i + 1,
+                            TEST_MODE_GUARD));
+          return;
+        end
+      end
+    end
+
+    // Find the test_mode level at each release
+    for (int j = 0; j < pulse_count; j++) begin
+      test_level = 1'b0;
+      for (int i = 0; i < event_count; i++) begin
+        if (int'(event_memory[i][31:24]) == KIND_TEST && int'(event_memory[i][63:32]) <= pulse_rise[j]) begin
+          test_level = event_memory[i][0];
+        end
+      end
+      pulse_release[j] = test_level ? TEST_RELEASE_EDGES : RELEASE_EDGES;
     end
     if (end_cycle > MAX_END_CYCLE) begin
       fail(0, $sformatf("end event at cycle %0d is past the bench's limit", end_cycle));
@@ -406,6 +449,7 @@ module lisboa_acq_tb;
         KIND_NCR: ncr_ref = event_memory[event_index][0];
         KIND_RESET: rst_n = event_memory[event_index][0];
         KIND_READY: m_axis_tready = event_memory[event_index][0];
+        KIND_TEST: test_mode = event_memory[event_index][0];
         default: ;
       endcase
       event_index++;
