@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG := signoff/lisboa_acq.toml
 export DESIGN_JSON FLOW_DIR FLOW_HOME
 
@@ -24,8 +25,8 @@ PDN_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(FLOW_DIR)/4_1_global_place.odb $(FLOW_COMMON) $(FUNC_SDC) flow/place.tcl
 
-.PHONY: all synth floorplan pdn global-place place image ci-flow check-floorplan check-floorplan-bad \
-  bumps ci clean-flow FORCE
+.PHONY: all synth floorplan pdn global-place place image ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
+  bumps bumps-check ci clean-flow FORCE
 
 all: place
 
@@ -33,7 +34,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 global-place: $(FLOW_DIR)/4_1_global_place.odb
-place: $(FLOW_DIR)/4_2_place.odb
+place: $(FLOW_DIR)/4_2_place.odb $(FLOW_DIR)/4_2_place.rpt
 
 # Stage stamps hold the checksums of a stage's inputs. A stamp is rewritten only when the
 # checksums change, so a stage reruns when the content of its inputs changes, not their dates.
@@ -84,12 +85,19 @@ $(FLOW_DIR)/4_2_place.sum: $(PLACE_INPUTS) FORCE
 $(FLOW_DIR)/4_2_place.odb: $(FLOW_DIR)/4_2_place.sum
 	$(call openroad_stage,place)
 
+# Timing by unit, threshold voltages, scan flops and clock gates of the placed design
+$(FLOW_DIR)/4_2_place.rpt: $(FLOW_DIR)/4_2_place.odb flow/report_timing.tcl
+	@echo "report: running, log in $(FLOW_DIR)/logs/report_timing.log"
+	@REPORT_DATABASE=4_2_place.odb $(OPENROAD) flow/report_timing.tcl > $(FLOW_DIR)/logs/report_timing.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/report_timing.log; echo "report: failed"; exit 1; }
+	@cat $@
+
 # Layout picture of the placed design
 image: $(FLOW_DIR)/4_2_place.png
 
 $(FLOW_DIR)/4_2_place.png: $(FLOW_DIR)/4_2_place.odb flow/image.tcl flow/image.py
 	IMAGE_DATABASE=4_2_place.odb $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
-	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/4_2_place.def $@ >> $(FLOW_DIR)/logs/image.log 2>&1
+	$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/4_2_place.boxes $@ >> $(FLOW_DIR)/logs/image.log 2>&1
 	@echo "image: $@"
 
 # Flow through global placement, held to its constraints, macros and supplies in each mode
@@ -102,13 +110,23 @@ ci-flow: $(FLOW_DIR)/4_1_global_place.odb
 	  grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$$mode.log; \
 	done
 
+# The same checks must fail on constraints that name a missing port
+ci-flow-bad: $(FLOW_DIR)/4_1_global_place.odb
+	@echo "ci-flow-bad: checking tests/cases/floorplan_bad/unmatched.sdc"
+	@if CHECK_DATABASE=4_1_global_place.odb CHECK_MODE=func CHECK_SDC=tests/cases/floorplan_bad/unmatched.sdc \
+	    $(OPENROAD) flow/ci_checks.tcl > $(FLOW_DIR)/logs/ci_checks_bad.log 2>&1; then \
+	  grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_bad.log; echo "ci-flow-bad: the checks passed bad constraints"; exit 1; \
+	fi
+	@grep -E '^ci-flow: func constraints FAILED' $(FLOW_DIR)/logs/ci_checks_bad.log
+	@echo "ci-flow-bad: the checks failed as expected"
+
 # Floorplan and scan targets on the floorplan and the placed design
 CHECK_PLACED ?= 4_1_global_place.odb
 check-floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/$(CHECK_PLACED)
-	CHECK_STAGE=floorplan CHECK_DATABASE=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check)'
-	CHECK_STAGE=placed CHECK_DATABASE=$(FLOW_DIR)/$(CHECK_PLACED) $(OPENROAD) scripts/check_floorplan.tcl \
-	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check)'
+	@CHECK_STAGE=floorplan CHECK_DATABASE=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check|Error)'
+	@CHECK_STAGE=placed CHECK_DATABASE=$(FLOW_DIR)/$(CHECK_PLACED) $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | grep -E '^(PASS|FAIL|NOTE|floorplan check|Error)'
 
 # The same check must fail on a floorplan built with rotated SRAMs and moved detector pins
 BAD_DIR := $(FLOW_DIR)/floorplan_bad
@@ -129,9 +147,12 @@ check-floorplan-bad: $(FLOW_DIR)/1_synth.v
 	done
 	@echo "check-floorplan-bad: the check failed as expected"
 
-# Copy the bump feed points into the sign-off configuration
+# Copy the bump feed points into the sign-off configuration, or compare them, after the die changes
 bumps: $(FLOW_DIR)/3_pdn.odb
-	tclsh flow/bump_sources.tcl copy $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG)
+	@tclsh flow/bump_sources.tcl copy $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG)
+
+bumps-check: $(FLOW_DIR)/3_pdn.odb
+	@tclsh flow/bump_sources.tcl compare $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG)
 
 # Continuous integration: every step runs, and the last line counts them
 ci:
@@ -144,7 +165,6 @@ ci:
 	}; \
 	step signoff-ci $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci; \
 	step ci-flow $(MAKE) --no-print-directory ci-flow; \
-	step bumps-current tclsh flow/bump_sources.tcl compare $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG); \
 	step signoff-early $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_global_place.odb --out build/signoff-early; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad; \

@@ -43,8 +43,9 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set_output_delay {*}$outside -max 500 $detector_outputs
 set_output_delay {*}$outside -min 0 $detector_outputs
 
-# Scan chain ports, budgeted like the detector stream
-set_input_delay {*}$outside -max 500 [get_ports {scan_in*}]
+# Scan chain ports. Chains start on falling-edge flops, which leave scan_in half a period, so
+# the tester drives it from a register beside the pin.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

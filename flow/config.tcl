@@ -24,6 +24,9 @@ proc corner_libs {corner vt} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 
+# Sessions
+set flow_threads 8
+
 # Corners and threshold voltages
 set slow_corner SS
 set flow_vts {RVT LVT SLVT}
@@ -43,6 +46,9 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
 set tie_high_cell {TIEHIx1_ASAP7_75t_R H}
 set tie_low_cell {TIELOx1_ASAP7_75t_R L}
+
+# Inputs asynchronous to clk, bounded by set_max_delay alone
+set asynchronous_ports {ncr_ref rst_n}
 
 # Registers that stay plain flops: synchronizers, the reset synchronizer and the reset pipeline
 set unscanned_modules {acq_sync acq_reset_sync}
@@ -66,11 +72,15 @@ set channel_blockage_density 30
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Scan
+set scan_chains 16
+set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}
+
 # Pins: edge, layer and order of each group, south to north and west to east. Each chain's
 # scan_in and scan_out sit together, and clk takes the centre of the south edge.
 set south_pins {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  if {$chain == 8} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain == $scan_chains / 2} {
     lappend south_pins rst_n ncr_ref clk scan_en test_mode
   }
   lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -85,7 +95,6 @@ set pin_length 0.2
 # Routing layers
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set supply_layers {M8 M9}
 
 # Power grid
 set grid_rail_width 0.018
@@ -105,14 +114,10 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# Scan
-set scan_chains 16
-set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}
-
 # Placement
 set place_density 0.60
 set setup_margin_ps 0
-set flow_threads 8
+set repair_iterations 300
 
 # Settings of a test case, read over these
 if {[info exists ::env(FLOW_CONFIG_OVERLAY)]} {

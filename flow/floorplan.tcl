@@ -39,17 +39,23 @@ set core_width [expr {round($aspect_ratio * $core_height * $dbu / $site_dbu) * $
 
 # Take the row count nearest the target at which the SRAM pins fall on M4 tracks, with the
 # row flush at the top of the core. Both orientations flip the macro upside down.
-set m4 [[ord::get_db] getTech]
-set m4_layer [$m4 findLayer M4]
-set m4_pitch [$m4_layer getPitchY]
+set tech [[ord::get_db] getTech]
+set m4_pitch [[$tech findLayer M4] getPitchY]
 set m4_offset [expr {round(0.012 * $dbu)}]
 set pin_box [lindex [[lindex [[$sram findMTerm clk] getMPins] 0] getGeometry] 0]
 set pin_centre [expr {$macro_height - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set target_rows [expr {round($core_height / $row_height)}]
+set on_track 0
 foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
   set rows [expr {$target_rows + $step}]
   set sram_y [expr {$margin + $rows * $row_dbu - $macro_height}]
-  if {($sram_y + $pin_centre - $m4_offset) % $m4_pitch == 0} break
+  if {($sram_y + $pin_centre - $m4_offset) % $m4_pitch == 0} {
+    set on_track 1
+    break
+  }
+}
+if {!$on_track} {
+  error "floorplan: no row count near $target_rows puts the SRAM pins on M4 tracks"
 }
 set core_height [expr {$rows * $row_dbu}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -127,7 +133,7 @@ proc track {value offset pitch} {
 set pin_length [expr {round($pin_length * $dbu)}]
 set logic_top [expr {$sram_y - $halo}]
 foreach {edge layer_name patterns} $pin_groups {
-  set layer [$m4 findLayer $layer_name]
+  set layer [$tech findLayer $layer_name]
   set width [$layer getWidth]
   set names [port_names $patterns]
   set count [llength $names]

@@ -11,4 +11,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Connect the supplies of cells added since the grid
+global_connect
+
 write_db $flow_dir/4_1_global_place.odb

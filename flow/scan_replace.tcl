@@ -15,12 +15,9 @@ close $handle
 # the chains are stitched after global placement
 set swapped 0
 set kept 0
-set found {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set plain_name [string map {\\ {}} $name]
-  if {[dict exists $unscanned $plain_name]} {
-    dict set found $plain_name 1
+  if {[dict exists $unscanned [string map {\\ {}} $name]]} {
     incr kept
     continue
   }
@@ -42,7 +39,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops replaced by scan flops, $kept kept plain"
-
 if {$kept != [dict size $unscanned]} {
   error "scan: [dict size $unscanned] registers listed as unscanned, $kept found in the netlist"
 }

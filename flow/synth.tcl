@@ -50,7 +50,13 @@ synth -top $top -run fine: -noabc -extra-map $platform_dir/../common/lcu_kogge_s
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
-# Infer clock gates from register enables; scan stitching ties SE to scan_en later
+# Keep the stream pin registers on the ungated clock, so that both port groups see one clock
+# arrival: their enables go back into the data path before clock gating
+select -set pin_registers w:m_axis_* %ci2:+\[Q\] w:s_axis_* %co2:+\[D\] %u t:\$_*DFF* %i
+dffunmap -ce-only @pin_registers
+select -clear
+
+# Infer clock gates from register enables; the floorplan ties SE to scan_en
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # Map flops
