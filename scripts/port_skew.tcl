@@ -1,0 +1,143 @@
+# Port register clock skew
+
+source flow/config.tcl
+set database $::env(PORT_SKEW_DATABASE)
+set corner [expr {[info exists ::env(PORT_SKEW_CORNER)] ? $::env(PORT_SKEW_CORNER) : $slow_corner}]
+set limit_ps [expr {[info exists ::env(PORT_SKEW_LIMIT_PS)] ? $::env(PORT_SKEW_LIMIT_PS) : 30.0}]
+set_thread_count $flow_threads
+source $platform_dir/liberty_suppressions.tcl
+puts "port skew: $database at $corner, limit $limit_ps ps"
+
+# Read the database and one corner
+read_db $database
+foreach vt $flow_vts {
+  foreach lib [corner_libs $corner $vt] {
+    read_liberty $lib
+  }
+}
+read_liberty $macro_lib
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+}
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Delay one register's clock by a chain of buffers, in this session only, to see the check fail
+if {[info exists ::env(PORT_SKEW_DELAY)]} {
+  lassign $::env(PORT_SKEW_DELAY) register count
+  set clock_pin [[$block findInst $register] findITerm CLK]
+  set location [[$clock_pin getInst] getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_skew_delay_$index]
+    set delayed [odb::dbNet_create $block port_skew_delay_$index]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+  puts "port skew: $count buffers inserted in front of $register/CLK"
+}
+
+# Read the functional constraints with the clock propagated
+set ::clock_tree_built 1
+read_sdc constraints/lisboa_acq_func.sdc
+if {[info exists ::env(PORT_SKEW_SPEF)]} {
+  read_spef $::env(PORT_SKEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+
+# Clock arrival at a register in ps: midway between early and late, on its active edge
+proc arrival {inst} {
+  global half_period
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {[string match *DFFL* [[$inst getMaster] getName]] || [string match *SDFL* [[$inst getMaster] getName]]} {
+    set late [get_property $pin arrival_max_fall]
+    set early [get_property $pin arrival_min_fall]
+    return [expr {($late + $early) / 2.0 - $half_period}]
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  return [expr {($late + $early) / 2.0}]
+}
+
+# Collect every register, and those on paths from an input port or to an output port
+set registers {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+    dict set registers [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+set port_registers {}
+set port_groups {
+  s_axis {{s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast} {s_axis_tready}}
+  m_axis {{m_axis_tready} {m_axis_tvalid m_axis_tdata* m_axis_tid* m_axis_tuser* m_axis_tlast}}
+  scan {{scan_in*} {scan_out*}}
+}
+foreach {group patterns} $port_groups {
+  lassign $patterns inputs outputs
+  set pins [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  foreach pin $pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $name]} {
+      dict set port_registers $name [dict get $registers $name]
+      dict set group_registers $group $name [dict get $registers $name]
+    }
+  }
+}
+if {![dict size $port_registers]} {
+  puts "port skew: FAIL, no register found on a port path"
+  exit 1
+}
+
+# Mean arrivals
+proc mean_arrival {entries} {
+  set total 0.0
+  dict for {name inst} $entries {
+    set total [expr {$total + [arrival $inst]}]
+  }
+  return [expr {$total / [dict size $entries]}]
+}
+set port_mean [mean_arrival $port_registers]
+set all_mean [mean_arrival $registers]
+puts [format "port skew: %d registers on port paths, mean arrival %.1f ps" [dict size $port_registers] $port_mean]
+puts [format "port skew: %d registers in all, mean arrival %.1f ps" [dict size $registers] $all_mean]
+
+# Hold the pin registers of each port group to both means
+set failed 0
+foreach {group patterns} $port_groups {
+  if {![dict exists $group_registers $group]} {
+    puts "port skew: FAIL, no $group pin register found"
+    incr failed
+    continue
+  }
+  set times {}
+  dict for {name inst} [dict get $group_registers $group] {
+    lappend times [list [arrival $inst] $name]
+  }
+  set times [lsort -real -index 0 $times]
+  lassign [lindex $times 0] earliest earliest_name
+  lassign [lindex $times end] latest latest_name
+  puts [format "port skew: %d %s pin registers arrive from %.1f ps (%s) to %.1f ps (%s)" [llength $times] $group \
+    $earliest $earliest_name $latest $latest_name]
+  foreach {label mean} [list "port register mean" $port_mean "register mean" $all_mean] {
+    set offset [expr {max($mean - $earliest, $latest - $mean)}]
+    set verdict [expr {$offset <= $limit_ps ? "pass" : "FAIL"}]
+    puts [format "port skew: %s %s, %.1f ps from the %s" $group $verdict $offset $label]
+    if {$offset > $limit_ps} {
+      incr failed
+    }
+  }
+}
+
+if {$failed} {
+  puts "port skew: FAIL, $failed findings over $limit_ps ps at $corner"
+  exit 1
+}
+puts "port skew: PASS at $corner"
