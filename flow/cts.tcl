@@ -1,0 +1,534 @@
+# lisboa_acq clock tree
+
+source flow/config.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $flow_threads
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the placed design
+read_db $flow_dir/4_2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read setup and hold corners. The SRAM has a typical view only, which serves both.
+set fast_corner FF
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+  foreach vt $flow_vts {
+    foreach lib [corner_libs $corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $macro_lib
+}
+
+# Set wire parasitics; the kit leaves M8 and M9 without resistance
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+}
+
+# Estimate clock wires on M5, where the tree is routed, instead of the kit's 51 ohm/um average
+set_wire_rc -clock -layer M5
+
+read_sdc constraints/lisboa_acq_func.sdc
+set flop_patterns {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+set_dont_use [concat $dont_use_cells $flop_patterns]
+
+# Find the root clock gates: clock gates on the clock port's net whose gated clock feeds
+# another clock gate or an SRAM. Inferred gates feed registers alone.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load_master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && ([string match ICG* [$load_master getName]] || [$load_master isBlock])} {
+      lappend root_gates $inst
+      break
+    }
+  }
+}
+puts "clock: root gates [lmap gate $root_gates {$gate getName}]"
+if {[llength $root_gates] != 3} {
+  error "clock: found [llength $root_gates] root clock gates, expected 3"
+}
+
+# Take the SRAM clock pins off their net, so that the tree builder does not put the macros on a
+# tree of their own, clocked apart from their registers
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
+puts "clock: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
+
+# Create a buffer that drives the given loads from their net, placed at x y in DBU
+proc insert_driver {master name net loads x y} {
+  global block
+  set driver [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block ${name}_clk]
+  $driven setSigType CLOCK
+  [$driver findITerm A] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$driver findITerm Y] connect $driven
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  return $driven
+}
+
+# Drive the root gates and the ungated branch from buffers at the clock pin, and put the root
+# gates beside them, so that the trunk above the gates is two short stages
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+set row_dbu [expr {round($row_height * $dbu)}]
+set clock_y [expr {[$core yMin] + $row_dbu}]
+set root_loads [$clock_net getITerms]
+set trunk_net [insert_driver [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] clock_root $clock_net \
+  $root_loads $clock_x $clock_y]
+set ungated_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $root_gates} {
+    lappend ungated_loads $iterm
+  }
+}
+set ungated_net [insert_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_ungated $trunk_net \
+  $ungated_loads $clock_x [expr {$clock_y + $row_dbu}]]
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set index 0
+foreach gate $root_gates {
+  $gate swapMaster $root_gate_master
+  $gate setLocation [expr {$clock_x + (2 * $index - 3) * [$root_gate_master getWidth]}] \
+    [expr {$clock_y + 2 * $row_dbu}]
+  incr index
+}
+
+# Split a list of {iterm x y} into groups of at most limit sinks, each within span DBU of
+# half perimeter, by halving along the longer side
+proc sink_groups {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
+    [sink_groups [lrange $sorted $middle end] $limit $span]]
+}
+
+# The register clock pins on a net, with their centres
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![string match SDF* $master_name] && ![string match DFF* $master_name]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $sinks
+}
+
+# The centre of a group of sinks
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# Give every register a leaf driver next to it. Each inferred clock gate is cloned once for
+# each group of its registers, with the same enable, and the registers clocked without a gate
+# get a leaf buffer for each group. The trees are then built down to these drivers alone,
+# which keeps the two gate levels of the datapath branch from adding tree levels of their own.
+set gate_group_limit 16
+set buffer_group_limit 24
+set group_span [expr {24 * $dbu}]
+set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set leaf_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set inferred_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $root_gates} {
+    lappend inferred_gates $inst
+  }
+}
+set clones 0
+foreach gate $inferred_gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  $gate swapMaster $leaf_gate_master
+  set groups [sink_groups [register_sinks $gate_net] $gate_group_limit $group_span]
+  lassign [group_centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block $leaf_gate_master "[$gate getName]_clone_$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gate getName]_clone_${index}_gclk"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $clone_net
+    }
+    lassign [group_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock: [llength $inferred_gates] inferred clock gates, $clones clones added"
+set branch_nets [list ungated $ungated_net]
+foreach gate $root_gates {
+  lappend branch_nets [lindex [split [$gate getName] .] 0] [[$gate findITerm GCLK] getNet]
+}
+
+# Give the stream pin registers a branch of their own on each edge. The tree builder serves the
+# die edges from far-off buffers, so pin registers on the ungated tree would arrive late.
+set stream_groups {
+  west {{s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast} {s_axis_tready}}
+  east {{m_axis_tready} {m_axis_tvalid m_axis_tdata* m_axis_tid* m_axis_tuser* m_axis_tlast}}
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+foreach {side patterns} $stream_groups {
+  lassign $patterns inputs outputs
+  set loads {}
+  foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+      [get_fanin -to [get_ports $outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $ungated_net} {
+      dict set loads $clock_pin 1
+    }
+  }
+  set side_net [insert_driver $buffer_master clock_$side $trunk_net [dict keys $loads] \
+    $clock_x [expr {$clock_y + 2 * $row_dbu}]]
+  lappend branch_nets $side $side_net
+  puts "clock: [dict size $loads] $side pin registers on a branch of their own"
+}
+set leaf_buffers 0
+foreach {branch net} $branch_nets {
+  set sinks [register_sinks $net]
+  if {![llength $sinks]} continue
+  foreach group [sink_groups $sinks $buffer_group_limit $group_span] {
+    lassign [group_centre $group] x y
+    insert_driver $leaf_buffer_master "clock_leaf_$leaf_buffers" $net [lmap sink $group {lindex $sink 0}] $x $y
+    incr leaf_buffers
+  }
+}
+puts "clock: $leaf_buffers leaf buffers added"
+detailed_placement
+
+# Build a tree for each branch, down to the leaf drivers
+estimate_parasitics -placement
+set tree_nets {}
+foreach {branch net} $branch_nets {
+  if {[string match {*\\*} [$net getName]]} {
+    $net rename ${branch}_gclk
+  }
+  lappend tree_nets [$net getName]
+}
+# Hold the root drivers at the clock pin, which the tree builder otherwise moves to the centre
+# of their branches. The pin register branches start at the centre of their edge instead.
+set root_drivers $root_gates
+foreach name {clock_root clock_ungated} {
+  lappend root_drivers [$block findInst $name]
+}
+foreach driver $root_drivers {
+  $driver setPlacementStatus FIRM
+}
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -clk_nets $tree_nets \
+  -repair_clock_nets \
+  -no_obstruction_aware \
+  -dont_use_dummy_load
+
+# Buffer long tree wires. The builder moves tree buffers out of the SRAM row, which can leave a
+# branch buffer over 100 um from the leaves that it drives.
+repair_clock_nets -max_wire_length 40
+unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+set_dont_use [concat $dont_use_cells $flop_patterns]
+foreach driver $root_drivers {
+  $driver setPlacementStatus PLACED
+}
+foreach name [lmap driver $root_drivers {$driver getName}] {
+  set location [[$block findInst $name] getLocation]
+  puts [format "clock: %s at (%.2f, %.2f) um" $name \
+    [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+}
+
+
+# The branch of a clock pin: the root gate above it, or ungated
+proc branch_of {iterm} {
+  global root_gates
+  set net [$iterm getNet]
+  while {1} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ungated
+    }
+    if {[$driver getName] in {clock_ungated clock_west clock_east}} {
+      return [string range [$driver getName] 6 end]
+    }
+    if {$driver in $root_gates} {
+      return [lindex [split [$driver getName] .] 0]
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+}
+
+# Hang each SRAM clock pin, through a leaf buffer of its own, on the tree net that feeds the
+# nearest leaf driver of its branch
+foreach {pin branch_net} $sram_clock_pins {
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {(![llength $best] || $distance < [lindex $best 0]) && [branch_of [$inst findITerm A]] eq "u_gate_wr"} {
+      set best [list $distance $inst]
+    }
+  }
+  lassign $best distance leaf
+  set macro_name [[$pin getInst] getName]
+  insert_driver $leaf_buffer_master "clock_leaf_$leaf_buffers" [[$leaf findITerm A] getNet] [list $pin] $pin_x $pin_y
+  incr leaf_buffers
+  puts [format "clock: %s hung beside %s, %.1f um away" $macro_name [$leaf getName] [expr {double($distance) / $dbu}]]
+}
+
+# Balance the arrivals. The tree builder balances each branch alone, and the leaf drivers
+# differ in load, so delay buffers are added where a branch or a leaf is early: first at the
+# root of each branch, then in front of each early leaf driver. Slow leaf drivers are upsized.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $root_gates} {
+    lappend leaf_drivers [list $inst CLK GCLK [branch_of [$inst findITerm CLK]]]
+  } elseif {[string match clock_leaf_* [$inst getName]]} {
+    lappend leaf_drivers [list $inst A Y [branch_of [$inst findITerm A]]]
+  }
+}
+
+# The number of sinks and their mean clock arrival in ps, for each leaf driver
+proc leaf_arrivals {} {
+  global leaf_drivers
+  set arrivals {}
+  foreach leaf $leaf_drivers {
+    lassign $leaf inst input output
+    set total 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    dict set arrivals $inst [list $count [expr {$total / max($count, 1)}]]
+  }
+  return $arrivals
+}
+
+# The arrival below which the given fraction of the sinks lie
+proc arrival_quantile {arrivals fraction} {
+  set total 0
+  dict for {inst entry} $arrivals {
+    incr total [lindex $entry 0]
+  }
+  set seen 0
+  foreach entry [lsort -real -index 1 [dict values $arrivals]] {
+    incr seen [lindex $entry 0]
+    if {$seen >= $fraction * $total} {
+      return [lindex $entry 1]
+    }
+  }
+}
+
+# Insert a chain of count buffers in front of the given loads of a net
+proc insert_delay {master name net loads count x y} {
+  global block
+  for {set index 0} {$index < $count} {incr index} {
+    insert_driver $master ${name}_$index $net $loads $x $y
+    set loads [list [[$block findInst ${name}_$index] findITerm A]]
+  }
+}
+
+# Delay each branch to the latest one, by the mean arrival of its sinks
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set branch_pad_ps 45.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [leaf_arrivals]
+set branch_arrivals {}
+foreach leaf $leaf_drivers {
+  lassign $leaf inst input output branch
+  dict set branch_arrivals $branch $inst [dict get $arrivals $inst]
+}
+set latest 0.0
+dict for {branch entries} $branch_arrivals {
+  set total_count 0
+  set total_arrival 0.0
+  dict for {inst entry} $entries {
+    lassign $entry count mean
+    incr total_count $count
+    set total_arrival [expr {$total_arrival + $count * $mean}]
+  }
+  dict set branch_means $branch [expr {$total_arrival / $total_count}]
+  set latest [expr {max($latest, [dict get $branch_means $branch])}]
+}
+foreach {branch net} $branch_nets {
+  set mean [dict get $branch_means $branch]
+  set count [expr {round(($latest - $mean) / $branch_pad_ps)}]
+  puts [format "clock: branch %s at %.1f ps, %d delay buffers" $branch $mean $count]
+  if {!$count} continue
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  insert_delay $pad_master clock_delay_$branch $net $loads $count $x $y
+}
+
+set leaf_tolerance_ps 8.0
+
+# Delay each early leaf driver to the target arrival, and upsize each late leaf buffer. A
+# delay buffer's delay follows its load, so this runs in rounds.
+set leaf_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set leaf_pad_ps 20.0
+set upsized_masters {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set delay_chains 0
+proc balance_leaves {target rounds} {
+  global leaf_drivers leaf_tolerance_ps leaf_pad_ps leaf_pad_master upsized_masters delay_chains
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [leaf_arrivals]
+    set padded 0
+    set upsized 0
+    foreach leaf $leaf_drivers {
+      lassign $leaf inst input output
+      lassign [dict get $arrivals $inst] count mean
+      set master_name [[$inst getMaster] getName]
+      if {$mean < $target - $leaf_tolerance_ps} {
+        set pads [expr {max(1, round(($target - $mean) / $leaf_pad_ps))}]
+        lassign [$inst getLocation] x y
+        set load [$inst findITerm $input]
+        insert_delay $leaf_pad_master "clock_delay_[incr delay_chains]" [$load getNet] [list $load] $pads $x $y
+        incr padded
+      } elseif {$mean > $target + 2 * $leaf_tolerance_ps && [dict exists $upsized_masters $master_name]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $upsized_masters $master_name]]
+        incr upsized
+      }
+    }
+    puts [format "clock: target %.1f ps, %d leaf drivers delayed, %d upsized" $target $padded $upsized]
+  }
+}
+
+# Aim at the arrival that four fifths of the sinks reach, so that few stay later
+estimate_parasitics -placement
+set leaf_target [arrival_quantile [leaf_arrivals] 0.8]
+balance_leaves $leaf_target 3
+
+# Legalize the new clock cells, and correct the leaves that legalizing moved
+detailed_placement
+balance_leaves $leaf_target 1
+detailed_placement
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/lisboa_acq_func.sdc
+estimate_parasitics -placement
+
+# Report the tree at the slow corner: arrivals at every register and clock cells added
+proc report_tree {} {
+  global leaf_drivers block
+  set arrivals [leaf_arrivals]
+  set earliest 1e9
+  set latest 0.0
+  dict for {inst entry} $arrivals {
+    set earliest [expr {min($earliest, [lindex $entry 1])}]
+    set latest [expr {max($latest, [lindex $entry 1])}]
+  }
+  set clock_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match clock* [$inst getName]] || [string match clkbuf* [$inst getName]] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      incr clock_cells
+    }
+  }
+  puts [format "clock: leaf groups arrive from %.1f to %.1f ps, half of the sinks by %.1f ps" \
+    $earliest $latest [arrival_quantile $arrivals 0.5]]
+  puts "clock: $clock_cells clock buffers and gates"
+}
+report_tree
+report_clock_skew -setup -scenes $slow_corner
+report_clock_skew -hold -scenes $fast_corner
+report_clock_latency -scenes $slow_corner
+report_clock_latency -scenes $fast_corner
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew, capacitance and fanout with the test pins lifted, as at placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Repair setup at the slow corner, with SLVT allowed for logic
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $repair_iterations -verbose
+
+# Repair hold at the fast corner with a margin for routing and extraction. The test pins are
+# lifted, so that shift paths between scan flops are repaired too.
+set hold_margin_ps 15
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Legalize and connect the supplies of new cells
+detailed_placement
+check_placement
+global_connect
+write_db $flow_dir/5_cts.odb
+
+# Report the repaired design
+estimate_parasitics -placement
+report_tree
+report_clock_skew -setup -scenes $slow_corner
+report_clock_skew -hold -scenes $fast_corner
+report_checks -path_delay max -scenes $slow_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes $fast_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
