@@ -4,17 +4,18 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
 cases through it in three reads, one for each kind of failure (ordinary operation; limits, errors
 and mode changes; budgets), and one more read across all kinds. A second review followed once the
-interface and arithmetic were detailed, and G1 came to light when the power grid was checked
-against the kit's DRC deck. Every fault below was shown with its failing case, and the plan was
-changed as given. The runs named are those of the testbench (``+test=NAME``), and the fixes are
-stated in the specification and the interface specification.
+interface and arithmetic were detailed, G1 came to light when the power grid was checked against
+the kit's DRC deck, and N1 while the reference model was built. Every fault below was shown with
+its failing case, and the plan was changed as given. The fixes are stated in the specification and
+the interface specification. The runs named are those of the testbench (``+test=NAME``), whose
+content is listed in the verification plan, and the scripts are the project's own checks.
 
 Ordinary operation
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 38 8 28 20
 
    * - ID
      - Failing case
@@ -27,7 +28,8 @@ Ordinary operation
      - high
      - The testbench and gate-level runs use the project's own plain-write model, equal to the
        kit's otherwise.
-     - smoke (a rewritten word), workload and random (regions wrap)
+     - smoke (carrier 0 writes 134 words, and its last burst rereads rewritten words), workload
+       (two full-length bursts on every carrier)
    * - O2
      - The window counted from the first beat after the start tick, which lands anywhere in a
        4-symbol span. An on-time burst sat at offset -3 and a 16-symbol-late one at 19, and the
@@ -35,7 +37,7 @@ Ordinary operation
      - high
      - Pass one reads a window that covers the lead, the timing uncertainty and the beat phase, and
        closes with the beat that completes the last offset (extended again under R1).
-     - window_edges (offsets 0 and 16 at every beat phase)
+     - window_edges (on time and 16 symbols late at each of the eight beat phases)
    * - O3
      - With 16 aligned bursts the estimator loaded the one NCO for carrier 14 while carrier 0's pass
        two ran, which then used carrier 14's phase, step and descriptor, and its pass-two
@@ -43,7 +45,7 @@ Ordinary operation
      - high
      - Each carrier has a context written by the estimator. Pass two loads the NCO from it at its
        start and at every resume, and pass one runs with the NCO at zero.
-     - workload (bit-exact check of every burst)
+     - workload (every burst of two aligned slots checked bit-exact)
    * - O4
      - The throughput figure was counted from the first to the last input beat. A correct design
        read 488.8 Msymbol/s for one aligned slot, against a limit of 496.
@@ -57,14 +59,14 @@ Ordinary operation
      - medium
      - The amplitude divides the summed powers by P, and the specification states the signal and
        gain that it refers to, and why the phase is extrapolated by P/4.
-     - freq_offset (amplitude against the model and a known input level)
+     - freq_offset (amp against the ideal value for a known input level)
 
 Limits, errors and mode changes
 -------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 38 8 28 20
 
    * - ID
      - Failing case
@@ -78,28 +80,31 @@ Limits, errors and mode changes
      - high
      - Overwrites are judged word by word against what pending passes still need, and a carrier's
        next pass one waits until its previous pass two has ended.
-     - window_edges (back-to-back late bursts), workload
+     - window_edges (three back-to-back late bursts whose windows share words), latency (a second
+       window opened beside the first on carrier 5), backpressure (guard drops)
    * - L2
      - A coefficient load completed while carrier 5 was mid-burst. Symbols 0 to 79 used set A and
        the rest set B, without a flag, and with staggered slots no job boundary is safe.
      - high
      - Each burst is bound to the set active at its window open, a load goes to the set that no
        burst in flight uses, and a packet that finds it in use is refused and counted.
-     - config_errors
+     - config_errors (a load refused with the inactive set in use, every burst bound to the right
+       set), random (a load in mid-traffic)
    * - L3
      - The configuration tables sit behind the cfg gate. With its enable low during a 100-cycle
        reset the branch sees no edge, its synchronous reset never acts, and the first packet after
        release is misparsed. The dp and wr branches fail alike.
      - high
      - The internal reset is ORed into the enable of every clock gate, root and inferred.
-     - reset, gate-level runs
+     - reset (packets parsed after each release), ``scripts/four_state_sim.sh`` (no control output
+       unknown after reset, with the kit's clock-gate model)
    * - L4
      - With the counter at 0xFFFF_FF00, an entry for 0x0000_0010 fired 312 symbols early under an
        unsigned compare, and under equality alone a late entry waited 159 s.
      - high
      - Compares are signed modulo 2\ :sup:`32`, and late entries are refused or dropped and
        counted (see R4).
-     - counter_wrap
+     - counter_wrap (entries on both sides of the wrap)
    * - L5
      - A reset of this slice alone at tick 10\ :sup:`9` restarted its counter at 0, so entries in
        network time fired 37 s late with no way to realign.
@@ -112,19 +117,19 @@ Limits, errors and mode changes
        on the bank the last reads never completed.
      - high
      - The wr gate opens for a read as well as a write.
-     - latency, smoke
+     - latency (isolated bursts read with no write on their bank), smoke
    * - A2
      - A reset inside a configuration packet left its tail, which was then parsed as a header.
      - medium
      - Every header carries a fixed marker and its length, and a beat that fails the header check
        is dropped with the rest of its packet up to ``s_axis_tlast``.
-     - reset (mid-packet), config_errors
+     - reset (a coefficient packet cut by the reset), config_errors
    * - A3
      - Output bursts of different carriers interleaved, told apart by TUSER alone, which AXI4-Stream
        allows only between streams.
      - medium
      - ``m_axis_tid`` carries the carrier, and each carrier's beats form their own stream.
-     - workload, backpressure, random
+     - workload, backpressure, random (beats compared stream by stream)
    * - A4
      - With a synchronous reset everywhere, ``s_axis_tready`` was still 1 at the first edge after
        ``rst_n`` fell, so the channelizer completed a transfer into logic in reset.
@@ -132,14 +137,14 @@ Limits, errors and mode changes
      - ``s_axis_tready`` is a register fed by the reset pipeline. It falls when the internal reset
        becomes active, and the beats accepted up to then enter logic that is not yet in reset and
        are discarded by the reset (as settled under R2).
-     - reset (a beat offered just before the edge at which ``rst_n`` falls)
+     - reset (beats offered at the two edges at which ``rst_n`` falls)
 
 Budgets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 38 8 28 20
 
    * - ID
      - Failing case
@@ -151,9 +156,10 @@ Budgets
        and 95 um from the nearest VDD bump. A sheet model gave 7.1 mV from the SRAM current alone,
        and the planned split of 5 + 4 + 8 mV exceeded the limit.
      - high
-     - The array offset puts bump rows over the SRAM row, and the split is derived from a resistive
+     - The array puts bump rows over the SRAM row, and the split is derived from a resistive
        model and sums to no more than the limit.
-     - IR check at sign-off with the bumps as sources, and ``scripts/ir_budget.py``
+     - ``flow/pdn.tcl`` (fails without a bump row over the SRAM row), ``scripts/ir_budget.py`` on
+       the built grid, and the IR check at sign-off (not run yet)
    * - B2
      - 64-symbol bursts on all 16 carriers at 31 Msymbol/s cost 164 cycles each against 129
        available, a load of 127%, so the backlog grew every slot and bursts were dropped.
@@ -161,7 +167,7 @@ Budgets
      - The estimator runs beside the next job, and the specification states the envelope of
        burst lengths served at full rate and that overload drops and counts windows, never
        corrupting them.
-     - short_bursts
+     - short_bursts (L = 96 on all 16 carriers), backpressure (drops counted and reported)
    * - B3
      - The throughput figure could not exceed its own limit for a correct design and could not see
        dropped short bursts.
@@ -175,28 +181,32 @@ Budgets
      - medium
      - Every stream pin register hangs on the ungated branch, and port skew is checked right after
        the clock tree.
-     - port-skew script after clock tree, and the sign-off clocks check
+     - ``scripts/port_skew.tcl`` and the sign-off clocks check, both after clock tree synthesis
+       (not run yet)
    * - B5
      - In R0 and its mirror the macros' clock pins sit at the north edge, 84 um from the logic, and
        the wire alone gives about 114 ps of clock slew against the 60 ps limit.
      - medium
      - The macros are placed in MX and R180, so that clock, address and control pins face the
        logic strip.
-     - floorplan check (macro orientation), and the sign-off clock slew
+     - ``scripts/check_floorplan.tcl`` (orientation and clock pins south), and the sign-off clock
+       slew (not run yet)
    * - G1
      - M8 and M9 straps 0.48 um wide at the LEF's 0.04 um spacing break the kit's DRC deck, which
        asks 1 um beside every M8 or M9 edge longer than 1 um (M8.S.8, M9.S.8). A stock block has
        no grid above M6, so the class of error is new.
      - high
-     - The straps are 1.6 um wide at 1.0 um spacing, and the IR split is derived for that grid.
-     - DRC at sign-off, and IR check at sign-off
+     - The straps are 1.6 um wide at 1.0 um spacing, and the IR split is derived for that grid
+       too.
+     - DRC at sign-off (not run yet). The flow's grid still has the narrow straps and must change
+       before routing.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 6 38 8 28 20
 
    * - ID
      - Failing case
@@ -210,14 +220,15 @@ Second review
      - high
      - Pass one reads W = P + 28 symbols (offsets 4 to 28), and the window's first beat is the
        first beat of its carrier accepted six or more edges after the edge that samples the tick.
-     - window_edges (several tick phases, beats at the fifth and sixth edges)
+     - window_edges (several tick phases, beats at E0 + 5 and E0 + 6)
    * - R2
      - ``s_axis_tready`` was gated by the asynchronously asserted reset, so ``rst_n`` reached an
        output port through logic with no clock, an untimed path that could glitch the handshake.
      - medium
      - A two-flop reset pipeline follows the reset synchronizer, and ``s_axis_tready`` is a plain
        register. No output is gated asynchronously.
-     - reset, and the sign-off crossings check
+     - reset (``s_axis_tready`` checked at every edge around both resets), and the sign-off
+       crossings check (not run yet)
    * - R3
      - With set A in use and set B active but idle, a coefficient packet wrote its taps into B,
        the set that no burst used, and was then truncated. It was dropped, but B stayed active
@@ -225,7 +236,8 @@ Second review
      - high
      - Taps go only into the inactive set, the refusal is decided at the header, and the set
        becomes active only when the whole packet has passed every check.
-     - config_errors (truncated packet while set A is in use and set B active)
+     - config_errors (a packet that fails after its taps were written leaves the active set
+       unchanged, and the next burst is bit-exact with it)
    * - R4
      - A plan entry found one to three ticks late was not "more than a few ticks late", so it fired
        on a later step and opened its window one or more ticks (37 cycles each) after its burst had
@@ -233,4 +245,28 @@ Second review
      - medium
      - An entry fires only on equality. Any late entry is refused when stored, or dropped at the
        step that finds it late, and counted.
-     - config_errors (late entry), counter_wrap (a late entry after a load)
+     - config_errors (an entry already late, entries made late by a load), counter_wrap (an entry
+       jumped by a load)
+
+Found while building the model
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With ``N(L) = ceil((L + 28) / 4)`` a burst of L = 256 took 71 words. A peak at the last
+       offset (28) on the late lane needs sample 2 (28 + 256), which lies in word 71, the 72nd,
+       so pass two needed a word that was never written. Every L that is a multiple of 4 fell
+       one word short.
+     - high
+     - ``N(L) = floor((OFFSET_MAX + L) / 4) + 1`` (72 at L = 256), so the latest candidate still
+       has its last sample written.
+     - The model's check that every burst's last sample lies in its words, in every run, and its
+       test of N(256) = 72; window_edges (preambles 16 symbols late, peaks up to offset 25)

@@ -21,9 +21,11 @@ Reset
 -----
 
 ``rst_n`` is active low and asynchronous. The block synchronizes its release and follows it with
-a two-flop reset pipeline, and ``test_mode`` bypasses the synchronizer. ``s_axis_tready`` is low
-around a reset, at the edges given under "Reset pipeline" in the specification, so the
-channelizer keeps a beat offered until it is accepted, as AXI4-Stream requires.
+a two-flop reset pipeline, and ``test_mode`` bypasses the synchronizer, which shortens the release
+by two cycles. ``s_axis_tready`` is low around a reset, at the edges given under "Reset pipeline"
+in the specification, so the channelizer keeps a beat offered until it is accepted, as AXI4-Stream
+requires. The same section says how long ``test_mode`` must stay steady around an edge of
+``rst_n``.
 
 A reset of one slice alone leaves the other slices running. It clears the slot counter, the plan
 and the coefficients, so after it the host sends a COUNTER_LOAD packet to realign the slot counter
@@ -66,8 +68,8 @@ budget above.
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are both 1 in shift and both 0 in function. The 16 chains of about
-650 flops each run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched after placement, so the
+``scan_en`` and ``test_mode`` are both 1 in shift and both 0 in function. The 16 chains of 950 or
+951 flops each run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched after placement, so the
 RTL ties ``scan_out`` low. Each chain inverts, because the scan flops shift through QN. While
 ``scan_en`` is high the SRAMs are not enabled.
 
@@ -76,10 +78,12 @@ Power bumps and IR share
 
 The block takes its supply only from the hub's 50 um bump array over it, VDD and VSS alternating in
 both directions. You place the block so that the array falls on the 20 bump positions listed under
-"Power grid and bump array" in the specification, measured from the block's core. Two bump rows then
-lie over the SRAM row along the north edge, which is the block's IR hot spot together with the
-correlator. Inside the block, M8 and M9 carry the block's own power straps and nothing else, so the
-top routes nothing over the block on any layer up to M9.
+"Power grid and bump array" in the specification, measured from the block's lower-left corner. The
+die outline, derived under "Die size" in the specification, is the floorplan's until RTL freeze,
+and the bump positions follow it. Two bump rows lie over the SRAM row along the north edge, which
+is the block's IR hot spot together with the correlator. Inside the block, M8 and M9 carry the
+block's own power straps and nothing else, so the top routes nothing over the block on any layer up
+to M9.
 
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
 macro pins, and the block uses all of it. Any drop above the bumps, in the package and the bumps
@@ -90,7 +94,9 @@ run's power replaces the estimate there.
 Hand-off views
 --------------
 
-The Makefile builds every view from the block's own checkout and the installed tools:
+The block is handed off with the views below, each to be built by the Makefile from the block's own
+checkout and the installed tools. The flow now stops after detailed placement, so none of them is
+built yet.
 
 * GDS of the routed block,
 * LEF abstract of the block,

@@ -92,14 +92,17 @@ COUNTER_LOAD   header [63:32]             value loaded into the slot counter at 
 STATUS                                    no fields
 =============  =========================  ==================================================
 
-Every other bit is ignored.
+Every other bit is ignored. The COEF payload is the preamble, whose properties are required under
+"Estimator" in the specification.
 
-A packet is bad when its marker is wrong, its type is unknown, its length differs from its type's, a
-PLAN's L lies outside P to 256, ``s_axis_tlast`` comes before the expected last beat (truncated), or
-the expected last beat has no ``s_axis_tlast`` (too long). A bad packet is discarded up to and
-including the beat with ``s_axis_tlast``, is counted once in ``count_bad``, and nothing that it
-carried takes effect. After a reset inside a packet, the first configuration beat is taken as a
-header, so the leftover tail fails the header check and is counted once.
+A header is checked in this order: the marker, the type, the length, a PLAN's L (P to 256), and
+the position of ``s_axis_tlast`` (a COEF header must not carry it, every other header must). A
+packet is bad when one of these checks fails, when ``s_axis_tlast`` comes before the expected last
+beat (truncated), or when the expected last beat has no ``s_axis_tlast`` (too long). A bad packet
+is discarded up to and including the beat with ``s_axis_tlast``, is counted once in
+``count_bad``, and nothing that it carried takes effect. After a reset inside a packet, the first
+configuration beat is taken as a header, so the leftover tail fails the header check and is
+counted once.
 
 A good packet takes effect when its last beat has passed the checks:
 
@@ -109,18 +112,23 @@ A good packet takes effect when its last beat has passed the checks:
   signed 32-bit is 0 or less. When an entry is late, and when it fires, is specified under "Late
   plan entries" in the specification.
 * COEF loads the inactive coefficient set and then makes it the active one, under the rule given
-  under "Coefficient loads" in the specification. A COEF header that passes its own checks but finds
-  a burst in flight bound to the inactive set is refused. The packet is then dropped up to its
-  ``s_axis_tlast`` and is counted once, in ``count_refused_coef``.
+  under "Coefficient loads" in the specification. A COEF header that passes every header check but
+  finds a burst in flight bound to the inactive set is refused. The packet is then dropped up to
+  its ``s_axis_tlast`` and is counted once, in ``count_refused_coef``. A COEF header that fails a
+  check is bad, and counts in ``count_bad`` even while the inactive set is in use.
 * COUNTER_LOAD sets a pending load. At the next tick the slot counter takes the value instead of
   counting up.
-* STATUS requests one status beat on ``m_axis``.
+* STATUS requests one status beat on ``m_axis``. Up to 15 requests can wait for the output
+  register, and a request beyond them is lost.
 
 Output stream
 -------------
 
 Each burst leaves as one descriptor, L sample beats (one for each symbol, n0 to n0 + L - 1) and one
-trailer, in that order, all with ``m_axis_tid`` set to the carrier.
+trailer, in that order, all with ``m_axis_tid`` set to the carrier. A status beat goes out as soon
+as the output register is free, ahead of beats already queued, so it can fall between any two
+beats, also inside a burst. You tell it from a burst beat of carrier 0 by ``m_axis_tuser`` = 3.
+It carries the counters as they stand in the cycle in which it is loaded into the output register.
 
 ==========  ================  ==============  ================
 Beat        ``m_axis_tuser``  ``m_axis_tid``  ``m_axis_tlast``
@@ -155,7 +163,7 @@ Status       [11:0]     ``count_bad``
 Status       [23:12]    ``count_refused_plan``
 Status       [35:24]    ``count_refused_coef``
 Status       [47:36]    ``count_dropped``
-Status       [63:48]    slot counter bits 15:0 when the status beat is built
+Status       [63:48]    slot counter bits 15:0 when the status beat is sent
 ===========  =========  =======================================================================
 
 Counters
@@ -167,7 +175,8 @@ Counter                  Width  Counts
 ``count_bad``            12     bad configuration packets
 ``count_refused_plan``   12     PLAN entries refused when stored, and entries popped late at a
                                 tick
-``count_refused_coef``   12     COEF packets refused at the header
+``count_refused_coef``   12     well-formed COEF headers refused because a burst in flight
+                                was bound to the inactive set
 ``count_dropped``        12     windows dropped, because the carrier already had two bursts in
                                 flight or because the write guard stopped a write
 Drop count               4      the same drops for one carrier, reported in its next descriptor
@@ -196,8 +205,9 @@ Where requests meet
        cycle.
    * - SRAM slot of a carrier
      - a write of word n while an older burst of the carrier still needs word n - 128
-     - The word is not written, and the newest window is dropped and counted. If its close event was
-       sent, its pass-one job is discarded before it starts.
+     - The word is not written and the carrier's write count does not advance. The newest window is
+       dropped and counted. If its close event was sent, its pass-one job is discarded before it
+       starts.
    * - Carrier region
      - a read of a word not yet written
      - Never requested. The segment yields and resumes when the write count reaches the yield word
@@ -226,13 +236,15 @@ Where requests meet
      - The later value replaces the earlier.
    * - Coefficient sets
      - a COEF header while a burst in flight is bound to the inactive set
-     - The packet is refused and counted.
+     - A header that passes every check is refused and counted in ``count_refused_coef``. A header
+       that fails a check is bad and counted in ``count_bad``.
    * - Coefficient sets
      - a window open while a COEF packet loads
      - The window binds to the active set, which the packet does not touch.
    * - Coefficient sets
-     - a window open in the cycle in which a COEF packet's last beat is checked
-     - The order is free. Stimulus completes COEF packets at least one tick away from a start tick.
+     - a window open in the same cycle as the active set switches
+     - The window may bind to either set. The host keeps COEF packets clear of start ticks, as
+       given under "Coefficient loads" in the specification.
    * - Datapath
      - the head of the pass-one queue and ready pass-two segments
      - The head runs first if its carrier has no pass two pending or running. Otherwise pass-two
@@ -245,11 +257,12 @@ Where requests meet
      - The pass one waits until the pass two has ended.
    * - ``m_axis``
      - beats of several carriers
-     - They interleave only between segments, and the order between carriers is free. One carrier's
-       bursts never interleave, and each burst's beats stay in order.
+     - They may interleave, and the order between carriers is free. One carrier's bursts never
+       interleave, and each burst's beats stay in order.
    * - ``m_axis``
      - a status beat and burst beats
-     - The status beat goes out at a segment boundary. Its order against burst beats is free.
+     - The status beat goes out when the output register is free, ahead of queued burst beats.
+       Its order against burst beats is free.
    * - ``m_axis``
      - ``m_axis_tready`` low
      - The reader stops issuing pairs. No beat is lost, and the datapath never stalls inside.
@@ -261,8 +274,8 @@ Reset
 -----
 
 ``rst_n`` resets the whole slice, which has one clock domain. The edges at which
-``s_axis_tready`` falls and rises around a reset, and the beats that a reset discards, are given
-under "Reset pipeline" in the specification.
+``s_axis_tready`` falls and rises around a reset, in function and with ``test_mode`` high, and the
+beats that a reset discards, are given under "Reset pipeline" in the specification.
 
 A reset clears:
 

@@ -7,11 +7,12 @@ each carrier's bursts in eight SRAMs, and finds every burst's preamble with one 
 all carriers. For each burst it estimates timing offset and phase, frequency, carrier phase and
 amplitude, and then sends the burst's corrected matched-filter samples with a descriptor to the
 trellis detector. The hub ASIC carries eight of these slices. The block is flat, in ASAP7, on one
-core clock of 1.0 GHz, with about 48,000 standard cells and eight ``fakeram_256x128`` macros.
+core clock of 1.0 GHz, with eight ``fakeram_256x128`` macros.
 
 The ports, packet formats, output beats and counters are specified in the interface specification,
-and the clock, reset, pin and power hand-off in the integration notes. The faults found in review of
-this plan and their fixes are listed in the design review.
+and the clock, reset, pin and power hand-off in the integration notes. The design review lists the
+faults found in the plan and their fixes, and the verification plan lists the runs and checks that
+cover this specification.
 
 Function
 --------
@@ -58,113 +59,109 @@ Carriers, symbol rate       16, up to 31 Msymbol/s each
 Aggregate sample rate       992 Msample/s                        16 x 31 Msymbol/s x 2
 Input beats                 124 per us, one per 8.06 cycles      8 samples a beat
 Burst length L              P to 256 symbols
-Correlator span P           32 (``CORR_SPAN``), 24 to 48         a multiple of 4 in that range
-Words per burst N(L)        ceil((L + 28) / 4), 71 at L = 256    a word is one 128-bit beat
-Carrier region              128 words, two bursts                2,048 words / 16 carriers
+Correlator span P           24 (``CORR_SPAN``), 24 to 48         a multiple of 4 in that range
+Words per burst N(L)        floor((OFFSET_MAX + L) / 4) + 1,     a word is one 128-bit beat
+                            72 at L = 256
+Carrier region              128 words, one full burst and the    2,048 words / 16 carriers
+                            start of the next
 Datapath rate               one symbol a cycle
 Cycles per offered symbol   2.016 at full rate                   1,000 MHz / (16 x 31 MHz)
 Slot of a 256-symbol burst  8,258 cycles                         256 / 31 MHz
 Slot counter tick           37.04 cycles                         1,000 MHz / 27 MHz
 ==========================  ===================================  ===============================
 
+N(L) covers the latest candidate of the peak search. A peak at offset OFFSET_MAX on the late
+lane (p = 1) needs sample ``2 (OFFSET_MAX + L)`` for its last symbol, and that sample lies in word
+``floor((OFFSET_MAX + L) / 4)`` of the burst.
+
 Units and pipeline
 ------------------
 
 Each unit is one module in its own file. The clock branch is the root clock gate that clocks the
-unit's registers (``on`` is the ungated branch). Cell estimates are synthesized cells at P = 32 with
-scan flops, before clock tree and hold buffers.
+unit's registers (``on`` is the ungated branch). The cell counts of each unit are given under
+`Cell budget`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 10 10
+   :widths: 20 66 14
 
    * - Unit
      - Function
      - Branch
-     - Cells
    * - ``acq_ingest``
      - Stream slave and pin registers. It splits configuration beats from sample beats.
      - on
-     - 1,000
    * - ``acq_config``
      - Configuration decoder (header marker, types, length and range checks, drop and count of bad
        packets) and the two coefficient sets.
      - on, cfg
-     - 3,000
    * - ``acq_plan``
      - ``ncr_ref`` synchronizer, loadable 32-bit slot counter, plan queues of two entries for each
        carrier, modular compare.
      - on
-     - 2,500
    * - ``acq_buffer``
      - Write counts, window records, close and abort events, write guard, bank arbitration,
        falling-edge SRAM input registers, eight ``acq_sram`` banks, 8:1 read mux and read register.
      - on, wr
-     - 4,000
    * - ``acq_sched``
      - Pass-one queue, segment scheduling, per-carrier context (estimates, coefficient set, read
        position, pass-two correlation), floor and retire to the buffer.
      - on
-     - 4,500
    * - ``acq_reader``
      - Word requests for the running segment, prefetch, unpacking to one sample pair a cycle, NCO
        phase of each pair, output credits.
      - dp
-     - 1,500
    * - ``acq_nco``, ``acq_derotator``
      - 24-bit phase accumulator stepping twice a cycle, sine and cosine table, two complex
        multipliers.
      - dp
-     - 4,000
    * - ``acq_mf``
      - Matched filter with 8 loaded taps, two outputs a cycle.
      - dp
-     - 5,000
    * - ``acq_corr``
      - Sliding correlator over both timing phases with P reference taps, half-preamble sums S1 and
        S2, power sums E and O.
      - dp
-     - 18,000
    * - ``acq_peak``
      - Metric and peak search over the window's offsets and phases.
      - dp
-     - 1,500
    * - ``acq_estimator``
      - CORDIC angles, frequency, end-of-preamble phase, pass-two start phase and step, amplitude.
      - dp
-     - 3,000
    * - ``acq_output``
      - Descriptor, sample, trailer and status beats, output FIFO and the ``m_axis`` pin registers.
      - dp, on
-     - 2,500
    * - ``acq_sram``, ``acq_clock_gate``, ``acq_sync``, ``acq_reset_sync``
      - Wrappers of ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R``, the three-flop synchronizer and the
        reset synchronizer.
      -
-     -
    * - ``lisboa_acq``
      - Top level with the root clock gates, the reset pipeline and the scan ports.
      - on
-     -
 
 The datapath is pipelined for the clock as follows. Each stage boundary is a register.
 
-======================================================  =========================================
-Step                                                    Stages
-======================================================  =========================================
-Read grant to read register (falling-edge SRAM inputs)  2
-Read mux and unpack                                     1
-Each complex multiplier of the derotator                2
-Each correlator adder tree                              2
-Metric squares                                          2
-CORDIC                                                  3 iterations a stage
-======================================================  =========================================
+============================================================  =====================================
+Step                                                          Stages
+============================================================  =====================================
+Read grant to read register (falling-edge SRAM inputs)        2
+Read mux and unpack                                           1
+NCO table look-up                                             1
+Derotator (products, then sums)                               2
+Matched filter (half sums in carry-save form, then the add)   2
+Correlator (sum and difference line, group sums, final add)   3
+Metric (squares, then sum) and best candidate                 3
+CORDIC vectoring of S1 and S2 side by side                    one iteration a cycle
+Square root of the power sum                                  two result bits a cycle
+============================================================  =====================================
 
 Every delay line in the datapath shifts only on a valid pair, so bubbles can appear anywhere. The
-fixed latency from a pair to its output symbol is ``DP_LATENCY`` in ``acq_pkg``, which the reader
-uses for its output credits. The reader sends a pair only when the output FIFO has room for every
-beat that the pairs in flight can still produce, plus a descriptor and a trailer, so
-``m_axis_tready`` never stalls the pipeline.
+fixed latencies are localparams in ``acq_pkg``. ``DP_LATENCY`` (5 cycles) runs from a pair to its
+output symbol, ``DP_TRL_LATENCY`` (9) from the trailer's correlation pair to the correlation, and
+``DP_EST_LATENCY`` (26) from the last pass-one pair to the estimate. The output FIFO holds
+``DP_LATENCY + 7`` beats. The reader sends a pair only when the output FIFO has room for every beat
+that the pairs in flight can still produce, plus a descriptor and a trailer, so ``m_axis_tready``
+never stalls the pipeline.
 
 Burst buffer
 ------------
@@ -201,11 +198,11 @@ returns its word in the read register two cycles later, and the prefetch hides t
 
 Before word n is written, the write guard checks the carrier's older burst in flight. If that
 burst's pending passes still need word n - 128 (``floor <= n - 128 < end`` of the older burst), the
-word is not written and the newest window is dropped and counted. If its close event was already
-sent, the buffer sends an abort event and the scheduler discards the queued pass-one job. The
-scheduler's floor is the start word S until pass two starts, and then the word that holds the first
-sample of the next resume. A burst never trips the guard with its own words, since it spans at most
-71 words.
+word is not written, the carrier's write count stays where it was, and the newest window is dropped
+and counted. If its close event was already sent, the buffer sends an abort event and the
+scheduler discards the queued pass-one job. The scheduler's floor is the start word S until pass
+two starts, and then the word that holds the first sample of the next resume. A burst never trips
+the guard with its own words, since it spans at most 72 words.
 
 The kit's behavioural model of ``fakeram_256x128`` ORs each write into the old word. The testbench
 and every gate-level run therefore use the project's plain-write model (``tb/fakeram_256x128.v``),
@@ -225,10 +222,14 @@ phase 0 and step 0. Pass two outputs symbols n0 to n0 + L - 1, where n0 is the p
 the timing phase. Output symbol n is the pair ``(y[2n + p], y[2n + p + 1])`` of pass-two
 matched-filter outputs. A segment whose next output symbol is n_next starts reading at sample
 ``2 n_next + p - 8``. Its first 4 pairs fill the 8-tap filter and their outputs are dropped, and
-pair k then yields symbol ``n_next + k - 4``. A segment yields when its next word is not yet
-written and resumes when the carrier's write count reaches the yield word plus 8, or the burst's
-last needed word (the one holding sample ``2 (n0 + L - 1) + p + 1``) is written. A burst retires
-when its trailer has been handed to the output unit.
+pair k then yields symbol ``n_next + k - 4``.
+
+The first pass-two segment starts only once the word that holds sample ``2 (n0 + P) + p - 1`` is
+written. That sample ends pair P + 3, at which the trailer correlation is taken, so the first
+segment never yields before it. A segment yields when its next word is not yet written and resumes
+when the carrier's write count reaches the yield word plus 8, or the burst's last needed word (the
+one holding sample ``2 (n0 + L - 1) + p + 1``) is written. A burst retires when its trailer has
+been handed to the output unit.
 
 Clocks, resets and modes
 ------------------------
@@ -248,9 +249,10 @@ shift   10 ns   ``scan_en`` = 1, ``test_mode`` = 1          scan shift at 100 MH
 ``set_false_path -hold``, because each reaches only the first stage of its synchronizer.
 
 Three root clock gates (``acq_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its ``SE`` on
-``scan_en``) sit next to the clock root. Each gated branch gets its own tree below its gate. The
-internal reset is ORed into the enable of every clock gate, root and inferred, because a
-synchronous reset behind a closed gate never acts.
+``scan_en``) sit next to the clock root. Each gated branch gets its own tree below its gate.
+Synthesis infers 300 more clock gates inside the units. The internal reset is ORed into the enable
+of every clock gate, root and inferred, because a synchronous reset behind a closed gate never
+acts.
 
 ======  =================================================  =========================================
 Gate    Registers                                          Enable
@@ -269,28 +271,29 @@ clock tree synthesis, and the macros' ``ce_in`` is low except on an access and w
 is high.
 
 Idle means that the channelizer stream runs at full rate with noise-like samples and no plan entry
-is active. Only the ungated branch then toggles, so idle standard-cell power is estimated at 5 to
-7% of the workload's, against the specification's 15%. Both are taken at the typical corner, which
-is also sign-off's power corner.
+is active. Only the ungated branch then toggles. The specification's limit on idle standard-cell
+power is 15% of the workload's, both taken at the typical corner, which is also sign-off's power
+corner. The verification plan gives the measured share.
 
 Datapath registers have no reset. Control state and every valid and ready bit have a synchronous
 reset, because ASAP7 scan flops have no asynchronous reset. The reset pipeline is specified under
-`Design rules settled by review`_, and what a reset clears in the interface specification.
+`Timing and ordering rules`_, and what a reset clears in the interface specification.
 
 Datapath arithmetic
 -------------------
 
 The reference model and the RTL agree bit for bit on the arithmetic below. ``>>>`` is an
 arithmetic (floor) shift, ``>>`` a logical shift, "signed" means two's complement, and every phase
-wraps modulo its width. The derived constants depend on P only.
+wraps modulo its width. The derived constants depend on P only. ``CORR_SPAN`` is 24 in
+``acq_pkg``, the design point, and the code works for every multiple of 4 from 24 to 48.
 
-==  ==  ===  ==========  =======  =====  =========
-P   W   NW1  OFFSET_MAX  K_STEP   K_AMP  START_MUL
-==  ==  ===  ==========  =======  =====  =========
-24  52  13   28          699051   2731   40
-32  60  15   28          524288   2048   52
-48  76  19   28          349525   1365   76
-==  ==  ===  ==========  =======  =====  =========
+==  ==  ===  ==========  =======  =====  =========  ======
+P   W   NW1  OFFSET_MAX  K_STEP   K_AMP  START_MUL  N(256)
+==  ==  ===  ==========  =======  =====  =========  ======
+24  52  13   28          699051   2731   40         72
+32  60  15   28          524288   2048   52         72
+48  76  19   28          349525   1365   76         72
+==  ==  ===  ==========  =======  =====  =========  ======
 
 ``W = 4 ceil((P + 28) / 4)``, ``NW1 = W / 4``, ``OFFSET_MIN = 4``, ``OFFSET_MAX = W - P``,
 ``K_STEP = round(2^24 / P)``, ``K_AMP = round(2^16 / P)`` and ``START_MUL = 3P/2 + 4``.
@@ -375,6 +378,21 @@ the gain of the derotator and matched filter from an input component's amplitude
 matched-filter output's. For an unmodulated input ``g = 127 |sum of h[t]| / 8192``. Truncation in
 the shifts lowers the figure slightly, and the reference model gives the exact value.
 
+The estimates are only as good as the preamble that the host loads as reference taps. The
+matched filter leaves intersymbol interference between neighbouring symbols, which enters both
+half sums, and a correlation sidelobe can win the peak search. You must therefore load a preamble
+that meets two conditions:
+
+* Its half-sum metric, computed with the pulse's interference between neighbouring symbols, stays
+  at or below 0.22 of its peak at every lag of two symbols or more, up to 24 symbols either way.
+* Its half-preamble phases are little moved by that interference, including the one from the data
+  symbols that follow the preamble, so that delta reads the true frequency offset rather than a
+  bias set by the symbol pattern.
+
+A random reference meets neither condition reliably. The runs of the testbench take their
+preambles from a fixed search over random references for both properties, as a designed preamble
+would be chosen.
+
 Pass-two correlation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -382,8 +400,8 @@ The trailer carries ``C = S1' + S2'`` (20-bit signed components) of lane 0 over 
 outputs ``y'[n0 .. n0 + P - 1]``, taken at pair k = P + 3 of the first pass-two segment. Lane 0
 holds the on-time samples because pass-two pairs start at sample 2n + p.
 
-Design rules settled by review
-------------------------------
+Timing and ordering rules
+-------------------------
 
 Window open tick
 ~~~~~~~~~~~~~~~~
@@ -422,6 +440,12 @@ e2. If ``rst_n`` rises between edges f0 - 1 and f0, the synchronizer output is 1
 is 1 after f4, so the first beat can be accepted at edge f5. No port accepts a transfer while the
 logic behind it is in reset.
 
+With ``test_mode`` at 1 the synchronizer is bypassed, and the release is two edges shorter.
+``reset_stage_a`` is 1 after f0, ``reset_stage_b`` after f1 and ``s_axis_tready`` after f2, so the
+first beat can be accepted at edge f3. The fall is the same in both modes. ``test_mode`` must not
+change within four cycles of an edge of ``rst_n``, because the bypass could then pulse the internal
+reset.
+
 Coefficient loads
 ~~~~~~~~~~~~~~~~~
 
@@ -430,7 +454,9 @@ until it retires. A coefficient packet loads the inactive set. At its header the
 and counted if any burst in flight is bound to the inactive set. Otherwise its taps are written
 into the inactive set as they arrive, and that set becomes active only when the packet has passed
 every check. A packet that fails leaves the active set unchanged. The inactive set can then hold
-partial taps, which no burst uses. The host waits one slot between coefficient loads.
+partial taps, which no burst uses. A window that opens in the same cycle as the active set switches
+may bind to either set. The host waits one slot between coefficient loads, and completes a
+coefficient packet at least one tick away from any start tick.
 
 Late plan entries
 ~~~~~~~~~~~~~~~~~
@@ -450,133 +476,158 @@ is linear in current, so the limit is 2.4% of 0.7 V (16.8 mV) at the power-virus
 and on VSS alike.
 
 Bumps on a 50 um array over the block are the only feeds. VDD and VSS alternate in both
-directions, and each bump feeds the M9 straps under its 16 um pad. Measured from the core's
-lower-left corner, the columns lie at x = 6, 56, 106, 156 and 206 um and the rows at y = 8, 58, 108
-and 158 um. VDD takes the positions whose column and row indices add up to an even number. The
-rows at 108 and 158 um lie over the SRAM row. Every point of the core lies within 35 um of a bump,
-and within 57 um of a bump of each net.
+directions, and each bump feeds the M9 straps under its 16 um pad. The grid script
+(``flow/pdn.tcl``) centres the array on the die and keeps the column and row counts whose pads all
+lie on the die, that put a bump row over the SRAM row, and that leave the smallest distance to a
+bump of each net. On the current die that is five columns and four rows. Measured from the die's
+lower-left corner, the columns lie at x = 23.336, 73.336, 123.336, 173.336 and 223.336 um and the
+rows at y = 20.175, 70.175, 120.175 and 170.175 um. VDD takes the positions whose column and row
+indices add up to an even number. The rows at 120.175 and 170.175 um lie over the SRAM row. Every
+point of the die lies within 35.1 um of a bump, and within 74.0 um of a bump of each net.
 
-===  ============================================  ============================================
-Row  VDD bumps (x, y in um)                        VSS bumps (x, y in um)
-===  ============================================  ============================================
-0    (6, 8), (106, 8), (206, 8)                    (56, 8), (156, 8)
-1    (56, 58), (156, 58)                           (6, 58), (106, 58), (206, 58)
-2    (6, 108), (106, 108), (206, 108)              (56, 108), (156, 108)
-3    (56, 158), (156, 158)                         (6, 158), (106, 158), (206, 158)
-===  ============================================  ============================================
+===  ===========================================  ===========================================
+Row  VDD bumps (x, y in um)                       VSS bumps (x, y in um)
+===  ===========================================  ===========================================
+0    (23.336, 20.175), (123.336, 20.175),         (73.336, 20.175), (173.336, 20.175)
+     (223.336, 20.175)
+1    (73.336, 70.175), (173.336, 70.175)          (23.336, 70.175), (123.336, 70.175),
+                                                  (223.336, 70.175)
+2    (23.336, 120.175), (123.336, 120.175),       (73.336, 120.175), (173.336, 120.175)
+     (223.336, 120.175)
+3    (73.336, 170.175), (173.336, 170.175)        (23.336, 170.175), (123.336, 170.175),
+                                                  (223.336, 170.175)
+===  ===========================================  ===========================================
 
-==========  ==========  ===============================  ====================================
-Layer       Direction   Straps                           Connection to the layer below
-==========  ==========  ===============================  ====================================
-M9          vertical    1.6 um wide at 1.0 um spacing,   V8 at every crossing with M8 (the
-                        VDD and VSS alternating          bumps feed M9 from above)
-M8          horizontal  as M9                            V7 at every crossing with M7
-M7          vertical    0.288 um, each net every         V6 at every crossing with M6
-                        4.32 um (2.16 um over the
+The grid script writes the feed points of each bump, on the M9 straps under its pad, for the IR
+check at sign-off. ``make bumps`` copies them into the sign-off configuration, and
+``make bumps-check`` compares the two after the die changes.
+
+The flow builds this grid. The strap width is given with the spacing between a VDD strap and the
+VSS strap beside it, and the pitch between two straps of one net.
+
+==========  ==========  ========================================  ==================================
+Layer       Direction   Straps                                    Connection to the layer below
+==========  ==========  ========================================  ==================================
+M9          vertical    0.48 um wide at 0.04 um spacing, each     V8 at every crossing with M8, cut
+                        net every 1.04 um                         pitch 0.114 um (the bumps feed M9
+                                                                  from above)
+M8          horizontal  as M9                                     V7 at every crossing with M7, cut
+                                                                  pitch 0.078 um
+M7          vertical    0.288 um at 0.096 um spacing, each net    V6 at every crossing with M6, cut
+                        every 4.32 um (2.16 um over the           pitch 0.078 um
                         correlator)
-M6          horizontal  0.288 um, each net every         V5 at every crossing with M5
-                        4.32 um
-M5          vertical    0.12 um, each net every 2.16 um  V4 to the macros' M4 pins, and
-                        (1.08 um over the SRAM row and   stacks of V4 to V1 to the rails
-                        the correlator)
-M1, M2      horizontal  rails of the cell rows, 0.018    V1 between them
-                        um
-==========  ==========  ===============================  ====================================
+M6          horizontal  0.288 um at 0.096 um spacing, each net    V5 at every crossing with M5
+                        every 4.32 um
+M5          vertical    0.12 um at 0.072 um spacing, each net     V4 to the macros' M4 pins, and
+                        every 2.16 um (1.08 um over the SRAMs     stacks of V4 to V1 to the rails
+                        and the correlator)
+M1, M2      horizontal  rails of the cell rows, 0.018 um
+==========  ==========  ========================================  ==================================
 
-M8 and M9 carry power alone. Their straps are 1.6 um wide at 1.0 um spacing, because the kit's DRC
-deck asks 1 um of spacing beside every M8 or M9 edge longer than 1 um (rules M8.S.8 and M9.S.8),
-whatever the width. Narrow straps at the technology LEF's 0.04 um spacing therefore fail the deck.
-The M5 to M7 straps are denser over the SRAM row, where they reach the macros' M4 pins, and over
-the correlator. Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one
-of 0.114 um, to keep the deck's via spacing.
+The denser M5 and M7 straps cover the span from 50% to 85% of the core's width, which the
+floorplan gives the correlator. M8 and M9 carry power alone.
+
+The M8 and M9 straps as built break the kit's DRC deck. Rules M8.S.8 and M9.S.8 ask 1 um of
+spacing beside every M8 or M9 edge longer than 1 um, whatever the width, and the straps stand
+0.04 um apart. The grid must change to straps 1.6 um wide at 1.0 um spacing before the block is
+routed for sign-off, and the IR budget below is given for both grids.
 
 IR budget
 ~~~~~~~~~
 
 The split of the 16.8 mV between the levels of the grid is derived from a resistive model of the
-bump array and grid, ``scripts/ir_budget.py``. You run it with ``FLOW_HOME`` set to the installed
-flow. It reads the wire and via resistances of M1 to M7 and V1 to V8 from the platform's
-``setRC.tcl`` (the technology LEF states no ``RESISTANCE``), converts them to sheet resistance at
-each layer's minimum width, and takes 0.4 ohm/sq for M8 and M9, as sign-off does. The platform
-gives M8 and M9 no resistance, and the flow's own ``set_layer_rc`` of 8.4 and 8.9 ohm/um at
-0.04 um (0.34 and 0.36 ohm/sq) would read lower.
+bump array and grid, ``scripts/ir_budget.py``. You run it from the project's root with
+``FLOW_HOME`` set to the installed flow, after the flow has built the power grid. It reads the floorplan's log, the cell counts of
+each unit from synthesis, the bump feed points and the strap settings of the flow, and with
+``--upper-strap WIDTH SPACING`` it models other M8 and M9 straps. It reads the wire and via
+resistances of M1 to M7 and V1 to V8 from the platform's ``setRC.tcl`` (the technology LEF states
+no ``RESISTANCE``), converts them to sheet resistance at each layer's minimum width, and takes
+0.4 ohm/sq for M8 and M9, as sign-off does. The platform gives M8 and M9 no resistance, and the
+flow's own ``set_layer_rc`` of 8.4 and 8.9 ohm/um at 0.04 um (0.34 and 0.36 ohm/sq) would read
+lower.
 
 The model rests on this power-virus estimate, at 0.7 V and 1 GHz:
 
-* Standard cells draw 32.8 mW. The estimate assumes 48,000 cells of which 10,400 are flops. Each
-  flop costs 2.0 fJ of clock energy a cycle (about 0.75 fJ of clock-pin energy in the typical
-  Liberty of ``SDFHx1``, its 0.48 fF pin and its share of the tree), and every cell toggles 0.25
-  times a cycle at 1.0 fJ a toggle. Across the logic strip the density follows the unit order
-  west to east, with the control units at 0.7, the datapath at 1.0 and the correlator at 1.3
-  times the mean.
-* The eight SRAMs draw 6 mW each, 48 mW in all, spread over their footprints.
-* The total is 80.8 mW, or 115.4 mA.
+* Standard cells draw 52.0 mW. The estimate takes the 86,479 synthesized cells, of which 15,210
+  are flops. Each flop costs 2.0 fJ of clock energy a cycle (about 0.75 fJ of clock-pin energy in
+  the typical Liberty of ``SDFHx1``, its 0.48 fF pin and its share of the tree), and every cell
+  toggles 0.25 times a cycle at 1.0 fJ a toggle. Across the logic strip the density follows the
+  unit order west to east, with the control units at 0.7, the datapath at 1.0 and the correlator
+  at 1.3 times the mean.
+* The eight SRAMs draw 6 mW each, 48 mW in all, spread over their footprints, as sign-off counts
+  them.
+* The total is 100.0 mW, or 142.9 mA.
 
 The script solves M8 and M9 together as a sheet on a 1 um mesh, with each net's share of the
-layers (30.8%) giving 1.30 ohm/sq in each direction and the bump pads held at the bump's
-potential, once for VDD and once for VSS. It checks the current balance of each solution. V8 adds
-0.005 mV and is left out. M5 to M7 and the layers below are modelled locally in each region, as
-strap segments loaded along their length between the crossings that feed them, plus the vias at
-each crossing. Below M5 a cell's current runs along the M1 rail to a stack of one cut on each of V1
-to V4, and a macro's current runs from its M4 pins through V4.
+layers (46.2% for the built straps) giving 0.867 ohm/sq in each direction and the bump pads held
+at the bump's potential, once for VDD and once for VSS. It checks the current balance of each
+solution. V8 adds less than 0.01 mV and is left out. M5 to M7 and the layers below are modelled
+locally in each region, as strap segments loaded along their length between the crossings that
+feed them, plus the vias at each crossing. Below M5 a cell's current runs along the M1 rail to a
+stack of one cut on each of V1 to V4, and a macro's current runs from its M4 pins through V4.
 
-The run of ``python3 scripts/ir_budget.py`` gave:
+The run ``python3 scripts/ir_budget.py`` on the built floorplan and grid gave:
 
-==========================  =============  ===========  =============
-Level                       Modelled drop  Where        Budget
-==========================  =============  ===========  =============
-M8 and M9                   5.07 mV        VDD at the   14.9 mV
-                                           SRAM row's
-                                           top edge
-M5 to M7                    0.37 mV        SRAM row     1.0 mV
-M4 and below (rails, V1     0.26 mV        datapath     0.7 mV
-to V4, macro pins)                         strip
-Sum                         5.70 mV                     16.6 mV
-==========================  =============  ===========  =============
+==========================  =============  =================  =============
+Level                       Modelled drop  Where              Budget
+==========================  =============  =================  =============
+M8 and M9                   4.03 mV        VSS at the core's  14.8 mV
+                                           south-east corner
+M5 to M7                    0.25 mV        SRAM row           0.9 mV
+M4 and below (rails, V1     0.30 mV        datapath strip     1.0 mV
+to V4, macro pins)
+Sum                         4.58 mV                           16.7 mV
+==========================  =============  =================  =============
 
-The worst single point, with the local drops of its own region added, reads 5.46 mV. The margin to
-16.8 mV is divided in proportion to each level's modelled drop and rounded down to 0.1 mV, so the
-budgets add up to 16.6 mV and each level keeps the same relative margin. The model is an
-estimate. The IR check at sign-off, with the bumps as sources and the workload run's activity,
-decides. The script is rerun when the die is fixed at RTL freeze, and the bump offsets then follow
-the same rule (a row over the SRAM row, every bump centre inside the core).
+The worst single point, with the local drops of its own region added, reads 4.50 mV. The margin to
+16.8 mV is divided in proportion to each level's modelled drop and rounded down to 0.1 mV, so each
+level keeps the same relative margin. With the DRC-clean M8 and M9 straps (the run
+``python3 scripts/ir_budget.py --upper-strap 1.6 1.0``) each net's share of the layers falls to
+30.8%, the M8 and M9 drop rises to 6.05 mV and the sum to 6.72 mV, and the budgets become 15.1,
+0.9 and 0.7 mV. The model is an estimate. The IR check at sign-off, with the bumps as sources and
+the workload run's activity, decides. The script is rerun when the die is fixed at RTL freeze.
 
 Scan
 ----
 
-The design uses full scan with mux-D flops in 16 chains of about 650 flops each, shifted at 100 MHz
-in the shift mode. ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge,
-and ``SDFL`` flops serve the 208 falling-edge SRAM input registers (one 128-bit write-data register
-for all banks, and for each bank an 8-bit address, a write enable and a chip enable). The
-falling-edge flops lead their chains, so no lockup latch is needed. The flops of ``acq_sync``,
-``acq_reset_sync`` and the reset pipeline are not scanned, and no chain ends on a synchronizer's
-first stage. Clock gates take ``scan_en`` on their test enable, and the SRAM enables are held low
-while ``scan_en`` is high. The scan ports stand in the RTL with ``scan_out`` tied low, and the
-chains are stitched by script after placement.
+The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
+replaces 15,203 flops with scan flops and stitches them into 16 chains of 950 or 951 flops.
+``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
+serve the 208 falling-edge SRAM input registers (one 128-bit write-data register for all banks,
+and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops lead
+their chains, so no lockup latch is needed. The seven flops of ``acq_sync``, ``acq_reset_sync`` and
+the reset pipeline are not scanned, and no chain ends on a synchronizer's first stage. Clock gates
+take ``scan_en`` on their test enable, and the SRAM enables are held low while ``scan_en`` is high.
+The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
+after global placement.
 
 Floorplan
 ---------
 
-The floorplan follows the data flow from the west edge to the east edge.
+The floorplan follows the data flow from the west edge to the east edge. Coordinates are measured
+from the die's lower-left corner. The figures are the floorplan's for the current netlist.
 
 ================  =================================================================================
-Item              Plan
+Item              Floorplan
 ================  =================================================================================
-Core              about 212 x 163 um (width to height 1.3), derived below, fixed at RTL freeze
-SRAM row          Along the north edge, flush with the core's top and centred in x, 189.76 x 84 um.
-                  Four facing pairs, the west macro of each pair in R180 and the east one in MX,
-                  so that both pin edges face a 14 um channel and the clock, address and control
-                  pins sit at the south end, next to the logic. The pairs abut back to back.
-Macro x origins   11.12, 41.84, 58.56, 89.28, 106.00, 136.72, 153.44, 184.16 um (banks 0 to 7,
-                  rounded to the placement grid by the floorplan script)
-Logic strip       Below the row, about 212 x 79 um. From west to east it holds ingest,
+Die               246.672 x 190.350 um, core inset by 1.35 um on every side, derived under
+                  `Die size`_
+SRAM row          Along the north edge, flush with the core's top and centred in x, 189.76 x 84 um
+                  from y = 105.000 um. Four facing pairs, the west macro of each pair in R180 and
+                  the east one in MX, so that both pin edges face a 14 um channel and the clock,
+                  address and control pins sit at the south end, next to the logic. The pairs abut
+                  back to back.
+Macro x origins   28.404, 59.124, 75.844, 106.564, 123.284, 154.004, 170.724, 201.444 um (banks 0
+                  to 7)
+Logic strip       Below the row, 243.97 x 103.65 um. From west to east it holds ingest,
                   configuration, plan and the write side, then the reader and read mux under the
                   channel mouths, the derotator and matched filter, the correlator in the centre
                   east, the estimator, and the output at the east edge.
-Pins              ``s_axis_*`` (136) on the west edge beside the logic strip, ``m_axis_*`` (73) on
-                  the east edge beside the logic strip, the other 37 on the south edge with ``clk``
-                  at the centre
-Routing           signals on M1 to M7 (M5 to M7 over the macros), power alone on M8 and M9
+Pins              ``s_axis_*`` (136) on M4 on the west edge beside the logic strip, ``m_axis_*``
+                  (73) on M4 on the east edge beside the logic strip, the other 37 on M5 on the
+                  south edge with ``clk`` at the centre
+Routing           signals on M2 to M7 (M5 to M7 over the macros), clocks on M4 to M7, power alone
+                  on M8 and M9
 ================  =================================================================================
 
 Sizes and margins
@@ -585,24 +636,55 @@ Sizes and margins
 Cell budget
 ~~~~~~~~~~~
 
-The unit estimates add up to 1,000 + 3,000 + 2,500 + 4,000 + 4,500 + 1,500 + 4,000 + 5,000 +
-18,000 + 1,500 + 3,000 + 2,500 = 50,500 cells at P = 32, of which about 10,400 are flops (16 scan
-chains of about 650). The correlator is the only unit that scales with P, at about
-18,000 / 32 = 560 cells for each reference tap, so each step of 4 in P moves the total by about
-2,250 cells. At the first synthesis ``CORR_SPAN`` is set, among the multiples of 4 from 24 to 48,
-to the value whose cell count comes nearest 48,000 (P = 28 by this estimate). The specification's
-ceiling is 96,000 cells.
+The plan estimated each unit at P = 32, for 50,500 cells against the requirements' estimate of
+48,000. The measured counts are those of the flow's synthesis at P = 24, with the hierarchy kept,
+before scan replacement, clock tree and hold buffers, as ``flow/synth.tcl`` writes them in its
+table of cells by unit.
+
+==============================================  ===============  ===============
+Unit                                            Planned, P = 32  Measured, P = 24
+==============================================  ===============  ===============
+``acq_ingest``                                  1,000            329
+``acq_config``                                  3,000            895
+``acq_plan``                                    2,500            6,458
+``acq_buffer``                                  4,000            9,749
+``acq_sched``                                   4,500            14,390
+``acq_reader``                                  1,500            3,844
+``acq_nco``, ``acq_derotator``                  4,000            3,970
+``acq_mf``                                      5,000            13,118
+``acq_corr``                                    18,000           18,746
+``acq_peak``                                    1,500            7,848
+``acq_estimator``                               3,000            4,214
+``acq_output``                                  2,500            2,881
+Wrappers and top level                                           37
+Total                                           50,500           86,479
+==============================================  ===============  ===============
+
+``CORR_SPAN`` was set from measured counts, to the span whose count comes nearest the estimate. At
+P = 32 the first synthesis gave 96,482 cells, about twice the estimate, and the datapath
+synthesized alone gave 53,848. The correlator is the only unit that scales with P, by about 600 cells for each symbol
+of span, so each step of 4 in P moves the total by about 2,400 cells. The estimate cannot be
+reached within the span's range. At P = 24, the lowest span, the synthesis that set the
+span gave 87,999 cells, and the units other than the correlator alone hold 67,733 cells of the
+current netlist. P = 24 is therefore the span nearest the estimate and the design point. The table
+gives the current netlist, after the datapath's adder trees were restructured for timing. The
+specification's ceiling is 96,000 cells.
 
 Die size
 ~~~~~~~~
 
-The cell area is a placeholder of about 7,000 um\ :sup:`2` until the first synthesis measures it,
-and it will then be replaced by the measured area. The SRAM area is
-8 x 16.72 x 84 = 11,236 um\ :sup:`2`. At 53% utilization the core area is
-(7,000 + 11,236) / 0.53 = 34,407 um\ :sup:`2`. With a width to height ratio of 1.3 the height is
-sqrt(34,407 / 1.3) = 162.7 um and the width 211.5 um, rounded up to 212 x 163 um. That core holds
-the SRAM row (8 x 16.72 + 4 x 14 = 189.76 um wide, 84 um tall) and leaves a logic strip of
-212 x 79 um. The utilization is then 18,236 / 34,556 = 52.8%.
+The floorplan script sizes the core from the synthesized netlist after scan replacement. It
+measures 13,031.6 um\ :sup:`2` of standard cells and 8 x 16.72 x 84 = 11,235.8 um\ :sup:`2` of
+SRAM. At 53% utilization the core area is (13,031.6 + 11,235.8) / 0.53 = 45,787.5 um\ :sup:`2`.
+With a width to height ratio of 1.3 the height is sqrt(45,787.5 / 1.3) = 187.67 um and the width
+243.97 um. The width is rounded to the 0.054 um site and the height to 695 rows of 0.27 um, the row
+count nearest the target at which the SRAM pins fall on M4 tracks. The core is then
+243.972 x 187.650 um at 53.0% utilization, and with the 1.35 um margin the die is
+246.672 x 190.350 um. That core holds the SRAM row (8 x 16.72 + 4 x 14 = 189.76 um wide, 84 um
+tall) and leaves the logic strip below it.
+
+These are the floorplan's figures, and they follow the synthesized area until the outline is
+fixed at RTL freeze. The outline has not been fixed yet.
 
 Latency
 ~~~~~~~
@@ -612,49 +694,65 @@ the pins to the first cycle in which the burst's first sample beat is valid on `
 other burst queued and ``m_axis_tready`` high. The specification's limit is 128 cycles.
 
 ===========================================================================  ======  ======
-Step                                                                         P = 32  P = 48
+Step                                                                         P = 24  P = 48
 ===========================================================================  ======  ======
-Close event to job start                                                     2       2
-Pass-one read, one pair a cycle for W symbols                                60      76
-SRAM, mux and unpack                                                         3       3
-Derotator, matched filter, correlator, metric and peak                       13      13
-Estimator                                                                    14      14
-Pass-two start: context load, SRAM, unpack, 4 lead symbols, derotator and    15      15
-matched filter
-Descriptor beat and output register                                          2       2
-Total                                                                        109     125
+Closing beat through the pin register, the buffer's decision and the write   4       4
+to the close event
+Close event to pass-one job start                                            1       1
+Read grant, SRAM read and unpack to the first pass-one pair                  3       3
+Remaining pass-one pairs, one a cycle (W - 1)                                51      75
+Last pass-one pair to the estimate (``DP_EST_LATENCY``)                      26      26
+Estimate to pass-two job start                                               2       2
+Read grant, SRAM read and unpack to the first pass-two pair                  3       3
+Four lead pairs                                                              4       4
+First kept pair to its output symbol (``DP_LATENCY``)                        5       5
+Symbol to ``m_axis_tvalid`` through the output register                      1       1
+Total                                                                        100     124
 ===========================================================================  ======  ======
 
-A bank conflict on the first read adds one cycle, which still leaves 2 cycles of margin at
-P = 48. These are planned figures, and ``test=latency`` measures the worst of its isolated
-bursts (``FIGURE latency_cycles``).
+Two cases add a cycle each. When the first pass-two sample lies in the last three samples of its
+word (``(2 n0 + p) mod 8`` of 5 or more), the first pair waits for the next word. A first read
+that meets a write to its bank waits one cycle for each such write. With one write on each first
+read the worst case is 103 cycles at P = 24 and 127 at P = 48. The ``latency`` run measures the
+total of the table at P = 24. A ``latency`` run generated at P = 48
+(``model/gen_cases.py --span 48 --seed 4``) and simulated with ``CORR_SPAN`` set to 48 measured 124
+and 125 cycles, the second with the first pass-two sample late in its word.
+
+Preambles from on time to 16 symbols late give peaks at offsets up to 26. A peak at the last
+candidate, offset W - P on the late lane, lies beyond that range, for a burst more than 16 symbols
+late or a false peak. Its trailer correlation pair needs the first word after the window, so its
+pass two starts only when the carrier's next beat is written, and the latency grows by most of a
+beat period. A ``latency`` run built with two such peaks at P = 24 measured 147 cycles, over the
+limit.
 
 Datapath load and the short-burst envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A burst of L symbols costs the datapath W cycles of pass one, L + 4 cycles of pass two (4 lead
-symbols), 4 cycles for each resume, and about 12 cycles for its two segment starts (scheduling, the
-first read and unpack), that is ``L + P + 44 + 4r`` cycles when P is a multiple of 4. The
-estimator runs beside the next job and costs nothing here. Pass two resumes at most
-r = ceil((N(L) - NW1) / 8) times, which assumes that it starts as soon as pass one ends. With all
-16 carriers at 31 Msymbol/s, each burst must be served within 2.016 L cycles.
+A burst of L symbols costs the datapath W cycles of pass one, L + 4 cycles for its first
+pass-two segment and 4 lead cycles for each resume, that is ``L + P + 32 + 4r`` cycles when P is a
+multiple of 4. Segment starts cost nothing while the datapath is busy, because the reader fetches a
+segment's first words while the previous segment's last pairs are unpacked. The estimator runs
+beside the next job and costs nothing here either. Pass two resumes at most
+``r = ceil((N(L) - NW1) / 8)`` times, which assumes that it starts as soon as NW1 words are
+written. With all 16 carriers at 31 Msymbol/s, each burst must be served within 2.016 L cycles.
 
 ==========================================================  ==============  ==============
-Case                                                        P = 32          P = 48
+Case                                                        P = 24          P = 48
 ==========================================================  ==============  ==============
-Full-length burst (L = 256, r = 7)                          360 cycles      376 cycles
-16 aligned full-length bursts in one 8,258-cycle slot       5,760 (70%)     6,016 (73%)
-Shortest L served on every carrier at full rate             83 symbols      99 symbols
-Load with L = 96 bursts on every carrier (r = 2)            180 of 193.5,   196 of 193.5,
-                                                            93%             101%
+Full-length burst (L = 256)                                 344 cycles,     364 cycles,
+                                                            r = 8           r = 7
+16 aligned full-length bursts in one 8,258-cycle slot       5,504 (67%)     5,824 (71%)
+Shortest L served on every carrier at full rate             63 symbols      87 symbols
+Load with L = 96 bursts on every carrier                    164 of 193.5,   184 of 193.5,
+                                                            85%, r = 3      95%, r = 2
 ==========================================================  ==============  ==============
 
-At P = 32 the slice therefore keeps up with every carrier at full rate for bursts of 83 symbols or
+At P = 24 the slice therefore keeps up with every carrier at full rate for bursts of 63 symbols or
 more. Shorter bursts are served while the average load allows. Beyond it, windows are dropped and
 counted, never corrupted. The ``short_bursts`` run (L = 96 on all 16 carriers) lies inside this
-envelope for P up to 44.
+envelope for every span from 24 to 48.
 
-``test=workload`` prints ``FIGURE throughput_msym_s``, which is 31 Msymbol/s times the number of
+The ``workload`` run prints ``FIGURE throughput_msym_s``, which is 31 Msymbol/s times the number of
 carriers offered bursts, times the fraction of offered bursts delivered complete and bit-exact. The
 specification's floor is 496 Msymbol/s, all 16 carriers at full rate.
 

@@ -101,8 +101,10 @@ set grid_rail_width 0.018
 set grid_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
 set grid_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.0}
 set grid_m7 {width 0.288 spacing 0.096 pitch 4.32 offset 2.0}
-set grid_m8 {width 0.48 spacing 0.04 pitch 1.04 offset 0.3}
-set grid_m9 {width 0.48 spacing 0.04 pitch 1.04 offset 0.3}
+# M8 and M9 keep 1 um between straps, because the kit's rules M8.S.8 and M9.S.8 ask for it beside
+# any edge longer than 1 um, whatever the width; narrow straps at minimum spacing break them.
+set grid_m8 {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
+set grid_m9 {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set grid_macro_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 1.0 count 14}
 set grid_dense_span {0.5 0.85}
 set cut_pitch_m6_m7 0.078

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Power grid IR budget
 
+import argparse
 import math
 import os
 import re
@@ -91,40 +92,110 @@ for name, flow_value in (("M8", 8.4), ("M9", 8.9)):
 for name in sorted(via_ohm_per_cut):
     say(f"  {name} {via_ohm_per_cut[name]:5.1f} ohm a cut")
 
-# Size the floorplan
+# Read the built floorplan, grid and bumps
 
-cell_area_um2 = 7000.0
-sram_width = 16.72
-sram_height = 84.0
-sram_count = 8
-sram_area_um2 = sram_count * sram_width * sram_height
-utilization = 0.53
-aspect = 1.3
-core_area = (cell_area_um2 + sram_area_um2) / utilization
-core_height = math.ceil(math.sqrt(core_area / aspect))
-core_width = math.ceil(aspect * math.sqrt(core_area / aspect))
-say(f"floorplan: {cell_area_um2:.0f} um2 cells + {sram_area_um2:.0f} um2 SRAM at {utilization:.0%} "
-    f"-> core {core_width} x {core_height} um")
+parser = argparse.ArgumentParser(description="Derive the split of the IR-drop limit from a model of the built grid.")
+parser.add_argument("--floorplan-log", default="build/flow/logs/floorplan.log", help="log of flow/floorplan.tcl")
+parser.add_argument("--units", default="build/flow/1_synth.cells_by_unit.txt", help="cells by unit from synthesis")
+parser.add_argument("--sources", default="build/flow/3_pdn.sources.toml", help="bump feed points from flow/pdn.tcl")
+parser.add_argument("--config", default="flow/config.tcl", help="flow settings with the strap widths and pitches")
+parser.add_argument("--upper-strap", nargs=2, type=float, metavar=("WIDTH", "SPACING"),
+                    help="M8 and M9 straps to model instead of the flow's, in um (pitch twice their sum)")
+arguments = parser.parse_args()
+for path in (arguments.floorplan_log, arguments.units, arguments.sources, arguments.config):
+    if not os.path.isfile(path):
+        fail(f"missing {path} (run the flow through the power grid first)")
 
-channel = 14.0
-row_width = sram_count * sram_width + (sram_count // 2) * channel
-row_x0 = (core_width - row_width) / 2.0
-row_y0 = core_height - sram_height
+with open(arguments.config) as handle:
+    config_text = handle.read()
+
+
+def setting(name):
+    match = re.search(rf"^set\s+{name}\s+(\{{[^}}]*\}}|\S+)", config_text, re.M)
+    if not match:
+        fail(f"{arguments.config} has no setting {name}")
+    return match.group(1).strip("{}")
+
+
+def strap_setting(name):
+    words = setting(name).split()
+    fields = dict(zip(words[0::2], (float(value) for value in words[1::2])))
+    for key in ("width", "spacing", "pitch"):
+        if key not in fields:
+            fail(f"{name} in {arguments.config} has no {key}")
+    return fields
+
+
+core_margin = float(setting("core_margin"))
+channel = float(setting("sram_channel"))
+dense_span = [float(value) for value in setting("grid_dense_span").split()]
+pitch = float(setting("bump_pitch"))
+pad = float(setting("bump_pad"))
+grid = {layer: strap_setting(f"grid_{layer.lower()}") for layer in ("M5", "M6", "M7", "M8", "M9")}
+macro_m5 = strap_setting("grid_macro_m5")
+cut_pitch = {"V6": float(setting("cut_pitch_m6_m7")), "V7": float(setting("cut_pitch_m7_m8")),
+             "V8": float(setting("cut_pitch_m8_m9"))}
+
+with open(arguments.floorplan_log) as handle:
+    log_text = handle.read()
+
+
+def logged(pattern, what):
+    match = re.search(pattern, log_text)
+    if not match:
+        fail(f"{arguments.floorplan_log} has no line with {what}")
+    return [float(value) for value in match.groups()]
+
+
+cell_area_um2, sram_count, sram_area_um2 = logged(r"floorplan: ([\d.]+) um2 of cells, (\d+) SRAMs of ([\d.]+) um2",
+                                                   "the cell and SRAM area")
+core_width, core_height, die_width, die_height = logged(
+    r"floorplan: core ([\d.]+) x ([\d.]+) um, die ([\d.]+) x ([\d.]+) um", "the core and die")
+row_width, sram_height, row_x_die, row_y_die = logged(
+    r"floorplan: SRAM row ([\d.]+) x ([\d.]+) um at \(([\d.]+), ([\d.]+)\)", "the SRAM row")
+scanned, plain = logged(r"scan: (\d+) flops replaced by scan flops, (\d+) kept plain", "the flop count")
+sram_count = int(sram_count)
+flops = int(scanned + plain)
+sram_width = sram_area_um2 / sram_count / sram_height
+utilization = (cell_area_um2 + sram_area_um2) / (core_width * core_height)
+say(f"floorplan: {cell_area_um2:.1f} um2 cells + {sram_area_um2:.1f} um2 SRAM, core {core_width:.3f} x "
+    f"{core_height:.3f} um ({utilization:.1%}), die {die_width:.3f} x {die_height:.3f} um")
+
+row_x0 = row_x_die - core_margin
+row_y0 = row_y_die - core_margin
 strip_height = row_y0
+if abs(row_y0 + sram_height - core_height) > 0.01:
+    fail(f"the SRAM row ends at {row_y0 + sram_height:.3f} um, not at the core's top {core_height:.3f} um")
 sram_boxes = []
 for pair in range(sram_count // 2):
     left = row_x0 + pair * (2 * sram_width + channel)
     sram_boxes.append((left, left + sram_width))
     sram_boxes.append((left + sram_width + channel, left + 2 * sram_width + channel))
-say(f"  SRAM row {row_width:.2f} x {sram_height:.0f} um from x {row_x0:.2f}, y {row_y0:.0f}; "
-    f"logic strip {core_width} x {strip_height:.0f} um")
+say(f"  SRAM row {row_width:.2f} x {sram_height:.0f} um from x {row_x0:.2f}, y {row_y0:.2f} in the core; "
+    f"logic strip {core_width:.2f} x {strip_height:.2f} um")
 
 # Estimate power-virus power
 
+# Read the cell counts by unit
+unit_cells = {}
+total_cells = None
+with open(arguments.units) as handle:
+    for line in handle:
+        if line.startswith("#") or line.startswith("unit") or not line.strip():
+            continue
+        fields = line.split()
+        if fields[0] == "total" and len(fields) == 4:
+            total_cells = int(fields[1])
+        elif len(fields) == 5:
+            unit_cells[fields[0]] = int(fields[2])
+        else:
+            fail(f"unparsed line in {arguments.units}: {line.strip()}")
+if total_cells is None or total_cells != sum(unit_cells.values()):
+    fail(f"{arguments.units} has no total that matches its units")
+cells = total_cells
+
 # Clock: every flop's clock pin toggles each cycle; about 0.75 fJ of pin energy in the
 # typical Liberty (SDFHx1) plus the pin's 0.48 fF and its share of the tree.
-cells = 48000
-flops = 16 * 650
 frequency_hz = 1.0e9
 clock_fj_per_flop = 2.0
 toggle_rate = 0.25
@@ -139,33 +210,39 @@ say(f"  cells {cell_mw:.1f} mW, SRAMs {sram_count} x {sram_mw:.1f} mW, total {to
 
 # Spread cell power west to east along the strip by cell count. Control units switch
 # less than the datapath, and the correlator's adder trees most.
-units = [
-    ("control", 15000, 0.7),
-    ("datapath", 10500, 1.0),
-    ("correlator", 18000, 1.3),
-    ("datapath", 7000, 1.0),
+groups = [
+    ("control", ["acq_ingest", "acq_config", "acq_plan", "acq_buffer", "acq_sched", "acq_sram", "acq_sync",
+                 "acq_reset_sync", "acq_clock_gate", "lisboa_acq"], 0.7),
+    ("datapath", ["acq_reader", "acq_nco", "acq_derotator", "acq_mf"], 1.0),
+    ("correlator", ["acq_corr"], 1.3),
+    ("datapath", ["acq_peak", "acq_estimator", "acq_output"], 1.0),
 ]
-unit_cells = sum(count for _, count, _ in units)
+grouped = [unit for _, members, _ in groups for unit in members]
+for unit in unit_cells:
+    if unit not in grouped:
+        fail(f"unit {unit} of {arguments.units} belongs to no region")
+units = [(name, sum(unit_cells.get(unit, 0) for unit in members), weight) for name, members, weight in groups]
 weighted = sum(count * weight for _, count, weight in units)
 unit_spans = []
 region_density = {}
 x_left = 0.0
 for name, count, weight in units:
-    width = core_width * count / unit_cells
+    width = core_width * count / cells
     density = cell_mw * 1e-3 / SUPPLY_V * weight / weighted * count / (width * strip_height)
     unit_spans.append((name, x_left, x_left + width, density))
     region_density[name] = density
     x_left += width
 sram_density = sram_mw * 1e-3 / SUPPLY_V / (sram_width * sram_height)
 region_density["SRAM"] = sram_density
-for name, density in region_density.items():
-    say(f"  {name:10s} {density * 1e6:5.2f} uA/um2")
+for name, left, right, density in unit_spans:
+    say(f"  {name:10s} x {left:6.1f} to {right:6.1f} um, {density * 1e6:5.2f} uA/um2")
+say(f"  {'SRAM':10s} {sram_density * 1e6:5.2f} uA/um2")
 
 # Build the current map
 
 step = 1.0
-nx = int(round(core_width / step))
-ny = int(round(core_height / step))
+nx = int(math.ceil(core_width / step))
+ny = int(math.ceil(core_height / step))
 x_centres = (np.arange(nx) + 0.5) * step
 y_centres = (np.arange(ny) + 0.5) * step
 x_edges = np.arange(nx) * step
@@ -185,41 +262,76 @@ say(f"  current map {nx} x {ny} nodes, {current.sum() * 1e3:.1f} mA")
 
 # Place the bump array
 
-# Rows at 8 um plus multiples of 50 put two rows over the SRAM row (108 and 158) and
-# keep the bottom row inside the core; columns at 6 um centre five columns on 212 um.
-pitch = 50.0
-pad = 16.0
-bump_x0 = 6.0
-bump_y0 = 8.0
-columns = int((core_width - bump_x0) // pitch) + 1
-rows = int((core_height - bump_y0) // pitch) + 1
+# Each bump's pad covers M9 straps of its net, whose feed points flow/pdn.tcl wrote at three heights
+feeds = {"VDD": [], "VSS": []}
+with open(arguments.sources) as handle:
+    for line in handle:
+        match = re.match(r"\s*sources\.(VDD|VSS)\s*=\s*\[(.*)\]\s*$", line)
+        if not match:
+            continue
+        for layer, x, y in re.findall(r'\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', match.group(2)):
+            if layer != "M9":
+                fail(f"feed point on {layer} in {arguments.sources}")
+            feeds[match.group(1)].append((float(x), float(y)))
 bumps = {"VDD": [], "VSS": []}
-for column in range(columns):
-    for row in range(rows):
-        net = "VDD" if (column + row) % 2 == 0 else "VSS"
-        bumps[net].append((bump_x0 + column * pitch, bump_y0 + row * pitch))
-say(f"bumps: {columns} columns x {rows} rows at {pitch:.0f} um from ({bump_x0}, {bump_y0}), "
-    f"{len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS, {pad:.0f} um pads")
-sram_rows = [y for y in sorted({y for _, y in bumps["VDD"] + bumps["VSS"]}) if row_y0 <= y <= core_height]
+for net, points in feeds.items():
+    if not points:
+        fail(f"{arguments.sources} has no feed point on {net}")
+    clusters = []
+    for x, y in points:
+        for cluster in clusters:
+            if abs(cluster[0][0] - x) <= pad and abs(cluster[0][1] - y) <= pad:
+                cluster.append((x, y))
+                break
+        else:
+            clusters.append([(x, y)])
+    for cluster in clusters:
+        xs = sorted(x for x, _ in cluster)
+        ys = sorted(y for _, y in cluster)
+        bumps[net].append(((xs[0] + xs[-1]) / 2.0 - core_margin, ys[len(ys) // 2] - core_margin))
+
+# Snap the pad centres, known to the strap pitch only, to the array's common origin
+estimates = bumps["VDD"] + bumps["VSS"]
+low_x = min(x for x, _ in estimates)
+low_y = min(y for _, y in estimates)
+origin_x = sum(x - round((x - low_x) / pitch) * pitch for x, _ in estimates) / len(estimates)
+origin_y = sum(y - round((y - low_y) / pitch) * pitch for _, y in estimates) / len(estimates)
+for net in bumps:
+    bumps[net] = [(origin_x + round((x - low_x) / pitch) * pitch, origin_y + round((y - low_y) / pitch) * pitch)
+                  for x, y in bumps[net]]
+columns = sorted({round(x, 3) for net in bumps for x, _ in bumps[net]})
+rows = sorted({round(y, 3) for net in bumps for _, y in bumps[net]})
+say(f"bumps: {len(columns)} columns x {len(rows)} rows at {pitch:.0f} um, {len(bumps['VDD'])} VDD and "
+    f"{len(bumps['VSS'])} VSS, {pad:.0f} um pads, from {arguments.sources}")
+for net in ("VDD", "VSS"):
+    placed = sorted(bumps[net], key=lambda bump: (bump[1], bump[0]))
+    say(f"  {net} in the core at " + ", ".join(f"({x:.1f}, {y:.1f})" for x, y in placed))
+sram_rows = [y for y in sorted({y for _, y in bumps["VDD"] + bumps["VSS"]})
+             if row_y0 <= y - pad / 2.0 and y + pad / 2.0 <= core_height]
 if not sram_rows:
     fail("no bump row lies over the SRAM row")
-say(f"  bump rows over the SRAM row at y = {', '.join(f'{y:.0f}' for y in sram_rows)} um")
+say(f"  bump rows over the SRAM row at y = {', '.join(f'{y:.1f}' for y in sram_rows)} um")
 
 # Solve the M8 and M9 sheet
 
 # The kit's DRC deck wants 1 um between M8 or M9 edges longer than 1 um (M8.S.8, M9.S.8)
-# whatever the width, so straps at the LEF's 0.04 um spacing fail; 1.6 um straps at 1.0 um pass.
-strap_width = 1.6
-strap_space = 1.0
-net_fraction = strap_width / (2.0 * (strap_width + strap_space))
+# whatever the width, so straps at the LEF's 0.04 um spacing fail it; --upper-strap 1.6 1.0 models
+# straps that pass.
+if arguments.upper_strap:
+    strap_width, strap_space = arguments.upper_strap
+    strap_pitch = 2.0 * (strap_width + strap_space)
+else:
+    if grid["M8"] != grid["M9"]:
+        fail("M8 and M9 straps differ, which the sheet model does not cover")
+    strap_width, strap_space, strap_pitch = (grid["M8"][key] for key in ("width", "spacing", "pitch"))
+net_fraction = strap_width / strap_pitch
 sheet_m8 = sheet["M8"] / net_fraction
 sheet_m9 = sheet["M9"] / net_fraction
 say(f"M8/M9: {strap_width} um straps at {strap_space} um spacing, {net_fraction:.1%} of each layer a net, "
     f"{sheet_m8:.3f} ohm/sq along M8 and {sheet_m9:.3f} along M9")
 
 # V8 cuts at 0.114 um pitch fill each crossing of a VDD strap on M8 with one on M9.
-cuts_v8 = (int((strap_width - 0.04) / 0.114) + 1) ** 2
-strap_pitch = 2.0 * (strap_width + strap_space)
+cuts_v8 = (int((strap_width - 0.04) / cut_pitch["V8"]) + 1) ** 2
 v8_siemens_um2 = cuts_v8 / via_ohm_per_cut["V8"] / (strap_pitch * strap_pitch)
 peak_density = max(region_density.values())
 say(f"  V8 {cuts_v8} cuts a crossing: {peak_density / v8_siemens_um2 * 1e3:.4f} mV at the peak density, left out")
@@ -301,22 +413,30 @@ def strap_drop(density, band, ohm_per_um, feed_pitch):
     return density * band * ohm_per_um * feed_pitch * feed_pitch / 8.0
 
 
-width_m5, width_m6, width_m7 = 0.12, 0.288, 0.288
+width_m5, width_m6, width_m7 = (grid[layer]["width"] for layer in ("M5", "M6", "M7"))
 ohm_m5 = sheet["M5"] / width_m5
 ohm_m6 = sheet["M6"] / width_m6
 ohm_m7 = sheet["M7"] / width_m7
 via5 = via_ohm_per_cut["V5"] / cuts(0.058, 0.024, width_m5, width_m6)
-via6 = via_ohm_per_cut["V6"] / cuts(0.078, 0.032, width_m7, width_m6)
-via7 = via_ohm_per_cut["V7"] / cuts(0.078, 0.032, strap_width, width_m7)
+via6 = via_ohm_per_cut["V6"] / cuts(cut_pitch["V6"], 0.032, width_m7, width_m6)
+via7 = via_ohm_per_cut["V7"] / cuts(cut_pitch["V7"], 0.032, strap_width, width_m7)
 say(f"straps: M5 {width_m5} um ({ohm_m5:.2f} ohm/um), M6 {width_m6} um ({ohm_m6:.2f}), "
     f"M7 {width_m7} um ({ohm_m7:.2f}); crossings V5 {via5:.2f}, V6 {via6:.3f}, V7 {via7:.3f} ohm")
 
-# Strap pitch of each net in um on M5, M6 and M7
+# Strap pitch of each net in um on M5, M6 and M7. The flow doubles M5 and M7 over a span of the
+# core meant for the correlator, and lays dense M5 straps over the macros.
+base = (grid["M5"]["pitch"], grid["M6"]["pitch"], grid["M7"]["pitch"])
+dense = (base[0] / 2.0, base[1], base[2] / 2.0)
+correlator_span = [(left, right) for name, left, right, _ in unit_spans if name == "correlator"][0]
+dense_left, dense_right = (fraction * core_width for fraction in dense_span)
+correlator_dense = dense_left <= correlator_span[0] and correlator_span[1] <= dense_right
+say(f"  correlator x {correlator_span[0]:.1f} to {correlator_span[1]:.1f} um, dense straps x {dense_left:.1f} to "
+    f"{dense_right:.1f} um: " + ("covered" if correlator_dense else "not covered, base pitches taken"))
 strap_plan = {
-    "control": (2.16, 4.32, 4.32),
-    "datapath": (2.16, 4.32, 4.32),
-    "correlator": (1.08, 4.32, 2.16),
-    "SRAM": (1.08, 4.32, 4.32),
+    "control": base,
+    "datapath": base,
+    "correlator": dense if correlator_dense else base,
+    "SRAM": (macro_m5["pitch"], base[1], base[2]),
 }
 
 rail_pitch = 0.54

@@ -1,0 +1,212 @@
+lisboa-acq verification plan
+============================
+
+The slice is verified against a reference model. The Python model (``model/acq_model.py``)
+computes the datapath arithmetic of the specification bit for bit, and runs the control path cycle
+by cycle with two corners of scheduler and datapath timing, a fast and a slow one. An outcome that
+differs between the corners (a drop, a refusal, a status count, the beats a reset cuts) is an error
+of the stimulus, so every expected result holds for any timing that the specification allows. The
+case generator (``model/gen_cases.py``) builds the twelve runs of the testbench from the model and
+writes their stimulus and expected beats into ``tests/cases/<run>/``. The testbench
+``lisboa_acq_tb`` replays a run, compares every output beat with the expected one in order within
+its stream (one stream for each carrier, one for the status beats), and requires every expected
+beat and no other.
+
+You regenerate the cases with ``python3 model/gen_cases.py``, which takes P from ``acq_pkg`` and
+prints each run's own check as it builds it. You run the testbench through sign-off with
+``signoff run signoff/lisboa_acq.toml --only design,bench``, or with ``make ci``, which adds the
+lock and mutant checks, the flow through global placement with its checks in both modes, the early
+sign-off of the placed database and the floorplan check. ``python3 model/test_model.py``
+runs the model's own tests.
+
+Model checks
+------------
+
+Besides comparing its two timing corners, the model refuses stimulus that would make the result
+depend on what the specification leaves free. A configuration packet, a reset or a release must lie
+clear of a counter step, and a sample beat must lie clear of a window boundary unless the run
+probes that boundary on purpose. When a window closes, the model checks that the burst's last
+needed sample lies inside its N(L) words, for the peak that it found. Its 16 tests cover the
+derived constants (N(256) = 72 among them), the sine and cosine tables, the CORDIC in every
+quadrant, the wrap of delta, the square root, a zero input, a clean burst's peak, a known answer,
+the other spans, the vector formats, the detection of a corrupted beat by the comparison, the reset
+and test-mode release edges, a reset that cuts an output burst, the window-open boundary and the
+configuration errors. All 16 pass.
+
+Testbench runs
+--------------
+
+Each run is one ``+test=NAME`` of the testbench, at P = 24. Every run checks the AXI4-Stream rules
+on both streams (``m_axis`` held while stalled, no unknown bit while valid, ``s_axis_tready`` low
+exactly while a reset is active) besides the beats themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What it covers
+     - What it prints or checks
+   * - ``smoke``
+     - Counter load, coefficient load, bursts of L = 64 on carriers 0 and 1, then bursts of 256
+       and 160 symbols on carrier 0, whose region wraps, so the last burst rereads rewritten
+       words. One status request.
+     - Carrier 0 writes 134 words, and its last burst uses words 86 to 5 of its region.
+   * - ``latency``
+     - Four isolated bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64), each closed
+       only after the previous one has left the datapath. A second window on carrier 5 opens while
+       its first burst is in flight, takes the carrier's other record and is read alone.
+     - The latency of each probe and ``FIGURE latency_cycles``, the worst of them (100).
+   * - ``workload``
+     - The power virus. All 16 carriers with full-length bursts aligned to one tick, noise-like
+       samples, then a second aligned slot, both passes back to back. Its activity feeds the
+       power and IR figures.
+     - Bursts offered and delivered complete and bit-exact (32 of 32 on 16 carriers) and
+       ``FIGURE throughput_msym_s`` (496).
+   * - ``idle``
+     - The stream at full rate with noise and no plan entry, about 6,000 cycles, one status beat.
+     - No burst beat, and a status beat whose four counters are 0.
+   * - ``reset``
+     - A reset while a window is written and a coefficient packet is open, with beats offered at
+       the two edges at which ``rst_n`` falls and a beat held through the reset. The packet's
+       leftover payload is dropped as bad. A counter reload and a burst acquired after it. Then a
+       burst held behind ``m_axis_tready``, three beats let out one at a time, cut by a reset
+       released with ``test_mode`` high.
+     - The beats at the falling edges are discarded, the held beat is accepted at f5 after the
+       normal release and at f3 after the test-mode release, and three beats of the cut burst
+       leave.
+   * - ``config_errors``
+     - Wrong marker, unknown type, wrong length, a truncated COEF header, a STATUS packet too long,
+       L of P - 1 and of 257. A PLAN entry already late, a full queue, an entry out of order,
+       entries made late by a counter load. A COEF packet refused with the inactive set in use, a
+       malformed COEF header counted as bad while the inactive set is in use, and a COEF packet
+       too long after its taps were written, which leaves the active set unchanged. An entry for
+       the current tick refused, then two good entries.
+     - Five status beats with the counts (bad, refused plan, refused coefficients, dropped)
+       (7, 0, 0, 0), (7, 3, 0, 0), (8, 3, 1, 0), (9, 6, 1, 0) and (9, 7, 1, 0), and every burst
+       bound to the set that was active at its window open.
+   * - ``backpressure``
+     - ``m_axis_tready`` held low for about 18,000 cycles while bursts arrive, then random. A third
+       window on carrier 0 dropped because two bursts are in flight, a window dropped by the write
+       guard after its close, a guard drop with the carrier's oldest burst in its second record,
+       and the refused beat followed by the carrier's next beat in the next cycle.
+     - The descriptor after the drops reports 2 drops, and every beat is held unchanged while
+       stalled.
+   * - ``short_bursts``
+     - All 16 carriers at full rate, staggered by three ticks, three bursts of L = 96 each with
+       random lateness, amplitude and frequency offset.
+     - All 48 bursts delivered bit-exact.
+   * - ``window_edges``
+     - Preambles on time and 16 symbols late at each of the eight beat phases, in two rounds at
+       different tick phases. Three back-to-back bursts 16 symbols late on carrier 0, whose
+       windows share words. Beats of carriers 1 and 2 at E0 + 5 and E0 + 6 of a window-open tick.
+     - All 16 phase and lateness pairs covered, peaks from offset 5 to 25, and the boundary beats
+       in or out of their windows as specified.
+   * - ``freq_offset``
+     - Eight frequency offsets (delta from -12,000 to 11,000) on eight carriers with a known
+       amplitude and low noise, using a preamble chosen for low sidelobes and little
+       intersymbol-interference bias.
+     - Delta within 211 of the floating-point estimator (limit 231 at P = 24) and within 962 of
+       the true P f 65536 (limit 40,000 / P plus 15% of the offset), amp within 3.2% of the ideal
+       value (limit 6%).
+   * - ``counter_wrap``
+     - The counter loaded just below 2\ :sup:`32`, with entries on both sides of the wrap, then a
+       load that jumps the counter past a queued entry, and a burst after it.
+     - Windows at ticks 0xFFFFFFFA, 0x4 and 0xC, and the jumped entry refused as late.
+   * - ``random``
+     - 24 bursts on random carriers with lengths from P to 256, random lateness, amplitude and
+       frequency, a coefficient change in mid-traffic, and random back-pressure.
+     - All bursts delivered bit-exact.
+
+The twelve runs pass on the RTL at P = 24 and take about 2 s of simulation in all.
+
+Mutants and coverage
+--------------------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. The
+testbench catches 30 of 30 and 19 of 20 (one more of each draw is proved equivalent). The survivor
+holds ``first_request`` in ``acq_reader`` at 0, so the first read of every segment is requested one
+cycle later through the fetch path. That changes only the latency, which the specification bounds
+at 128 cycles but does not fix, so no check of the testbench can see it.
+
+Sign-off's coverage check passes. On the current RTL it counts 1,232 of 1,232 lines and 454 of 457
+branches, the three missed branches being in the buffer's write decision.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The surviving mutant above. A latency that grows within the limit goes unseen.
+* The four probes of the ``latency`` run all start pass two early in a word, so the extra cycle of
+  a first pass-two sample late in its word (specification, "Latency") is not measured at P = 24.
+* No committed run places a peak at offset 27 or 28. The last word of N(L) and the long latency of
+  a peak at the last candidate were checked only with vectors generated for the purpose, outside
+  the committed runs.
+
+Own checks
+----------
+
+These scripts cover the targets that sign-off does not measure. Each fails on a missing tool, file
+or report line, and each has a bad input on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 14 18
+
+   * - Script
+     - What it checks
+     - Bad input
+     - Last result
+   * - ``scripts/four_state_sim.sh``
+     - Icarus run of the RTL with the kit's clock-gate model, with every input unknown but clock
+       and reset during the reset. No control output is unknown from the fifth cycle of the reset
+       on, through the ``smoke`` stimulus.
+     - ``tests/cases/four_state_sim_bad``
+     - Pass, 19,493 cycles judged, no unknown control output
+   * - ``scripts/scan_shift_sim.sh``
+     - Writes the netlist of a placed database and shifts patterns through all 16 chains, with
+       cell models taken from Liberty. Each chain must show its length and inversion.
+     - ``tests/cases/scan_shift_sim_bad``
+     - Pass on the placed design
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
+       pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
+       halo and channel blockages, pin edges and layers, top routing layer M7, and 16 chains that
+       cover every scan flop, balanced within 5%, with the falling-edge flops first.
+     - ``tests/cases/floorplan_bad``
+     - Pass, 54 items on the floorplan and 71 on the placed design
+   * - ``scripts/utilization.tcl``
+     - Utilization of cells and macros within a given range, and the die outline.
+     - ``tests/cases/utilization_bad``
+     - Pass, 53.01% of the core
+   * - ``scripts/slvt_share.tcl``
+     - SLVT cells at most 32% of the standard cells.
+     - ``tests/cases/slvt_share_bad``
+     - Pass, 0.0%
+   * - ``scripts/idle_power.tcl``
+     - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
+       activity of the ``idle`` and ``workload`` runs.
+     - ``tests/cases/idle_power_bad``
+     - Fail, 17.5%, on the placed design without a clock tree and with parasitics estimated from
+       placement
+   * - ``scripts/port_skew.tcl``
+     - Clock arrival at the stream port registers against their mean, after clock tree
+       synthesis. ``PORT_SKEW_DELAY`` delays one register to see it fail.
+     - a delayed register
+     - Not run, no clock tree yet
+   * - ``scripts/ir_report.sh``
+     - Collects the power and IR figures of a whole sign-off run for the hand-off, and fails on a
+       run without them.
+     - ``tests/cases/ir_report_bad``
+     - Not run, no sign-off power run yet
+   * - ``scripts/ir_budget.py``
+     - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
+       the modelled drop exceeds the limit.
+     - a missing or unparsed input
+     - Pass, figures in the specification
+
+Not run yet
+-----------
+
+The gate-level runs of the testbench, equivalence, clock-domain crossings, timing with extracted
+parasitics at both corners, clock checks, power, static IR drop, DRC and LVS are sign-off checks
+that need the routed block, and none has run. The flow stops after detailed placement.
