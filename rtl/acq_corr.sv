@@ -27,47 +27,62 @@ module acq_corr
 );
 
   localparam int HALF = CORR_SPAN / 2;
-  localparam int GROUPS = (HALF + 7) / 8;
-  localparam int GROUP_WIDTH = 18;
   localparam int COUNT_WIDTH = 6;
 
-  // Real part of conj(r) * y from A = y_i + y_q and B = y_i - y_q, before
-  // the carry of a negation. Bit 0 of a tap is set for r_i = -1, bit 1 for
-  // r_q = -1.
-  function automatic logic [14:0] tap_real(input logic [1:0] tap, input logic [14:0] sum_value,
-                                           input logic [14:0] difference_value);
-    logic [14:0] selected;
-    if (tap[0] == tap[1]) begin
-      selected = sum_value;
-    end else begin
-      selected = difference_value;
+  // Rows left after levels of 3:2 compression
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
     end
-    return selected ^ {15{tap[0]}};
+    return count;
   endfunction
 
-  // Imaginary part, negated for r_q = +1
-  function automatic logic [14:0] tap_imaginary(input logic [1:0] tap, input logic [14:0] sum_value,
-                                                input logic [14:0] difference_value);
-    logic [14:0] selected;
-    if (tap[0] == tap[1]) begin
-      selected = difference_value;
-    end else begin
-      selected = sum_value;
+  // Levels that bring the rows down to two
+  function automatic int tree_levels(input int rows);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > 2) begin
+      levels++;
     end
-    return selected ^ {15{~tap[1]}};
+    return levels;
   endfunction
 
-  // Square of a signed value from its ones' complement magnitude t,
-  // s^2 = t^2 + sign * (2t + 1), with t^2 folded into one row per bit
-  function automatic logic [26:0] square(input logic [13:0] value);
-    logic [12:0] magnitude;
-    logic [26:0] result;
-    magnitude = value[12:0] ^ {13{value[13]}};
-    result = 27'({magnitude, 1'b1} & {14{value[13]}});
-    for (int row = 0; row < 13; row++) begin
-      result = result + ((27'({magnitude >> (row + 1), 2'b01}) << (2 * row)) & {27{magnitude[row]}});
+  // First row of a level in the row pool
+  function automatic int pool_base(input int rows, input int level);
+    int base;
+    base = 0;
+    for (int earlier = 0; earlier < level; earlier++) begin
+      base += rows_after(rows, earlier);
     end
-    return result;
+    return base;
+  endfunction
+
+  // Each half sums its HALF terms and one correction row
+  localparam int ROWS = HALF + 1;
+  localparam int LEVELS = tree_levels(ROWS);
+  localparam int POOL = pool_base(ROWS, LEVELS + 1);
+
+  // A square sums 14 rows, one more bit wide than the square itself so that
+  // sum and carry rows add without a wrap in the lane power
+  localparam int SQUARE_ROWS = 14;
+  localparam int SQUARE_WIDTH = 28;
+  localparam int SQUARE_LEVELS = tree_levels(SQUARE_ROWS);
+  localparam int SQUARE_POOL = pool_base(SQUARE_ROWS, SQUARE_LEVELS + 1);
+
+  // One part of conj(r) * y from A = y_i + y_q and B = y_i - y_q, before
+  // the carry of a negation. The real part takes B when r_i and r_q differ,
+  // the imaginary part takes A then.
+  function automatic logic [14:0] tap_term(input logic swap, input logic negate, input logic [14:0] usual_value,
+                                           input logic [14:0] swapped_value);
+    logic [14:0] selected;
+    if (swap) begin
+      selected = swapped_value;
+    end else begin
+      selected = usual_value;
+    end
+    return selected ^ {15{negate}};
   endfunction
 
   // Pair index within the segment
@@ -79,24 +94,33 @@ module acq_corr
   logic [2*CORR_SPAN-1:0]  reference_now;
 
   // Window of sums and differences, newest first, {A, B[14:1]} with B[0]
-  // equal to A[0], and its reference taps
+  // equal to A[0], and its decoded reference taps. Bit 0 of a tap is set for
+  // r_i = -1, bit 1 for r_q = -1. Each lane has its own tap controls to halve
+  // their fanout, and lane 1 keeps them inverted, because synthesis merges
+  // registers that load the same value.
   logic [14:0]             sum_new [2];
   logic [14:0]             difference_new [2];
   logic [28:0]             line [2][CORR_SPAN];
-  logic [2*CORR_SPAN-1:0]  reference;
+  logic [CORR_SPAN-1:0]    tap_swap [2];
+  logic [CORR_SPAN-1:0]    tap_negate [2][2];
   logic [COUNT_WIDTH-1:0]  negations_now [2][2];
   logic [COUNT_WIDTH-1:0]  negations [2][2];
 
-  // Group sums of up to eight taps, then the half sums
-  logic [GROUP_WIDTH-1:0]  group_next [2][2][2][GROUPS];
-  logic [GROUP_WIDTH-1:0]  group_sum [2][2][2][GROUPS];
-  logic [COUNT_WIDTH-1:0]  group_negations [2][2];
-  logic [SUM_WIDTH-1:0]    total [2][2][2];
-  logic [14:0]             term_real;
-  logic [14:0]             term_imaginary;
+  // Half sums in carry-save form, then added
+  logic [SUM_WIDTH-1:0]    save_sum_next [2][2][2];
+  logic [SUM_WIDTH-1:0]    save_carry_next [2][2][2];
+  logic [SUM_WIDTH-1:0]    save_sum [2][2][2];
+  logic [SUM_WIDTH-1:0]    save_carry [2][2][2];
 
-  // Component squares, lane powers and the running power sum
-  logic [26:0]             square_part [4];
+  // Component squares in carry-save form, lane powers and the running power sum
+  logic [SQUARE_WIDTH-1:0] square_sum_next [4];
+  logic [SQUARE_WIDTH-1:0] square_carry_next [4];
+  logic [SQUARE_WIDTH-1:0] square_sum [4];
+  logic [SQUARE_WIDTH-1:0] square_carry [4];
+  logic [SQUARE_WIDTH-1:0] lane_sum [2];
+  logic [SQUARE_WIDTH-1:0] lane_carry [2];
+  logic [POWER_WIDTH-1:0]  slide_sum;
+  logic [POWER_WIDTH-1:0]  slide_carry;
   logic [16:0]             power_lane [2];
   logic [17:0]             power_line [CORR_SPAN];
   logic [POWER_WIDTH-1:0]  power_sum;
@@ -182,7 +206,13 @@ module acq_corr
   // Carry the window flags
   always_ff @(posedge clk) begin
     if (mf_valid) begin
-      reference <= reference_now;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int tap = 0; tap < CORR_SPAN; tap++) begin
+          tap_swap[lane][tap] <= reference_now[2*tap] ^ reference_now[2*tap+1] ^ (lane == 1);
+          tap_negate[lane][0][tap] <= reference_now[2*tap] ^ (lane == 1);
+          tap_negate[lane][1][tap] <= ~reference_now[2*tap+1] ^ (lane == 1);
+        end
+      end
       for (int half = 0; half < 2; half++) begin
         for (int component = 0; component < 2; component++) begin
           negations[half][component] <= negations_now[half][component];
@@ -201,75 +231,163 @@ module acq_corr
     end
   end
 
-  // Sum groups of eight taps, position 0 oldest at line entry P - 1. The sign
-  // bit of every term is inverted, which adds 2^14 to it. The half sums take
-  // these offsets back and add the ones of the negated terms.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int group = 0; group < GROUPS; group++) begin
-          group_next[lane][half][0][group] = '0;
-          group_next[lane][half][1][group] = '0;
+  // Compress each half to a sum and a carry row, position 0 oldest at line
+  // entry P - 1. The sign bit of every term is inverted, which adds 2^14 to
+  // it. The correction row takes these offsets back and adds the ones of the
+  // negated terms. Sums wrap at SUM_WIDTH bits, like the half sums themselves.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      for (genvar component = 0; component < 2; component++) begin : g_component
+        // Split the pool for Verilator, which otherwise sees a loop through
+        // the levels of one array
+        logic [SUM_WIDTH-1:0] pool [POOL] /* verilator split_var */;
+
+        // Select the terms
+        for (genvar tap = 0; tap < HALF; tap++) begin : g_tap
+          localparam int POSITION = HALF * half + tap;
+          localparam int AGE = CORR_SPAN - 1 - POSITION;
+          logic        swap;
+          logic        negate;
+          logic [14:0] term;
+
+          assign swap = tap_swap[lane][POSITION] ^ (lane == 1);
+          assign negate = tap_negate[lane][component][POSITION] ^ (lane == 1);
+
+          if (component == 0) begin : g_real
+            assign term = tap_term(swap, negate, line[lane][AGE][28:14], {line[lane][AGE][13:0], line[lane][AGE][14]});
+          end else begin : g_imaginary
+            assign term = tap_term(swap, negate, {line[lane][AGE][13:0], line[lane][AGE][14]}, line[lane][AGE][28:14]);
+          end
+
+          assign pool[tap] = SUM_WIDTH'({~term[14], term[13:0]});
         end
-        for (int tap = 0; tap < HALF; tap++) begin
-          term_real = tap_real(reference[2*(HALF*half+tap)+:2], line[lane][CORR_SPAN-1-HALF*half-tap][28:14],
-                               {line[lane][CORR_SPAN-1-HALF*half-tap][13:0], line[lane][CORR_SPAN-1-HALF*half-tap][14]});
-          term_imaginary = tap_imaginary(reference[2*(HALF*half+tap)+:2], line[lane][CORR_SPAN-1-HALF*half-tap][28:14],
-                                         {line[lane][CORR_SPAN-1-HALF*half-tap][13:0], line[lane][CORR_SPAN-1-HALF*half-tap][14]});
-          group_next[lane][half][0][tap/8] = group_next[lane][half][0][tap/8] + GROUP_WIDTH'({~term_real[14], term_real[13:0]});
-          group_next[lane][half][1][tap/8] = group_next[lane][half][1][tap/8] + GROUP_WIDTH'({~term_imaginary[14], term_imaginary[13:0]});
+
+        assign pool[HALF] = SUM_WIDTH'(negations[half][component]) - SUM_WIDTH'(HALF << 14);
+
+        // Reduce three rows to two per adder, level by level
+        for (genvar level = 0; level < LEVELS; level++) begin : g_level
+          localparam int COUNT = rows_after(ROWS, level);
+          localparam int BASE = pool_base(ROWS, level);
+          localparam int NEXT = BASE + COUNT;
+
+          for (genvar triple = 0; triple < COUNT / 3; triple++) begin : g_adder
+            logic [SUM_WIDTH-1:0] first;
+            logic [SUM_WIDTH-1:0] second;
+            logic [SUM_WIDTH-1:0] third;
+            logic [SUM_WIDTH-2:0] majority;
+
+            assign first = pool[BASE+3*triple];
+            assign second = pool[BASE+3*triple+1];
+            assign third = pool[BASE+3*triple+2];
+            assign majority = (first[SUM_WIDTH-2:0] & second[SUM_WIDTH-2:0]) | (first[SUM_WIDTH-2:0] & third[SUM_WIDTH-2:0])
+                            | (second[SUM_WIDTH-2:0] & third[SUM_WIDTH-2:0]);
+            assign pool[NEXT+2*triple] = first ^ second ^ third;
+            assign pool[NEXT+2*triple+1] = {majority, 1'b0};
+          end
+
+          for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_pass
+            assign pool[NEXT+2*(COUNT/3)+rest] = pool[BASE+3*(COUNT/3)+rest];
+          end
         end
+
+        assign save_sum_next[lane][half][component] = pool[POOL-2];
+        assign save_carry_next[lane][half][component] = pool[POOL-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (window_load) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int component = 0; component < 2; component++) begin
-          for (int lane = 0; lane < 2; lane++) begin
-            for (int group = 0; group < GROUPS; group++) begin
-              group_sum[lane][half][component][group] <= group_next[lane][half][component][group];
-            end
-          end
-          group_negations[half][component] <= negations[half][component];
-        end
-      end
-    end
-  end
-
-  // Add the groups of each half
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int component = 0; component < 2; component++) begin
-          total[lane][half][component] = SUM_WIDTH'(group_negations[half][component]) - SUM_WIDTH'(HALF << 14);
-          for (int group = 0; group < GROUPS; group++) begin
-            total[lane][half][component] = total[lane][half][component] + SUM_WIDTH'(group_sum[lane][half][component][group]);
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int component = 0; component < 2; component++) begin
+            save_sum[lane][half][component] <= save_sum_next[lane][half][component];
+            save_carry[lane][half][component] <= save_carry_next[lane][half][component];
           end
         end
       end
     end
   end
 
+  // Add sum and carry rows
   always_ff @(posedge clk) begin
     if (group_load) begin
       for (int lane = 0; lane < 2; lane++) begin
         for (int half = 0; half < 2; half++) begin
           for (int component = 0; component < 2; component++) begin
-            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= total[lane][half][component];
+            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= save_sum[lane][half][component] + save_carry[lane][half][component];
           end
         end
       end
     end
   end
 
-  // Square the components of both lanes
+  // Square the components of both lanes. The square of a signed value with
+  // ones' complement magnitude t is t^2 + sign * (2t + 1), with t^2 folded
+  // into one row per bit.
+  for (genvar part = 0; part < 4; part++) begin : g_square
+    logic [12:0]             magnitude;
+    logic [SQUARE_WIDTH-1:0] pool [SQUARE_POOL] /* verilator split_var */;
+
+    assign magnitude = sym_data[14*part+:13] ^ {13{sym_data[14*part+13]}};
+    assign pool[0] = SQUARE_WIDTH'({magnitude, 1'b1} & {14{sym_data[14*part+13]}});
+
+    for (genvar row = 0; row < 13; row++) begin : g_row
+      assign pool[row+1] = (SQUARE_WIDTH'({magnitude >> (row + 1), 2'b01}) << (2 * row)) & {SQUARE_WIDTH{magnitude[row]}};
+    end
+
+    // Reduce three rows to two per adder, level by level
+    for (genvar level = 0; level < SQUARE_LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(SQUARE_ROWS, level);
+      localparam int BASE = pool_base(SQUARE_ROWS, level);
+      localparam int NEXT = BASE + COUNT;
+
+      for (genvar triple = 0; triple < COUNT / 3; triple++) begin : g_adder
+        logic [SQUARE_WIDTH-1:0] first;
+        logic [SQUARE_WIDTH-1:0] second;
+        logic [SQUARE_WIDTH-1:0] third;
+        logic [SQUARE_WIDTH-2:0] majority;
+
+        assign first = pool[BASE+3*triple];
+        assign second = pool[BASE+3*triple+1];
+        assign third = pool[BASE+3*triple+2];
+        assign majority = (first[SQUARE_WIDTH-2:0] & second[SQUARE_WIDTH-2:0]) | (first[SQUARE_WIDTH-2:0] & third[SQUARE_WIDTH-2:0])
+                        | (second[SQUARE_WIDTH-2:0] & third[SQUARE_WIDTH-2:0]);
+        assign pool[NEXT+2*triple] = first ^ second ^ third;
+        assign pool[NEXT+2*triple+1] = {majority, 1'b0};
+      end
+
+      for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_pass
+        assign pool[NEXT+2*(COUNT/3)+rest] = pool[BASE+3*(COUNT/3)+rest];
+      end
+    end
+
+    assign square_sum_next[part] = pool[SQUARE_POOL-2];
+    assign square_carry_next[part] = pool[SQUARE_POOL-1];
+  end
+
   always_ff @(posedge clk) begin
     if (power_needed) begin
       for (int part = 0; part < 4; part++) begin
-        square_part[part] <= square(sym_data[14*part+:14]);
+        square_sum[part] <= square_sum_next[part];
+        square_carry[part] <= square_carry_next[part];
       end
+    end
+  end
+
+  // Compress the four rows of each lane to two
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [SQUARE_WIDTH-1:0] first_sum;
+      logic [SQUARE_WIDTH-1:0] first_carry;
+      first_sum = square_sum[2*lane] ^ square_carry[2*lane] ^ square_sum[2*lane+1];
+      first_carry = {(square_sum[2*lane][SQUARE_WIDTH-2:0] & square_carry[2*lane][SQUARE_WIDTH-2:0])
+                     | (square_sum[2*lane][SQUARE_WIDTH-2:0] & square_sum[2*lane+1][SQUARE_WIDTH-2:0])
+                     | (square_carry[2*lane][SQUARE_WIDTH-2:0] & square_sum[2*lane+1][SQUARE_WIDTH-2:0]), 1'b0};
+      lane_sum[lane] = first_sum ^ first_carry ^ square_carry[2*lane+1];
+      lane_carry[lane] = {(first_sum[SQUARE_WIDTH-2:0] & first_carry[SQUARE_WIDTH-2:0])
+                          | (first_sum[SQUARE_WIDTH-2:0] & square_carry[2*lane+1][SQUARE_WIDTH-2:0])
+                          | (first_carry[SQUARE_WIDTH-2:0] & square_carry[2*lane+1][SQUARE_WIDTH-2:0]), 1'b0};
     end
   end
 
@@ -279,12 +397,32 @@ module acq_corr
     if (window_valid & ~window_pass2) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (window_loaded) begin
-          power_lane[lane] <= 17'((28'(square_part[2*lane]) + 28'(square_part[2*lane+1])) >> 8);
+          power_lane[lane] <= 17'((lane_sum[lane] + lane_carry[lane]) >> 8);
         end else begin
           power_lane[lane] <= 17'd0;
         end
       end
     end
+  end
+
+  // Compress the power sum update to two rows. The oldest pair leaves as its
+  // ones' complement, and the free bit 0 of the carry row adds the one.
+  always_comb begin
+    logic [POWER_WIDTH-1:0] kept;
+    logic [POWER_WIDTH-1:0] entering [2];
+    logic [POWER_WIDTH-1:0] leaving;
+    logic [POWER_WIDTH-1:0] first_sum;
+    logic [POWER_WIDTH-1:0] first_carry;
+    kept = group_restart ? POWER_WIDTH'(0) : power_sum;
+    entering[0] = POWER_WIDTH'(power_lane[0]);
+    entering[1] = POWER_WIDTH'(power_lane[1]);
+    leaving = ~(group_full ? POWER_WIDTH'(power_line[CORR_SPAN-1]) : POWER_WIDTH'(0));
+    first_sum = kept ^ entering[0] ^ entering[1];
+    first_carry = {(kept[POWER_WIDTH-2:0] & entering[0][POWER_WIDTH-2:0]) | (kept[POWER_WIDTH-2:0] & entering[1][POWER_WIDTH-2:0])
+                   | (entering[0][POWER_WIDTH-2:0] & entering[1][POWER_WIDTH-2:0]), 1'b0};
+    slide_sum = first_sum ^ first_carry ^ leaving;
+    slide_carry = {(first_sum[POWER_WIDTH-2:0] & first_carry[POWER_WIDTH-2:0]) | (first_sum[POWER_WIDTH-2:0] & leaving[POWER_WIDTH-2:0])
+                   | (first_carry[POWER_WIDTH-2:0] & leaving[POWER_WIDTH-2:0]), 1'b1};
   end
 
   // Slide the power sum over the last P pairs of the segment
@@ -294,8 +432,7 @@ module acq_corr
       for (int age = 1; age < CORR_SPAN; age++) begin
         power_line[age] <= power_line[age-1];
       end
-      power_sum <= (group_restart ? POWER_WIDTH'(0) : power_sum) + POWER_WIDTH'(power_lane[0]) + POWER_WIDTH'(power_lane[1])
-                 - (group_full ? POWER_WIDTH'(power_line[CORR_SPAN-1]) : POWER_WIDTH'(0));
+      power_sum <= slide_sum + slide_carry;
     end
   end
 
