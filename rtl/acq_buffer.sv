@@ -56,7 +56,7 @@ module acq_buffer #(
   logic [1:0]   slot_fresh_q [16];
   logic [1:0]   slot_pending_q [16];
   logic [1:0]   slot_sent_q [16];
-  logic [15:0]  oldest_q;
+  logic         oldest_q [16];
   logic [3:0]   drop_count_q [16];
   logic [15:0]  oldest_index;
   logic [15:0]  filling_any;
@@ -220,32 +220,42 @@ module acq_buffer #(
   // offset is N(L) - 1 = (L + 27) / 4, rounded down. The floor is taken one
   // cycle early; an older floor is never above the current one, so the
   // guard can only become stricter by it.
+  // The selected state is only read behind a valid beat, so it is taken
+  // only when a sample beat arrives. The select stays zero between beats.
   always_ff @(posedge clk) begin
     if (rst) begin
       view_valid_q <= 1'b0;
-      view_select_q <= 16'd0;
-      view_same_q <= 1'b0;
     end else begin
       view_valid_q <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_select_q <= 16'd0;
+      view_same_q <= 1'b0;
+    end else if (sample_valid | view_valid_q) begin
       view_select_q <= sample_select;
       view_same_q <= |(sample_select & view_select_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    view_carrier_q <= sample_carrier;
-    view_word_q <= select_word;
-    view_slots_q <= select_slots;
-    view_filling_q <= select_filling;
-    view_fresh_q <= select_fresh;
-    view_oldest_q <= select_oldest;
-    view_floor_valid_q <= select_floor_valid;
-    view_floor_q <= select_floor;
-    view_oldest_start_q <= select_oldest_start;
-    for (int s = 0; s < 2; s++) begin
-      view_offset_q[s] <= select_offset[s];
-      view_offset_next_q[s] <= select_offset[s] + 8'd1;
-      view_last_q[s] <= 8'(({1'b0, select_length[s]} + LAST_WORD_BIAS) >> 2);
+    if (sample_valid) begin
+      view_carrier_q <= sample_carrier;
+      view_word_q <= select_word;
+      view_slots_q <= select_slots;
+      view_filling_q <= select_filling;
+      view_fresh_q <= select_fresh;
+      view_oldest_q <= select_oldest;
+      view_floor_valid_q <= select_floor_valid;
+      view_floor_q <= select_floor;
+      view_oldest_start_q <= select_oldest_start;
+      for (int s = 0; s < 2; s++) begin
+        view_offset_q[s] <= select_offset[s];
+        view_offset_next_q[s] <= select_offset[s] + 8'd1;
+        view_last_q[s] <= 8'(({1'b0, select_length[s]} + LAST_WORD_BIAS) >> 2);
+      end
     end
   end
 
@@ -296,19 +306,20 @@ module acq_buffer #(
   end
 
   // Register the decision for the next beat
+  // The done and newest flags are read only behind a write or a drop, so
+  // they share the reset and the enable of those two.
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_write_q <= 1'b0;
       decision_drop_q <= 1'b0;
-    end else begin
+      decision_done_q <= 2'b00;
+      decision_newest_q <= 1'b0;
+    end else if (view_valid_q | decision_write_q | decision_drop_q) begin
       decision_write_q <= write_now;
       decision_drop_q <= guard_drop;
+      decision_done_q <= fill_done;
+      decision_newest_q <= newest_slot;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    decision_done_q <= fill_done;
-    decision_newest_q <= newest_slot;
   end
 
   // Abort a dropped window whose close went out
@@ -360,6 +371,8 @@ module acq_buffer #(
     logic       oldest_next;
     logic [1:0] drop_increment;
     logic [4:0] drop_sum;
+    logic       carrier_event;
+    logic       offset_event;
 
     assign write_here = write_now & view_select_q[c];
     assign drop_here = guard_drop & view_select_q[c];
@@ -384,9 +397,16 @@ module acq_buffer #(
     assign done_mask = view_select_q[c] ? fill_done : 2'b00;
     assign count_next = write_count_q[c] + {7'd0, write_here};
     assign valid_next = valid_after | alloc_mask;
-    assign oldest_next = (|alloc_mask) ? valid_after[1] : oldest_q[c];
+    assign oldest_next = ((|alloc_mask) & valid_after[1]) | (~(|alloc_mask) & oldest_q[c]);
     assign drop_increment = {1'b0, open_drop[c]} + {1'b0, drop_here};
     assign drop_sum = (emit_here ? 5'd0 : {1'b0, drop_count_q[c]}) + {3'd0, drop_increment};
+
+    // Hold the carrier state between its events
+    // Every term below keeps its value when none of these fire, so the
+    // enable only stops the clock. Selects are written as gates, not as
+    // multiplexers, to keep the enable shared by the whole carrier.
+    assign carrier_event = write_here | drop_here | retire_here | emit_here | open_valid[c] | (|slot_fresh_q[c]);
+    assign offset_event = write_here | (|slot_fresh_q[c]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -398,7 +418,7 @@ module acq_buffer #(
         slot_sent_q[c] <= 2'b00;
         oldest_q[c] <= 1'b0;
         drop_count_q[c] <= 4'd0;
-      end else begin
+      end else if (carrier_event) begin
         write_count_q[c] <= count_next;
         slot_valid_q[c] <= valid_next;
         slot_filling_q[c] <= (slot_filling_q[c] & ~done_mask & ~free_mask) | alloc_mask;
@@ -406,7 +426,7 @@ module acq_buffer #(
         slot_pending_q[c] <= (slot_pending_q[c] | close_mask) & ~emit_mask & ~free_mask & ~alloc_mask;
         slot_sent_q[c] <= (slot_sent_q[c] | emit_mask) & ~free_mask & ~alloc_mask;
         oldest_q[c] <= oldest_next;
-        drop_count_q[c] <= drop_sum[4] ? 4'hF : drop_sum[3:0];
+        drop_count_q[c] <= drop_sum[3:0] | {4{drop_sum[4]}};
       end
     end
 
@@ -424,7 +444,12 @@ module acq_buffer #(
         if (slot_fresh_q[c][s]) begin
           slot_start_q[c][s] <= count_next;
         end
-        slot_offset_q[c][s] <= slot_fresh_q[c][s] ? 8'd0 : slot_offset_q[c][s] + {7'd0, write_here};
+      end
+
+      always_ff @(posedge clk) begin
+        if (offset_event) begin
+          slot_offset_q[c][s] <= (slot_offset_q[c][s] + {7'd0, write_here}) & {8{~slot_fresh_q[c][s]}};
+        end
       end
     end
 
@@ -482,13 +507,14 @@ module acq_buffer #(
 
   assign dropped_sum = {1'b0, count_dropped_q} + {8'd0, drop_total};
 
+  // Hold the count while no drop is pending
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_events_q <= 17'd0;
       count_dropped_q <= 12'd0;
-    end else begin
+    end else if (guard_drop | (|open_drop) | (|drop_events_q)) begin
       drop_events_q <= {guard_drop, open_drop};
-      count_dropped_q <= dropped_sum[12] ? 12'hFFF : dropped_sum[11:0];
+      count_dropped_q <= dropped_sum[11:0] | {12{dropped_sum[12]}};
     end
   end
 
@@ -515,9 +541,9 @@ module acq_buffer #(
     if (rst) begin
       write_request_q <= 1'b0;
       write_select_q <= 8'd0;
-    end else begin
+    end else if (write_now | write_request_q) begin
       write_request_q <= write_now;
-      write_select_q <= write_now ? (8'd1 << view_carrier_q[3:1]) : 8'd0;
+      write_select_q <= (8'd1 << view_carrier_q[3:1]) & {8{write_now}};
     end
   end
 

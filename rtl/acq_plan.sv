@@ -43,6 +43,9 @@ module acq_plan (
   logic [15:0] open_valid_q;
   logic [15:0] late_q;
   logic [15:0] pop;
+  logic        compare_event;
+  logic        queue_event;
+  logic        refused_event;
 
   logic        entry_sign_counter;
   logic [15:0] entry_select;
@@ -129,11 +132,15 @@ module acq_plan (
   // the high half its sign for either borrow, and the second stage selects.
   // A difference's sign is the XOR of both top bits with the borrow into
   // the top bit, so no full subtraction is built.
+  // Hold the compare and its flags between steps
+  // The flags are zero whenever the enable is off, so they keep their value.
+  assign compare_event = stepped_q | (|compare_valid_q) | (|open_valid_q) | (|late_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid_q <= 16'd0;
-    end else begin
-      compare_valid_q <= stepped_q ? head_valid_q : 16'd0;
+    end else if (compare_event) begin
+      compare_valid_q <= head_valid_q & {16{stepped_q}};
     end
   end
 
@@ -146,12 +153,15 @@ module acq_plan (
     assign high_less = head_tick_q[c][30:16] < counter_q[30:16];
     assign high_same = head_tick_q[c][30:16] == counter_q[30:16];
 
+    // The halves are read only behind a valid compare.
     always_ff @(posedge clk) begin
-      low_equal_q[c] <= head_tick_q[c][15:0] == counter_q[15:0];
-      low_borrow_q[c] <= head_tick_q[c][15:0] < counter_q[15:0];
-      high_equal_q[c] <= high_same & ~top_differ;
-      high_sign_q[c] <= top_differ ^ high_less;
-      high_sign_borrow_q[c] <= top_differ ^ (high_less | high_same);
+      if (stepped_q) begin
+        low_equal_q[c] <= head_tick_q[c][15:0] == counter_q[15:0];
+        low_borrow_q[c] <= head_tick_q[c][15:0] < counter_q[15:0];
+        high_equal_q[c] <= high_same & ~top_differ;
+        high_sign_q[c] <= top_differ ^ high_less;
+        high_sign_borrow_q[c] <= top_differ ^ (high_less | high_same);
+      end
     end
 
     // Compare heads, second stage
@@ -168,7 +178,7 @@ module acq_plan (
     if (rst) begin
       open_valid_q <= 16'd0;
       late_q <= 16'd0;
-    end else begin
+    end else if (compare_event) begin
       open_valid_q <= fire;
       late_q <= late;
     end
@@ -247,10 +257,16 @@ module acq_plan (
   end
 
   always_ff @(posedge clk) begin
-    pushed_carrier_q <= check_carrier_q;
+    if (check_valid_q) begin
+      pushed_carrier_q <= check_carrier_q;
+    end
   end
 
   // Plan queues
+  // The fill flags of all queues share one enable, so their updates are
+  // written as gates rather than as multiplexers.
+  assign queue_event = check_valid_q | (|pop);
+
   for (genvar c = 0; c < 16; c++) begin : g_queue
     assign push[c] = check_accept & (check_carrier_q == 4'(c));
 
@@ -258,12 +274,9 @@ module acq_plan (
       if (rst) begin
         head_valid_q[c] <= 1'b0;
         next_valid_q[c] <= 1'b0;
-      end else if (pop[c]) begin
-        head_valid_q[c] <= next_valid_q[c] | push[c];
-        next_valid_q[c] <= 1'b0;
-      end else if (push[c]) begin
-        head_valid_q[c] <= 1'b1;
-        next_valid_q[c] <= head_valid_q[c];
+      end else if (queue_event) begin
+        head_valid_q[c] <= push[c] | (pop[c] & next_valid_q[c]) | (~pop[c] & head_valid_q[c]);
+        next_valid_q[c] <= ~pop[c] & (next_valid_q[c] | (push[c] & head_valid_q[c]));
       end
     end
 
@@ -294,15 +307,18 @@ module acq_plan (
     end
   end
 
+  // Hold the count while no refusal is pending
+  assign refused_event = (|late_q) | check_valid_q | (|late_total_q) | entry_refused_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       late_total_q <= 5'd0;
       entry_refused_q <= 1'b0;
       count_refused_q <= 12'd0;
-    end else begin
+    end else if (refused_event) begin
       late_total_q <= late_total;
       entry_refused_q <= check_refused;
-      count_refused_q <= refused_sum[12] ? 12'hFFF : refused_sum[11:0];
+      count_refused_q <= refused_sum[11:0] | {12{refused_sum[12]}};
     end
   end
 

@@ -98,10 +98,10 @@ module acq_sched #(
   logic [3:0]           record_drops_q [16][2];
 
   // Carrier contexts
-  logic [15:0]          context_active_q;
+  logic                 context_active_q [16];
   context_state_t       context_state_q [16];
-  logic [15:0]          context_first_q;
-  logic [15:0]          context_correlated_q;
+  logic                 context_first_q [16];
+  logic                 context_correlated_q [16];
   logic [43:0]          context_payload_q [16];
   logic [23:0]          context_step_q [16];
   logic [23:0]          context_phase_q [16];
@@ -125,6 +125,9 @@ module acq_sched #(
   logic [63:0]          seg_descriptor_q;
   logic                 pick_valid_q;
   logic [3:0]           pick_carrier_q;
+  // Keep the binary encoding, so that the register keeps its enable and
+  // its clock gate.
+  (* fsm_encoding = "none" *)
   logic [3:0]           last_pick_q;
   logic                 fresh_valid_q;
   logic [3:0]           fresh_carrier_q;
@@ -167,6 +170,8 @@ module acq_sched #(
   logic [7:0]           estimate_word;
   logic [15:0]          estimate_hit;
   logic [15:0]          report_hit;
+  logic [1:0]           record_count_next [16];
+  logic [15:0]          record_touch;
 
   // True when a word lies below the carrier's write count
   // Counts and words are modulo 256. A pending pass never trails the write
@@ -266,6 +271,9 @@ module acq_sched #(
     end
   end
 
+  // The pass-one constants are masked in rather than selected, because a
+  // constant branch would become a synchronous reset that no inferred clock
+  // gate can take.
   always_ff @(posedge clk) begin
     if (start_any) begin
       seg_carrier_q <= start_carrier;
@@ -273,21 +281,22 @@ module acq_sched #(
       seg_set_q <= start_direct ? close_set : record_set_q[head_carrier][0];
       seg_first_q <= 1'b0;
       seg_word_q <= start_direct ? close_start_word : record_word_q[head_carrier][0];
-      seg_offset_q <= 3'd0;
-      seg_pairs_q <= 9'(WINDOW);
-      seg_phase_q <= 24'd0;
-      seg_step_q <= 24'd0;
     end else if (load_pass_two) begin
       seg_carrier_q <= load_carrier;
       seg_pass2_q <= 1'b1;
       seg_set_q <= record_set_q[load_carrier][0];
       seg_first_q <= context_first_q[load_carrier];
       seg_word_q <= record_word_q[load_carrier][0];
-      seg_offset_q <= context_offset_q[load_carrier];
-      seg_pairs_q <= context_pairs_q[load_carrier];
-      seg_phase_q <= context_phase_q[load_carrier];
-      seg_step_q <= context_step_q[load_carrier];
       seg_descriptor_q <= {record_drops_q[load_carrier][0], context_payload_q[load_carrier], record_tick_q[load_carrier][0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_any | load_pass_two) begin
+      seg_offset_q <= context_offset_q[load_carrier] & {3{~start_any}};
+      seg_pairs_q <= (context_pairs_q[load_carrier] & {9{~start_any}}) | (9'(WINDOW) & {9{start_any}});
+      seg_phase_q <= context_phase_q[load_carrier] & {24{~start_any}};
+      seg_step_q <= context_step_q[load_carrier] & {24{~start_any}};
     end
   end
 
@@ -367,7 +376,7 @@ module acq_sched #(
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count_q <= 6'd0;
-    end else begin
+    end else if (start_pass_one | kill_valid_q | close_valid) begin
       queue_count_q <= queue_count_after + {5'd0, close_valid & ~start_direct};
     end
   end
@@ -384,13 +393,8 @@ module acq_sched #(
     assign abort_here = kill_valid_q & (kill_carrier_q == 4'(c));
     assign count_after = record_count_q[c] - {1'b0, retire_here} - {1'b0, abort_here};
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        record_count_q[c] <= 2'd0;
-      end else begin
-        record_count_q[c] <= count_after + {1'b0, close_here};
-      end
-    end
+    assign record_count_next[c] = count_after + {1'b0, close_here};
+    assign record_touch[c] = close_here | retire_here | abort_here;
 
     // Write the new burst behind the ones that stay
     always_ff @(posedge clk) begin
@@ -439,6 +443,13 @@ module acq_sched #(
     logic start_here;
     logic pick_here;
     logic retire_here;
+    logic load_here;
+    logic context_touch;
+    logic state_hold;
+    logic state_estimate;
+    logic state_pick;
+    logic state_report;
+    logic [1:0] state_next;
 
     assign estimate_hit[c] = estimate_here;
     assign report_hit[c] = report_here;
@@ -449,42 +460,35 @@ module acq_sched #(
     assign pick_here = (start_pick & (pick_index == 4'(c))) | (load_fast & (fresh_carrier_q == 4'(c)));
     assign retire_here = trailer_push & (trailer_carrier == 4'(c));
 
+    assign load_here = load_pass_two & (load_carrier == 4'(c));
+
+    // Next state by priority: start, estimate, pick, report
+    // WAIT is 1, RUN 2 and DONE 3, so each bit is an OR of its events.
+    assign state_hold = ~(start_here | estimate_here | pick_here | report_here);
+    assign state_estimate = ~start_here & estimate_here;
+    assign state_pick = ~start_here & ~estimate_here & pick_here;
+    assign state_report = ~start_here & ~estimate_here & ~pick_here & report_here;
+    assign state_next[0] = state_estimate | state_report | (state_hold & context_state_q[c][0]);
+    assign state_next[1] = state_pick | (state_report & report_finished) | (state_hold & context_state_q[c][1]);
+
+    // Hold the carrier's control between its events
+    // The updates are written as gates, not as multiplexers, so that all of
+    // the carrier's control flops share this one enable.
+    assign context_touch = start_here | estimate_here | pick_here | report_here | retire_here | trl_here | load_here | record_touch[c];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         context_active_q[c] <= 1'b0;
         context_state_q[c] <= STATE_ESTIMATE;
         context_first_q[c] <= 1'b0;
         context_correlated_q[c] <= 1'b0;
-      end else begin
-        if (start_here) begin
-          context_active_q[c] <= 1'b1;
-        end else if (retire_here) begin
-          context_active_q[c] <= 1'b0;
-        end
-
-        if (start_here) begin
-          context_state_q[c] <= STATE_ESTIMATE;
-        end else if (estimate_here) begin
-          context_state_q[c] <= STATE_WAIT;
-        end else if (pick_here) begin
-          context_state_q[c] <= STATE_RUN;
-        end else if (report_here & report_finished) begin
-          context_state_q[c] <= STATE_DONE;
-        end else if (report_here) begin
-          context_state_q[c] <= STATE_WAIT;
-        end
-
-        if (estimate_here) begin
-          context_first_q[c] <= 1'b1;
-        end else if (load_pass_two & (load_carrier == 4'(c))) begin
-          context_first_q[c] <= 1'b0;
-        end
-
-        if (start_here) begin
-          context_correlated_q[c] <= 1'b0;
-        end else if (trl_here) begin
-          context_correlated_q[c] <= 1'b1;
-        end
+        record_count_q[c] <= 2'd0;
+      end else if (context_touch) begin
+        context_active_q[c] <= start_here | (~retire_here & context_active_q[c]);
+        context_state_q[c] <= context_state_t'(state_next);
+        context_first_q[c] <= estimate_here | (~load_here & context_first_q[c]);
+        context_correlated_q[c] <= ~start_here & (trl_here | context_correlated_q[c]);
+        record_count_q[c] <= record_count_next[c];
       end
     end
 
