@@ -175,3 +175,6 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.sum $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/logs
 
 FORCE:
+
+# Own checks beside the sign-off command
+include scripts/checks.mk

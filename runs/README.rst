@@ -65,7 +65,7 @@ routing overflow and DRC are not reached yet.
      - n/a
      - n/a
    * - r05
-     - matched filter and correlator stages (c70d157 with the working copy of acq_mf and acq_corr of 07:53)
+     - first restructured matched filter and correlator (c70d157 with working copies of both)
      - detailed placement
      - 87,735
      - 13,462
@@ -75,6 +75,23 @@ routing overflow and DRC are not reached yet.
      - n/a
      - n/a
      - n/a
+   * - r06
+     - carry-save trees, idle clock enables, 1.6 um M8/M9 straps (40ce564)
+     - detailed placement
+     - 87,383
+     - 13,407
+     - +4.8
+     - 0.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
-r04_correlator_tree.rst. The placed layout of r05 is placed.png.
+r04_correlator_tree.rst, r06_idle_power.rst. The placed layout of r06 is placed.png, and its worst
+setup paths are in r06_placed_paths.txt. Run r06 synthesized 86,140 cells and placed them on a core
+of 243.70 x 187.65 um (die 246.40 x 190.35 um) at 52.9% utilization, with SLVT at 0% of cells.
+
+A clock tree has been built only in trial runs on the placed database of r04, to prove the
+clock tree and routing scripts. Those trials are not recorded here, because their database is
+older than the RTL, and they reached no routed result.

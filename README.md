@@ -10,33 +10,50 @@ AXI4-Stream to the trellis detector. It is one flat ASAP7 block on a 1.0 GHz cor
 
 ![Placed layout](runs/placed.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing and full sign-off are open
-(see "Closed and open" below). Figures below come from commit FIGURES_COMMIT.
+**Status: not signed off.** The design is placed and meets setup at the slow corner with ideal
+clocks; clock tree, routing, GDS and the full sign-off run are still open. RTL freeze has not been
+declared. The figures below come from commit 40ce564 (run r06 in runs/ for the layout figures).
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 ns | placed WNS PLACED_WNS ps, no clock tree yet | runs/ table, PLACED_RUN |
-| Hold at FF, 8 ps uncertainty | 0 ps | not measured yet (no clock tree) | |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS +4.8 ps, TNS 0, after detailed placement with ideal clocks and estimated wires | run r06 |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | not measured (no clock tree in the current database) | |
+| Scan shift at 100 MHz | timing met | not measured | |
 | First corrected sample after the window closes | at most 128 cycles | 100 cycles | `test=latency` |
 | Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload` |
-| Cells | about 48,000 (estimate); 96,000 sign-off ceiling | 87,999 synthesized at CORR_SPAN 24 | runs/sizing.rst |
-| SLVT share of cells | at most 32% | PLACED_SLVT | placed design |
-| Starting utilization at 1.3:1 | 53% | 53.0%, core 243.97 x 187.65 um | floorplan |
-| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | not measured yet (no routed design) | |
-| Idle standard-cell power over full load | at most 15% | not measured yet | |
-| Port-register skew against the mean arrival | 5% of the period or 30 ps | not measured yet (no clock tree) | |
+| Cells | about 48,000 (estimate) | 86,140 synthesized, 87,383 placed, at CORR_SPAN 24, the lowest span | runs/sizing.rst |
+| SLVT share of cells | at most 32% | 0.0% | run r06 |
+| Starting utilization, width to height 1.3 | 53% | 52.9%, core 243.70 x 187.65 um, die 246.40 x 190.35 um | run r06 floorplan |
+| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | not measured (no routed design); 6.72 mV of 16.8 mV in the resistive model | scripts/ir_budget.py |
+| Idle standard-cell power over full load | at most 15% | 7.6%, placed netlist, estimated parasitics, no clock tree | runs/r06_idle_power.rst |
+| Port-register skew against the mean arrival | 5% of the period or 30 ps | not measured on the current database | |
 
 ## Closed and open
 
-Closed: the specification (doc/), the bit-exact reference model (model/), the full RTL (rtl/), the
-self-checking testbench with twelve runs that all pass, coverage and mutants in sign-off, the
-constraints for both modes, and the flow through detailed placement with scan chains, clock
-gates and the power grid to M9.
+Closed:
+- The specification with its derivations, the interface, the integration notes, the design review
+  and the verification plan (doc/).
+- The bit-exact reference model and case generator (model/), and the full RTL at CORR_SPAN 24.
+- The self-checking testbench: all twelve runs pass; sign-off coverage and mutants pass (30 of
+  30 and 19 of 20 mutants caught).
+- Constraints for the modes `func` and `shift`; the flow through detailed placement with scan
+  replacement, 16 stitched chains, inferred clock gates and the power grid to M9; the early
+  sign-off of the placed database passes its checks.
+- The own checks: four-state simulation, scan shift through every chain, SLVT share, utilization,
+  idle power, floorplan and settings, each shown to fail on a bad input.
 
-Open: placed setup slack still short of the -50 ps goal in the datapath; clock tree, routing,
-GDS and the hand-off views; full sign-off in both modes at both corners; RTL freeze; the own
-checks on the final netlist (scan shift, four-state, idle power). Each open sign-off item is a row
-in signoff/pending with its reason.
+Open:
+- Clock tree, routing, GDS, hand-off views (LEF, Liberty, SPEF, netlist) and the full sign-off run
+  in both modes at both corners. The clock tree and routing scripts exist only as trials and are
+  not part of the build yet.
+- RTL freeze and the fixed die outline.
+- The cell count stays about 1.8 times the 48,000-cell estimate at the lowest span (runs/sizing.rst).
+- Known weaknesses: a peak on the last candidate offset with the late timing phase makes the first
+  sample wait for the word after the window (147 cycles measured in a trial, against 128; on-time
+  to 16-symbol-late preambles peak at offset 26 at most); one control mutant survives because it
+  only adds a cycle of latency, which the specification bounds but does not fix; a 50 um bump array
+  leaves up to 74 um to a bump of each net, not the planned 35 um.
+- Every sign-off check that needs the final database is a row in signoff/pending.
 
 ## Tools
 
@@ -51,7 +68,7 @@ project's sign-off: only its SIGNOFF PASS is signed off.
 This runs `signoff run signoff/lisboa_acq.toml --only lock,design,bench,mutants`, the flow through
 global placement with its constraint, macro and supply checks in both modes, `signoff run --early`
 on the placed database, and the floorplan check with its failing counter-example. CI calls it from
-.ci/run.
+.ci/run; on a clean clone it took about 23 minutes here.
 
 ## Layout of the repository
 
@@ -69,4 +86,6 @@ on the placed database, and the floorplan check with its failing counter-example
 | runs/ | table of runs, records of the runs that decided something, layout picture |
 
 `make place` builds the placed database in build/flow from a clean checkout; each stage restarts
-only when the content of its inputs changes.
+only when the content of its inputs changes. The own checks are make targets in scripts/checks.mk
+(`check-four-state`, `check-scan`, `check-slvt`, `check-utilization`, `idle-power`, each with a
+`-bad` twin that must fail).
