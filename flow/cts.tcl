@@ -127,7 +127,7 @@ proc sink_groups {sinks limit span} {
     [sink_groups [lrange $sorted $middle end] $limit $span]]
 }
 
-# The register clock pins on a net, with their centres
+# List the register clock pins on a net, with their centres
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -140,7 +140,7 @@ proc register_sinks {net} {
   return $sinks
 }
 
-# The centre of a group of sinks
+# Find the centre of a group of sinks
 proc group_centre {group} {
   set x 0
   set y 0
@@ -235,8 +235,8 @@ foreach {branch net} $branch_nets {
 puts "clock: $leaf_buffers leaf buffers added"
 detailed_placement
 
-# Build a tree for each branch, down to the leaf drivers
-estimate_parasitics -placement
+# Build a tree for each branch, down to the leaf drivers. The dummy loads stay off, because
+# with two corners loaded the builder picks a dummy cell that has no physical view (CTS-0118).
 set tree_nets {}
 foreach {branch net} $branch_nets {
   if {[string match {*\\*} [$net getName]]} {
@@ -244,10 +244,11 @@ foreach {branch net} $branch_nets {
   }
   lappend tree_nets [$net getName]
 }
+
 # Hold the root drivers at the clock pin, which the tree builder otherwise moves to the centre
-# of their branches. The pin register branches start at the centre of their edge instead.
+# of their branches
 set root_drivers $root_gates
-foreach name {clock_root clock_ungated} {
+foreach name {clock_root clock_ungated clock_west clock_east} {
   lappend root_drivers [$block findInst $name]
 }
 foreach driver $root_drivers {
@@ -259,7 +260,6 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -clk_nets $tree_nets \
   -repair_clock_nets \
-  -no_obstruction_aware \
   -dont_use_dummy_load
 
 # Buffer long tree wires. The builder moves tree buffers out of the SRAM row, which can leave a
@@ -276,8 +276,7 @@ foreach name [lmap driver $root_drivers {$driver getName}] {
     [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
 }
 
-
-# The branch of a clock pin: the root gate above it, or ungated
+# Name the branch of a clock pin by the root gate or root buffer above it
 proc branch_of {iterm} {
   global root_gates
   set net [$iterm getNet]
@@ -336,7 +335,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The number of sinks and their mean clock arrival in ps, for each leaf driver
+# Measure each leaf driver: its number of sinks and their mean clock arrival in ps
 proc leaf_arrivals {} {
   global leaf_drivers
   set arrivals {}
@@ -355,7 +354,7 @@ proc leaf_arrivals {} {
   return $arrivals
 }
 
-# The arrival below which the given fraction of the sinks lie
+# Find the arrival below which the given fraction of the sinks lie
 proc arrival_quantile {arrivals fraction} {
   set total 0
   dict for {inst entry} $arrivals {
@@ -469,7 +468,7 @@ estimate_parasitics -placement
 
 # Report the tree at the slow corner: arrivals at every register and clock cells added
 proc report_tree {} {
-  global leaf_drivers block
+  global block
   set arrivals [leaf_arrivals]
   set earliest 1e9
   set latest 0.0
@@ -479,22 +478,53 @@ proc report_tree {} {
   }
   set clock_cells 0
   foreach inst [$block getInsts] {
-    if {[string match clock* [$inst getName]] || [string match clkbuf* [$inst getName]] ||
-        [string match ICG* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {[string match clock_* $name] || [string match clkbuf* $name] || [string match ICG* [[$inst getMaster] getName]]} {
       incr clock_cells
     }
   }
-  puts [format "clock: leaf groups arrive from %.1f to %.1f ps, half of the sinks by %.1f ps" \
-    $earliest $latest [arrival_quantile $arrivals 0.5]]
+  puts [format "clock: leaf groups at %s arrive from %.1f to %.1f ps, half of the sinks by %.1f ps" \
+    $::slow_corner $earliest $latest [arrival_quantile $arrivals 0.5]]
   puts "clock: $clock_cells clock buffers and gates"
 }
+
+# Report slack at each corner, cell area and the SLVT share
+proc report_stage {stage} {
+  global block slow_corner fast_corner dbu
+  set slow [sta::find_scene $slow_corner]
+  set fast [sta::find_scene $fast_corner]
+  puts [format "timing: %s setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] $slow_corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] $fast_corner]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "cells: %s %d standard cells, %.1f um2 without taps, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
+}
+
 report_tree
-report_clock_skew -setup -scenes $slow_corner
-report_clock_skew -hold -scenes $fast_corner
+report_stage "before repair"
 report_clock_latency -scenes $slow_corner
 report_clock_latency -scenes $fast_corner
-report_worst_slack -max
-report_worst_slack -min
+
+# Keep repair off the clock buffers, which are balanced above. The clock gates stay free, so
+# that their enable nets can be buffered.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    $driver setDoNotTouch 1
+  }
+}
 
 # Repair slew, capacitance and fanout with the test pins lifted, as at placement
 unset_case_analysis [get_ports scan_en]
@@ -524,11 +554,6 @@ write_db $flow_dir/5_cts.odb
 # Report the repaired design
 estimate_parasitics -placement
 report_tree
-report_clock_skew -setup -scenes $slow_corner
-report_clock_skew -hold -scenes $fast_corner
+report_stage "after repair"
 report_checks -path_delay max -scenes $slow_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes $fast_corner -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min

@@ -88,7 +88,7 @@ routing overflow and DRC are not reached yet.
      - n/a
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
-r04_correlator_tree.rst, r06_idle_power.rst. The placed layout of r06 is placed.png, and its worst
+r04_correlator_tree.rst, r06_idle_power.rst, and t01_trial_route.rst for the failed trial of the clock tree and routing scripts. The placed layout of r06 is placed.png, and its worst
 setup paths are in r06_placed_paths.txt. Run r06 synthesized 86,140 cells and placed them on a core
 of 243.70 x 187.65 um (die 246.40 x 190.35 um) at 52.9% utilization, with SLVT at 0% of cells.
 

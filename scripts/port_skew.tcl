@@ -23,24 +23,6 @@ foreach {layer resistance} $upper_layer_resistance {
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# Delay one register's clock by a chain of buffers, in this session only, to see the check fail
-if {[info exists ::env(PORT_SKEW_DELAY)]} {
-  lassign $::env(PORT_SKEW_DELAY) register count
-  set clock_pin [[$block findInst $register] findITerm CLK]
-  set location [[$clock_pin getInst] getLocation]
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_skew_delay_$index]
-    set delayed [odb::dbNet_create $block port_skew_delay_$index]
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-  }
-  puts "port skew: $count buffers inserted in front of $register/CLK"
-}
-
 # Read the functional constraints with the clock propagated
 set ::clock_tree_built 1
 read_sdc constraints/lisboa_acq_func.sdc
@@ -91,6 +73,26 @@ foreach {group patterns} $port_groups {
     }
   }
 }
+# Delay the first pin register of a group by a chain of buffers, in this session only, to see
+# the check fail
+if {[info exists ::env(PORT_SKEW_DELAY)]} {
+  lassign $::env(PORT_SKEW_DELAY) group count
+  set register [lindex [dict values [dict get $group_registers $group]] 0]
+  set clock_pin [$register findITerm CLK]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_skew_delay_$index]
+    set delayed [odb::dbNet_create $block port_skew_delay_$index]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  puts "port skew: $count buffers inserted in front of [$register getName]/CLK"
+}
+
 if {![dict size $port_registers]} {
   puts "port skew: FAIL, no register found on a port path"
   exit 1
@@ -109,7 +111,8 @@ set all_mean [mean_arrival $registers]
 puts [format "port skew: %d registers on port paths, mean arrival %.1f ps" [dict size $port_registers] $port_mean]
 puts [format "port skew: %d registers in all, mean arrival %.1f ps" [dict size $registers] $all_mean]
 
-# Hold the pin registers of each port group to both means
+# Hold the pin registers of both streams to both means. The scan chain ends are reported
+# alone: they are ordinary registers of the chains, on gated branches too.
 set failed 0
 foreach {group patterns} $port_groups {
   if {![dict exists $group_registers $group]} {
@@ -128,11 +131,15 @@ foreach {group patterns} $port_groups {
     $earliest $earliest_name $latest $latest_name]
   foreach {label mean} [list "port register mean" $port_mean "register mean" $all_mean] {
     set offset [expr {max($mean - $earliest, $latest - $mean)}]
-    set verdict [expr {$offset <= $limit_ps ? "pass" : "FAIL"}]
-    puts [format "port skew: %s %s, %.1f ps from the %s" $group $verdict $offset $label]
-    if {$offset > $limit_ps} {
+    if {$group eq "scan"} {
+      set verdict reported
+    } elseif {$offset <= $limit_ps} {
+      set verdict pass
+    } else {
+      set verdict FAIL
       incr failed
     }
+    puts [format "port skew: %s %s, %.1f ps from the %s" $group $verdict $offset $label]
   }
 }
 

@@ -1,0 +1,139 @@
+# lisboa_acq routing
+
+source flow/config.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $flow_threads
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the clock tree database
+read_db $flow_dir/5_cts.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read setup and hold corners. The SRAM has a typical view only, which serves both.
+set fast_corner FF
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+  foreach vt $flow_vts {
+    foreach lib [corner_libs $corner $vt] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $macro_lib
+}
+
+# Set wire parasitics; the kit leaves M8 and M9 without resistance
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+}
+
+# Read the constraints with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/lisboa_acq_func.sdc
+set_propagated_clock [all_clocks]
+set flop_patterns {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+set_dont_use [concat $dont_use_cells $flop_patterns]
+
+# Report slack at each corner, cell area and the SLVT share
+proc report_stage {stage} {
+  global block slow_corner fast_corner dbu
+  set slow [sta::find_scene $slow_corner]
+  set fast [sta::find_scene $fast_corner]
+  puts [format "timing: %s setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] $slow_corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] $fast_corner]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "cells: %s %d standard cells, %.1f um2 without taps, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
+}
+
+# Route signals on M2 to M7 and the clock on M4 to M7; M8 and M9 carry supply alone
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Keep routing capacity in reserve where pin access crowds: M2 carries the M1 pins' vias and
+# the rails, M3 the vias up from it. The upper layers need less.
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. Without -allow_congestion the router stops with an error on any overflow,
+# after writing the congestion report.
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $flow_dir/6_1_grt.congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# Repair slew, capacitance and fanout on the routed wires, with the test pins lifted as at
+# placement, and reroute what moved
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
+
+# Repair setup at the slow corner, then hold at the fast corner with the test pins lifted, so
+# that shift paths are repaired too, and reroute what moved
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $repair_iterations -verbose
+set hold_margin_ps 15
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
+check_placement
+global_connect
+estimate_parasitics -global_routing
+report_stage "global route repaired"
+write_db $flow_dir/6_1_grt.odb
+
+# Stop here when only the global route is judged
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit 0
+}
+
+# Fill the rows before detailed routing; decap cells placed after it can break spacing to wires.
+# Each threshold voltage needs fill of its own implant beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route in detail. Eight threads, as the flow sets. Thirty iterations: the marker count falls to
+# zero within about twenty once the global route has no overflow, and a route that still has
+# markers after thirty needs a change upstream, not more iterations.
+set route_iterations 30
+detailed_route \
+  -droute_end_iter $route_iterations \
+  -output_drc $flow_dir/6_2_route.drc.rpt \
+  -verbose 1
+
+# Check antennas. ASAP7 has no antenna rules and no diode cell, so nothing is repaired, but the
+# check must run and find nothing.
+check_antennas -report_file $flow_dir/6_2_route.antenna.rpt
+write_db $flow_dir/6_2_route.odb
