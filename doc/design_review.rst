@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
-cases through it in three reads, one for each kind of failure (ordinary operation; limits, errors
+The plan was reviewed before design work against the requirements alone. Concrete cases were
+worked through it in three reads, one for each kind of failure (ordinary operation; limits, errors
 and mode changes; budgets), and one more read across all kinds. A second review followed once the
 interface and arithmetic were detailed, G1 came to light when the power grid was checked against
 the kit's DRC deck, and N1 while the reference model was built. Every fault below was shown with
