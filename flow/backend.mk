@@ -38,6 +38,10 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 $(FLOW_DIR)/6_route.sum: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
+# Cap glibc's malloc arenas for the router's eight threads. With the default the detailed
+# router's resident memory reached 44 GB in its first pass and the machine ran out.
+$(FLOW_DIR)/6_2_route.odb: export MALLOC_ARENA_MAX = 2
+
 # The global route and its congestion report come with the detailed route
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_route.sum
 	$(call backend_stage,route)

@@ -378,7 +378,8 @@ proc insert_delay {master name net loads count x y} {
   }
 }
 
-# Delay each branch to the latest one, by the mean arrival of its sinks
+# Delay each branch to the latest one, by the mean arrival of its sinks. A root gate is delayed
+# at its clock pin rather than below it, which leaves its enable path the same time.
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set branch_pad_ps 45.0
 set_propagated_clock [all_clocks]
@@ -408,6 +409,11 @@ foreach {branch net} $branch_nets {
   if {!$count} continue
   set driver [[$net getFirstOutput] getInst]
   lassign [$driver getLocation] x y
+  if {$driver in $root_gates} {
+    set clock_pin [$driver findITerm CLK]
+    insert_delay $pad_master clock_delay_$branch [$clock_pin getNet] [list $clock_pin] $count $x $y
+    continue
+  }
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -33,7 +33,7 @@ if {[info exists ::env(PORT_SKEW_SPEF)]} {
 }
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 
-# Clock arrival at a register in ps: midway between early and late, on its active edge
+# Find the clock arrival at a register in ps: midway between early and late, on its active edge
 proc arrival {inst} {
   global half_period
   set pin [get_pins "[$inst getName]/CLK"]
@@ -98,7 +98,7 @@ if {![dict size $port_registers]} {
   exit 1
 }
 
-# Mean arrivals
+# Average the arrivals of a set of registers
 proc mean_arrival {entries} {
   set total 0.0
   dict for {name inst} $entries {
