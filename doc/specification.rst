@@ -713,8 +713,10 @@ Total                                                                        100
 Two cases add a cycle each. When the first pass-two sample lies in the last three samples of its
 word (``(2 n0 + p) mod 8`` of 5 or more), the first pair waits for the next word. A first read
 that meets a write to its bank waits one cycle for each such write. With one write on each first
-read the worst case is 103 cycles at P = 24 and 127 at P = 48. The ``latency`` run measures the
-total of the table at P = 24. A ``latency`` run generated at P = 48
+read the worst case is 103 cycles at P = 24 and 127 at P = 48. With no other burst queued,
+``m_axis_tready`` high and no write on the bank of either first read, the latency is exactly the
+total of the table, plus one cycle when the first pass-two sample lies in the last three samples of
+its word. The ``latency`` run checks every probe against that exact figure at P = 24. A ``latency`` run generated at P = 48
 (``model/gen_cases.py --span 48 --seed 4``) and simulated with ``CORR_SPAN`` set to 48 measured 124
 and 125 cycles, the second with the first pass-two sample late in its word.
 

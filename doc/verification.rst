@@ -31,7 +31,8 @@ derived constants (N(256) = 72 among them), the sine and cosine tables, the CORD
 quadrant, the wrap of delta, the square root, a zero input, a clean burst's peak, a known answer,
 the other spans, the vector formats, the detection of a corrupted beat by the comparison, the reset
 and test-mode release edges, a reset that cuts an output burst, the window-open boundary and the
-configuration errors. All 16 pass.
+configuration errors, and the latency table of the specification ("Latency"), including which word
+positions add a cycle. All 17 pass.
 
 Testbench runs
 --------------
@@ -55,8 +56,12 @@ exactly while a reset is active) besides the beats themselves.
    * - ``latency``
      - Four isolated bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64), each closed
        only after the previous one has left the datapath. A second window on carrier 5 opens while
-       its first burst is in flight, takes the carrier's other record and is read alone.
-     - The latency of each probe and ``FIGURE latency_cycles``, the worst of them (100).
+       its first burst is in flight, takes the carrier's other record and is read alone. Both carrier
+       5 bursts start pass two late in a word.
+     - Each of the six probes against the exact latency that the generator derives from the
+       specification's table (100 or 101 cycles), and ``FIGURE latency_cycles``, the worst of them
+       (101). The generator writes a probe only with no other burst in flight, ``m_axis_tready``
+       high and no write on the probe's bank between the close and the first sample.
    * - ``workload``
      - The power virus. All 16 carriers with full-length bursts aligned to one tick, noise-like
        samples, then a second aligned slot, both passes back to back. Its activity feeds the
@@ -124,10 +129,11 @@ Mutants and coverage
 --------------------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. The
-testbench catches 30 of 30 and 19 of 20 (one more of each draw is proved equivalent). The survivor
-holds ``first_request`` in ``acq_reader`` at 0, so the first read of every segment is requested one
-cycle later through the fetch path. That changes only the latency, which the specification bounds
-at 128 cycles but does not fix, so no check of the testbench can see it.
+testbench catches 30 of 30 and 20 of 20 (two more of the first draw are proved equivalent). The
+mutant that holds ``first_request`` in ``acq_reader`` at 0 requests the first read of every
+segment one cycle later, through the fetch path, so an isolated burst's first sample comes two
+cycles late with every beat still exact. The exact latency check of the ``latency`` run catches it
+(102 and 103 cycles against 100 and 101).
 
 Sign-off's coverage check passes. On the current RTL it counts 1,232 of 1,232 lines and 454 of 457
 branches, the three missed branches being in the buffer's write decision.
@@ -135,9 +141,8 @@ branches, the three missed branches being in the buffer's write decision.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The surviving mutant above. A latency that grows within the limit goes unseen.
-* The four probes of the ``latency`` run all start pass two early in a word, so the extra cycle of
-  a first pass-two sample late in its word (specification, "Latency") is not measured at P = 24.
+* The cycle that a first read waits for a write to its bank is never exercised by a latency probe.
+  The generator leaves such probes out instead of predicting the wait.
 * No committed run places a peak at offset 27 or 28. The last word of N(L) and the long latency of
   a peak at the last candidate were checked only with vectors generated for the purpose, outside
   the committed runs.

@@ -378,6 +378,30 @@ def parse_expect_line(line):
     return OutBeat((value >> 72) & 0xF, (value >> 70) & 0x3, (value >> 69) & 1, value & (2 ** 64 - 1))
 
 
+# First-sample latency
+
+# Latency steps in cycles
+LATENCY_TO_CLOSE = 4
+LATENCY_TO_PASS_ONE = 1
+LATENCY_FIRST_READ = 3
+LATENCY_ESTIMATE = 26
+LATENCY_TO_PASS_TWO = 2
+LATENCY_PAIR = 5
+LATENCY_OUTPUT = 1
+
+
+def first_sample_latency(span, peak):
+    """Cycles from the closing beat at the pins to the first sample beat valid on m_axis, for a burst with no
+    other burst queued, m_axis_tready high and no write on the bank of either first read."""
+    cycles = (LATENCY_TO_CLOSE + LATENCY_TO_PASS_ONE + LATENCY_FIRST_READ + span.window - 1 + LATENCY_ESTIMATE
+              + LATENCY_TO_PASS_TWO + LATENCY_FIRST_READ + LEAD_PAIRS + LATENCY_PAIR + LATENCY_OUTPUT)
+
+    # wait for the next word when the second pair needs it
+    if (2 * peak.offset + peak.lane) % 8 >= 5:
+        cycles += 1
+    return cycles
+
+
 # Datapath timing bounds
 
 @dataclass(frozen=True)
@@ -650,6 +674,7 @@ class Slice:
         self.test_changes = []
         self.cuts = []
         self.logs = {timing.name: {} for timing in timings}
+        self.writes = []
         self.epoch = 0
         self.clear()
 
@@ -991,6 +1016,7 @@ class Slice:
         # write, close and keep each burst's words once complete
         self.stores[carrier][written] = beat.data
         self.write_counts[carrier] = written + 1
+        self.writes.append((cycle, carrier))
         for burst in live:
             if burst.start is None:
                 continue

@@ -515,7 +515,7 @@ class Builder:
         probes = [d.burst for d in self.designs if d.probe]
         words = [self.span.span, len(delivered), len({b.carrier for b in delivered}), len(probes)]
         for burst in probes:
-            words += [burst.close_position, burst.carrier]
+            words += [burst.close_position, burst.carrier, model.first_sample_latency(self.span, burst.peak)]
         return words
 
     def write(self, folder):
@@ -574,12 +574,15 @@ def latency(builder):
 
     # open a second window on one carrier while its first burst is in flight, so that it takes the
     # carrier's other record, and read it with no other burst in flight
-    first = builder.burst(5, k, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3))
+    first = builder.burst(5, k, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3),
+                          probe=True)
     k_second = k + 1
     while builder.first_beat_at(5, k_second) < builder.first_beat_at(5, k) + 3:
         k_second += 1
-    second = builder.burst(5, k_second, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3))
-    builder.finish(probes + [first, second], tail=300)
+    second = builder.burst(5, k_second, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3),
+                           probe=True)
+    probes += [first, second]
+    builder.finish(probes, tail=300)
 
     def check_alone(run):
         for log in run.logs.values():
@@ -597,10 +600,25 @@ def latency(builder):
                              f"and is read with no other burst in flight")
     builder.checks.append(check_alone)
 
+    # The probes' expected latencies hold only with m_axis_tready high and without a write on the bank of either
+    # first read, so no beat of the bank's two carriers may be written between the close and the first sample,
+    # the closing beat aside.
     def check(run):
         worst = 0
+        expected = []
         for design in probes:
             burst = design.burst
+            latency = model.first_sample_latency(span, burst.peak)
+            bank = burst.carrier >> 1
+            writes = [cycle for cycle, carrier in run.writes
+                      if carrier >> 1 == bank and (cycle, carrier) != (burst.close_cycle, burst.carrier)
+                      and burst.close_cycle - model.MARGIN <= cycle <= burst.close_cycle + latency]
+            if writes:
+                raise GenerationError(f"latency: probe on carrier {burst.carrier} meets a write on bank {bank} "
+                                      f"at cycle {writes[0]}")
+            if not all(run.ready_history[burst.close_cycle:burst.close_cycle + latency + 1]):
+                raise GenerationError(f"latency: m_axis_tready is low behind the probe on carrier {burst.carrier}")
+            expected.append(latency)
             for log in run.logs.values():
                 job = log[burst.ident]
                 for other in run.bursts:
@@ -612,7 +630,10 @@ def latency(builder):
                     if busy:
                         raise GenerationError(f"latency: probe on carrier {burst.carrier} meets burst {other.ident}")
                 worst = max(worst, job.first_sample - burst.close_cycle)
-        builder.lines.append(f"probes isolated; model timing corners give {worst} cycles at most")
+        late = sum(1 for design in probes if (2 * design.burst.peak.offset + design.burst.peak.lane) % 8 >= 5)
+        builder.lines.append(f"probes isolated with no write on their banks, {late} of {len(probes)} with the first "
+                             f"pass-two sample late in its word; expected latencies {expected} cycles; model timing "
+                             f"corners give {worst} cycles at most")
     builder.checks.append(check)
 
 

@@ -49,6 +49,17 @@ def test_tables():
             assert abs(value - math.floor(value) - 0.5) > 1e-6, k
 
 
+def test_latency_table():
+    def peak(offset, lane):
+        return model.Peak(offset, lane, (0, 0), (0, 0), 0, 0, 0)
+
+    span = model.Span(24)
+    assert model.first_sample_latency(span, peak(14, 0)) == 100
+    assert model.first_sample_latency(model.Span(48), peak(14, 0)) == 124
+    extra = [model.first_sample_latency(span, peak(offset, lane)) - 100 for offset in range(4, 8) for lane in (0, 1)]
+    assert extra == [0, 0, 0, 0, 0, 1, 1, 1], extra
+
+
 # CORDIC, delta wrap and square root
 
 def test_cordic_quadrants():
@@ -264,10 +275,10 @@ def test_config_errors():
     assert (data & 0xFFF, (data >> 12) & 0xFFF, (data >> 36) & 0xFFF, data >> 48) == (4, 2, 0, 2), hex(data)
 
 
-TESTS = [test_span_constants, test_tables, test_cordic_quadrants, test_delta_wrap, test_amp_square_root,
-         test_zero_input, test_clean_burst_peak, test_known_answer, test_other_spans, test_line_formats,
-         test_comparison_detects_corruption, test_reset_acceptance, test_test_mode_release, test_reset_cuts_output,
-         test_window_boundary, test_config_errors]
+TESTS = [test_span_constants, test_tables, test_latency_table, test_cordic_quadrants, test_delta_wrap,
+         test_amp_square_root, test_zero_input, test_clean_burst_peak, test_known_answer, test_other_spans,
+         test_line_formats, test_comparison_detects_corruption, test_reset_acceptance, test_test_mode_release,
+         test_reset_cuts_output, test_window_boundary, test_config_errors]
 
 
 def main():

@@ -123,6 +123,7 @@ module lisboa_acq_tb;
   int probe_count;
   int probe_beat [MAX_META];
   int probe_carrier [MAX_META];
+  int probe_expected [MAX_META];
   int probe_latency [MAX_META];
 
   // Expected streams, as expect.hex entries ordered by stream
@@ -424,14 +425,19 @@ module lisboa_acq_tb;
       return;
     end
     probe_count = int'(meta_memory[3]);
-    if (probe_count < 0 || meta_count < 4 + 2 * probe_count) begin
+    if (probe_count < 0 || meta_count < 4 + 3 * probe_count) begin
       fail(0, "meta.hex lists fewer latency probes than it announces");
       return;
     end
     for (int i = 0; i < probe_count; i++) begin
-      probe_beat[i] = int'(meta_memory[4 + 2 * i]);
-      probe_carrier[i] = int'(meta_memory[5 + 2 * i]);
+      probe_beat[i] = int'(meta_memory[4 + 3 * i]);
+      probe_carrier[i] = int'(meta_memory[5 + 3 * i]);
+      probe_expected[i] = int'(meta_memory[6 + 3 * i]);
       probe_latency[i] = -1;
+      if (probe_expected[i] <= 0) begin
+        fail(0, $sformatf("latency probe %0d has no expected latency", i));
+        return;
+      end
       if (probe_beat[i] < 0 || probe_beat[i] >= beat_count || probe_carrier[i] > 15 ||
           beat_memory[probe_beat[i]][132] ||
           beat_memory[probe_beat[i]][131:128] != probe_carrier[i][3:0]) begin
@@ -480,9 +486,9 @@ module lisboa_acq_tb;
     end
     if (chosen >= 0) begin
       probe_latency[chosen] = first_valid - beat_accepted[probe_beat[chosen]];
-      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles",
+      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles, expected %0d",
                chosen, carrier, beat_accepted[probe_beat[chosen]], first_valid,
-               probe_latency[chosen]);
+               probe_latency[chosen], probe_expected[chosen]);
     end
   endtask
 
@@ -656,13 +662,21 @@ module lisboa_acq_tb;
              test_name, cycle, beats_in, beat_count, beats_out, expect_count, bursts_checked,
              bursts_exact, status_checked, release_transfers);
 
-    // Report latency
+    // Check latency
+    // Each probe closes with no other burst queued and no write on its bank, so its latency is the exact
+    // figure that the generator wrote, not a bound.
     worst = -1;
     for (int i = 0; i < probe_count && simulated; i++) begin
       if (probe_latency[i] < 0) begin
         fail(cycle, $sformatf("latency probe %0d (beat %0d, carrier %0d) saw no sample beat", i,
                               probe_beat[i], probe_carrier[i]));
-      end else if (probe_latency[i] > worst) begin
+        continue;
+      end
+      if (probe_latency[i] != probe_expected[i]) begin
+        fail(cycle, $sformatf("latency probe %0d (carrier %0d): first sample beat after %0d cycles, expected %0d",
+                              i, probe_carrier[i], probe_latency[i], probe_expected[i]));
+      end
+      if (probe_latency[i] > worst) begin
         worst = probe_latency[i];
       end
     end

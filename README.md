@@ -19,7 +19,7 @@ declared. The figures below come from commit 40ce564 (run r06 in runs/ for the l
 | Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS +4.8 ps, TNS 0, after detailed placement with ideal clocks and estimated wires | run r06 |
 | Hold at FF, 8 ps uncertainty | slack at least 0 | not measured (no clock tree in the current database) | |
 | Scan shift at 100 MHz | timing met | not measured | |
-| First corrected sample after the window closes | at most 128 cycles | 100 cycles | `test=latency` |
+| First corrected sample after the window closes | at most 128 cycles | 101 cycles, each probe equal to the specification's exact figure | `test=latency` |
 | Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload` |
 | Cells | about 48,000 (estimate) | 86,140 synthesized, 87,383 placed, at CORR_SPAN 24, the lowest span | runs/sizing.rst |
 | SLVT share of cells | at most 32% | 0.0% | run r06 |
@@ -35,7 +35,7 @@ Closed:
   and the verification plan (doc/).
 - The bit-exact reference model and case generator (model/), and the full RTL at CORR_SPAN 24.
 - The self-checking testbench: all twelve runs pass; sign-off coverage and mutants pass (30 of
-  30 and 19 of 20 mutants caught).
+  30 and 20 of 20 mutants caught).
 - Constraints for the modes `func` and `shift`; the flow through detailed placement with scan
   replacement, 16 stitched chains, inferred clock gates and the power grid to M9; the early
   sign-off of the placed database passes its checks.
@@ -50,8 +50,7 @@ Open:
 - The cell count stays about 1.8 times the 48,000-cell estimate at the lowest span (runs/sizing.rst).
 - Known weaknesses: a peak on the last candidate offset with the late timing phase makes the first
   sample wait for the word after the window (147 cycles measured in a trial, against 128; on-time
-  to 16-symbol-late preambles peak at offset 26 at most); one control mutant survives because it
-  only adds a cycle of latency, which the specification bounds but does not fix; a 50 um bump array
+  to 16-symbol-late preambles peak at offset 26 at most); a 50 um bump array
   leaves up to 74 um to a bump of each net, not the planned 35 um.
 - Every sign-off check that needs the final database is a row in signoff/pending.
 
