@@ -260,9 +260,18 @@ Gate    Registers                                          Enable
 dp      reader, NCO, derotator, matched filter,            a segment active, pairs in flight,
         correlator, peak, estimator, output FIFO           estimator busy or output FIFO not empty
 wr      falling-edge SRAM input registers, read register   a write or read in the next cycle,
-                                                           computed one cycle early
+                                                           from registers alone (a read counts
+                                                           as possible while a fetch is active
+                                                           or a segment is offered)
 cfg     the two coefficient sets                           a coefficient beat being stored
 ======  =================================================  =========================================
+
+A root gate is clocked near the clock root, about 450 ps at SS before the registers that launch
+its enable, so each enable must come from registers through a few gates. The wr enable therefore
+counts a read as possible from the reader's registers instead of using its request, which depends
+on the output stage's back-pressure. The registers below the wr gate are pipeline stages that
+carry nothing across a closed gate, so extra edges leave the function unchanged. All twelve
+testbench runs pass with the wr gate held open.
 
 The ungated branch clocks ingest, plan, the configuration parser, buffer control, the scheduler,
 every pin register and the reset pipeline. All stream pin registers sit on this one branch, so

@@ -31,6 +31,7 @@ module acq_buffer #(
   input  logic         retire_valid,
   input  logic [3:0]   retire_carrier,
   input  logic         rd_valid,
+  input  logic         rd_pending,
   input  logic [3:0]   rd_carrier,
   // The word's top bit is not needed, because a carrier's region is 128 words.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -632,7 +633,7 @@ module acq_buffer #(
   // The gate must pass the edge before an access (falling-edge inputs), the
   // access edge itself, and for a read the capture edge after it. Reads are
   // only made for bursts whose close went out, so those keep it open.
-  assign wr_enable = rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_valid | read_stage_q | any_sent;
+  assign wr_enable = rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_pending | read_stage_q | any_sent;
 
   assign close_valid = close_valid_q;
   assign close_carrier = close_carrier_q;

@@ -30,6 +30,7 @@ module acq_reader #(
 
   input  logic [127:0] wr_count,
   output logic         rd_valid,
+  output logic         rd_pending,
   output logic [3:0]   rd_carrier,
   output logic [7:0]   rd_word,
   input  logic         rd_ready,
@@ -175,6 +176,12 @@ module acq_reader #(
   assign fetch_yield = fetch_try & ~written_q;
   assign first_request = seg_accept & room;
   assign rd_valid = fetch_request | first_request;
+
+  // Flag a possible request from registers alone
+  // rd_valid can only be high while a fetch is active or a segment is
+  // offered, and this flag feeds the write branch's root clock gate, whose
+  // enable must settle before the gate's early clock.
+  assign rd_pending = fetch_active_q | seg_valid;
   assign rd_carrier = fetch_active_q ? fetch_carrier_q : seg_carrier;
   assign rd_word = fetch_active_q ? fetch_word_q : seg_word;
   assign grant = rd_valid & rd_ready;

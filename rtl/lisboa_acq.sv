@@ -101,6 +101,7 @@ module lisboa_acq #(
   logic                   retire_valid;
   logic [3:0]             retire_carrier;
   logic                   rd_valid;
+  logic                   rd_pending;
   logic [3:0]             rd_carrier;
   logic [7:0]             rd_word;
   logic                   rd_ready;
@@ -333,6 +334,7 @@ module lisboa_acq #(
     .retire_valid     (retire_valid),
     .retire_carrier   (retire_carrier),
     .rd_valid         (rd_valid),
+    .rd_pending       (rd_pending),
     .rd_carrier       (rd_carrier),
     .rd_word          (rd_word),
     .rd_ready         (rd_ready),
@@ -429,6 +431,7 @@ module lisboa_acq #(
     .report_threshold (report_threshold),
     .wr_count         (wr_count),
     .rd_valid         (rd_valid),
+    .rd_pending       (rd_pending),
     .rd_carrier       (rd_carrier),
     .rd_word          (rd_word),
     .rd_ready         (rd_ready),
