@@ -3,18 +3,23 @@
 VIEW_CORNERS := SS TT FF
 BACKEND_COMMON := flow/config.tcl $(FUNC_SDC)
 CTS_INPUTS := $(FLOW_DIR)/4_2_place.odb $(BACKEND_COMMON) flow/cts.tcl
-ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/route.tcl
-FINISH_INPUTS := $(FLOW_DIR)/6_2_route.odb $(BACKEND_COMMON) flow/finish.tcl
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
+DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
+EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
+ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
+FINISH_INPUTS := $(FLOW_DIR)/6_3_eco.odb $(BACKEND_COMMON) flow/finish.tcl
 VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.model.sdc flow/config.tcl flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.model.sdc \
   6_final.gds 6_final.png lisboa_acq.lef)
 TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/lisboa_acq_$(corner).lib)
 
-.PHONY: cts route finish views port-skew port-skew-bad
+.PHONY: cts global-route route eco finish views port-skew port-skew-bad
 
 cts: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.port_skew.rpt
+global-route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
+eco: $(FLOW_DIR)/6_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 views: $(TIMING_MODELS)
 port-skew: $(FLOW_DIR)/5_cts.port_skew.rpt
@@ -35,17 +40,49 @@ $(FLOW_DIR)/5_cts.sum: $(CTS_INPUTS) FORCE
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 	$(call backend_stage,cts)
 
-$(FLOW_DIR)/6_route.sum: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS))
+$(FLOW_DIR)/6_1_grt.sum: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS))
 
-# Cap glibc's malloc arenas for the router's eight threads. With the default the detailed
-# router's resident memory reached 44 GB in its first pass and the machine ran out.
-$(FLOW_DIR)/6_2_route.odb: export MALLOC_ARENA_MAX = 2
+# Route globally and repair on the routed estimates; the congestion report comes with it
+$(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/6_1_grt.sum
+	$(call backend_stage,global_route)
+	@grep -E 'overflow' $(FLOW_DIR)/logs/global_route.log | tail -2 || true
 
-# The global route and its congestion report come with the detailed route
-$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_route.sum
-	$(call backend_stage,route)
-	@grep -E '^\[INFO DRT-0199\]|Number of violations|overflow' $(FLOW_DIR)/logs/route.log | tail -3 || true
+$(FLOW_DIR)/6_2_route.sum: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(call stamp,$(DETAIL_ROUTE_INPUTS))
+
+# Run the router on jemalloc (Debian package libjemalloc2). On glibc's allocator the detailed
+# router kept the memory of its finished workers, reached 44 GB in its first pass and ran the
+# machine out of memory; jemalloc hands it back and peaks near 34 GB. Capping glibc's arenas
+# instead made pin access six times slower.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# Dirty pages go back to the system after a second, in a background thread.
+JEMALLOC_CONF ?= background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+$(FLOW_DIR)/6_2_route.odb: export LD_PRELOAD = $(JEMALLOC)
+$(FLOW_DIR)/6_2_route.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
+
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_2_route.sum
+	$(if $(wildcard $(JEMALLOC)),,$(error $(JEMALLOC) is missing: install libjemalloc2 for the detailed router))
+	$(call backend_stage,detail_route)
+	@grep -E '^\[INFO DRT-0199\]' $(FLOW_DIR)/logs/detail_route.log | tail -1 || true
+
+$(FLOW_DIR)/6_2_extract.sum: $(EXTRACT_INPUTS) FORCE
+	$(call stamp,$(EXTRACT_INPUTS))
+
+$(FLOW_DIR)/6_2_route.spef: $(FLOW_DIR)/6_2_extract.sum
+	@echo "extract: running, log in $(FLOW_DIR)/logs/extract.log"
+	@EXTRACT_DATABASE=$(FLOW_DIR)/6_2_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/extract.log; echo "extract: failed"; exit 1; }
+
+$(FLOW_DIR)/6_3_eco.sum: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+# Repair the routed design on its extracted wires and route what changed, on jemalloc as above
+$(FLOW_DIR)/6_3_eco.odb: export LD_PRELOAD = $(JEMALLOC)
+$(FLOW_DIR)/6_3_eco.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.sum
+	$(call backend_stage,eco)
+	@grep -E '^eco: ' $(FLOW_DIR)/logs/eco.log || true
 
 $(FLOW_DIR)/6_final.sum: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))

@@ -36,8 +36,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit 0
 }
 
-# Read the routed database
-read_db $flow_dir/6_2_route.odb
+# Read the repaired routed database
+read_db $flow_dir/6_3_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

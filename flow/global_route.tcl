@@ -1,4 +1,4 @@
-# lisboa_acq routing
+# lisboa_acq global routing
 
 source flow/config.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -78,10 +78,11 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair slew, capacitance and fanout on the routed wires, with the test pins lifted as at
-# placement, and reroute what moved
+# placement, and reroute what moved. The margins cover the long enable nets of cloned clock
+# gates, whose extracted slew came out up to 9% over the global-route estimate.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
@@ -89,9 +90,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
 
 # Repair setup at the slow corner, then hold at the fast corner with the test pins lifted, so
-# that shift paths are repaired too, and reroute what moved
+# that shift paths are repaired too, and reroute what moved. Setup keeps 10 ps for the step from
+# global-route estimates to extracted wires.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $repair_iterations -verbose
+set route_setup_margin_ps 10
+repair_timing -setup -setup_margin $route_setup_margin_ps -max_iterations $repair_iterations -verbose
 set hold_margin_ps 15
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -107,33 +110,3 @@ estimate_parasitics -global_routing
 report_stage "global route repaired"
 write_db $flow_dir/6_1_grt.odb
 
-# Stop here when only the global route is judged
-if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
-  exit 0
-}
-
-# Fill the rows before detailed routing; decap cells placed after it can break spacing to wires.
-# Each threshold voltage needs fill of its own implant beside it.
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Route in detail. Eight threads, as the flow sets. Thirty iterations: the marker count falls to
-# zero within about twenty once the global route has no overflow, and a route that still has
-# markers after thirty needs a change upstream, not more iterations.
-set route_iterations 30
-detailed_route \
-  -droute_end_iter $route_iterations \
-  -output_drc $flow_dir/6_2_route.drc.rpt \
-  -verbose 1
-
-# Check antennas. ASAP7 has no antenna rules and no diode cell, so nothing is repaired, but the
-# check must run and find nothing.
-check_antennas -report_file $flow_dir/6_2_route.antenna.rpt
-write_db $flow_dir/6_2_route.odb
