@@ -178,3 +178,9 @@ FORCE:
 
 # Own checks beside the sign-off command
 include scripts/checks.mk
+
+# Clock tree, routing, finishing and views
+include flow/backend.mk
+
+# Full sign-off from a clean checkout
+include scripts/signoff.mk

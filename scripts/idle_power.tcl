@@ -5,10 +5,12 @@ source tests/cell_models.tcl
 
 # The specification's limit on idle standard-cell power, as a fraction of the workload's
 set idle_limit 0.15
-set threads 4
+set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set bench_runs {idle workload}
 set activity_scope power_activity_tb/bench/dut
 set least_annotation 0.95
+set least_parasitics 0.99
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 
 proc finish {verdict message} {
   puts "idle_power: $message"
@@ -47,14 +49,14 @@ if {[info exists ::env(POWER_DATABASE)]} {
   if {![file exists $database]} {
     finish FAIL "database $database is missing"
   }
-  set work build/checks/power_[file rootname [file tail $database]]
+  set work $checks_dir/power_[file rootname [file tail $database]]
   puts "idle_power: reading $database"
   read_db $database
 } elseif {[ord::get_db_block] ne "NULL"} {
-  set work build/checks/power_db
+  set work $checks_dir/power_db
   puts "idle_power: using the database opened with -db"
 } else {
-  finish FAIL "give a database: POWER_DATABASE=FILE \[POWER_SPEF=FILE\] openroad -no_init -exit scripts/idle_power.tcl"
+  finish FAIL "give a database: POWER_DATABASE=FILE \[POWER_NETLIST=FILE\] \[POWER_SPEF=FILE\] openroad -no_init -exit scripts/idle_power.tcl"
 }
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -67,9 +69,17 @@ foreach tool {verilator sha256sum} {
   }
 }
 
-# Write the netlist
-write_verilog $work/netlist.v
-puts "idle_power: netlist in $work/netlist.v"
+# Simulate the netlist given, or write the database's
+if {[info exists ::env(POWER_NETLIST)]} {
+  set netlist $::env(POWER_NETLIST)
+  if {![file exists $netlist]} {
+    finish FAIL "netlist $netlist is missing"
+  }
+} else {
+  set netlist $work/netlist.v
+  write_verilog $netlist
+}
+puts "idle_power: simulating the netlist $netlist"
 
 # Model every cell of the netlist from its typical Liberty
 # The kit ships Verilog models of its RVT cells only, in a style Verilator cannot compile, so
@@ -119,7 +129,7 @@ close $handle
 
 # Build the gate-level bench unless its sources are unchanged
 # Names that start with an underscore are traced too, as most of the netlist's nets are named so.
-set sources [list $work/trace.vlt rtl/acq_pkg.sv $work/cell_models.v tb/fakeram_256x128.v $work/netlist.v \
+set sources [list $work/trace.vlt rtl/acq_pkg.sv $work/cell_models.v tb/fakeram_256x128.v $netlist \
   tb/lisboa_acq_tb.sv tests/power_activity_tb.sv]
 set checksum [exec sha256sum {*}$sources]
 set program $work/obj/Vpower_activity_tb
@@ -174,7 +184,23 @@ if {[info exists ::env(POWER_SPEF)]} {
     finish FAIL "parasitics $::env(POWER_SPEF) are missing"
   }
   read_spef $::env(POWER_SPEF)
-  set parasitics "extracted ($::env(POWER_SPEF))"
+  set parasitics "read from $::env(POWER_SPEF)"
+
+  # Hold the parasitics to the netlist, since read_spef only warns about nets it cannot match
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    finish FAIL "no parasitic annotation report for $::env(POWER_SPEF)"
+  }
+  set nets [llength [$block getNets]]
+  set covered [expr {1.0 - double($unannotated + $partial) / $nets}]
+  puts [format "idle_power: parasitics on %.2f%% of %d nets, %d drivers without and %d partly without" \
+    [expr {100 * $covered}] $nets $unannotated $partial]
+  if {$covered < $least_parasitics} {
+    finish FAIL [format "%s fits only %.2f%% of the nets" $::env(POWER_SPEF) [expr {100 * $covered}]]
+  }
 } else {
   set routed 0
   foreach net [$block getNets] {

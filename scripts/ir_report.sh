@@ -28,13 +28,16 @@ missing = [check for check in ("power", "ir") if check in report.get("not_run", 
 if missing:
     print(f"ir_report: the run did not make the {' and '.join(missing)} check{'s' if len(missing) > 1 else ''}")
     sys.exit(1)
+if report.get("early") or report.get("not_run"):
+    print(f"ir_report: the run left out {', '.join(report.get('not_run', [])) or 'the layout checks'}, so it is no whole run")
+    sys.exit(1)
 figures = report.get("figures", {})
-wanted = [name for name in figures if name.startswith(("ir_drop", "power_mw", "workload_", "annotated_"))
-          or name.endswith("_power_mw")]
 if "ir_drop_pct" not in figures or "power_mw" not in figures:
     print("ir_report: report.json lacks ir_drop_pct or power_mw")
     sys.exit(1)
-print(f"| figure | value |")
+wanted = [name for name in figures if name.startswith(("ir_drop", "power_mw", "workload_"))
+          or name.endswith("_power_mw")]
+print("| figure | value |")
 for name in sorted(wanted):
     print(f"| {name} | {figures[name]} |")
 for check in ("power", "ir"):
@@ -42,14 +45,23 @@ for check in ("power", "ir"):
 print(f"| sign-off verdict | {report.get('verdict')} |")
 EOF
 
-# Find the workload's activity and the drop maps
-mapfile -t activity < <(find "$run/power" -type f \( -name '*.vcd*' -o -name '*.saif*' -o -name '*.fst' \) 2>/dev/null)
-[ "${#activity[@]}" -gt 0 ] || fail "no activity file under $run/power"
-mapfile -t maps < <(find "$run/ir" -maxdepth 1 -type f -name '*.csv' 2>/dev/null)
+# Find the workload's activity by pin, its simulation log, the power by instance and the drop maps
+activity=$run/activity/activity.tcl
+workload_log=$run/activity/run.log
+instances=$run/power/instances.tsv
+for file in "$activity" "$workload_log" "$instances"; do
+  [ -s "$file" ] || fail "$file is missing or empty"
+done
+grep -q 'SUMMARY test workload:' "$workload_log" && grep -q '^BENCH PASS' "$workload_log" ||
+  fail "$workload_log is no passing run of the workload test"
+mapfile -t maps < <(find "$run/ir" -maxdepth 1 -type f -name '*.csv' 2>/dev/null | sort)
 [ "${#maps[@]}" -gt 0 ] || fail "no drop maps under $run/ir"
 
 # Collect
-cp "$run/report.json" "${activity[@]}" "${maps[@]}" "$handoff/"
+cp "$run/report.json" "$activity" "$instances" "${maps[@]}" "$handoff/"
+cp "$workload_log" "$handoff/workload_run.log"
 sed 's/^/  /' "$handoff/figures.md"
-echo "ir_report: ${#activity[@]} activity files and ${#maps[@]} drop maps copied to $handoff"
+pins=$(grep -c '^set ' "$activity")
+[ "$pins" -gt 0 ] || fail "$activity gives no pin activity"
+echo "ir_report: activity of $pins pins, power of $(( $(wc -l < "$instances") - 1 )) instances and ${#maps[@]} drop maps copied to $handoff"
 echo "ir_report: PASS"

@@ -3,12 +3,15 @@
 source flow/config.tcl
 set database $::env(PORT_SKEW_DATABASE)
 set corner [expr {[info exists ::env(PORT_SKEW_CORNER)] ? $::env(PORT_SKEW_CORNER) : $slow_corner}]
-set limit_ps [expr {[info exists ::env(PORT_SKEW_LIMIT_PS)] ? $::env(PORT_SKEW_LIMIT_PS) : 30.0}]
-set_thread_count $flow_threads
+set_thread_count [expr {[info exists ::env(PORT_SKEW_THREADS)] ? $::env(PORT_SKEW_THREADS) : $flow_threads}]
 source $platform_dir/liberty_suppressions.tcl
-puts "port skew: $database at $corner, limit $limit_ps ps"
+puts "port skew: $database at $corner"
 
 # Read the database and one corner
+if {![file exists $database]} {
+  puts "port skew: FAIL, database $database is missing"
+  exit 1
+}
 read_db $database
 foreach vt $flow_vts {
   foreach lib [corner_libs $corner $vt] {
@@ -27,11 +30,41 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/lisboa_acq_func.sdc
 if {[info exists ::env(PORT_SKEW_SPEF)]} {
+  if {![file exists $::env(PORT_SKEW_SPEF)]} {
+    puts "port skew: FAIL, parasitics $::env(PORT_SKEW_SPEF) are missing"
+    exit 1
+  }
   read_spef $::env(PORT_SKEW_SPEF)
+
+  # Hold the parasitics to the netlist, since read_spef only warns about nets it cannot match
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "port skew: FAIL, no parasitic annotation report for $::env(PORT_SKEW_SPEF)"
+    exit 1
+  }
+  set nets [llength [$block getNets]]
+  set covered [expr {1.0 - double($unannotated + $partial) / $nets}]
+  puts [format "port skew: parasitics from %s on %.2f%% of %d nets" $::env(PORT_SKEW_SPEF) [expr {100 * $covered}] $nets]
+  if {$covered < 0.99} {
+    puts "port skew: FAIL, the parasitics fit fewer than 99% of the nets"
+    exit 1
+  }
 } else {
   estimate_parasitics -placement
+  puts "port skew: parasitics estimated from placement"
 }
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+
+# Take the limit as 5% of the period or 30 ps, whichever is less, unless PORT_SKEW_LIMIT_PS sets it
+if {[info exists ::env(PORT_SKEW_LIMIT_PS)]} {
+  set limit_ps $::env(PORT_SKEW_LIMIT_PS)
+} else {
+  set limit_ps [expr {min(0.05 * 2 * $half_period, 30.0)}]
+}
+puts [format "port skew: limit %.1f ps from the mean arrival" $limit_ps]
 
 # Find the clock arrival at a register in ps: midway between early and late, on its active edge
 proc arrival {inst} {
@@ -89,7 +122,10 @@ if {[info exists ::env(PORT_SKEW_DELAY)]} {
     $buffer setLocation {*}[$register getLocation]
     $buffer setPlacementStatus PLACED
   }
-  estimate_parasitics -placement
+  # Keep read parasitics, and leave the new nets without wire
+  if {![info exists ::env(PORT_SKEW_SPEF)]} {
+    estimate_parasitics -placement
+  }
   puts "port skew: $count buffers inserted in front of [$register getName]/CLK"
 }
 

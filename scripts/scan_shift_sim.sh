@@ -12,40 +12,51 @@ fail() {
   exit 1
 }
 
-# Take the database and its chain list, by default the one the flow wrote beside it
-[ $# -ge 1 ] || fail "give a database, e.g. scripts/scan_shift_sim.sh build/flow/4_1_global_place.odb [CHAINS]"
-database=$1
-chains=${2:-$(dirname "$database")/4_1_global_place.chains}
-work=build/checks/scan_$(basename "$database" .odb)
-[ -f "$database" ] || fail "database $database is missing"
+# Take a netlist, or a database whose netlist is written here, and the chain list that the flow
+# wrote beside its global placement
+[ $# -ge 1 ] || fail "give a netlist or database, e.g. scripts/scan_shift_sim.sh build/flow/6_final.v [CHAINS]"
+design=$1
+chains=${2:-$(dirname "$design")/4_1_global_place.chains}
+name=$(basename "$design")
+work=${CHECKS_DIR:-build/checks}/scan_${name%.*}
+[ -f "$design" ] || fail "$design is missing"
 [ -f "$chains" ] || fail "chain list $chains is missing"
 for tool in openroad iverilog vvp python3 tclsh; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 mkdir -p "$work"
 
-# Write the netlist
-echo "scan_shift_sim: writing the netlist of $database"
-cat > "$work/write_netlist.tcl" <<EOF
-read_db $database
-write_verilog $work/netlist.v
-EOF
-openroad -no_init -exit -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
-  { tail -5 "$work/write_netlist.log"; fail "openroad could not write the netlist"; }
-[ -s "$work/netlist.v" ] || fail "openroad wrote no netlist"
+# Write the netlist of a database
+case "$design" in
+  *.v)
+    netlist=$design
+    ;;
+  *.odb)
+    netlist=$work/netlist.v
+    echo "scan_shift_sim: writing the netlist of $design"
+    printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist" > "$work/write_netlist.tcl"
+    openroad -no_init -exit -threads "${CHECK_THREADS:-4}" "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 ||
+      { tail -5 "$work/write_netlist.log"; fail "openroad could not write the netlist"; }
+    ;;
+  *)
+    fail "$design is neither a netlist (.v) nor a database (.odb)"
+    ;;
+esac
+[ -s "$netlist" ] || fail "the netlist $netlist is empty"
+echo "scan_shift_sim: simulating $netlist"
 
 # Check the chain list against the netlist, and derive each chain's delay and inversion
 echo "scan_shift_sim: reading $chains"
-python3 - "$chains" "$work" <<'EOF' || fail "the chain list or the netlist does not fit"
+python3 - "$chains" "$netlist" "$work" <<'EOF' || fail "the chain list or the netlist does not fit"
 import os
 import re
 import sys
 
-chains_path, work = sys.argv[1:3]
+chains_path, netlist, work = sys.argv[1:4]
 
 # Cells of the netlist, by instance name as the database writes it
 cells = {}
-for line in open(os.path.join(work, "netlist.v")):
+for line in open(netlist):
     match = re.match(r"^ (\w+) (\\\S+|\w+)\s+\(", line)
     if match:
         cells[match.group(2).lstrip("\\")] = match.group(1)
@@ -154,7 +165,7 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} tclsh "$work/cell_models.tcl" || fail "th
 
 # Compile the netlist
 echo "scan_shift_sim: compiling with Icarus ($(iverilog -V 2>&1 | head -1))"
-iverilog -g2012 -o "$work/sim.vvp" -s scan_shift_tb "$work/cell_models.v" tb/fakeram_256x128.v "$work/netlist.v" \
+iverilog -g2012 -o "$work/sim.vvp" -s scan_shift_tb "$work/cell_models.v" tb/fakeram_256x128.v "$netlist" \
   tests/scan_shift_tb.sv > "$work/compile.log" 2>&1
 status=$?
 if [ "$status" -ne 0 ] || grep -q -i 'error' "$work/compile.log"; then

@@ -1,8 +1,8 @@
-# Database with one flop cut out of a chain
+# Netlist with one flop cut out of a chain
 
 # Deliberately broken input for scripts/scan_shift_sim.sh: in chain 5, the shift input of the
 # 100th flop is taken from the 98th, so the chain is one flop shorter than the chain list says.
-# Read BAD_SOURCE and its chain list BAD_CHAINS, write BAD_DATABASE.
+# Read BAD_SOURCE and its chain list BAD_CHAINS, write the netlist BAD_NETLIST.
 read_db $::env(BAD_SOURCE)
 set block [ord::get_db_block]
 set handle [open $::env(BAD_CHAINS) r]
@@ -27,4 +27,4 @@ set shift_input [$target findITerm SI]
 $shift_input disconnect
 $shift_input connect [[$source findITerm QN] getNet]
 puts "scan_shift_sim_bad: [$target getName] now shifts from [$source getName]"
-write_db $::env(BAD_DATABASE)
+write_verilog $::env(BAD_NETLIST)

@@ -1,0 +1,71 @@
+# Full sign-off from a clean checkout
+
+SIGNOFF_LOG ?= build/signoff/lisboa_acq.log
+SIGNOFF_SUMMARY ?= $(CHECKS_DIR)/signoff_summary.txt
+OWN_CHECKS ?= check-utilization check-slvt check-scan check-four-state check-four-state-rtl idle-power \
+  check-port-skew ir-report
+
+.PHONY: signoff signoff-run signoff-checks
+
+# Shell functions for a run of steps. Each step runs whatever the others gave, and the summary
+# lists every step with its time. Once the final database fails to build, the steps after it are
+# listed as not run rather than run on older files.
+STEP_FUNCTIONS = \
+  results=(); failed=0; blocked=; \
+  step() { \
+    name=$$1; shift; \
+    if [ -n "$$blocked" ]; then failed=$$((failed + 1)); verdict=skipped; results+=("$$name: not run, $$blocked"); return; fi; \
+    echo "=== $$name"; start=$$(date +%s); \
+    if "$$@"; then verdict=passed; else verdict=FAILED; failed=$$((failed + 1)); fi; \
+    seconds=$$(( $$(date +%s) - start )); \
+    echo "=== $$name $$verdict in $$seconds s"; \
+    results+=("$$name: $$verdict in $$seconds s"); \
+  }; \
+  views_present() { \
+    missing=0; \
+    for view in $(FINAL_VIEWS) $(TIMING_MODELS); do \
+      [ -s $$view ] || { echo "views: $$view is missing"; missing=1; }; \
+    done; \
+    return $$missing; \
+  }; \
+  own_checks() { \
+    for check in $(OWN_CHECKS); do \
+      step $$check $(MAKE) --no-print-directory $$check; \
+      step $$check-bad $(MAKE) --no-print-directory $$check-bad; \
+    done; \
+  }; \
+  summary() { \
+    echo "=== summary"; \
+    printf '%s\n' "$${results[@]}"; \
+    echo "$$(( $${\#results[@]} - failed )) passed, $$failed failed"; \
+  }
+
+# Build the final database and views, run the sign-off command, then the floorplan check and
+# every own check with its twin
+signoff: | $(CHECKS_DIR)
+	@$(STEP_FUNCTIONS); \
+	step flow $(MAKE) --no-print-directory $(FLOW_DIR)/6_final.odb; \
+	[ "$$verdict" = passed ] || blocked="the final database was not built"; \
+	step views eval '$(MAKE) --no-print-directory views && views_present'; \
+	step signoff-run $(MAKE) --no-print-directory signoff-run; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad; \
+	own_checks; \
+	summary | tee $(SIGNOFF_SUMMARY); \
+	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -1 | tee -a $(SIGNOFF_SUMMARY); \
+	[ $$failed -eq 0 ]
+
+# Whole sign-off run into build/signoff/lisboa_acq. It fails on a FAIL or ERROR verdict, and on
+# a log without a verdict.
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG)
+	@grep -q -E '^SIGNOFF (PASS|OPEN)\b' $(SIGNOFF_LOG) || { echo "signoff-run: no PASS or OPEN verdict in $(SIGNOFF_LOG)"; exit 1; }
+
+# Own checks and their twins alone, on the files that build/ holds. The floorplan check is left
+# out, since its prerequisites are flow stages that make would rebuild.
+signoff-checks: | $(CHECKS_DIR)
+	@$(STEP_FUNCTIONS); \
+	own_checks; \
+	summary | tee $(SIGNOFF_SUMMARY); \
+	[ $$failed -eq 0 ]
