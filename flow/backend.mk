@@ -7,7 +7,10 @@ GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route
 DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
 EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
 ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
-FINISH_INPUTS := $(FLOW_DIR)/6_3_eco.odb $(BACKEND_COMMON) flow/finish.tcl
+# The routed database that finishing reads: 6_2_route straight from the router, or 6_3_eco
+# after the repair stage (make finish FINISH_SOURCE=6_3_eco)
+FINISH_SOURCE ?= 6_2_route
+FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
 VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.model.sdc flow/config.tcl flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.model.sdc \
@@ -87,6 +90,7 @@ $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.sum
 $(FLOW_DIR)/6_final.sum: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
+$(FLOW_DIR)/6_final.odb: export FINISH_DATABASE = $(FLOW_DIR)/$(FINISH_SOURCE).odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call backend_stage,finish)
 

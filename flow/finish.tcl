@@ -36,8 +36,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit 0
 }
 
-# Read the repaired routed database
-read_db $flow_dir/6_3_eco.odb
+# Read the routed database
+read_db [expr {[info exists ::env(FINISH_DATABASE)] ? $::env(FINISH_DATABASE) : "$flow_dir/6_2_route.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -57,8 +57,31 @@ set ::clock_tree_built 1
 read_sdc constraints/lisboa_acq_func.sdc
 set_propagated_clock [all_clocks]
 
-# Connect every supply pin and check the placement
+# Connect every supply pin and check the placement. global_connect skips dont_touch cells, and
+# the clock tree's cells are dont_touch, so the flag is lifted while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+puts "finish: [llength $held] dont_touch cells connected, $open_supply supply pins left open"
+if {$open_supply > 0} {
+  error "finish: $open_supply supply pins are on no net"
+}
 check_placement
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches.
