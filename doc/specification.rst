@@ -600,7 +600,7 @@ Scan
 ----
 
 The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
-replaces 15,203 flops with scan flops and stitches them into 16 chains of 950 or 951 flops.
+replaces 15,058 flops with scan flops and stitches them into 16 chains of 941 or 942 flops.
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
 serve the 208 falling-edge SRAM input registers (one 128-bit write-data register for all banks,
 and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops lead
@@ -619,16 +619,16 @@ from the die's lower-left corner. The figures are the floorplan's for the curren
 ================  =================================================================================
 Item              Floorplan
 ================  =================================================================================
-Die               246.672 x 190.350 um, core inset by 1.35 um on every side, derived under
+Die               246.348 x 190.350 um, core inset by 1.35 um on every side, derived under
                   `Die size`_
 SRAM row          Along the north edge, flush with the core's top and centred in x, 189.76 x 84 um
                   from y = 105.000 um. Four facing pairs, the west macro of each pair in R180 and
                   the east one in MX, so that both pin edges face a 14 um channel and the clock,
                   address and control pins sit at the south end, next to the logic. The pairs abut
                   back to back.
-Macro x origins   28.404, 59.124, 75.844, 106.564, 123.284, 154.004, 170.724, 201.444 um (banks 0
+Macro x origins   28.242, 58.962, 75.682, 106.402, 123.122, 153.842, 170.562, 201.282 um (banks 0
                   to 7)
-Logic strip       Below the row, 243.97 x 103.65 um. From west to east it holds ingest,
+Logic strip       Below the row, 243.65 x 103.65 um. From west to east it holds ingest,
                   configuration, plan and the write side, then the reader and read mux under the
                   channel mouths, the derotator and matched filter, the correlator in the centre
                   east, the estimator, and the output at the east edge.
@@ -683,17 +683,34 @@ Die size
 ~~~~~~~~
 
 The floorplan script sizes the core from the synthesized netlist after scan replacement. It
-measures 13,031.6 um\ :sup:`2` of standard cells and 8 x 16.72 x 84 = 11,235.8 um\ :sup:`2` of
-SRAM. At 53% utilization the core area is (13,031.6 + 11,235.8) / 0.53 = 45,787.5 um\ :sup:`2`.
-With a width to height ratio of 1.3 the height is sqrt(45,787.5 / 1.3) = 187.67 um and the width
-243.97 um. The width is rounded to the 0.054 um site and the height to 695 rows of 0.27 um, the row
+measures 12,962.4 um\ :sup:`2` of standard cells and 8 x 16.72 x 84 = 11,235.8 um\ :sup:`2` of
+SRAM. At 53% utilization the core area is (12,962.4 + 11,235.8) / 0.53 = 45,657.0 um\ :sup:`2`.
+With a width to height ratio of 1.3 the height is sqrt(45,657.0 / 1.3) = 187.41 um and the width
+243.63 um. The width is rounded to the 0.054 um site and the height to 695 rows of 0.27 um, the row
 count nearest the target at which the SRAM pins fall on M4 tracks. The core is then
-243.972 x 187.650 um at 53.0% utilization, and with the 1.35 um margin the die is
-246.672 x 190.350 um. That core holds the SRAM row (8 x 16.72 + 4 x 14 = 189.76 um wide, 84 um
-tall) and leaves the logic strip below it.
+243.648 x 187.650 um (45,720.5 um\ :sup:`2`) at 52.9% utilization, and with the 1.35 um margin
+the die is 246.348 x 190.350 um (46,892.3 um\ :sup:`2`). That core holds the SRAM row
+(8 x 16.72 + 4 x 14 = 189.76 um wide, 84 um tall) and leaves the logic strip below it.
 
-These are the floorplan's figures, and they follow the synthesized area until the outline is
-fixed at RTL freeze. The outline has not been fixed yet.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fc7b6b2, and the outline above is fixed with it. Its figures are those
+of the flow's floorplan of that RTL (run r09):
+
+==========================  =====================================
+Figure                      Value
+==========================  =====================================
+Standard-cell area          12,962.4 um\ :sup:`2`, after scan replacement
+Macro area                  11,235.8 um\ :sup:`2`, eight ``fakeram_256x128``
+Core                        243.648 x 187.650 um
+Die                         246.348 x 190.350 um, 46,892.3 um\ :sup:`2`
+Starting utilization        52.9%, width to height 1.3
+==========================  =====================================
+
+The sign-off configuration holds the die width and height as goals, so a netlist that would grow
+the outline fails sign-off. A later change to the RTL needs a reason from a report, a review
+finding or a failing test.
 
 Latency
 ~~~~~~~

@@ -150,8 +150,11 @@ Known weaknesses
 Own checks
 ----------
 
-These scripts cover the targets that sign-off does not measure. Each fails on a missing tool, file
-or report line, and each has a bad input on which it must fail.
+These scripts cover the targets that sign-off does not measure. Each takes its inputs from make
+variables, by default the final views of the flow (``build/flow/6_final.odb``, ``6_final.v`` and
+``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
+which it must fail (``make CHECK-bad``). The results below are those of run r09 on the final views,
+with every bad twin seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -160,58 +163,73 @@ or report line, and each has a bad input on which it must fail.
    * - Script
      - What it checks
      - Bad input
-     - Last result
+     - Last result (r09)
    * - ``scripts/four_state_sim.sh``
-     - Icarus run of the RTL with the kit's clock-gate model, with every input unknown but clock
-       and reset during the reset. No control output is unknown from the fifth cycle of the reset
-       on, through the ``smoke`` stimulus.
+     - Icarus run of the RTL, or of a netlist with cells modelled from Liberty, with every input
+       unknown but clock and reset during the reset. No control output is unknown from the fifth
+       cycle of the reset on, through the ``smoke`` stimulus.
      - ``tests/cases/four_state_sim_bad``
-     - Pass, 19,493 cycles judged, no unknown control output
+     - RTL: pass, 19,493 cycles judged. Final netlist: fail, ``scan_out`` unknown in all 19,493
+       cycles and no other output unknown
    * - ``scripts/scan_shift_sim.sh``
-     - Writes the netlist of a placed database and shifts patterns through all 16 chains, with
-       cell models taken from Liberty. Each chain must show its length and inversion.
+     - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
+       Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - Pass on the placed design
+     - Pass, 16 chains of 941 or 942 flops
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
        pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
        halo and channel blockages, pin edges and layers, top routing layer M7, and 16 chains that
        cover every scan flop, balanced within 5%, with the falling-edge flops first.
      - ``tests/cases/floorplan_bad``
-     - Pass, 54 items on the floorplan and 71 on the placed design
+     - Pass at the floorplan and on the placed design (``make check-floorplan``)
    * - ``scripts/utilization.tcl``
-     - Utilization of cells and macros within a given range, and the die outline.
+     - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
+       core of the final database equal to the floorplan's.
      - ``tests/cases/utilization_bad``
-     - Pass, 53.01% of the core
+     - Pass, 52.93% at the floorplan, die 246.348 x 190.350 um unchanged (57.52% of the core after
+       routing, not judged)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells at most 32% of the standard cells.
      - ``tests/cases/slvt_share_bad``
-     - Pass, 0.0%
+     - Pass, 1.7%
    * - ``scripts/idle_power.tcl``
      - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
-       activity of the ``idle`` and ``workload`` runs.
+       activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad``
-     - Fail, 17.5%, on the placed design without a clock tree and with parasitics estimated from
-       placement
+     - Fail, 32.5% (7.086 mW idle against 21.835 mW, of which 6.411 mW idle clock)
    * - ``scripts/port_skew.tcl``
-     - Clock arrival at the stream port registers against their mean, after clock tree
-       synthesis. ``PORT_SKEW_DELAY`` delays one register to see it fail.
-     - a delayed register
-     - Not run, no clock tree yet
+     - Clock arrival at the stream port registers against their mean, at SS, TT and FF, within
+       30 ps. The scan pin registers are reported but not judged.
+     - a pin register behind six buffers
+     - Pass after the clock tree: at SS 20.3 ps (``s_axis``) and 17.5 ps (``m_axis``)
    * - ``scripts/ir_report.sh``
-     - Collects the power and IR figures of a whole sign-off run for the hand-off, and fails on a
-       run without them.
+     - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
+       activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - Not run, no sign-off power run yet
+     - @@IRREPORT
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.
      - a missing or unparsed input
      - Pass, figures in the specification
 
-Not run yet
------------
+Known weaknesses of the checks
+------------------------------
+
+- ``scripts/port_skew.tcl`` leaves the 32 scan pin registers unjudged, while sign-off's clocks
+  check counts them among the 267 port registers and fails on them (115.6 ps at SS). The script
+  passed a tree that sign-off fails.
+- ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. After layout each bit is
+  the last flop of a chain, a datapath register without reset, so it stays unknown in function
+  mode. The miss is listed as open and the check is unchanged.
+- The idle-power twin holds the three root gates open. It has been seen to fail only on databases
+  where the good check also fails, so it does not show that the check can tell the two apart.
+
+Sign-off of the routed design
+-----------------------------
 
 The gate-level runs of the testbench, equivalence, clock-domain crossings, timing with extracted
-parasitics at both corners, clock checks, power, static IR drop, DRC and LVS are sign-off checks
-that need the routed block, and none has run. The flow stops after detailed placement.
+parasitics at both corners, clock checks, power, static IR drop, DRC and LVS ran in the full
+sign-off run of r09. Its results are in the README and ``runs/signoff.csv``, and every failing item
+is a row in ``signoff/pending``.

@@ -56,13 +56,15 @@ proc report_stage {stage} {
   puts "cells: $stage $cells standard cells without taps and fill"
 }
 
-# Time the routed wires: parasitics extracted from them on every net, and global-route
-# estimates for the nets that repair changes. Extraction runs in a session of its own, because
-# it rewrites the wires and the detailed router then misses pins of the nets that it reroutes.
+# Time the routed wires: parasitics extracted from them on every net, and placement estimates for
+# the nets that repair changes. Extraction runs in a session of its own, because it rewrites the
+# wires and the detailed router then misses pins of the nets that it reroutes. Global-route
+# estimates are not used: the guides read back from the routed database miss pins of some nets,
+# and repair_design then stops on them (RSZ-0074).
 set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/6_2_route.spef"}]
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $routed_spef
 }

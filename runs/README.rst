@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named, at the slow corner (SS) with 5% OCV, 10% on
-the SRAM's typical-only view and 30 ps of setup uncertainty. Until the clock tree exists, clocks
-are ideal and wires are estimated from placement, so the slack figures are estimates. Hold, global
-routing overflow and DRC are not reached yet.
+Each row is one run of the flow on the commit named, with setup at the slow corner (SS) and hold
+at the fast corner (FF), 5% OCV, 10% on the SRAM's typical-only view and 30 ps of setup
+uncertainty. Up to detailed placement, clocks are ideal and wires are estimated from placement.
+After the clock tree, clocks are propagated. At global routing, wires are estimated from the
+global route. Only the routed rows use extracted parasitics. The figures of each row are those of
+the last stage it reached, after that stage's repair.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +88,47 @@ routing overflow and DRC are not reached yet.
      - n/a
      - n/a
      - n/a
+   * - r07
+     - design frozen but for the wr gate enable (89e97c5)
+     - global routing (detailed routing stopped by a machine restart)
+     - 102,188
+     - n/a
+     - -58.5
+     - -0.17
+     - n/a
+     - +14.7
+     - 0
+     - n/a
+   * - r08
+     - RTL freeze (fc7b6b2)
+     - detailed placement (the machine restarted during the clock tree)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r09
+     - RTL freeze (fc7b6b2), flow of 2357d55
+     - GDS and full sign-off
+     - 103,176
+     - 15,061
+     - -45.4
+     - -0.13
+     - n/a
+     - +1.9
+     - 0
+     - 0
+
+Row r09 counts failing endpoints as n/a because the finishing report gives only WNS and TNS. Its
+DRC column is the detailed router's violation count; the sign-off DRC result is in
+r09_first_routed.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
-r04_correlator_tree.rst, r06_idle_power.rst, and t01_trial_route.rst for the failed trial of the clock tree and routing scripts. The placed layout of r06 is placed.png, and its worst
-setup paths are in r06_placed_paths.txt. Run r06 synthesized 86,140 cells and placed them on a core
-of 243.70 x 187.65 um (die 246.40 x 190.35 um) at 52.9% utilization, with SLVT at 0% of cells.
-
-A clock tree has been built only in trial runs on the placed database of r04, to prove the
-clock tree and routing scripts. Those trials are not recorded here, because their database is
-older than the RTL, and they reached no routed result.
+r04_correlator_tree.rst, r06_idle_power.rst, t01_trial_route.rst for the failed trial of the clock
+tree and routing scripts, r07_wr_gate_enable.rst for the clock gating check that changed the RTL,
+and r09_first_routed.rst for the first routed design and its sign-off run. The placed layout of
+r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt. The routed layout of r09
+is routed.png (supply nets hidden), and the sign-off figures of r09 are in signoff.csv.
