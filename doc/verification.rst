@@ -202,12 +202,15 @@ with every bad twin seen to fail.
      - Clock arrival at the stream port registers against their mean, at SS, TT and FF, within
        30 ps. The scan pin registers are reported but not judged.
      - a pin register behind six buffers
-     - Pass after the clock tree: at SS 20.3 ps (``s_axis``) and 17.5 ps (``m_axis``)
+     - On the final views: fail at SS, ``s_axis`` 30.4 ps and ``m_axis`` 25.1 ps from the port
+       registers' mean; pass at TT (18.6 and 16.3 ps) and FF (12.2 and 11.1 ps). Right after the
+       tree it passed at SS with 20.3 and 17.5 ps
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
        activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - @@IRREPORT
+     - Pass, activity of 356,868 pins, power of 247,561 instances and four drop maps copied
+       from the sign-off run of r09
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.

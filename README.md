@@ -30,7 +30,7 @@ that layout (runs/signoff.csv).
 | Starting utilization, width to height 1.3 | 53% | 52.9%, core 243.648 x 187.650 um, die 246.348 x 190.350 um | r09 floorplan |
 | Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | 4.17 mV worst (0.60%) at the workload's power of 88.1 mW with the SRAMs, the bumps as the only sources | sign-off, r09 |
 | Idle standard-cell power over full load | at most 15% | 32.5% (7.09 mW idle, 21.84 mW under the workload), final netlist, extracted parasitics | `make idle-power`, r09 |
-| Port-register skew against the mean arrival | 5% of the period or 30 ps | 20.3 ps (`s_axis`) and 17.5 ps (`m_axis`) at SS after the clock tree | `make port-skew`, r09 |
+| Port-register skew against the mean arrival | 5% of the period or 30 ps | 30.4 ps (`s_axis`) and 25.1 ps (`m_axis`) at SS on the final views, 20.3 and 17.5 ps right after the clock tree; sign-off's clocks check, which counts the scan pin registers, reads 115.6 ps | `make check-port-skew`, sign-off, r09 |
 | Line and branch coverage | at least 90% | 100% and 99.3% | sign-off, r09 |
 
 ## Closed and open
@@ -71,10 +71,14 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
 - The four-state simulation of the final netlist fails: each `scan_out` bit is the last flop of a
   chain, a datapath register without reset, and stays unknown in function mode. No other output
   is unknown.
+- `make signoff` has not been run as one command from a clean checkout; r09 ran its steps one
+  by one (runs/r09_first_routed.rst).
 - The ECO stage (flow/eco.tcl) has not completed on this design. Its first attempt stopped in
   repair_design on global-route estimates (RSZ-0074); with placement estimates it inserted 366
   buffers and then stopped in repair_timing with GRT-0703 while incremental global routing was
   open. So the setup and slew misses above are not repaired yet.
+- Port skew on the final views: the `s_axis` pin registers lie 30.4 ps from their mean at SS,
+  against 30 ps (`make check-port-skew`); they were within 20.3 ps right after the tree.
 - `scripts/port_skew.tcl` does not judge the scan pin registers, so it passed a tree that
   sign-off fails on them.
 - The cell count is 86,111 after synthesis against the 48,000-cell estimate (runs/sizing.rst).
@@ -122,7 +126,9 @@ timing models, `signoff run signoff/lisboa_acq.toml`, then the floorplan check a
 with its failing twin. It prints each step with its result and exits non-zero on any failure. On
 this machine the flow of r09 took about three hours and forty minutes on eight threads (detailed
 routing 2 h 24 min), and the sign-off run 52 minutes. `make signoff-checks` runs the own checks
-alone on what build/flow holds.
+alone on what build/flow holds. Run r09 built every stage from an empty build folder, but
+stage by stage and with the finishing stage run twice (README of runs/ and r09's record);
+`make signoff` has not yet been run as one command.
 
 The flow's stages are make targets, and each restarts only when the content of its inputs
 changes: `synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts` (with the port-skew report),
