@@ -20,7 +20,7 @@ that layout (runs/signoff.csv).
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -45.4 ps, TNS -126.7 ps, 6 of 33,494 endpoints miss (SRAM write data) | sign-off, r09 |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met, +1.9 ps in the flow's report | sign-off, r09 |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met, +1.9 ps | sign-off, r09 |
 | Scan shift at 100 MHz | timing met | met | sign-off (mode `shift`), r09 |
 | Slew | at most 0.32 ns | 12 pins at 0.331 ns | sign-off, r09 |
 | First corrected sample after the window closes | at most 128 cycles | 101 cycles | `test=latency` |
@@ -44,7 +44,8 @@ Closed:
   on the synthesized and the final netlists from random starts. Coverage and both mutant sets pass.
 - The flow from a clean checkout to GDS: scan replacement and 16 stitched chains, the clock tree
   with three root gates and port-skew check, global and detailed routing on M1 to M7 (no overflow,
-  no router violation), fill and the GDS. `make signoff` repeats the whole run.
+  no router violation), fill and the GDS. `make signoff` is written to repeat the whole run,
+  and has not yet been run as one command.
 - Sign-off checks that pass on the routed design (run r09): design, bench, coverage, mutants,
   gate-level runs, equivalence, structure, crossings, placement, macros, power grid, routing,
   antennas (the kit has none), power, static IR drop, DRC, LVS, corners, parasitics, constraints,
@@ -102,7 +103,8 @@ only its SIGNOFF PASS is signed off.
 This runs `signoff run signoff/lisboa_acq.toml --only lock,design,bench,mutants`, the flow through
 global placement with its constraint, macro and supply checks in both modes, `signoff run --early`
 on the placed database, and the floorplan check with its failing counter-example. CI calls it from
-.ci/run; on a clean clone it took about 23 minutes here.
+.ci/run. On a clean clone of commit f910ade it passed all five steps in 29 minutes here, beside
+other runs.
 
 ## Layout of the repository
 
