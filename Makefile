@@ -56,9 +56,12 @@ $(FLOW_DIR)/1_synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sum
-	@echo "synth: running, log in $(FLOW_DIR)/logs/1_synth.log"
-	@$(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 || \
-	  { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/1_synth.log | tail -5; echo "synth: failed"; exit 1; }
+	@echo "synth: running, logs in $(FLOW_DIR)/logs/1_synth.log and 1_synth_units.log"
+	@SYNTH_UNITS=1 $(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/logs/1_synth_units.log 2>&1 & units=$$!; \
+	$(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/1_synth.log | tail -5; echo "synth: failed"; kill $$units; exit 1; }; \
+	wait $$units || { grep -E 'ERROR|Error' $(FLOW_DIR)/logs/1_synth_units.log | tail -5; echo "synth: unit report failed"; exit 1; }
+	@grep -E '^synth: ' $(FLOW_DIR)/logs/1_synth.log || true
 	@cat $(FLOW_DIR)/1_synth.cells_by_unit.txt
 
 $(FLOW_DIR)/2_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE

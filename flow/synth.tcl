@@ -29,6 +29,13 @@ foreach pattern $dont_use_cells {
 # Read kit cells and the SRAM as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$flop_libs {*}$logic_libs $macro_lib
 
+# Two runs share this script. The netlist run flattens the design ahead of coarse synthesis; the
+# unit run (SYNTH_UNITS=1) keeps the hierarchy and only reports cells by unit. Register arrays
+# become wide words in coarse synthesis, and kept hierarchy cut them differently from a flattened
+# reading of the RTL (slot_offset_q[c] of 16 bits for slot_offset_q[s] of 128): the registers of
+# 952 flops then carried names that the RTL's registers do not have.
+set units_only [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+
 # Read the RTL with its own parameter defaults
 read_slang --top $top --keep-hierarchy {*}$include_args {*}[dict get $design files]
 hierarchy -check -top $top
@@ -36,15 +43,40 @@ hierarchy -check -top $top
 # Drop initial values that the frontend attaches to registers, since kit flops have none
 setattr -unset init
 
-# Coarse synthesis with Booth multipliers, hierarchy kept
-synth -top $top -run :fine -booth
+# Find the instances of modules that scan leaves out: the frontend names each instance's module
+# after its path, as acq_sync$lisboa_acq.u_plan.u_ncr_sync
+set unscanned_paths {}
+foreach module $unscanned_modules {
+  foreach name [split [string trim [tee -q -s result.string select -list "$module\$*"]] "\n"] {
+    set prefix "$module\$$top."
+    if {[string first $prefix $name] == 0 && [string first / $name] < 0} {
+      lappend unscanned_paths [string range $name [string length $prefix] end]
+    }
+  }
+}
+puts "synth: instances left out of scan: $unscanned_paths"
+if {[llength $unscanned_paths] < [llength $unscanned_modules]} {
+  error "synth: found [llength $unscanned_paths] instances of the modules left out of scan"
+}
+
+# Coarse synthesis with Booth multipliers. State machines keep the RTL's encoding, so that
+# their registers keep their names and values.
+if {$units_only} {
+  synth -top $top -run :fine -booth -nofsm
+} else {
+  yosys proc
+  setattr -mod -unset keep_hierarchy
+  setattr -unset keep_hierarchy
+  flatten -noscopeinfo
+  synth -top $top -run coarse:fine -booth -nofsm
+}
 
 # Fold resets into enables ahead of clock gating
 techmap -map flow/reset_into_enable.v t:\$sdffe
 opt_clean
 
 # Fine synthesis with parallel-prefix adders
-synth -top $top -run fine: -noabc -extra-map $platform_dir/../common/lcu_kogge_stone.v
+synth -top $top -run fine: -noabc -nofsm -extra-map $platform_dir/../common/lcu_kogge_stone.v
 
 # Name registers after their outputs
 splitnets
@@ -55,16 +87,18 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 select -set pin_registers w:m_axis_* %ci2:+\[Q\] w:s_axis_* %co2:+\[D\] %u t:\$_*DFF* %i
 dffunmap -ce-only @pin_registers
 select -clear
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Infer clock gates from register enables; the floorplan ties SE to scan_en
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Map flops
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
 # Map logic for the clock period
-set constraint_file $out_dir/1_synth.abc.constr
+set constraint_file $out_dir/[expr {$units_only ? "1_synth_units" : "1_synth"}].abc.constr
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell $synth_driver_cell"
 puts $handle "set_load $synth_load_ff"
@@ -81,15 +115,24 @@ abc -D $synth_clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont
 opt_clean -purge
 setundef -zero
 
-# Mark registers that scan leaves out
-foreach module $unscanned_modules {
-  setattr -set unscanned 1 "$module/t:DFF*" "$module\$*/t:DFF*"
-}
-foreach name $unscanned_top_registers {
-  setattr -set unscanned 1 "$top/${name}_reg" "$top/${name}\[*\]_reg"
+# Mark registers that scan leaves out, and check that none of their instances was missed
+if {!$units_only} {
+  foreach path $unscanned_paths {
+    set marked [tee -q -s result.string select -count "$top/$path.*" "$top/t:DFF*" %i]
+    if {![regexp {(\d+) objects} $marked -> count] || !$count} {
+      error "synth: no registers of $path to leave out of scan"
+    }
+    setattr -set unscanned 1 "$top/$path.*" "$top/t:DFF*" %i
+  }
+  foreach name $unscanned_top_registers {
+    setattr -set unscanned 1 "$top/${name}_reg" "$top/${name}\[*\]_reg"
+  }
 }
 
-# Report cells by unit before flattening
+# Report cells by unit from the hierarchical run, and stop there
+if {!$units_only} {
+  flatten
+} else {
 tee -q -o $out_dir/1_synth.stat.json stat -json -top $top {*}$stat_args
 tee -o $out_dir/1_synth.stat.txt stat -top $top {*}$stat_args
 
@@ -163,8 +206,10 @@ foreach entry [lsort -integer -decreasing -index 0 $ranking] {
 puts $handle [format "%-16s %9s %8d %6d %10.1f" total "" $total_cells $total_macros $total_area]
 close $handle
 
-# Flatten and tie constants
-flatten
+  exit 0
+}
+
+# Tie constants
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
