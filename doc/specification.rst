@@ -279,6 +279,17 @@ both port groups see one clock arrival. The SRAM clock pins are moved to the reg
 clock tree synthesis, and the macros' ``ce_in`` is low except on an access and while ``scan_en``
 is high.
 
+The port registers are the stream pin registers and the 32 scan pin registers (the flop behind
+each ``scan_in`` and the flop ahead of each ``scan_out``). The clock tree gives each group a
+branch of its own from the clock root, balanced to the other branches: ``west`` for the
+``s_axis`` registers, ``east`` for the ``m_axis`` registers and ``scan`` for the chain ends. A
+scan pin register behind clock gates (such as a falling-edge write-path register leading its
+chain) is clocked on the ``scan`` branch through copies of its gates, which take the same enable
+and test pins, so its gating is unchanged. The flow sizes the three root gates to ``ICGx4`` in
+the SLVT flavor, which needs less setup time on a late enable than the RVT cell, and gives each
+inferred gate with more than ten registers the ``ICGx3``, so that its registers' clock slew stays
+within 60 ps at TT.
+
 Idle means that the channelizer stream runs at full rate with noise-like samples and no plan entry
 is active. Only the ungated branch then toggles. The specification's limit on idle standard-cell
 power is 15% of the workload's, both taken at the typical corner, which is also sign-off's power
@@ -600,7 +611,9 @@ Scan
 ----
 
 The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
-replaces 15,058 flops with scan flops and stitches them into 16 chains of 941 or 942 flops.
+replaces 14,965 flops with scan flops and stitches them into 16 chains of 935 or 936 flops
+(run r10; run r09, from a netlist synthesized with the hierarchy kept, had 15,058 in chains of 941
+or 942).
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
 serve the 208 falling-edge SRAM input registers (one 128-bit write-data register for all banks,
 and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops lead
@@ -608,7 +621,10 @@ their chains, so no lockup latch is needed. The seven flops of ``acq_sync``, ``a
 the reset pipeline are not scanned, and no chain ends on a synchronizer's first stage. Clock gates
 take ``scan_en`` on their test enable, and the SRAM enables are held low while ``scan_en`` is high.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
-after global placement.
+after global placement. Where its stripe of the die has one, a chain starts and ends on a flop
+that the clock port drives without a gate, nearest the chain's ends; a chain led by falling-edge
+flops starts on the first of those. The clock tree then puts the 32 scan pin registers on a
+balanced branch (see `Clocks, resets and modes`_).
 
 Floorplan
 ---------
@@ -648,7 +664,10 @@ Cell budget
 The plan estimated each unit at P = 32, for 50,500 cells against the requirements' estimate of
 48,000. The measured counts are those of the flow's synthesis at P = 24, with the hierarchy kept,
 before scan replacement, clock tree and hold buffers, as ``flow/synth.tcl`` writes them in its
-table of cells by unit.
+table of cells by unit. Since run r10 that table comes from a run of its own: the netlist that the
+flow lays out is synthesized flat, so that its registers keep the names of a flattened reading of
+the RTL, and it holds 83,805 standard cells and 14,972 flops (run r10), against 85,647 and
+15,065 for the hierarchical netlist of run r09.
 
 ==============================================  ===============  ===============
 Unit                                            Planned, P = 32  Measured, P = 24

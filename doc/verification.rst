@@ -199,8 +199,9 @@ with every bad twin seen to fail.
      - ``tests/cases/idle_power_bad``
      - Fail, 32.5% (7.086 mW idle against 21.835 mW, of which 6.411 mW idle clock)
    * - ``scripts/port_skew.tcl``
-     - Clock arrival at the stream port registers against their mean, at SS, TT and FF, within
-       30 ps. The scan pin registers are reported but not judged.
+     - Clock arrival at the port registers (stream pin registers and scan chain ends) against
+       their mean and against all registers' mean, at SS, TT and FF, within 30 ps, a falling-edge
+       register on its falling edge. Since run r10 the scan pin registers are judged as well.
      - a pin register behind six buffers
      - On the final views: fail at SS, ``s_axis`` 30.4 ps and ``m_axis`` 25.1 ps from the port
        registers' mean; pass at TT (18.6 and 16.3 ps) and FF (12.2 and 11.1 ps). Right after the
@@ -220,9 +221,9 @@ with every bad twin seen to fail.
 Known weaknesses of the checks
 ------------------------------
 
-- ``scripts/port_skew.tcl`` leaves the 32 scan pin registers unjudged, while sign-off's clocks
-  check counts them among the 267 port registers and fails on them (115.6 ps at SS). The script
-  passed a tree that sign-off fails.
+- Up to run r09, ``scripts/port_skew.tcl`` left the 32 scan pin registers unjudged, while
+  sign-off's clocks check counts them among the port registers and failed on them (115.6 ps at
+  SS), so the script passed a tree that sign-off failed. It judges them since run r10.
 - ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. After layout each bit is
   the last flop of a chain, a datapath register without reset, so it stays unknown in function
   mode. The miss is listed as open and the check is unchanged.

@@ -26,6 +26,8 @@ proc corner_libs {corner vt} {
 
 # Sessions
 set flow_threads 8
+# The detailed router runs alone, on 14 of the 15 cores
+set route_threads 14
 
 # Corners and threshold voltages
 set slow_corner SS
@@ -61,6 +63,10 @@ set core_margin 1.35
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
+
+# Core outline fixed at RTL freeze (specification, "RTL freeze"), in um: 695 rows, on which the
+# SRAM pins fall on M4 tracks
+set frozen_core_um {243.648 187.650}
 
 # SRAM row: four facing pairs along the north edge, pins of both macros facing the channel
 set sram_channel 14.0

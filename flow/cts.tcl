@@ -102,7 +102,11 @@ foreach iterm [$trunk_net getITerms] {
 }
 set ungated_net [insert_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_ungated $trunk_net \
   $ungated_loads $clock_x [expr {$clock_y + $row_dbu}]]
-set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# The root gates are SLVT: a root gate is clocked about 450 ps before the leaf registers that
+# launch its enable, and the SLVT gate needs about 35 ps less setup time on a slow enable than
+# the RVT one (a trial on run r09's tree moved the wr gate's enable from -30.6 to -1.8 ps). The
+# three flavors share one layout.
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set index 0
 foreach gate $root_gates {
   $gate swapMaster $root_gate_master
@@ -159,6 +163,16 @@ set gate_group_limit 16
 set buffer_group_limit 24
 set group_span [expr {24 * $dbu}]
 set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+
+# An ICGx2 leaf gate with 11 to 16 registers left their clock pins at up to 72.7 ps of slew at
+# the typical corner on the routed design (run r09), against the specification's 60 ps: such
+# groups get the ICGx3
+set large_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set large_gate_sinks 10
+proc leaf_gate_for {sinks} {
+  global leaf_gate_master large_gate_master large_gate_sinks
+  return [expr {$sinks > $large_gate_sinks ? $large_gate_master : $leaf_gate_master}]
+}
 set leaf_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set inferred_gates {}
 foreach inst [$block getInsts] {
@@ -169,13 +183,13 @@ foreach inst [$block getInsts] {
 set clones 0
 foreach gate $inferred_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
-  $gate swapMaster $leaf_gate_master
   set groups [sink_groups [register_sinks $gate_net] $gate_group_limit $group_span]
+  $gate swapMaster [leaf_gate_for [llength [lindex $groups 0]]]
   lassign [group_centre [lindex $groups 0]] x y
   $gate setLocation $x $y
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
-    set clone [odb::dbInst_create $block $leaf_gate_master "[$gate getName]_clone_$index"]
+    set clone [odb::dbInst_create $block [leaf_gate_for [llength $group]] "[$gate getName]_clone_$index"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -222,6 +236,58 @@ foreach {side patterns} $stream_groups {
   lappend branch_nets $side $side_net
   puts "clock: [dict size $loads] $side pin registers on a branch of their own"
 }
+# Give the scan pin registers a branch of their own as well: the flop that each scan input
+# feeds and the flop that drives each scan output. A chain led by falling-edge flops starts on a
+# register of the gated write path, and some chains hold no ungated register near their ends, so
+# a scan pin register behind clock gates gets copies of its gates on this branch, with the same
+# enable and test pins: it keeps its gating and joins the balanced arrival of the port registers.
+set scan_net [insert_driver $buffer_master clock_scan $trunk_net {} \
+  [expr {$clock_x + 2 * [$buffer_master getWidth]}] [expr {$clock_y + 2 * $row_dbu}]]
+set scan_registers {}
+foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] \
+    [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set scan_registers [$inst getName] $inst
+  }
+}
+set scan_moved 0
+set scan_clones 0
+dict for {name register} $scan_registers {
+  set clock_pin [$register findITerm CLK]
+  set gates {}
+  set net [$clock_pin getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$driver getMaster] getName]]} break
+    set gates [linsert $gates 0 $driver]
+    set net [[$driver findITerm CLK] getNet]
+  }
+  if {![llength $gates] && $net ne $ungated_net} continue
+  set upstream $scan_net
+  lassign [$register getLocation] x y
+  foreach gate $gates {
+    set clone [odb::dbInst_create $block $leaf_gate_master "clock_scan_gate_[incr scan_clones]"]
+    foreach gate_pin {ENA SE} {
+      [$clone findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+    }
+    [$clone findITerm CLK] connect $upstream
+    set gated [odb::dbNet_create $block "clock_scan_gate_${scan_clones}_gclk"]
+    $gated setSigType CLOCK
+    [$clone findITerm GCLK] connect $gated
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set upstream $gated
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upstream
+  incr scan_moved
+}
+lappend branch_nets scan $scan_net
+puts "clock: $scan_moved of [dict size $scan_registers] scan pin registers on a branch of their own, $scan_clones clock gates copied for them"
+
 set leaf_buffers 0
 foreach {branch net} $branch_nets {
   set sinks [register_sinks $net]
@@ -248,7 +314,7 @@ foreach {branch net} $branch_nets {
 # Hold the root drivers at the clock pin, which the tree builder otherwise moves to the centre
 # of their branches
 set root_drivers $root_gates
-foreach name {clock_root clock_ungated clock_west clock_east} {
+foreach name {clock_root clock_ungated clock_west clock_east clock_scan} {
   lappend root_drivers [$block findInst $name]
 }
 foreach driver $root_drivers {
@@ -290,7 +356,7 @@ proc branch_of {iterm} {
     if {$driver eq "NULL"} {
       return ungated
     }
-    if {[$driver getName] in {clock_ungated clock_west clock_east}} {
+    if {[$driver getName] in {clock_ungated clock_west clock_east clock_scan}} {
       return [string range [$driver getName] 6 end]
     }
     if {$driver in $root_gates} {
@@ -329,6 +395,8 @@ foreach {pin branch_net} $sram_clock_pins {
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $root_gates} {
+    # A copied root gate on the scan branch drives a copied leaf gate, not registers
+    if {![llength [register_sinks [[$inst findITerm GCLK] getNet]]]} continue
     lappend leaf_drivers [list $inst CLK GCLK [branch_of [$inst findITerm CLK]]]
   } elseif {[string match clock_leaf_* [$inst getName]]} {
     lappend leaf_drivers [list $inst A Y [branch_of [$inst findITerm A]]]
@@ -423,7 +491,11 @@ foreach {branch net} $branch_nets {
   insert_delay $pad_master clock_delay_$branch $net $loads $count $x $y
 }
 
-set leaf_tolerance_ps 8.0
+# A leaf driver within this much of the target keeps its arrival. Each delay buffer in front of a
+# leaf driver toggles on every clock edge, gated or not: in run r09 (a tolerance of 8 ps and a
+# target at four fifths of the sinks) 1,750 of 2,504 leaf drivers were delayed, and the delay
+# buffers drew 3.7 mW of the 5.8 mW idle clock power after the tree.
+set leaf_tolerance_ps 12.0
 
 # Delay each early leaf driver to the target arrival, and upsize each late leaf buffer. A
 # delay buffer's delay follows its load, so this runs in rounds.
@@ -457,9 +529,10 @@ proc balance_leaves {target rounds} {
   }
 }
 
-# Aim at the arrival that four fifths of the sinks reach, so that few stay later
+# Aim at the arrival that three fifths of the sinks reach. The latest leaves set the spread
+# either way; a lower target delays fewer leaves.
 estimate_parasitics -placement
-set leaf_target [arrival_quantile [leaf_arrivals] 0.8]
+set leaf_target [arrival_quantile [leaf_arrivals] 0.6]
 balance_leaves $leaf_target 3
 
 # Legalize the new clock cells, and correct the leaves that legalizing moved

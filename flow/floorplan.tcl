@@ -37,6 +37,16 @@ set row_dbu [expr {round($row_height * $dbu)}]
 set margin [expr {round($core_margin * $dbu)}]
 set core_width [expr {round($aspect_ratio * $core_height * $dbu / $site_dbu) * $site_dbu}]
 
+# Keep the core of the RTL freeze (specification, "RTL freeze"): synthesis changes after it move
+# the cell area, and with it the sized core, a little
+if {[info exists frozen_core_um]} {
+  lassign $frozen_core_um frozen_width frozen_height
+  set core_width [expr {round($frozen_width * $dbu / $site_dbu) * $site_dbu}]
+  set core_height $frozen_height
+  puts [format "floorplan: core of the RTL freeze, sized core would be %.3f x %.3f um" \
+    [expr {sqrt($core_area * $aspect_ratio)}] [expr {sqrt($core_area / $aspect_ratio)}]]
+}
+
 # Take the row count nearest the target at which the SRAM pins fall on M4 tracks, with the
 # row flush at the top of the core. Both orientations flip the macro upside down.
 set tech [[ord::get_db] getTech]

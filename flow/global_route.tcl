@@ -78,11 +78,12 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair slew, capacitance and fanout on the routed wires, with the test pins lifted as at
-# placement, and reroute what moved. The margins cover the long enable nets of cloned clock
-# gates, whose extracted slew came out up to 9% over the global-route estimate.
+# placement, and reroute what moved. The margins cover the step from global-route estimates to
+# extracted wires: with 10% margins, 12 pins at the ends of long nets still came out at
+# 0.331 ns against 0.32 ns on the extracted design (run r09).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental

@@ -3,14 +3,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect scan flops with their centres
+# Collect scan flops with their centres, their edge, and whether the clock port drives them
+# without a clock gate between
+set clock_net [[$block findBTerm clk] getNet]
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF* $master]} continue
   set box [$inst getBBox]
   set falling [string match SDFL* $master]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $falling]
+  set ungated [expr {[[$inst findITerm CLK] getNet] eq $clock_net}]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $falling $ungated]
 }
 set count [llength $flops]
 if {$count < $scan_chains} {
@@ -35,7 +39,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # Let falling-edge flops lead, so that no rising-edge flop feeds one within a shift cycle
   set leading [lsearch -all -inline -index 3 $order 1]
   set trailing [lsearch -all -inline -index 3 $order 0]
-  lappend chains [concat $leading $trailing]
+
+  # Start and end the chain on flops clocked straight from the clock port, nearest to the
+  # chain's ends, so that the clock tree can put its two port registers on the balanced branch
+  # of the stream pin registers. A chain led by falling-edge flops starts on the first such
+  # flop that is clocked straight from the port, if there is one.
+  if {[llength $leading]} {
+    set head [lsearch -exact -index 4 $leading 1]
+    if {$head > 0} {
+      set leading [linsert [lreplace $leading $head $head] 0 [lindex $leading $head]]
+    }
+  } else {
+    set head [lsearch -exact -index 4 $trailing 1]
+    if {$head > 0} {
+      set trailing [linsert [lreplace $trailing $head $head] 0 [lindex $trailing $head]]
+    }
+  }
+  set tail [lsearch -exact -index 4 [lreverse $trailing] 1]
+  if {$tail > 0} {
+    set tail [expr {[llength $trailing] - 1 - $tail}]
+    set trailing [concat [lreplace $trailing $tail $tail] [list [lindex $trailing $tail]]]
+  }
+  set chain_order [concat $leading $trailing]
+  if {![lindex $chain_order 0 4] || ![lindex $chain_order end 4]} {
+    puts "scan: chain $chain does not start and end on flops clocked straight from the port"
+  }
+  lappend chains $chain_order
 }
 
 # Connect the scan inputs, each flop to the next, and a buffer to each scan output
@@ -78,6 +107,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setLocation [$last_box xMin] [$last_box yMin]
   $buffer setPlacementStatus PLACED
   set falling [llength [lsearch -all -index 3 [lindex $chains $chain] 1]]
-  puts "scan: chain $chain, [llength [lindex $chains $chain]] flops, $falling falling-edge first"
+  set ends [lmap entry [list [lindex $chains $chain 0] [lindex $chains $chain end]] {expr {[lindex $entry 4] ? "ungated" : "gated"}}]
+  puts "scan: chain $chain, [llength [lindex $chains $chain]] flops, $falling falling-edge first, ends [join $ends /]"
 }
 close $handle

@@ -147,8 +147,9 @@ set all_mean [mean_arrival $registers]
 puts [format "port skew: %d registers on port paths, mean arrival %.1f ps" [dict size $port_registers] $port_mean]
 puts [format "port skew: %d registers in all, mean arrival %.1f ps" [dict size $registers] $all_mean]
 
-# Hold the pin registers of both streams to both means. The scan chain ends are reported
-# alone: they are ordinary registers of the chains, on gated branches too.
+# Hold the pin registers of both streams and the scan chain ends to both means. Scan stitching
+# ends each chain on a register that the clock port drives without a gate, and the clock tree
+# puts those on a balanced branch of their own.
 set failed 0
 foreach {group patterns} $port_groups {
   if {![dict exists $group_registers $group]} {
@@ -167,9 +168,7 @@ foreach {group patterns} $port_groups {
     $earliest $earliest_name $latest $latest_name]
   foreach {label mean} [list "port register mean" $port_mean "register mean" $all_mean] {
     set offset [expr {max($mean - $earliest, $latest - $mean)}]
-    if {$group eq "scan"} {
-      set verdict reported
-    } elseif {$offset <= $limit_ps} {
+    if {$offset <= $limit_ps} {
       set verdict pass
     } else {
       set verdict FAIL
