@@ -2,7 +2,7 @@
 
 source flow/config.tcl
 set flow_dir $::env(FLOW_DIR)
-set_thread_count $flow_threads
+set_thread_count $route_threads
 
 # Read the globally routed database, with its guides
 read_db $flow_dir/6_1_grt.odb
@@ -20,7 +20,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Route in detail. Eight threads, as the flow sets. Thirty iterations: the marker count falls to
+# Route in detail, on the threads that the flow gives the router. Thirty iterations: the marker count falls to
 # zero within about twenty once the global route has no overflow, and a route that still has
 # markers after thirty needs a change upstream, not more iterations.
 set route_iterations 30

@@ -1,4 +1,13 @@
 # lisboa_acq routed design repair
+#
+# Repairs slew, setup and hold on the routed database with its extracted parasitics, legalizes
+# only new and resized cells, and routes the nets that changed. On run r09's database (trial of
+# 2026-12-20) the repairs and the incremental global route completed: setup from -45.4 to +5.2 ps
+# on placement estimates for the new nets, 374 cells changed and 707 nets to route. The detailed
+# router then worked through its first iteration over the whole die at the pace and memory of
+# the first route (33 GB after 7 minutes), so the run was stopped and the stage is not in the
+# default chain. A repair by threshold-voltage swaps alone, which would keep every wire, stopped
+# with a segmentation fault in the global router's callback on swapMaster.
 
 source flow/config.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -62,8 +71,6 @@ proc report_stage {stage} {
 # estimates are not used: the guides read back from the routed database miss pins of some nets,
 # and repair_design then stops on them (RSZ-0074).
 set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/6_2_route.spef"}]
-remove_fillers
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $routed_spef
@@ -76,6 +83,8 @@ proc cell_state {inst} {
   set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
   return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
+
+remove_fillers
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
@@ -145,6 +154,11 @@ if {$locked_placement} {
 }
 check_placement
 
+# Open the incremental global router only now. With it open during repair, repair_timing
+# stopped with GRT-0703 (no routing segment reaches a pin) on a net that repair_design had
+# buffered.
+global_route -start_incremental
+
 # Remove the wires of every net whose pins changed or whose cells moved or changed size
 set changed_cells {}
 foreach inst [$block getInsts] {
@@ -155,6 +169,8 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set nets_to_route {}
+set changed_names {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -171,12 +187,67 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
+  if {$changed} {
+    lappend nets_to_route $net
+    dict set changed_names $name 1
+  }
 }
 puts "eco: [dict size $changed_cells] cells added, resized or moved, $rerouted nets to route again"
+
+# Mark the nets of every changed cell for the incremental router: the changes came before it
+# was opened, so it has not seen them. A move away and back again marks each net of the cell.
+foreach name [dict keys $changed_cells] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 1}] $y
+  $inst setLocation $x $y
+}
+
+# The router does not know the nets that repair created before it was opened (a first run left
+# all 372 of them without guides), so each is made again: a new net takes its pins and its name.
+set remade 0
+foreach net $nets_to_route {
+  set name [$net getName]
+  if {[dict exists $nets_before $name]} continue
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set sig_type [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set remade_net [odb::dbNet_create $block $name]
+  $remade_net setSigType $sig_type
+  foreach iterm $iterms {
+    $iterm connect $remade_net
+  }
+  foreach bterm $bterms {
+    $bterm connect $remade_net
+  }
+  incr remade
+}
+set nets_to_route {}
+foreach name [dict keys $changed_names] {
+  lappend nets_to_route [$block findNet $name]
+}
+puts "eco: $remade nets that repair created made again for the router"
 
 # Route the changed nets globally. Repair has already removed the wires of the nets that it
 # touched.
 global_route -end_incremental -congestion_report_file $flow_dir/6_3_eco.congestion.rpt
+set unguided 0
+foreach net $nets_to_route {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+puts "eco: $unguided of [llength $nets_to_route] changed nets without global routing guides"
+if {$unguided} {
+  error "eco: the incremental global router left $unguided changed nets without guides"
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
