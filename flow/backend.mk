@@ -7,9 +7,11 @@ GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route
 DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
 EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
 ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
-# The routed database that finishing reads: 6_2_route straight from the router, or 6_3_eco
-# after the repair stage (make finish FINISH_SOURCE=6_3_eco)
-FINISH_SOURCE ?= 6_2_route
+VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/vt_eco.tcl
+# The routed database that finishing reads: 6_3_vt_eco after the threshold-voltage repair, which
+# changes no wire, 6_2_route straight from the router, or 6_3_eco after the full repair stage
+# (make finish FINISH_SOURCE=6_3_eco), which routes again
+FINISH_SOURCE ?= 6_3_vt_eco
 FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
 VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.model.sdc flow/config.tcl flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
@@ -17,12 +19,13 @@ FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_fin
   6_final.gds 6_final.png lisboa_acq.lef)
 TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/lisboa_acq_$(corner).lib)
 
-.PHONY: cts global-route route eco finish views port-skew port-skew-bad
+.PHONY: cts global-route route eco vt-eco finish views port-skew port-skew-bad
 
 cts: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.port_skew.rpt
 global-route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
 eco: $(FLOW_DIR)/6_3_eco.odb
+vt-eco: $(FLOW_DIR)/6_3_vt_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 views: $(TIMING_MODELS)
 port-skew: $(FLOW_DIR)/5_cts.port_skew.rpt
@@ -86,6 +89,14 @@ $(FLOW_DIR)/6_3_eco.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.sum
 	$(call backend_stage,eco)
 	@grep -E '^eco: ' $(FLOW_DIR)/logs/eco.log || true
+
+$(FLOW_DIR)/6_3_vt_eco.sum: $(VT_ECO_INPUTS) FORCE
+	$(call stamp,$(VT_ECO_INPUTS))
+
+# Swap threshold-voltage flavors on the routed design's failing paths; no wire changes
+$(FLOW_DIR)/6_3_vt_eco.odb: $(FLOW_DIR)/6_3_vt_eco.sum
+	$(call backend_stage,vt_eco)
+	@grep -E '^vt eco: ' $(FLOW_DIR)/logs/vt_eco.log || true
 
 $(FLOW_DIR)/6_final.sum: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
