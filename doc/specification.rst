@@ -728,7 +728,9 @@ Starting utilization        52.9%, width to height 1.3
 ==========================  =====================================
 
 The sign-off configuration holds the die width and height as goals, so a netlist that would grow
-the outline fails sign-off. A later change to the RTL needs a reason from a report, a review
+the outline fails sign-off. The flow keeps this core fixed whatever the cell area: from run r10
+on, the netlist is synthesized flat, and its 12,839.1 um\ :sup:`2` of standard cells after scan
+replacement fill 52.7% of the core. A later change to the RTL needs a reason from a report, a review
 finding or a failing test.
 
 Latency

@@ -122,13 +122,28 @@ the last stage it reached, after that stage's repair.
      - 0
      - 0
 
-Row r09 counts failing endpoints as n/a because the finishing report gives only WNS and TNS. Its
-DRC column is the detailed router's violation count; the sign-off DRC result is in
-r09_first_routed.rst and signoff.csv.
+   * - r10
+     - RTL freeze (fc7b6b2), flow of 1422226: flat synthesis, balanced scan ends, SRAM fan-out,
+       threshold-voltage repair
+     - GDS and full sign-off
+     - 98,891
+     - 14,721
+     - +4.5
+     - 0.0
+     - 0
+     - +2.6
+     - 0
+     - 0
+
+Rows r09 and r10 count failing endpoints as n/a and 0: the finishing report gives only WNS and
+TNS, and r10's TNS is 0. Their DRC column is the detailed router's violation count; the sign-off
+DRC results are in r09_first_routed.rst, r10_routed.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
 r04_correlator_tree.rst, r06_idle_power.rst, t01_trial_route.rst for the failed trial of the clock
 tree and routing scripts, r07_wr_gate_enable.rst for the clock gating check that changed the RTL,
-and r09_first_routed.rst for the first routed design and its sign-off run. The placed layout of
-r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt. The routed layout of r09
-is routed.png (supply nets hidden), and the sign-off figures of r09 are in signoff.csv.
+r09_first_routed.rst for the first routed design and its sign-off run, and r10_routed.rst for
+the run that answered r09's misses, with r10_cts_trial.diff, a trial of the clock tree that was not
+routed. The placed layout of
+r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt. The routed layout of r10
+is routed.png (supply nets hidden), and the sign-off figures of r09 and r10 are in signoff.csv.
