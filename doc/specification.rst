@@ -665,9 +665,8 @@ The plan estimated each unit at P = 32, for 50,500 cells against the requirement
 48,000. The measured counts are those of the flow's synthesis at P = 24, with the hierarchy kept,
 before scan replacement, clock tree and hold buffers, as ``flow/synth.tcl`` writes them in its
 table of cells by unit. Since run r10 that table comes from a run of its own: the netlist that the
-flow lays out is synthesized flat, so that its registers keep the names of a flattened reading of
-the RTL, and it holds 83,805 standard cells and 14,972 flops (run r10), against 85,647 and
-15,065 for the hierarchical netlist of run r09.
+flow lays out is synthesized flat, and it holds 83,805 standard cells and 14,972 flops (run r10),
+against 85,647 and 15,065 for the hierarchical netlist of run r09.
 
 ==============================================  ===============  ===============
 Unit                                            Planned, P = 32  Measured, P = 24

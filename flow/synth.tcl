@@ -31,9 +31,10 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$flop_libs {*}$logic_libs 
 
 # Two runs share this script. The netlist run flattens the design ahead of coarse synthesis; the
 # unit run (SYNTH_UNITS=1) keeps the hierarchy and only reports cells by unit. Register arrays
-# become wide words in coarse synthesis, and kept hierarchy cut them differently from a flattened
-# reading of the RTL (slot_offset_q[c] of 16 bits for slot_offset_q[s] of 128): the registers of
-# 952 flops then carried names that the RTL's registers do not have.
+# become wide words in coarse synthesis. Flattened, they are cut as in sign-off's widened reading
+# of the RTL, but sign-off's register comparison names registers as its plain reading does, which
+# maps arrays word by word: on run r10, 2,778 flop names had no register there. Mapping the
+# arrays before coarse synthesis left 6 in a name comparison and is the next change to run.
 set units_only [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
 
 # Read the RTL with its own parameter defaults

@@ -119,11 +119,14 @@ The recorded run (``r10_signoff_excerpt.txt``, figures in ``signoff.csv``) ended
   the new figure.
 - rtl failed on registers (7,555 of 14,017 next states; r09 5,107 of 14,230), clocks (the 9 gated
   scan pin registers, whose clocks pass through copied gates) and 19 SRAM inputs. 1,409 RTL and
-  1,275 netlist registers found no partner. Most sit in register arrays that the check's reading of
-  the RTL cut into words other than synthesis did: this run read ``u_buffer.slot_offset_q`` as 16
-  words of 16 bits, while a reading made earlier the same day with the same script and RTL, which
-  the flat synthesis was matched against, had 2 words of 128 bits. The flat synthesis therefore
-  did not close the check, and made it worse.
+  1,275 netlist registers found no partner, most in register arrays. The flat synthesis had been
+  matched against the check's widened reading of the RTL (``read_slang-optimised``, where
+  ``u_buffer.slot_offset_q`` is 2 words of 128 bits), but the register comparison names the
+  registers as the check's plain reading does (``read_slang-written``: ``memory_collect`` and
+  ``memory_map`` straight after flattening, 16 words of 16 bits). Against that reading 2,778 of the
+  netlist's flop names have no RTL register. A synthesis that maps register arrays the same way
+  before coarse synthesis (``memory_collect``, ``memory_map`` after ``flatten``) left 6 unmatched
+  in a name comparison after the session's run; it has not been run through the flow.
 
 Passed: design, size, bench, structure, placement, coverage (100% lines, 99.3% branches),
 crossings, grid, macros, parasitics, corners, LVS, power (85.7 mW with the SRAMs), exceptions,

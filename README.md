@@ -73,10 +73,11 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
   routed.
 - The RTL comparison (sign-off's rtl check) fails on registers (7,555 of 14,017 next states, r09:
   5,107), clocks (the 9 gated scan pin registers, clocked through copied gates) and 19 SRAM
-  inputs. Most unpaired registers sit in register arrays that the check's reading of the RTL cut
-  into other words than synthesis did; the flat synthesis that r10 introduced matched a reading
-  made by the same script earlier, but not the one of this run. Equivalence with the synthesized
-  netlist and the gate-level runs pass.
+  inputs. Most unpaired registers sit in register arrays: the check names them as a plain reading
+  of the RTL does, with arrays mapped word by word, while the flow's synthesis merges array words
+  first. Mapping the arrays before coarse synthesis left 6 unmatched names instead of 2,778 in a
+  name comparison; that synthesis has not been run through the flow (runs/r10_routed.rst).
+  Equivalence with the synthesized netlist and the gate-level runs pass.
 - Idle standard-cell power is 27.5% of the workload's, against 15% (r09: 32.5%); 4.66 mW of the
   5.33 mW idle is clock power.
 - The four-state simulation of the final netlist fails: 8 of the 16 `scan_out` bits, each the
