@@ -132,3 +132,8 @@ Passed: design, size, bench, structure, placement, coverage (100% lines, 99.3% b
 crossings, grid, macros, parasitics, corners, LVS, power (85.7 mW with the SRAMs), exceptions,
 constrained, sdc, IR (4.05 mV, 0.58%), gatesim on both netlists, routing, equiv, mutants (100%),
 DRC and goals.
+
+With the updated pending list, ``signoff run signoff/lisboa_acq.toml --only clocks,slack,electrical
+--out build/signoff-pending`` on the same views passed slack (42 of 42 items) and electrical (13 of
+13), and left clocks OPEN on the port skew at SS alone (verdict SIGNOFF PARTIAL, as with any
+``--only`` run). The rtl check was not run again with the new rows.

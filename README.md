@@ -65,7 +65,8 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
   on pending rows of r09 under which nothing failed any more, and the clocks group on two such
   rows as well; those rows are removed. The remaining failures are in the rows below. A run of
   the clocks, slack and electrical groups with the new list is described in runs/r10_routed.rst;
-  no whole run has been made with it.
+  no whole run has been made with it. That run passed slack and electrical and left clocks open
+  on the port skew at SS alone.
 - Clocks: port skew of 93.4 ps at SS (limit 50 ps) on the falling-edge register that leads a scan
   chain, clocked on the scan branch through a copy of the wr gate. The tree balances its leaves on
   the rising edge, and the falling edge arrives about 50 ps later there. A trial that balances on
@@ -112,8 +113,9 @@ only its SIGNOFF PASS is signed off.
 This runs `signoff run signoff/lisboa_acq.toml --only lock,design,bench,mutants`, the flow through
 global placement with its constraint, macro and supply checks in both modes, `signoff run --early`
 on the placed database, and the floorplan check with its failing counter-example. CI calls it from
-.ci/run. On a clean clone of commit f910ade it passed all five steps in 29 minutes here, beside
-other runs.
+.ci/run. On a clean clone of commit 1422226 it passed all five steps in 33 minutes here, beside
+other runs; the commits after it change documentation, the pending list and a comment in
+flow/synth.tcl only.
 
 ## Layout of the repository
 
