@@ -154,8 +154,10 @@ These scripts cover the targets that sign-off does not measure. Each takes its i
 variables, by default the final views of the flow (``build/flow/6_final.odb``, ``6_final.v`` and
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
 which it must fail (``make CHECK-bad``). The results below are those of run r10 on the final views
-(``make signoff-checks``, 12 passed and 4 failed, among them every bad twin, which failed as it
-should), with r09's for comparison. The floorplan check ran in CI on the floorplan of the same
+(``make signoff-checks``: 12 steps passed and 4 failed. The failures are the four-state netlist
+run, idle power, port skew and the IR report, which had started before the sign-off run ended and
+passed when run again after it. Every bad twin failed as it should.) r09's results are given for
+comparison. The floorplan check ran in CI on the floorplan of the same
 flow.
 
 .. list-table::
