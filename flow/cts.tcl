@@ -238,9 +238,12 @@ foreach {side patterns} $stream_groups {
 }
 # Give the scan pin registers a branch of their own as well: the flop that each scan input
 # feeds and the flop that drives each scan output. A chain led by falling-edge flops starts on a
-# register of the gated write path, and some chains hold no ungated register near their ends, so
-# a scan pin register behind clock gates gets copies of its gates on this branch, with the same
-# enable and test pins: it keeps its gating and joins the balanced arrival of the port registers.
+# register of the gated write path, and some chains hold no ungated register near their ends.
+# Such a register keeps its root gate, the RTL's cell: below that gate, a buffer at the clock pin
+# drives the gate's own branch and a second one a scan sub-branch, on which the register gets
+# copies of its inferred leaf gates, with the same enable and test pins. Copies of a root gate
+# broke the rtl check's clock comparison on run r10 (a cell that the RTL does not have), while
+# copied leaf gates passed it as enables.
 set scan_net [insert_driver $buffer_master clock_scan $trunk_net {} \
   [expr {$clock_x + 2 * [$buffer_master getWidth]}] [expr {$clock_y + 2 * $row_dbu}]]
 set scan_registers {}
@@ -253,20 +256,74 @@ foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat
     dict set scan_registers [$inst getName] $inst
   }
 }
+
+# Give a root gate its two buffers once, and return the scan sub-branch's net
+set scan_sub_branches {}
+proc scan_sub_branch {gate} {
+  global block buffer_master row_dbu scan_sub_branches branch_nets
+  set branch [lindex [split [$gate getName] .] 0]
+  if {[dict exists $scan_sub_branches $branch]} {
+    return [dict get $scan_sub_branches $branch]
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$gate getLocation] x y
+  set y [expr {$y + $row_dbu}]
+  set main_net [insert_driver $buffer_master clock_main_$branch $gate_net $loads $x $y]
+  set sub_net [insert_driver $buffer_master clock_scan_$branch $gate_net {} \
+    [expr {$x + [$buffer_master getWidth]}] $y]
+  set index [lsearch -exact $branch_nets $gate_net]
+  set branch_nets [lreplace $branch_nets $index $index $main_net]
+  lappend branch_nets scan_$branch $sub_net
+  dict set scan_sub_branches $branch $sub_net
+  return $sub_net
+}
+
+# List the enable nets of the clock gates above a clock pin, up to the clock port
+proc clock_enables {iterm} {
+  set enables {}
+  set net [$iterm getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend enables [[[$driver findITerm ENA] getNet] getName]
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [lsort $enables]
+}
+
 set scan_moved 0
 set scan_clones 0
 dict for {name register} $scan_registers {
   set clock_pin [$register findITerm CLK]
+  set enables [clock_enables $clock_pin]
   set gates {}
   set net [$clock_pin getNet]
   while {[$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
+    # Step over the buffer that an earlier scan pin register put below its root gate
+    if {[string match clock_main_* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
     if {![string match ICG* [[$driver getMaster] getName]]} break
     set gates [linsert $gates 0 $driver]
     set net [[$driver findITerm CLK] getNet]
   }
   if {![llength $gates] && $net ne $ungated_net} continue
   set upstream $scan_net
+  if {[llength $gates] && [lindex $gates 0] in $root_gates} {
+    set upstream [scan_sub_branch [lindex $gates 0]]
+    set gates [lrange $gates 1 end]
+  }
   lassign [$register getLocation] x y
   foreach gate $gates {
     set clone [odb::dbInst_create $block $leaf_gate_master "clock_scan_gate_[incr scan_clones]"]
@@ -284,9 +341,13 @@ dict for {name register} $scan_registers {
   $clock_pin disconnect
   $clock_pin connect $upstream
   incr scan_moved
+  # The register must keep the enables of every gate above it
+  if {[clock_enables $clock_pin] ne $enables} {
+    error "clock: $name is clocked through enables [clock_enables $clock_pin] instead of $enables"
+  }
 }
 lappend branch_nets scan $scan_net
-puts "clock: $scan_moved of [dict size $scan_registers] scan pin registers on a branch of their own, $scan_clones clock gates copied for them"
+puts "clock: $scan_moved of [dict size $scan_registers] scan pin registers on a branch of their own, $scan_clones leaf gates copied for them, scan sub-branches below [dict keys $scan_sub_branches]"
 
 set leaf_buffers 0
 foreach {branch net} $branch_nets {
@@ -316,6 +377,9 @@ foreach {branch net} $branch_nets {
 set root_drivers $root_gates
 foreach name {clock_root clock_ungated clock_west clock_east clock_scan} {
   lappend root_drivers [$block findInst $name]
+}
+dict for {branch net} $scan_sub_branches {
+  lappend root_drivers [$block findInst clock_main_$branch] [$block findInst clock_scan_$branch]
 }
 foreach driver $root_drivers {
   $driver setPlacementStatus FIRM
@@ -356,7 +420,7 @@ proc branch_of {iterm} {
     if {$driver eq "NULL"} {
       return ungated
     }
-    if {[$driver getName] in {clock_ungated clock_west clock_east clock_scan}} {
+    if {[$driver getName] in {clock_ungated clock_west clock_east} || [string match clock_scan* [$driver getName]]} {
       return [string range [$driver getName] 6 end]
     }
     if {$driver in $root_gates} {
@@ -403,6 +467,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give the clock arrival in ps on a sink's active edge: a falling-edge flop's arrival is its
+# falling edge's, less half the period. The falling edge comes later through the delay buffers
+# and gates, and balancing on the rising edge alone left the falling-edge scan head
+# u_buffer.sram_write_data_q[74] 93.4 ps from the port registers' mean at sign-off (run r10);
+# a trial on r10's placement balanced on the active edge reached 59.0 ps after the tree.
+set half_period_ps [expr {[get_property [get_clocks clk] period] / 2.0}]
+proc active_arrival {pin master} {
+  global half_period_ps
+  if {[string match SDFL* $master] || [string match DFFL* $master]} {
+    return [expr {[get_property $pin arrival_max_fall] - $half_period_ps}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
 # Measure each leaf driver: its number of sinks and their mean clock arrival in ps
 proc leaf_arrivals {} {
   global leaf_drivers
@@ -414,7 +492,7 @@ proc leaf_arrivals {} {
     foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      set total [expr {$total + [active_arrival $pin [[[$iterm getInst] getMaster] getName]]}]
       incr count
     }
     dict set arrivals $inst [list $count [expr {$total / max($count, 1)}]]
@@ -470,12 +548,24 @@ dict for {branch entries} $branch_arrivals {
   dict set branch_means $branch [expr {$total_arrival / $total_count}]
   set latest [expr {max($latest, [dict get $branch_means $branch])}]
 }
+set branch_counts {}
+foreach {branch net} $branch_nets {
+  dict set branch_counts $branch [expr {round(($latest - [dict get $branch_means $branch]) / $branch_pad_ps)}]
+}
 foreach {branch net} $branch_nets {
   set mean [dict get $branch_means $branch]
-  set count [expr {round(($latest - $mean) / $branch_pad_ps)}]
+  set count [dict get $branch_counts $branch]
+  # A scan sub-branch lies below its root gate, and the gate's delay buffers delay it too
+  if {[string match scan_* $branch]} {
+    set count [expr {max(0, $count - [dict get $branch_counts [string range $branch 5 end]])}]
+  }
   puts [format "clock: branch %s at %.1f ps, %d delay buffers" $branch $mean $count]
   if {!$count} continue
   set driver [[$net getFirstOutput] getInst]
+  if {[string match clock_main_* [$driver getName]]} {
+    set driver [[[$driver findITerm A] getNet] getFirstOutput]
+    set driver [$driver getInst]
+  }
   lassign [$driver getLocation] x y
   if {$driver in $root_gates} {
     set clock_pin [$driver findITerm CLK]
@@ -515,7 +605,9 @@ proc balance_leaves {target rounds} {
       lassign [dict get $arrivals $inst] count mean
       set master_name [[$inst getMaster] getName]
       if {$mean < $target - $leaf_tolerance_ps} {
-        set pads [expr {max(1, round(($target - $mean) / $leaf_pad_ps))}]
+        # Rounded down, since a delay buffer on a light leaf delays more than the nominal step
+        # and later rounds add what is still missing
+        set pads [expr {max(1, int(($target - $mean) / $leaf_pad_ps))}]
         lassign [$inst getLocation] x y
         set load [$inst findITerm $input]
         insert_delay $leaf_pad_master "clock_delay_[incr delay_chains]" [$load getNet] [list $load] $pads $x $y

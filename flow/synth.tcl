@@ -33,8 +33,9 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$flop_libs {*}$logic_libs 
 # unit run (SYNTH_UNITS=1) keeps the hierarchy and only reports cells by unit. Register arrays
 # become wide words in coarse synthesis. Flattened, they are cut as in sign-off's widened reading
 # of the RTL, but sign-off's register comparison names registers as its plain reading does, which
-# maps arrays word by word: on run r10, 2,778 flop names had no register there. Mapping the
-# arrays before coarse synthesis left 6 in a name comparison and is the next change to run.
+# maps arrays word by word: on run r10, 2,778 flop names had no register there. The netlist run
+# therefore maps register arrays word by word right after flattening, as that reading does, which
+# left 6 unmatched flop names in a name comparison against it (against 2,778).
 set units_only [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
 
 # Read the RTL with its own parameter defaults
@@ -69,6 +70,9 @@ if {$units_only} {
   setattr -mod -unset keep_hierarchy
   setattr -unset keep_hierarchy
   flatten -noscopeinfo
+  memory_collect
+  memory_map
+  opt_clean
   synth -top $top -run coarse:fine -booth -nofsm
 }
 

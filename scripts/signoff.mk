@@ -2,8 +2,12 @@
 
 SIGNOFF_LOG ?= build/signoff/lisboa_acq.log
 SIGNOFF_SUMMARY ?= $(CHECKS_DIR)/signoff_summary.txt
+# The IR report reads the sign-off run's drop analysis, so it runs after that run; the other own
+# checks read the final views and run beside it.
 OWN_CHECKS ?= check-utilization check-slvt check-scan check-four-state check-four-state-rtl idle-power \
-  check-port-skew ir-report
+  check-port-skew
+LATE_CHECKS ?= ir-report
+SIGNOFF_RUN_OUT ?= build/signoff/signoff-run.out
 
 .PHONY: signoff signoff-run signoff-checks
 
@@ -29,10 +33,17 @@ STEP_FUNCTIONS = \
     return $$missing; \
   }; \
   own_checks() { \
-    for check in $(OWN_CHECKS); do \
+    for check in "$$@"; do \
       step $$check $(MAKE) --no-print-directory $$check; \
       step $$check-bad $(MAKE) --no-print-directory $$check-bad; \
     done; \
+  }; \
+  wait_signoff() { \
+    [ -n "$$signoff_pid" ] || { echo "signoff-run: not started"; return 1; }; \
+    wait $$signoff_pid; status=$$?; \
+    tail -5 $(SIGNOFF_RUN_OUT); \
+    echo "signoff-run: $$(( $$(date +%s) - signoff_start )) s from its start, output in $(SIGNOFF_RUN_OUT)"; \
+    return $$status; \
   }; \
   summary() { \
     echo "=== summary"; \
@@ -40,17 +51,24 @@ STEP_FUNCTIONS = \
     echo "$$(( $${\#results[@]} - failed )) passed, $$failed failed"; \
   }
 
-# Build the final database and views, run the sign-off command, then the floorplan check and
-# every own check with its twin
+# Build the final database and views, start the sign-off command, run the floorplan check and
+# the own checks with their twins beside it, and the IR report once it has ended
 signoff: | $(CHECKS_DIR)
 	@$(STEP_FUNCTIONS); \
 	step flow $(MAKE) --no-print-directory $(FLOW_DIR)/6_final.odb; \
 	[ "$$verdict" = passed ] || blocked="the final database was not built"; \
 	step views eval '$(MAKE) --no-print-directory views && views_present'; \
-	step signoff-run $(MAKE) --no-print-directory signoff-run; \
+	signoff_pid=; \
+	if [ -z "$$blocked" ]; then \
+	  mkdir -p $(dir $(SIGNOFF_RUN_OUT)); signoff_start=$$(date +%s); \
+	  echo "=== signoff-run started in the background, output in $(SIGNOFF_RUN_OUT)"; \
+	  $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_RUN_OUT) 2>&1 & signoff_pid=$$!; \
+	fi; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad; \
-	own_checks; \
+	own_checks $(OWN_CHECKS); \
+	step signoff-run wait_signoff; \
+	own_checks $(LATE_CHECKS); \
 	summary | tee $(SIGNOFF_SUMMARY); \
 	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -1 | tee -a $(SIGNOFF_SUMMARY); \
 	[ $$failed -eq 0 ]
@@ -66,6 +84,6 @@ signoff-run:
 # out, since its prerequisites are flow stages that make would rebuild.
 signoff-checks: | $(CHECKS_DIR)
 	@$(STEP_FUNCTIONS); \
-	own_checks; \
+	own_checks $(OWN_CHECKS) $(LATE_CHECKS); \
 	summary | tee $(SIGNOFF_SUMMARY); \
 	[ $$failed -eq 0 ]
