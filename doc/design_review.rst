@@ -98,7 +98,7 @@ Limits, errors and mode changes
      - The internal reset is ORed into the enable of every clock gate, root and inferred.
      - reset (packets parsed after each release), ``scripts/four_state_sim.sh`` (no control output
        unknown after reset, with the kit's clock-gate model), and sign-off's gate-level runs from
-       three random starts and from all ones on both netlists (runs r09 and r10: passed)
+       three random starts and from all ones on both netlists (runs r09, r10 and r11: passed)
    * - L4
      - With the counter at 0xFFFF_FF00, an entry for 0x0000_0010 fired 312 symbols early under an
        unsigned compare, and under equality alone a late entry waited 159 s.
@@ -160,8 +160,8 @@ Budgets
      - The array puts bump rows over the SRAM row, and the split is derived from a resistive
        model and sums to no more than the limit.
      - ``flow/pdn.tcl`` (fails without a bump row over the SRAM row), ``scripts/ir_budget.py`` on
-       the built grid, and the IR check at sign-off with the bumps as the only sources (run r10:
-       4.05 mV worst, 0.58%, passed; r09: 4.17 mV)
+       the built grid, and the IR check at sign-off with the bumps as the only sources (run r11:
+       4.50 mV worst, 0.64%, passed; r10: 4.05 mV; r09: 4.17 mV)
    * - B2
      - 64-symbol bursts on all 16 carriers at 31 Msymbol/s cost 164 cycles each against 129
        available, a load of 127%, so the backlog grew every slot and bursts were dropped.
@@ -183,9 +183,10 @@ Budgets
      - medium
      - Every stream pin register hangs on the ungated branch, and port skew is checked right after
        the clock tree.
-     - ``scripts/port_skew.tcl`` right after the tree (run r10: streams 19.5 ps and 19.0 ps at SS,
-       passed; scan pin registers 78.8 ps, failed) and the sign-off clocks check (run r10: failed
-       at 93.4 ps on a falling-edge scan pin register, listed as open; r09: 115.6 ps)
+     - ``scripts/port_skew.tcl`` right after the tree (run r11: streams 17.3 ps and 7.5 ps and
+       scan pin registers 21.4 ps at SS, all three corners passed; r10 failed on the scan pin
+       registers at 78.8 ps) and the sign-off clocks check (run r11: passed, 25.5 ps at SS, 22.0 ps
+       at TT, 26.3 ps at FF; r10 failed at 93.4 ps, r09 at 115.6 ps)
    * - B5
      - In R0 and its mirror the macros' clock pins sit at the north edge, 84 um from the logic, and
        the wire alone gives about 114 ps of clock slew against the 60 ps limit.
@@ -193,8 +194,9 @@ Budgets
      - The macros are placed in MX and R180, so that clock, address and control pins face the
        logic strip.
      - ``scripts/check_floorplan.tcl`` (orientation and clock pins south), and the sign-off clock
-       slew (run r10: passed, 55.6 ps worst; r09 failed on 304 clock pins at up to 72.7 ps at TT,
-       all behind ICGx2 leaf gates with 11 to 16 registers, which are ICGx3 since)
+       slew (run r11: failed on 30 clock pins at up to 64.9 ps at TT, listed as open; r10 passed at
+       55.6 ps; r09 failed on 304 clock pins at up to 72.7 ps at TT, all behind ICGx2 leaf gates
+       with 11 to 16 registers, which are ICGx3 since)
    * - G1
      - M8 and M9 straps 0.48 um wide at the LEF's 0.04 um spacing break the kit's DRC deck, which
        asks 1 um beside every M8 or M9 edge longer than 1 um (M8.S.8, M9.S.8). A stock block has
@@ -202,7 +204,7 @@ Budgets
      - high
      - The straps are 1.6 um wide at 1.0 um spacing, and the IR split is derived for that grid
        too.
-     - DRC at sign-off (runs r09 and r10 on the routed GDS with the 1.6 um straps: passed)
+     - DRC at sign-off (runs r09, r10 and r11 on the routed GDS with the 1.6 um straps: passed)
 
 Second review
 -------------
@@ -231,7 +233,7 @@ Second review
      - A two-flop reset pipeline follows the reset synchronizer, and ``s_axis_tready`` is a plain
        register. No output is gated asynchronously.
      - reset (``s_axis_tready`` checked at every edge around both resets), and the sign-off
-       crossings check (runs r09 and r10: passed)
+       crossings check (runs r09, r10 and r11: passed)
    * - R3
      - With set A in use and set B active but idle, a coefficient packet wrote its taps into B,
        the set that no burst used, and was then truncated. It was dropped, but B stayed active

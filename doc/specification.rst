@@ -611,9 +611,9 @@ Scan
 ----
 
 The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
-replaces 14,965 flops with scan flops and stitches them into 16 chains of 935 or 936 flops
-(run r10; run r09, from a netlist synthesized with the hierarchy kept, had 15,058 in chains of 941
-or 942).
+replaces 14,973 flops with scan flops and stitches them into 16 chains of 935 or 936 flops
+(run r11, whose synthesis maps register arrays word by word; r10 had 14,965; run r09, from a
+netlist synthesized with the hierarchy kept, had 15,058 in chains of 941 or 942).
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
 serve the 208 falling-edge SRAM input registers (one 128-bit write-data register for all banks,
 and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops lead
@@ -665,7 +665,8 @@ The plan estimated each unit at P = 32, for 50,500 cells against the requirement
 48,000. The measured counts are those of the flow's synthesis at P = 24, with the hierarchy kept,
 before scan replacement, clock tree and hold buffers, as ``flow/synth.tcl`` writes them in its
 table of cells by unit. Since run r10 that table comes from a run of its own: the netlist that the
-flow lays out is synthesized flat, and it holds 83,805 standard cells and 14,972 flops (run r10),
+flow lays out is synthesized flat, and it holds 85,591 standard cells and 14,980 flops (run r11,
+with register arrays mapped word by word before coarse synthesis; r10 83,805 and 14,972),
 against 85,647 and 15,065 for the hierarchical netlist of run r09.
 
 ==============================================  ===============  ===============
@@ -728,8 +729,8 @@ Starting utilization        52.9%, width to height 1.3
 
 The sign-off configuration holds the die width and height as goals, so a netlist that would grow
 the outline fails sign-off. The flow keeps this core fixed whatever the cell area: from run r10
-on, the netlist is synthesized flat, and its 12,839.1 um\ :sup:`2` of standard cells after scan
-replacement fill 52.7% of the core. A later change to the RTL needs a reason from a report, a review
+on, the netlist is synthesized flat; in run r11 its 13,085.3 um\ :sup:`2` of standard cells after
+scan replacement fill 53.2% of the core (r10: 12,839.1 um\ :sup:`2`, 52.7%). A later change to the RTL needs a reason from a report, a review
 finding or a failing test.
 
 Latency

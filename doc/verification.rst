@@ -153,12 +153,12 @@ Own checks
 These scripts cover the targets that sign-off does not measure. Each takes its inputs from make
 variables, by default the final views of the flow (``build/flow/6_final.odb``, ``6_final.v`` and
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
-which it must fail (``make CHECK-bad``). The results below are those of run r10 on the final views
-(``make signoff-checks``: 12 steps passed and 4 failed. The failures are the four-state netlist
-run, idle power, port skew and the IR report, which had started before the sign-off run ended and
-passed when run again after it. Every bad twin failed as it should.) r09's results are given for
-comparison. The floorplan check ran in CI on the floorplan of the same
-flow.
+which it must fail (``make CHECK-bad``). The results below are those of run r11 on the final views,
+inside ``make signoff`` on a clean clone of commit 1d09f6d (``make signoff``'s summary: 17 steps passed and 4 failed, the four-state netlist run, idle power,
+port skew on the final views and the sign-off run, whose verdict was FAIL; every bad twin failed
+as it should). r10's results are given
+for comparison. The floorplan check ran in the same ``make signoff`` on r11's floorplan and placed
+design.
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +167,19 @@ flow.
    * - Script
      - What it checks
      - Bad input
-     - Last result (r10)
+     - Last result (r11)
    * - ``scripts/four_state_sim.sh``
      - Icarus run of the RTL, or of a netlist with cells modelled from Liberty, with every input
        unknown but clock and reset during the reset. No control output is unknown from the fifth
        cycle of the reset on, through the ``smoke`` stimulus.
      - ``tests/cases/four_state_sim_bad``
      - RTL: pass, 19,493 cycles judged. Final netlist: fail, 8 of the 16 ``scan_out`` bits unknown
-       in all 19,493 cycles and no other output unknown (r09: the same miss)
+       in all 19,493 cycles and no other output unknown (r09 and r10: the same miss)
    * - ``scripts/scan_shift_sim.sh``
      - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
        Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - Pass, 16 chains of 935 or 936 flops (r09: 941 or 942)
+     - Pass, 16 chains of 935 or 936 flops (r10: the same; r09: 941 or 942)
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
        pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
@@ -191,33 +191,32 @@ flow.
      - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
        core of the final database equal to the floorplan's.
      - ``tests/cases/utilization_bad``
-     - Pass, 52.66% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
-       unchanged (56.77% of the core after routing, not judged; r09: 52.93%)
+     - Pass, 53.20% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
+       unchanged (r10: 52.66%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells at most 32% of the standard cells.
      - ``tests/cases/slvt_share_bad``
-     - Pass, 1.0% (r09: 1.7%)
+     - Pass, 2.0% (r10: 1.0%)
    * - ``scripts/idle_power.tcl``
      - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
        activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad``
-     - Fail, 27.5% (5.327 mW idle against 19.406 mW, of which 4.661 mW idle clock; r09: 32.5%)
+     - Fail, 29.5% (6.142 mW idle against 20.820 mW, of which 5.471 mW idle clock; r10: 27.5%)
    * - ``scripts/port_skew.tcl``
      - Clock arrival at the port registers (stream pin registers and scan chain ends) against
        their mean and against all registers' mean, at SS, TT and FF, within 30 ps, a falling-edge
        register on its falling edge. Since run r10 the scan pin registers are judged as well.
      - a pin register behind six buffers
-     - On the final views: fail at SS, ``s_axis`` 30.7 ps, ``m_axis`` 26.4 ps and the scan pin
-       registers 90.7 ps from the port registers' mean; fail at TT on the scan pin registers
-       (44.2 ps; streams 20.1 and 17.4 ps); pass at FF (14.2, 15.9 and 23.1 ps). Right after the
-       tree at SS: streams 19.5 and 19.0 ps, scan pin registers 78.8 ps
+     - On the final views: fail at SS on the scan pin registers, 30.7 ps from the port registers'
+       mean (``s_axis`` 24.0 ps, ``m_axis`` 12.9 ps); pass at TT (18.6, 14.6 and 20.7 ps) and FF
+       (14.8, 16.0 and 17.6 ps). Right after the tree, pass at all three corners (SS: 17.3, 7.5 and
+       21.4 ps; ``runs/r11_port_skew.txt``). r10 failed at 90.7 ps at SS on the final views
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
        activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - Pass, activity of 346,834 pins, power of 243,939 instances and four drop maps copied
-       from the sign-off run of r10. A first attempt, started while that run was still going,
-       failed for want of its reports, and passed once the run had ended
+     - Pass, activity of 356,867 pins, power of 247,493 instances and four drop maps copied
+       from the sign-off run of r11; ``make signoff`` runs it once that run has ended
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.
@@ -241,6 +240,8 @@ Sign-off of the routed design
 
 The gate-level runs of the testbench, equivalence, clock-domain crossings, timing with extracted
 parasitics at all three corners, clock checks, power, static IR drop, DRC and LVS ran in the full
-sign-off runs of r09 and r10. The results of r10 are in the README and ``runs/signoff.csv`` (which
-the recorded run rewrote), and every failing item is a row in ``signoff/pending``. Against r09,
-r10 closed setup, slew and clock slew, and it left the rtl check worse (see the README).
+sign-off runs of r09, r10 and r11. The results of r11 are in the README and
+``runs/r11_clean_signoff.rst``, and every failing item is a row in ``signoff/pending``. Against
+r10, r11 closed port skew and the rtl check's clocks and SRAM inputs, left 8 registers' next states
+open in the rtl check instead of 7,555, and failed clock slew at TT and slew on two pins, which r10
+had passed (see the README).

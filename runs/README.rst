@@ -134,16 +134,32 @@ the last stage it reached, after that stage's repair.
      - +2.6
      - 0
      - 0
+   * - r11
+     - RTL freeze (fc7b6b2), flow of 1d09f6d: arrays mapped word by word, scan sub-branch below the
+       root gate, active-edge balancing; make signoff from a clean clone
+     - GDS and full sign-off
+     - 101,179
+     - 15,051
+     - +0.5
+     - 0.0
+     - 0
+     - +5.4
+     - 0
+     - 0
 
-Rows r09 and r10 count failing endpoints as n/a and 0: the finishing report gives only WNS and
-TNS, and r10's TNS is 0. Their DRC column is the detailed router's violation count; the sign-off
-DRC results are in r09_first_routed.rst, r10_routed.rst and signoff.csv.
+Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
+TNS, and the TNS of r10 and r11 is 0. Their DRC column is the detailed router's violation count; the sign-off
+DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
 r04_correlator_tree.rst, r06_idle_power.rst, t01_trial_route.rst for the failed trial of the clock
 tree and routing scripts, r07_wr_gate_enable.rst for the clock gating check that changed the RTL,
 r09_first_routed.rst for the first routed design and its sign-off run, and r10_routed.rst for
 the run that answered r09's misses, with r10_cts_trial.diff, a trial of the clock tree that was not
-routed. The placed layout of
-r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt. The routed layout of r10
-is routed.png (supply nets hidden), and the sign-off figures of r09 and r10 are in signoff.csv.
+routed, and r11_clean_signoff.rst for the first ``make signoff`` from a clean checkout, with
+r11_trials.diff (flow changes tried on its placement, not routed), r11_signoff_excerpt.txt and
+r11_port_skew.txt. The placed layout of r06 is placed.png, and its worst setup paths are in
+r06_placed_paths.txt. The routed layout of r11 is routed.png (supply nets hidden), the picture
+that flow/finish.tcl writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert.
+runs/signoff.csv holds the figures of the last sign-off run made with --record (see
+r11_clean_signoff.rst).

@@ -40,7 +40,7 @@ STEP_FUNCTIONS = \
   }; \
   wait_signoff() { \
     [ -n "$$signoff_pid" ] || { echo "signoff-run: not started"; return 1; }; \
-    wait $$signoff_pid; status=$$?; \
+    wait $$signoff_pid; status=$$?; start=$$signoff_start; \
     tail -5 $(SIGNOFF_RUN_OUT); \
     echo "signoff-run: $$(( $$(date +%s) - signoff_start )) s from its start, output in $(SIGNOFF_RUN_OUT)"; \
     return $$status; \
@@ -51,12 +51,14 @@ STEP_FUNCTIONS = \
     echo "$$(( $${\#results[@]} - failed )) passed, $$failed failed"; \
   }
 
-# Build the final database and views, start the sign-off command, run the floorplan check and
-# the own checks with their twins beside it, and the IR report once it has ended
+# Build the final database, the port-skew report of the tree and the views, start the sign-off
+# command, run the floorplan check and the own checks with their twins beside it, and the IR
+# report once it has ended
 signoff: | $(CHECKS_DIR)
 	@$(STEP_FUNCTIONS); \
 	step flow $(MAKE) --no-print-directory $(FLOW_DIR)/6_final.odb; \
 	[ "$$verdict" = passed ] || blocked="the final database was not built"; \
+	step port-skew-cts $(MAKE) --no-print-directory port-skew; \
 	step views eval '$(MAKE) --no-print-directory views && views_present'; \
 	signoff_pid=; \
 	if [ -z "$$blocked" ]; then \
