@@ -145,3 +145,15 @@ crossings, equiv, mutants (100%, control 100%), grid, macros, parasitics, corner
 exceptions, constrained, sdc, IR (4.50 mV worst, 0.64%), routing and goals. The clone lay outside
 the project's workspace, so the lock check had nothing to compare (N/A); ``signoff run --only
 lock`` in the workspace passed.
+
+Second sign-off run
+-------------------
+
+After the run, the pending list was rewritten for r11 (r10's stale rows out, the new misses in)
+and the 12 removed register bits were listed under ``[[retimed]]`` in the sign-off configuration.
+A second whole run, ``signoff run signoff/lisboa_acq.toml --record --out build/signoff-record`` on
+the same views in the clean clone (``r11_record_excerpt.txt``), wrote ``signoff.csv`` from r11's
+figures and ended SIGNOFF FAIL: 24 checks passed, clocks and electrical OPEN (every miss on a
+pending row), record not compared, and rtl stopped with an error: nothing behind the ``[[retimed]]``
+registers changed in its random cycles. The entry was taken out of the configuration again, and
+the rtl miss is a pending row with its figure.

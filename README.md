@@ -67,12 +67,17 @@ Closed:
 Open (each with its figure in signoff/pending or doc/verification.rst):
 - Run r11's sign-off ended SIGNOFF FAIL on rtl, clocks, electrical and record. record failed
   because runs/signoff.csv still held r10's figures, and rtl, clocks and electrical failed also on
-  pending rows of r10 under which nothing failed any more; those rows are removed.
+  pending rows of r10 under which nothing failed any more; those rows are removed. A second whole
+  sign-off run on the same views, with --record and the new pending list, rewrote
+  runs/signoff.csv and left clocks and electrical OPEN (every miss on a pending row). It also
+  listed the 12 removed register bits below under `[[retimed]]`, and the rtl check then stopped
+  with an error, since nothing behind them changed in its random cycles; that entry is taken out
+  again and the miss is a pending row (runs/r11_clean_signoff.rst, runs/r11_record_excerpt.txt).
 - The rtl check: 8 of 15,262 registers' next states differ (r10: 7,555 of 14,017), all through 12
   bits of the correlator's carry-save registers (the top bit of each 19-bit `save_sum` word and
   bit 0 of each `square_sum` word) that synthesis removes, so the check finds no partner for them.
-  They are now listed under `[[retimed]]` in the sign-off configuration, so that what they feed
-  rests on the check's random runs; which optimisation removes them was not traced.
+  Which optimisation removes them was not traced. Equivalence with the synthesized netlist and the
+  gate-level runs pass.
 - Clock slew at TT: 64.9 ps against 60 ps on 30 register clock pins (r10 passed at 55.6 ps), not
   yet traced to their leaf drivers.
 - Slew: 2 SE pins of cloned clock gates at 0.3219 ns against 0.32 ns, on a branch of the scan
@@ -112,10 +117,10 @@ only its SIGNOFF PASS is signed off.
 This runs `signoff run signoff/lisboa_acq.toml --only lock,design,bench,mutants`, the flow through
 global placement with its constraint, macro and supply checks in both modes, `signoff run --early`
 on the placed database, and the floorplan check with its failing counter-example. CI calls it from
-.ci/run. With an empty HOME, .ci/run on a clean clone of commit 1d09f6d passed all five steps
-in 37 minutes here, beside other runs; the commits after it change documentation, runs/, the
-pending list, the sign-off configuration's `[[retimed]]` list and `make signoff`'s order of
-steps, none of which CI runs except the configuration, which `signoff validate` accepts.
+.ci/run. With an empty HOME, .ci/run passed all five steps here on clean clones of commit
+1d09f6d (37 minutes) and commit 1cbbac0 (33 minutes), beside other runs; the commits after
+1cbbac0 change documentation, runs/, the pending list, and the sign-off configuration back to
+that of 1d09f6d.
 
 ## Layout of the repository
 
