@@ -194,7 +194,8 @@ Budgets
      - The macros are placed in MX and R180, so that clock, address and control pins face the
        logic strip.
      - ``scripts/check_floorplan.tcl`` (orientation and clock pins south), and the sign-off clock
-       slew (run r11: failed on 30 clock pins at up to 64.9 ps at TT, listed as open; r10 passed at
+       slew (run r11: failed on 30 clock pins at up to 64.9 ps at TT, behind three ICGx2 leaf gates
+       with ten registers each, listed as open; r10 passed at
        55.6 ps; r09 failed on 304 clock pins at up to 72.7 ps at TT, all behind ICGx2 leaf gates
        with 11 to 16 registers, which are ICGx3 since)
    * - G1

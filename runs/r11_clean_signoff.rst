@@ -126,7 +126,9 @@ checks passed and rtl, clocks, electrical and record failed:
 - clocks passed port skew at every corner in both modes (25.5 ps at SS, 22.0 ps at TT and 26.3 ps
   at FF, against 50 ps; r10 93.4 ps at SS), so r10's pending row failed as stale. Clock slew at TT
   failed: 64.9 ps at ``u_sched.context_payload_q[0][5]_reg/CLK``, 30 of 14,980 clock pins over 60
-  ps (r10 passed at 55.6 ps).
+  ps (r10 passed at 55.6 ps). A reading of the final database at TT with its extracted
+  parasitics after the run put all 30 behind three ICGx2 leaf gates with ten registers each
+  (``_151772__clone_4``, ``_151756_``, ``_151824_``); the tree gives an ICGx3 only above ten.
 - electrical failed on slew in both modes: the SE pins of the cloned clock gates
   ``_151754__clone_6`` and ``_151703__clone_6`` at 0.3219 ns against 0.32 ns, on a 74-pin branch
   of the scan enable net behind the RVT buffer ``load_slew12457``. A trial threshold-voltage step

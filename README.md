@@ -78,8 +78,9 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
   bit 0 of each `square_sum` word) that synthesis removes, so the check finds no partner for them.
   Which optimisation removes them was not traced. Equivalence with the synthesized netlist and the
   gate-level runs pass.
-- Clock slew at TT: 64.9 ps against 60 ps on 30 register clock pins (r10 passed at 55.6 ps), not
-  yet traced to their leaf drivers.
+- Clock slew at TT: 64.9 ps against 60 ps on 30 register clock pins (r10 passed at 55.6 ps), the
+  registers of three ICGx2 leaf gates with ten registers each; the tree gives an ICGx3 only above
+  ten registers.
 - Slew: 2 SE pins of cloned clock gates at 0.3219 ns against 0.32 ns, on a branch of the scan
   enable net behind an RVT buffer; the flow's own extraction did not show the miss.
 - Idle standard-cell power is 29.5% of the workload's, against 15% (r10: 27.5%); 5.47 mW of the
