@@ -82,7 +82,8 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
   registers of three ICGx2 leaf gates with ten registers each; the tree gives an ICGx3 only above
   ten registers.
 - Slew: 2 SE pins of cloned clock gates at 0.3219 ns against 0.32 ns, on a branch of the scan
-  enable net behind an RVT buffer; the flow's own extraction did not show the miss.
+  enable net behind an RVT buffer; a trial threshold-voltage step on the flow's own extraction did
+  not list that net, and was dropped.
 - Idle standard-cell power is 29.5% of the workload's, against 15% (r10: 27.5%); 5.47 mW of the
   6.14 mW idle is clock power.
 - Port skew on the final views (own check, 30 ps): the scan pin registers lie 30.7 ps from the
