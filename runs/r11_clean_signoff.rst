@@ -159,3 +159,8 @@ figures and ended SIGNOFF FAIL: 24 checks passed, clocks and electrical OPEN (ev
 pending row), record not compared, and rtl stopped with an error: nothing behind the ``[[retimed]]``
 registers changed in its random cycles. The entry was taken out of the configuration again, and
 the rtl miss is a pending row with its figure.
+
+``signoff run signoff/lisboa_acq.toml --only rtl --out build/signoff-rtl`` on the same views, with
+the entry taken out and the rtl row in the pending list, ended OPEN: 5 of 6 items passed, and the
+registers item failed only on its pending row (``r11_rtl_excerpt.txt``, 585 s). No whole run has
+been made with the present configuration and pending list.

@@ -73,6 +73,9 @@ Open (each with its figure in signoff/pending or doc/verification.rst):
   listed the 12 removed register bits below under `[[retimed]]`, and the rtl check then stopped
   with an error, since nothing behind them changed in its random cycles; that entry is taken out
   again and the miss is a pending row (runs/r11_clean_signoff.rst, runs/r11_record_excerpt.txt).
+  The rtl check alone with that row then ended OPEN (runs/r11_rtl_excerpt.txt). So every check
+  of the two runs either passed or failed only on a pending row, but no whole run has been made
+  with the present configuration and pending list; its verdict would be OPEN at best, not PASS.
 - The rtl check: 8 of 15,262 registers' next states differ (r10: 7,555 of 14,017), all through 12
   bits of the correlator's carry-save registers (the top bit of each 19-bit `save_sum` word and
   bit 0 of each `square_sum` word) that synthesis removes, so the check finds no partner for them.
