@@ -60,3 +60,8 @@ max = 128
 [[goal]]
 figure = "bench_throughput_msym_s"
 min = 496
+
+# Outline fixed at RTL freeze: 246.348 x 190.350 um, 53% starting utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 46893
