@@ -388,18 +388,50 @@ LATENCY_ESTIMATE = 26
 LATENCY_TO_PASS_TWO = 2
 LATENCY_PAIR = 5
 LATENCY_OUTPUT = 1
+LATENCY_LIMIT = 128
+# A beat accepted at edge a passes the pin register and the buffer's decision and is written in cycle a + 3
+WRITE_AFTER_ACCEPT = 3
 
 
-def first_sample_latency(span, peak):
+def trailer_word(span, peak):
+    return (2 * (peak.offset + span.span) + peak.lane - 1) // 8
+
+
+def first_read_waits(span, close_cycle, bank_beats):
+    """Cycles by which the pass-one and the pass-two first read wait for writes to their bank, given the cycles
+    at which the bank's written beats were accepted."""
+    written = {cycle + WRITE_AFTER_ACCEPT for cycle in bank_beats}
+    request = close_cycle + LATENCY_TO_CLOSE + LATENCY_TO_PASS_ONE
+    waits = []
+    for step in (0, LATENCY_FIRST_READ + span.window - 1 + LATENCY_ESTIMATE + LATENCY_TO_PASS_TWO):
+        request += step
+        wait = 0
+        while request in written:
+            request += 1
+            wait += 1
+        waits.append(wait)
+    return waits
+
+
+def first_read_cycles(span, close_cycle):
+    one = close_cycle + LATENCY_TO_CLOSE + LATENCY_TO_PASS_ONE
+    return one, one + LATENCY_FIRST_READ + span.window - 1 + LATENCY_ESTIMATE + LATENCY_TO_PASS_TWO
+
+
+def first_sample_latency(span, peak, waits=(0, 0)):
     """Cycles from the closing beat at the pins to the first sample beat valid on m_axis, for a burst with no
-    other burst queued, m_axis_tready high and no write on the bank of either first read."""
+    other burst queued and m_axis_tready high, with the given waits of its two first reads. None when the
+    trailer pair lies beyond the window, where pass two waits for the carrier's next beat and the
+    specification gives only the limit."""
+    if trailer_word(span, peak) >= span.window_words:
+        return None
     cycles = (LATENCY_TO_CLOSE + LATENCY_TO_PASS_ONE + LATENCY_FIRST_READ + span.window - 1 + LATENCY_ESTIMATE
               + LATENCY_TO_PASS_TWO + LATENCY_FIRST_READ + LEAD_PAIRS + LATENCY_PAIR + LATENCY_OUTPUT)
 
     # wait for the next word when the second pair needs it
     if (2 * peak.offset + peak.lane) % 8 >= 5:
         cycles += 1
-    return cycles
+    return cycles + sum(waits)
 
 
 # Datapath timing bounds

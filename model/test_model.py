@@ -59,6 +59,19 @@ def test_latency_table():
     extra = [model.first_sample_latency(span, peak(offset, lane)) - 100 for offset in range(4, 8) for lane in (0, 1)]
     assert extra == [0, 0, 0, 0, 0, 1, 1, 1], extra
 
+    # last candidate: only the late lane needs the word after the window
+    assert model.first_sample_latency(span, peak(28, 0)) == 100
+    assert model.first_sample_latency(span, peak(28, 1)) is None
+    assert model.first_sample_latency(span, peak(27, 1)) == 101
+
+    # one cycle for each write that meets a first read
+    assert model.first_read_cycles(span, 1000) == (1005, 1087)
+    assert model.first_read_waits(span, 1000, [1002]) == [1, 0]
+    assert model.first_read_waits(span, 1000, [1002, 1003]) == [2, 0]
+    assert model.first_read_waits(span, 1000, [1001, 1003, 1083]) == [0, 0]
+    assert model.first_read_waits(span, 1000, [1002, 1085]) == [1, 1]
+    assert model.first_sample_latency(span, peak(14, 0), [1, 1]) == 102
+
 
 # CORDIC, delta wrap and square root
 
