@@ -341,6 +341,19 @@ class Builder:
         self.forced[(carrier, index + 1)] = (cycle + 1, "pair")
         return cycle
 
+    def pin(self, carrier, index, cycle):
+        self.forced[(carrier, index)] = (cycle, "pin")
+
+    def clear_tick(self, carrier, k):
+        """Returns the first tick from k on whose window boundary no beat of the carrier comes near."""
+        while True:
+            boundary = self.rising(k) + 6
+            index = self.first_beat_at(carrier, k)
+            if (self.beat_cycle(carrier, index) > boundary + model.MARGIN + 3
+                    and self.beat_cycle(carrier, index - 1) < boundary - model.MARGIN - 5):
+                return k
+            k += 1
+
     def close_time_at(self, carrier, k):
         return self.word_time_at(carrier, k, self.span.window_words - 1)
 
@@ -515,8 +528,13 @@ class Builder:
         probes = [d.burst for d in self.designs if d.probe]
         words = [self.span.span, len(delivered), len({b.carrier for b in delivered}), len(probes)]
         for burst in probes:
-            words += [burst.close_position, burst.carrier, model.first_sample_latency(self.span, burst.peak)]
+            words += [burst.close_position, burst.carrier, self.probe_latency(burst) or 0]
         return words
+
+    def probe_latency(self, burst):
+        bank = [cycle for cycle, carrier in self.run.writes if carrier >> 1 == burst.carrier >> 1]
+        waits = model.first_read_waits(self.span, burst.close_cycle, bank)
+        return model.first_sample_latency(self.span, burst.peak, waits)
 
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -582,7 +600,47 @@ def latency(builder):
     second = builder.burst(5, k_second, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3),
                            probe=True)
     probes += [first, second]
-    builder.finish(probes, tail=300)
+    k = builder.tick_at(builder.end_time(second) + 450) + 1
+
+    # place preambles so that the peak is the last candidate, W - P, on the late and on the early lane
+    last = []
+    for carrier, length, lane in ((2, span.span, 1), (9, 64, 0), (12, 64, 1)):
+        k = builder.clear_tick(carrier, k)
+        s_pre = 8 * builder.first_beat_at(carrier, k) + 2 * span.offset_max - 7 + lane
+        design = builder.burst(carrier, k, length, s_pre=s_pre, probe=True)
+        last.append((design, lane))
+        free = builder.end_time(design) + 450
+        k = builder.tick_at(free - builder.close_time(design) + builder.rising(k)) + 1
+    probes += [design for design, _ in last]
+
+    # Pin the probe's closing beat, and open a window on the other carrier of its bank whose first beats are
+    # written in the cycles of the probe's first reads, so that each read waits once for each write.
+    met = {}
+    partners = []
+    for carrier, read, count in ((4, 0, 1), (7, 1, 1), (8, 0, 2)):
+        k = builder.clear_tick(carrier, k)
+        design = builder.burst(carrier, k, span.span, lateness=rng.randrange(LATE_MAX + 1), choice=rng.randrange(3),
+                               probe=True)
+        closing = builder.first_beat_at(carrier, k) + span.window_words - 1
+        close = round(builder.beat_cycle(carrier, closing))
+        builder.pin(carrier, closing, close)
+        request = model.first_read_cycles(span, close)[read]
+        cycles = [request - model.WRITE_AFTER_ACCEPT + i for i in range(count)]
+
+        partner = carrier ^ 1
+        k_partner = builder.tick_at(cycles[0] - 6 - model.MARGIN - 2)
+        while builder.rising(k_partner) + 6 + model.MARGIN + 2 > cycles[0]:
+            k_partner -= 1
+        index = round((cycles[0] - builder.base[partner]) / BEAT)
+        for offset, cycle in enumerate(cycles):
+            builder.pin(partner, index + offset, cycle)
+        other = builder.burst(partner, k_partner, span.span, s_pre=8 * index + 8 + rng.randrange(LATE_MAX + 1))
+        partners.append(other)
+        met[carrier] = (close, cycles, [count if read == 0 else 0, count if read == 1 else 0])
+        probes.append(design)
+        free = max(builder.end_time(design), builder.end_time(other)) + 450
+        k = builder.tick_at(free - builder.close_time(design) + builder.rising(k)) + 1
+    builder.finish(probes + partners, tail=300)
 
     def check_alone(run):
         for log in run.logs.values():
@@ -600,40 +658,65 @@ def latency(builder):
                              f"and is read with no other burst in flight")
     builder.checks.append(check_alone)
 
-    # The probes' expected latencies hold only with m_axis_tready high and without a write on the bank of either
-    # first read, so no beat of the bank's two carriers may be written between the close and the first sample,
-    # the closing beat aside.
+    def check_last(run):
+        for design, lane in last:
+            peak = design.burst.peak
+            if (peak.offset, peak.lane) != (span.offset_max, lane):
+                raise GenerationError(f"latency: carrier {design.carrier} peak at {peak.offset} lane {peak.lane}")
+        lanes = ", ".join(f"carrier {design.carrier} lane {lane}" for design, lane in last)
+        builder.lines.append(f"peaks at the last candidate {span.offset_max}: {lanes}")
+    builder.checks.append(check_last)
+
+    # A probe's bank sees no write between its close and its first sample other than the closing beat, the
+    # partner beats placed on its first reads, and, for a peak whose trailer pair lies beyond the window, the
+    # carrier's next beat. Without an exact figure the probe is isolated up to the limit.
     def check(run):
         worst = 0
         expected = []
         for design in probes:
             burst = design.burst
-            latency = model.first_sample_latency(span, burst.peak)
+            latency = builder.probe_latency(burst)
+            horizon = burst.close_cycle + (latency or 2 * model.LATENCY_LIMIT)
             bank = burst.carrier >> 1
-            writes = [cycle for cycle, carrier in run.writes
-                      if carrier >> 1 == bank and (cycle, carrier) != (burst.close_cycle, burst.carrier)
-                      and burst.close_cycle - model.MARGIN <= cycle <= burst.close_cycle + latency]
+            allowed = {(burst.close_cycle, burst.carrier)}
+            if burst.carrier in met:
+                close, cycles, waits = met[burst.carrier]
+                if burst.close_cycle != close:
+                    raise GenerationError(f"latency: probe on carrier {burst.carrier} closed at {burst.close_cycle}, "
+                                          f"pinned at {close}")
+                allowed |= {(cycle, burst.carrier ^ 1) for cycle in cycles}
+                bank_beats = [cycle for cycle, carrier in run.writes if carrier >> 1 == bank]
+                got = model.first_read_waits(span, burst.close_cycle, bank_beats)
+                if got != waits:
+                    raise GenerationError(f"latency: probe on carrier {burst.carrier} first reads wait {got}, "
+                                          f"designed {waits}")
+            writes = [(cycle, carrier) for cycle, carrier in run.writes
+                      if carrier >> 1 == bank and (cycle, carrier) not in allowed
+                      and not (latency is None and carrier == burst.carrier)
+                      and burst.close_cycle - model.MARGIN <= cycle <= horizon]
             if writes:
-                raise GenerationError(f"latency: probe on carrier {burst.carrier} meets a write on bank {bank} "
-                                      f"at cycle {writes[0]}")
-            if not all(run.ready_history[burst.close_cycle:burst.close_cycle + latency + 1]):
+                raise GenerationError(f"latency: probe on carrier {burst.carrier} meets a write of carrier "
+                                      f"{writes[0][1]} at cycle {writes[0][0]}")
+            if not all(run.ready_history[burst.close_cycle:horizon + 1]):
                 raise GenerationError(f"latency: m_axis_tready is low behind the probe on carrier {burst.carrier}")
-            expected.append(latency)
+            expected.append(latency or 0)
             for log in run.logs.values():
                 job = log[burst.ident]
+                end = max(job.first_sample, horizon)
                 for other in run.bursts:
                     if other is burst or other.dropped:
                         continue
                     other_job = log.get(other.ident)
-                    busy = (other.close_cycle is not None and other.close_cycle <= job.first_sample
+                    busy = (other.close_cycle is not None and other.close_cycle <= end
                             and (other_job.retire_cycle is None or other_job.retire_cycle > burst.close_cycle))
                     if busy:
                         raise GenerationError(f"latency: probe on carrier {burst.carrier} meets burst {other.ident}")
                 worst = max(worst, job.first_sample - burst.close_cycle)
         late = sum(1 for design in probes if (2 * design.burst.peak.offset + design.burst.peak.lane) % 8 >= 5)
-        builder.lines.append(f"probes isolated with no write on their banks, {late} of {len(probes)} with the first "
-                             f"pass-two sample late in its word; expected latencies {expected} cycles; model timing "
-                             f"corners give {worst} cycles at most")
+        builder.lines.append(f"{late} of {len(probes)} probes with the first pass-two sample late in its word, "
+                             f"{len(met)} with writes on their first reads; expected latencies {expected} cycles "
+                             f"(0: the limit of {model.LATENCY_LIMIT} only); model timing corners give {worst} "
+                             f"cycles at most")
     builder.checks.append(check)
 
 

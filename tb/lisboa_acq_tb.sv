@@ -33,6 +33,7 @@ module lisboa_acq_tb;
   localparam int MAX_FAILURES = 20;
   localparam int MAX_DIFFERENCES = 3;
   localparam int CARRIER_RATE_MSYM_S = 31;
+  localparam int LATENCY_LIMIT = 128;
 
   // Judge the ports, and offer beats, only once the power-on reset has surely acted. rst_n is low
   // from time 0 without a falling edge, so a synchronizer that starts set may clear only at the
@@ -119,7 +120,7 @@ module lisboa_acq_tb;
   int pulse_release [MAX_PULSES];
   int pulse_count;
 
-  // Latency probes
+  // Latency probes, each with its exact figure, or 0 where only the limit applies
   int probe_count;
   int probe_beat [MAX_META];
   int probe_carrier [MAX_META];
@@ -434,8 +435,8 @@ module lisboa_acq_tb;
       probe_carrier[i] = int'(meta_memory[5 + 3 * i]);
       probe_expected[i] = int'(meta_memory[6 + 3 * i]);
       probe_latency[i] = -1;
-      if (probe_expected[i] <= 0) begin
-        fail(0, $sformatf("latency probe %0d has no expected latency", i));
+      if (probe_expected[i] < 0 || probe_expected[i] > 4 * LATENCY_LIMIT) begin
+        fail(0, $sformatf("latency probe %0d has no valid expected latency", i));
         return;
       end
       if (probe_beat[i] < 0 || probe_beat[i] >= beat_count || probe_carrier[i] > 15 ||
@@ -474,6 +475,13 @@ module lisboa_acq_tb;
     s_axis_tvalid = source_busy;
   endtask
 
+  function automatic string probe_bound(int probe);
+    if (probe_expected[probe] == 0) begin
+      return $sformatf("expected at most %0d", LATENCY_LIMIT);
+    end
+    return $sformatf("expected exactly %0d, at most %0d", probe_expected[probe], LATENCY_LIMIT);
+  endfunction
+
   // Match a burst's first sample beat to its latency probe
   task automatic match_probe(int carrier, int first_valid);
     int chosen;
@@ -486,9 +494,9 @@ module lisboa_acq_tb;
     end
     if (chosen >= 0) begin
       probe_latency[chosen] = first_valid - beat_accepted[probe_beat[chosen]];
-      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles, expected %0d",
+      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles, %s",
                chosen, carrier, beat_accepted[probe_beat[chosen]], first_valid,
-               probe_latency[chosen], probe_expected[chosen]);
+               probe_latency[chosen], probe_bound(chosen));
     end
   endtask
 
@@ -663,8 +671,8 @@ module lisboa_acq_tb;
              bursts_exact, status_checked, release_transfers);
 
     // Check latency
-    // Each probe closes with no other burst queued and no write on its bank, so its latency is the exact
-    // figure that the generator wrote, not a bound.
+    // Each probe closes with no other burst queued and only the writes on its bank that the generator
+    // placed, so its figure is exact wherever the table gives one. Every probe is held to the limit.
     worst = -1;
     for (int i = 0; i < probe_count && simulated; i++) begin
       if (probe_latency[i] < 0) begin
@@ -672,9 +680,13 @@ module lisboa_acq_tb;
                               probe_beat[i], probe_carrier[i]));
         continue;
       end
-      if (probe_latency[i] != probe_expected[i]) begin
-        fail(cycle, $sformatf("latency probe %0d (carrier %0d): first sample beat after %0d cycles, expected %0d",
+      if (probe_expected[i] > 0 && probe_latency[i] != probe_expected[i]) begin
+        fail(cycle, $sformatf("latency probe %0d (carrier %0d): first sample beat after %0d cycles, expected exactly %0d",
                               i, probe_carrier[i], probe_latency[i], probe_expected[i]));
+      end
+      if (probe_latency[i] > LATENCY_LIMIT) begin
+        fail(cycle, $sformatf("latency probe %0d (carrier %0d): first sample beat after %0d cycles, over the limit of %0d",
+                              i, probe_carrier[i], probe_latency[i], LATENCY_LIMIT));
       end
       if (probe_latency[i] > worst) begin
         worst = probe_latency[i];
