@@ -54,14 +54,17 @@ exactly while a reset is active) besides the beats themselves.
        words. One status request.
      - Carrier 0 writes 134 words, and its last burst uses words 86 to 5 of its region.
    * - ``latency``
-     - Four isolated bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64), each closed
-       only after the previous one has left the datapath. A second window on carrier 5 opens while
-       its first burst is in flight, takes the carrier's other record and is read alone. Both carrier
-       5 bursts start pass two late in a word.
-     - Each of the six probes against the exact latency that the generator derives from the
-       specification's table (100 or 101 cycles), and ``FIGURE latency_cycles``, the worst of them
-       (101). The generator writes a probe only with no other burst in flight, ``m_axis_tready``
-       high and no write on the probe's bank between the close and the first sample.
+     - Twelve probes, each closed only after the previous one has left the datapath. Four isolated
+       bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64). A second window on carrier
+       5 opens while its first burst is in flight, takes the carrier's other record and is read
+       alone. Three preambles placed so that the peak is the last candidate, offset W - P, on the
+       late lane (carriers 2 and 12) and on the early lane (carrier 9). Three probes whose first
+       reads meet writes of a window opened on the other carrier of their bank: one write on the
+       pass-one read (carrier 4), one on the pass-two read (carrier 7) and two on the pass-one read
+       (carrier 8).
+     - Every probe against the limit of 128 cycles, and against the exact figure where the
+       specification gives one (see below). Each probe prints its figure and bound, and
+       ``FIGURE latency_cycles`` is the worst of them.
    * - ``workload``
      - The power virus. All 16 carriers with full-length bursts aligned to one tick, noise-like
        samples, then a second aligned slot, both passes back to back. Its activity feeds the
@@ -123,7 +126,49 @@ exactly while a reset is active) besides the beats themselves.
        frequency, a coefficient change in mid-traffic, and random back-pressure.
      - All bursts delivered bit-exact.
 
-The twelve runs pass on the RTL at P = 24 and take about 2 s of simulation in all.
+The ``latency`` run fails on the present RTL and the other eleven pass, at P = 24, in about 2 s of
+simulation in all (see `Latency probes`_).
+
+Latency probes
+~~~~~~~~~~~~~~
+
+The generator derives each probe's exact figure from the specification's latency table, adds a
+cycle when the first pass-two sample lies late in its word, and adds one cycle for each write that
+meets a first read. A beat accepted at edge a is written to its bank in cycle a + 3. The pass-one
+first read is requested 5 cycles after the closing beat is accepted and the pass-two first read 82
+cycles after that (at P = 24), each one cycle later for each write it met. A peak whose trailer pair
+lies beyond the window (offset W - P on the late lane) waits for the carrier's next beat, for which
+the specification gives no exact figure, so such a probe is held to the limit alone. The generator
+refuses a probe with another burst in flight, ``m_axis_tready`` low, or a write on its bank other
+than its closing beat, the writes placed on its first reads and, for a late-lane last-candidate
+peak, the carrier's next beat.
+
+The results below are those of the bench in trial t13-tb
+(``signoff run signoff/lisboa_acq.toml --only design,bench,coverage``) on the RTL of this branch.
+
+======  =======  =================================================  ========  ========
+Probe   Carrier  Case                                               Expected  Measured
+======  =======  =================================================  ========  ========
+0-3     0, 6,    isolated                                           100       100
+        11, 15
+4, 5    5        both records in use, first sample late in word     101       101
+6       2        last candidate, late lane, L = P                   <= 128    147
+7       9        last candidate, early lane, L = 64                 100       100
+8       12       last candidate, late lane, L = 64                  <= 128    147
+9       4        one write on the pass-one first read               101       101
+10      7        one write on the pass-two first read, late word    102       102
+11      8        two writes on the pass-one first read              102       102
+======  =======  =================================================  ========  ========
+
+The two late-lane last-candidate probes are over the limit, so the run ends with ``BENCH FAIL``
+and prints ``FIGURE latency_cycles 147``. This is an open miss of the RTL against the
+specification's limit, and the probes stay in as they are. Sign-off takes no
+``bench_latency_cycles`` figure from a failing run, and its coverage check stops with an error
+while any run fails, so trial t13-tb measured no coverage. The run takes 0.28 s of simulation wall time
+(20,469 cycles) against 0.13 s before these probes. The exact checks were seen to fail once
+on a bad input: with probe 9's expected figure set to 100 in a copy of the vectors, the run
+reported ``latency probe 9 (carrier 4): first sample beat after 101 cycles, expected exactly
+100``.
 
 Mutants and coverage
 --------------------
@@ -141,11 +186,10 @@ branches, the three missed branches being in the buffer's write decision.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The cycle that a first read waits for a write to its bank is never exercised by a latency probe.
-  The generator leaves such probes out instead of predicting the wait.
-* No committed run places a peak at offset 27 or 28. The last word of N(L) and the long latency of
-  a peak at the last candidate were checked only with vectors generated for the purpose, outside
-  the committed runs.
+* A write that meets the second pass-two read of a probe whose first pass-two sample lies late in
+  its word is not covered. The specification names only the first reads, and the generator keeps
+  such writes away from every probe.
+* No committed run places a peak at offset 27. The bank-write probes cover L = P only.
 
 Own checks
 ----------
