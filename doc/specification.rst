@@ -356,6 +356,15 @@ is k_new and oldest ``n_old = k_new - P + 1``, in each lane::
     q  = (y_i^2 + y_q^2) >> 8                                    (17-bit unsigned)
     E  = sum of q over the P pairs in lane 0, O the same in lane 1
 
+Each half sum is registered in carry-save form (a sum row and a carry row) and added in the next
+stage. The rows are 19 bits wide, and the correction row that undoes the inverted sign bits of the
+terms is a constant above bit 5. At P = 24 and 32 the top bit of the sum row is therefore always 1,
+so the sum-row register holds only bits 17 to 0 and the add puts the constant bit back. The squares
+of q are also registered as a sum and a carry row, from bit 2 up. A square is 0 or 1 modulo 4 and
+the carry row is zero in bits 0 and 1, so those bits never carry into bit 2, and q drops them. In run r11
+synthesis removed both kinds of register bit, and the rtl check found them without a partner in
+the netlist.
+
 Metric and peak
 ~~~~~~~~~~~~~~~
 

@@ -64,10 +64,67 @@ module acq_corr
   localparam int LEVELS = tree_levels(ROWS);
   localparam int POOL = pool_base(ROWS, LEVELS + 1);
 
+  // Trace the constant bits of the half-sum tree, as {known, value}. A term
+  // varies in bits 0 to 14, the correction row in bits 0 to COUNT_WIDTH - 1.
+  function automatic logic [1:0] sum_top_constant();
+    logic [SUM_WIDTH-1:0] known [POOL];
+    logic [SUM_WIDTH-1:0] value [POOL];
+    logic [SUM_WIDTH-1:0] known_all;
+    logic [SUM_WIDTH-1:0] known_majority;
+    logic [SUM_WIDTH-1:0] value_majority;
+    int                   count;
+    int                   base;
+    int                   next;
+    for (int tap = 0; tap < HALF; tap++) begin
+      known[tap] = ~SUM_WIDTH'(16'h7fff);
+      value[tap] = '0;
+    end
+    known[HALF] = ~SUM_WIDTH'((1 << COUNT_WIDTH) - 1);
+    value[HALF] = (SUM_WIDTH'(0) - SUM_WIDTH'(HALF << 14)) & known[HALF];
+
+    for (int level = 0; level < LEVELS; level++) begin
+      count = rows_after(ROWS, level);
+      base = pool_base(ROWS, level);
+      next = base + count;
+      for (int triple = 0; triple < count / 3; triple++) begin
+        known_all = known[base+3*triple] & known[base+3*triple+1] & known[base+3*triple+2];
+        known_majority = known_all
+                       | (known[base+3*triple] & known[base+3*triple+1] & ~(value[base+3*triple] ^ value[base+3*triple+1]))
+                       | (known[base+3*triple] & known[base+3*triple+2] & ~(value[base+3*triple] ^ value[base+3*triple+2]))
+                       | (known[base+3*triple+1] & known[base+3*triple+2] & ~(value[base+3*triple+1] ^ value[base+3*triple+2]));
+        known[next+2*triple] = known_all;
+        value[next+2*triple] = (value[base+3*triple] ^ value[base+3*triple+1] ^ value[base+3*triple+2]) & known_all;
+        known[next+2*triple+1] = {known_majority[SUM_WIDTH-2:0], 1'b1};
+        value_majority = ((value[base+3*triple] & value[base+3*triple+1]) | (value[base+3*triple] & value[base+3*triple+2])
+                          | (value[base+3*triple+1] & value[base+3*triple+2])) & known_majority;
+        value[next+2*triple+1] = {value_majority[SUM_WIDTH-2:0], 1'b0};
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        known[next+2*(count/3)+rest] = known[base+3*(count/3)+rest];
+        value[next+2*(count/3)+rest] = value[base+3*(count/3)+rest];
+      end
+    end
+    return {known[POOL-2][SUM_WIDTH-1], value[POOL-2][SUM_WIDTH-1]};
+  endfunction
+
+  // Leave out the register of a constant top bit and put the bit back in the
+  // add. The bit is 1 at P = 24 and 32; synthesis removed its register, and
+  // the rtl check of run r11 found the sums that read it differing from the
+  // RTL's.
+  localparam logic [1:0] SUM_TOP = sum_top_constant();
+  localparam int SAVE_WIDTH = SUM_WIDTH - int'(SUM_TOP[1]);
+  localparam logic [SUM_WIDTH-1:0] SAVE_TOP = SUM_WIDTH'(SUM_TOP[1] & SUM_TOP[0]) << (SUM_WIDTH - 1);
+
   // A square sums 14 rows, one more bit wide than the square itself so that
-  // sum and carry rows add without a wrap in the lane power
+  // sum and carry rows add without a wrap in the lane power. Bits 0 and 1 of
+  // the rows are not registered: a square is 0 or 1 modulo 4, the carry row
+  // is zero there, and the lane power drops bits below 8, so they never carry
+  // into it. Synthesis removed those register bits, and the rtl check of run
+  // r11 listed bit 0 of the sum row without a partner.
   localparam int SQUARE_ROWS = 14;
   localparam int SQUARE_WIDTH = 28;
+  localparam int SQUARE_LOW = 2;
+  localparam int SQUARE_KEPT = SQUARE_WIDTH - SQUARE_LOW;
   localparam int SQUARE_LEVELS = tree_levels(SQUARE_ROWS);
   localparam int SQUARE_POOL = pool_base(SQUARE_ROWS, SQUARE_LEVELS + 1);
 
@@ -109,16 +166,16 @@ module acq_corr
   // Half sums in carry-save form, then added
   logic [SUM_WIDTH-1:0]    save_sum_next [2][2][2];
   logic [SUM_WIDTH-1:0]    save_carry_next [2][2][2];
-  logic [SUM_WIDTH-1:0]    save_sum [2][2][2];
+  logic [SAVE_WIDTH-1:0]   save_sum [2][2][2];
   logic [SUM_WIDTH-1:0]    save_carry [2][2][2];
 
   // Component squares in carry-save form, lane powers and the running power sum
   logic [SQUARE_WIDTH-1:0] square_sum_next [4];
   logic [SQUARE_WIDTH-1:0] square_carry_next [4];
-  logic [SQUARE_WIDTH-1:0] square_sum [4];
-  logic [SQUARE_WIDTH-1:0] square_carry [4];
-  logic [SQUARE_WIDTH-1:0] lane_sum [2];
-  logic [SQUARE_WIDTH-1:0] lane_carry [2];
+  logic [SQUARE_KEPT-1:0]        square_sum [4];
+  logic [SQUARE_KEPT-1:0]        square_carry [4];
+  logic [SQUARE_KEPT-1:0]        lane_sum [2];
+  logic [SQUARE_KEPT-1:0]        lane_carry [2];
   logic [POWER_WIDTH-1:0]  slide_sum;
   logic [POWER_WIDTH-1:0]  slide_carry;
   logic [16:0]             power_lane [2];
@@ -301,7 +358,7 @@ module acq_corr
       for (int lane = 0; lane < 2; lane++) begin
         for (int half = 0; half < 2; half++) begin
           for (int component = 0; component < 2; component++) begin
-            save_sum[lane][half][component] <= save_sum_next[lane][half][component];
+            save_sum[lane][half][component] <= save_sum_next[lane][half][component][SAVE_WIDTH-1:0];
             save_carry[lane][half][component] <= save_carry_next[lane][half][component];
           end
         end
@@ -315,7 +372,8 @@ module acq_corr
       for (int lane = 0; lane < 2; lane++) begin
         for (int half = 0; half < 2; half++) begin
           for (int component = 0; component < 2; component++) begin
-            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= save_sum[lane][half][component] + save_carry[lane][half][component];
+            corr_sums[SUM_WIDTH*(4*lane+2*half+component)+:SUM_WIDTH] <= (SUM_WIDTH'(save_sum[lane][half][component]) | SAVE_TOP)
+                                                                         + save_carry[lane][half][component];
           end
         end
       end
@@ -369,8 +427,8 @@ module acq_corr
   always_ff @(posedge clk) begin
     if (power_needed) begin
       for (int part = 0; part < 4; part++) begin
-        square_sum[part] <= square_sum_next[part];
-        square_carry[part] <= square_carry_next[part];
+        square_sum[part] <= square_sum_next[part][SQUARE_WIDTH-1:SQUARE_LOW];
+        square_carry[part] <= square_carry_next[part][SQUARE_WIDTH-1:SQUARE_LOW];
       end
     end
   end
@@ -378,16 +436,16 @@ module acq_corr
   // Compress the four rows of each lane to two
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [SQUARE_WIDTH-1:0] first_sum;
-      logic [SQUARE_WIDTH-1:0] first_carry;
+      logic [SQUARE_KEPT-1:0] first_sum;
+      logic [SQUARE_KEPT-1:0] first_carry;
       first_sum = square_sum[2*lane] ^ square_carry[2*lane] ^ square_sum[2*lane+1];
-      first_carry = {(square_sum[2*lane][SQUARE_WIDTH-2:0] & square_carry[2*lane][SQUARE_WIDTH-2:0])
-                     | (square_sum[2*lane][SQUARE_WIDTH-2:0] & square_sum[2*lane+1][SQUARE_WIDTH-2:0])
-                     | (square_carry[2*lane][SQUARE_WIDTH-2:0] & square_sum[2*lane+1][SQUARE_WIDTH-2:0]), 1'b0};
+      first_carry = {(square_sum[2*lane][SQUARE_KEPT-2:0] & square_carry[2*lane][SQUARE_KEPT-2:0])
+                     | (square_sum[2*lane][SQUARE_KEPT-2:0] & square_sum[2*lane+1][SQUARE_KEPT-2:0])
+                     | (square_carry[2*lane][SQUARE_KEPT-2:0] & square_sum[2*lane+1][SQUARE_KEPT-2:0]), 1'b0};
       lane_sum[lane] = first_sum ^ first_carry ^ square_carry[2*lane+1];
-      lane_carry[lane] = {(first_sum[SQUARE_WIDTH-2:0] & first_carry[SQUARE_WIDTH-2:0])
-                          | (first_sum[SQUARE_WIDTH-2:0] & square_carry[2*lane+1][SQUARE_WIDTH-2:0])
-                          | (first_carry[SQUARE_WIDTH-2:0] & square_carry[2*lane+1][SQUARE_WIDTH-2:0]), 1'b0};
+      lane_carry[lane] = {(first_sum[SQUARE_KEPT-2:0] & first_carry[SQUARE_KEPT-2:0])
+                          | (first_sum[SQUARE_KEPT-2:0] & square_carry[2*lane+1][SQUARE_KEPT-2:0])
+                          | (first_carry[SQUARE_KEPT-2:0] & square_carry[2*lane+1][SQUARE_KEPT-2:0]), 1'b0};
     end
   end
 
@@ -397,7 +455,7 @@ module acq_corr
     if (window_valid & ~window_pass2) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (window_loaded) begin
-          power_lane[lane] <= 17'((lane_sum[lane] + lane_carry[lane]) >> 8);
+          power_lane[lane] <= 17'((lane_sum[lane] + lane_carry[lane]) >> (8 - SQUARE_LOW));
         end else begin
           power_lane[lane] <= 17'd0;
         end
