@@ -209,6 +209,30 @@ and every gate-level run therefore use the project's plain-write model (``tb/fak
 which otherwise behaves as the kit's. A write replaces the word, a read returns the old word at the
 same edge, and the read word becomes unknown after an edge with ``ce_in`` low.
 
+Write data path
+~~~~~~~~~~~~~~~
+
+A written beat waits for the buffer's decision in ``view_data_q`` and then passes two more
+registers on the wr branch. Each bank pair (banks 0-1, 2-3, 4-5 and 6-7) has its own copy of both:
+a rising-edge register ``g_pair[k].write_data_q`` and a falling-edge register
+``g_pair[k].sram_write_data_q``, which drives ``wd_in`` of the pair's two macros and nothing else.
+The four copies of a stage always hold the same word. They exist so that each copy is placed at its
+own pair's pins, because a single falling-edge register has to reach all eight macros across the
+190 um SRAM row in half a cycle (run r10's worst data path went from it through two repair buffers
+to bank 5 in 373 ps). With the copies, only the full-cycle path from ``view_data_q`` to the four
+rising-edge copies crosses the row. The half-cycle path from a rising-edge copy to its falling-edge
+copy, and the path from the falling-edge copy to its two macros, stay within one pair. Synthesis
+would merge registers that load the same value, so the copies carry the keep attribute. They add
+768 flops and leave the latency unchanged, since they replace the single stages one for one.
+
+Each falling-edge copy launches its word at the falling edge of cycle n, and the macros capture it
+at the rising edge that ends cycle n, 500 ps later (290 ps of that are left for wire and buffers,
+as given under `Timing budget`_). The next word is launched at the following falling edge, half a
+cycle after that capture edge, so the macros' 55 ps of derated hold time is met with about 440 ps
+to spare and no hold buffers. A write in cycle n therefore stores the word that
+``g_pair[k].write_data_q`` loaded at the rising edge that starts cycle n, which is the word that
+``view_data_q`` held in cycle n - 1, as with the single stages before.
+
 Jobs and segments
 ~~~~~~~~~~~~~~~~~
 

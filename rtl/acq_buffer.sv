@@ -163,7 +163,6 @@ module acq_buffer #(
   logic         write_request_q;
   logic [7:0]   write_select_q;
   logic [7:0]   write_address_q;
-  logic [127:0] write_data_q;
   logic [7:0]   read_bank;
   logic         read_grant;
   logic [7:0]   bank_write;
@@ -171,7 +170,7 @@ module acq_buffer #(
   logic [7:0]   bank_enable_q;
   logic [7:0]   bank_write_q;
   logic [7:0]   bank_address_q [8];
-  logic [127:0] sram_write_data_q;
+  logic [127:0] pair_write_data [4];
   logic [127:0] bank_read_data [8];
   logic         read_stage_q;
   logic [7:0]   read_select_q;
@@ -554,9 +553,27 @@ module acq_buffer #(
     end
   end
 
-  // The gate opens for every write, so this stage needs no enable of its own.
-  always_ff @(posedge wr_gclk) begin
-    write_data_q <= view_data_q;
+  // Write data, one copy of both stages per bank pair
+  // Each copy is placed at its pair's macro pins, so the half-cycle hop from
+  // the rising-edge stage to the falling-edge stage stays local and only the
+  // full-cycle hop from view_data_q crosses the SRAM row. The copies load the
+  // same value, so they are kept, or synthesis would merge them. The gate opens
+  // for every write, so neither stage needs an enable of its own.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    logic [127:0] write_data_q;
+    logic [127:0] sram_write_data_q;
+
+    (* keep *)
+    always_ff @(posedge wr_gclk) begin
+      write_data_q <= view_data_q;
+    end
+
+    (* keep *)
+    always_ff @(negedge wr_gclk) begin
+      sram_write_data_q <= write_data_q;
+    end
+
+    assign pair_write_data[pair] = sram_write_data_q;
   end
 
   // Bank arbitration
@@ -569,10 +586,6 @@ module acq_buffer #(
   // Falling-edge bank inputs
   // Launching half a cycle early gives the macro inputs hold margin without
   // delay cells, so only the arbiter's select may sit in front of them.
-  always_ff @(negedge wr_gclk) begin
-    sram_write_data_q <= write_data_q;
-  end
-
   for (genvar b = 0; b < 8; b++) begin : g_bank
     assign bank_write[b] = write_select_q[b];
     assign bank_read[b] = rd_valid & read_bank[b] & ~bank_write[b];
@@ -595,7 +608,7 @@ module acq_buffer #(
       .chip_enable  (bank_enable_q[b]),
       .write_enable (bank_write_q[b]),
       .address      (bank_address_q[b]),
-      .write_data   (sram_write_data_q),
+      .write_data   (pair_write_data[b / 2]),
       .read_data    (bank_read_data[b])
     );
   end
