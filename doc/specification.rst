@@ -276,7 +276,8 @@ Three root clock gates (``acq_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its ``
 ``scan_en``) sit next to the clock root. Each gated branch gets its own tree below its gate.
 Synthesis infers 300 more clock gates inside the units. The internal reset is ORed into the enable
 of every clock gate, root and inferred, because a synchronous reset behind a closed gate never
-acts.
+acts. The root gates take it from their own copy of the last reset stage, described under `Reset
+pipeline`_.
 
 ======  =================================================  =========================================
 Gate    Registers                                          Enable
@@ -481,9 +482,19 @@ Reset pipeline
 ``acq_reset_sync`` holds two flops with asynchronous clear from ``rst_n`` and D tied to 1. Its
 output is ``rst_n`` itself when ``test_mode`` is 1 and the second flop otherwise. Two plain flops on
 the ungated clock, neither scanned, follow it (``reset_stage_a``, then ``reset_stage_b``), and the
-internal synchronous reset is ``rst = ~reset_stage_b``. ``s_axis_tready`` is a plain register
-loaded with ``reset_stage_a & reset_stage_b``. No output is gated asynchronously, so no
+internal synchronous reset is ``rst = ~reset_stage_b[0]``. ``s_axis_tready`` is a plain register
+loaded with ``reset_stage_a & reset_stage_b[0]``. No output is gated asynchronously, so no
 asynchronous path reaches a port.
+
+The last stage has two flops with the same input and clock. ``reset_stage_b[0]`` gives ``rst`` to
+the whole design, and ``reset_stage_b[1]`` gives ``gate_rst``, which drives only the reset terms of
+the enables of the three root gates (``dp_enable`` at the top level, ``wr_enable`` in the buffer
+and ``cfg_enable`` in the configuration decoder). The root gates are clocked about 500 ps before
+the registers that launch their enables. In run r11 the reset reached them through four levels of
+buffers of the design-wide reset net and missed setup there by 44.8 to 67.5 ps after the clock
+tree, and a layout trial that gave the enables a copy of the last stage met them. Neither flop is
+scanned, and both carry the keep attribute, because synthesis would otherwise merge them. They
+change at the same edges, so every edge count below holds for either.
 
 If ``rst_n`` falls between edges e0 - 1 and e0, ``s_axis_tready`` is still 1 up to and including
 edge e1 and 0 after it. The beats accepted at e0 and e1 enter logic that is not yet in reset, and

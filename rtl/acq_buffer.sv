@@ -6,6 +6,7 @@ module acq_buffer #(
   input  logic         clk,
   input  logic         wr_gclk,
   input  logic         rst,
+  input  logic         gate_rst,
   input  logic         scan_en,
   input  logic         sample_valid,
   input  logic [3:0]   sample_carrier,
@@ -646,7 +647,7 @@ module acq_buffer #(
   // The gate must pass the edge before an access (falling-edge inputs), the
   // access edge itself, and for a read the capture edge after it. Reads are
   // only made for bursts whose close went out, so those keep it open.
-  assign wr_enable = rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_pending | read_stage_q | any_sent;
+  assign wr_enable = gate_rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_pending | read_stage_q | any_sent;
 
   assign close_valid = close_valid_q;
   assign close_carrier = close_carrier_q;

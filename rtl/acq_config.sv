@@ -6,6 +6,7 @@ module acq_config #(
   input  logic                   clk,
   input  logic                   cfg_gclk,
   input  logic                   rst,
+  input  logic                   gate_rst,
   input  logic                   config_valid,
   input  logic                   config_last,
   input  logic [95:0]            config_data,
@@ -157,7 +158,7 @@ module acq_config #(
   end
 
   // Open the table clock for a stored beat
-  assign cfg_enable = rst | store_filter | store_reference;
+  assign cfg_enable = gate_rst | store_filter | store_reference;
 
   // Coefficient sets
   // Only the inactive set is written, filter taps from the header and

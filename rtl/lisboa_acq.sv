@@ -44,9 +44,10 @@ module lisboa_acq #(
   // Reset and clocks
   logic                   rst_sync_n;
   logic                   reset_stage_a;
-  logic                   reset_stage_b;
+  logic [1:0]             reset_stage_b;
   logic                   tready_q;
   logic                   rst;
+  logic                   gate_rst;
   logic                   dp_enable;
   logic                   wr_enable;
   logic                   cfg_enable;
@@ -205,20 +206,32 @@ module lisboa_acq #(
   );
 
   // These flops have no reset of their own and stay off the scan chains.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_stage_a <= rst_sync_n;
-    reset_stage_b <= reset_stage_a;
-    tready_q <= reset_stage_a & reset_stage_b;
+    reset_stage_b[0] <= reset_stage_a;
+    tready_q <= reset_stage_a & reset_stage_b[0];
   end
 
-  assign rst = ~reset_stage_b;
+  // Copy the last stage for the root gates' enables
+  // The root gates are clocked about 500 ps ahead of the registers, and
+  // through the buffers of the whole design's reset net their enables missed
+  // setup after the clock tree in run r11. The copy drives only the reset
+  // terms of those enables. Both stages are kept, or synthesis would merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stage_b[1] <= reset_stage_a;
+  end
+
+  assign rst = ~reset_stage_b[0];
+  assign gate_rst = ~reset_stage_b[1];
   assign s_axis_tready = tready_q;
 
   // Root clock gates
   // The datapath branch runs while a segment waits or runs, while pairs
   // drain through the datapath and the estimator, and while output beats
   // are pending.
-  assign dp_enable = rst | sched_busy | reader_busy | dp_busy | output_busy;
+  assign dp_enable = gate_rst | sched_busy | reader_busy | dp_busy | output_busy;
 
   acq_clock_gate u_gate_dp (
     .clk       (clk),
@@ -264,6 +277,7 @@ module lisboa_acq #(
     .clk                (clk),
     .cfg_gclk           (cfg_gclk),
     .rst                (rst),
+    .gate_rst           (gate_rst),
     .config_valid       (config_valid),
     .config_last        (config_last),
     .config_data        (beat_data[95:0]),
@@ -309,6 +323,7 @@ module lisboa_acq #(
     .clk              (clk),
     .wr_gclk          (wr_gclk),
     .rst              (rst),
+    .gate_rst         (gate_rst),
     .scan_en          (scan_en),
     .sample_valid     (sample_valid),
     .sample_carrier   (sample_carrier),
