@@ -395,8 +395,10 @@ Metric and peak
 
 In pass one, with ``s = S >>> 4`` per component (15-bit), the metric is
 ``M = s1i^2 + s1q^2 + s2i^2 + s2q^2`` (30-bit unsigned). The candidates are the offsets
-``n0 = n_old`` from 4 to W - P in ascending order, lane 0 before lane 1 at each offset. The first
-candidate is always taken, and a later one replaces the best only when its M is strictly greater.
+``n0 = n_old`` from 4 to W - P in ascending order, lane 0 before lane 1 at each offset, except
+lane 1 at offset W - P, whose trailer correlation would need the first sample after the window (see
+`Latency`_). The first candidate is always taken, and a later one replaces the best only when its
+M is strictly greater.
 The result is n0, p (the lane), S1 and S2 of that lane, and E and O of that offset.
 
 Estimator
@@ -807,16 +809,22 @@ that meets a write to its bank waits one cycle for each such write. With one wri
 read the worst case is 103 cycles at P = 24 and 127 at P = 48. With no other burst queued,
 ``m_axis_tready`` high and no write on the bank of either first read, the latency is exactly the
 total of the table, plus one cycle when the first pass-two sample lies in the last three samples of
-its word. The ``latency`` run checks every probe against that exact figure at P = 24. A ``latency`` run generated at P = 48
+its word. The ``latency`` run checks every probe at P = 24 against the limit, and against the exact
+figure wherever this section gives one. A ``latency`` run generated at P = 48
 (``model/gen_cases.py --span 48 --seed 4``) and simulated with ``CORR_SPAN`` set to 48 measured 124
 and 125 cycles, the second with the first pass-two sample late in its word.
 
-Preambles from on time to 16 symbols late give peaks at offsets up to 26. A peak at the last
-candidate, offset W - P on the late lane, lies beyond that range, for a burst more than 16 symbols
-late or a false peak. Its trailer correlation pair needs the first word after the window, so its
-pass two starts only when the carrier's next beat is written, and the latency grows by most of a
-beat period. A ``latency`` run built with two such peaks at P = 24 measured 147 cycles, over the
-limit.
+Preambles from on time to 16 symbols late give peaks at offsets up to 26. Offset W - P on the late
+lane lies beyond that range, and the peak search leaves it out. Its trailer correlation pair ends
+at sample 2W, the first sample after the window, so its pass two could start only once the
+carrier's next beat is written, which can be a whole beat period of the carrier (129 cycles at
+full rate) after the close. Before this candidate was left out, the ``latency`` run of trial
+t13-tb placed two peaks there at P = 24 and measured 147 cycles for both, over the limit. Every
+candidate that the search can report has its trailer pair inside the window, so the figures of
+the table and the worst cases above hold for every peak. The cost falls on a burst more than 16
+symbols late, outside the acquisition range, whose true peak lies at that candidate, and on a
+false peak there. The search then reports the best of the remaining candidates instead. The
+figures of the table do not change.
 
 Datapath load and the short-burst envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -99,7 +99,10 @@ module acq_peak
 
   // Pick lane 1 only when strictly larger, then replace the best only when
   // strictly larger. This equals taking lane 0 and lane 1 in turn.
-  assign lane_odd = metric[1] > metric[0];
+  // Lane 1 of the last offset is never picked, because its trailer pair needs
+  // the first word after the window, and pass two would wait for the
+  // carrier's next beat (147 cycles to the first sample in trial t13-tb).
+  assign lane_odd = (metric[1] > metric[0]) & ~metric_last;
   assign chosen_metric = lane_odd ? metric[1] : metric[0];
   assign take = metric_valid & (metric_first | (chosen_metric > best_metric));
 
