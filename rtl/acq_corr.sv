@@ -172,10 +172,10 @@ module acq_corr
   // Component squares in carry-save form, lane powers and the running power sum
   logic [SQUARE_WIDTH-1:0] square_sum_next [4];
   logic [SQUARE_WIDTH-1:0] square_carry_next [4];
-  logic [SQUARE_KEPT-1:0]        square_sum [4];
-  logic [SQUARE_KEPT-1:0]        square_carry [4];
-  logic [SQUARE_KEPT-1:0]        lane_sum [2];
-  logic [SQUARE_KEPT-1:0]        lane_carry [2];
+  logic [SQUARE_KEPT-1:0]  square_sum [4];
+  logic [SQUARE_KEPT-1:0]  square_carry [4];
+  logic [SQUARE_KEPT-1:0]  lane_sum [2];
+  logic [SQUARE_KEPT-1:0]  lane_carry [2];
   logic [POWER_WIDTH-1:0]  slide_sum;
   logic [POWER_WIDTH-1:0]  slide_carry;
   logic [16:0]             power_lane [2];
