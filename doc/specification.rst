@@ -386,9 +386,9 @@ stage. The rows are 19 bits wide, and the correction row that undoes the inverte
 terms is a constant above bit 5. At P = 24 and 32 the top bit of the sum row is therefore always 1,
 so the sum-row register holds only bits 17 to 0 and the add puts the constant bit back. The squares
 of q are also registered as a sum and a carry row, from bit 2 up. A square is 0 or 1 modulo 4 and
-the carry row is zero in bits 0 and 1, so those bits never carry into bit 2, and q drops them. In run r11
-synthesis removed both kinds of register bit, and the rtl check found them without a partner in
-the netlist.
+the carry row is zero in bits 0 and 1, so those bits never carry into bit 2, and q drops them. In
+run r11 synthesis removed both kinds of register bit, and the rtl check found them without a
+partner in the netlist.
 
 Metric and peak
 ~~~~~~~~~~~~~~~
@@ -819,7 +819,9 @@ lane lies beyond that range, and the peak search leaves it out. Its trailer corr
 at sample 2W, the first sample after the window, so its pass two could start only once the
 carrier's next beat is written, which can be a whole beat period of the carrier (129 cycles at
 full rate) after the close. Before this candidate was left out, the ``latency`` run of trial
-t13-tb placed two peaks there at P = 24 and measured 147 cycles for both, over the limit. Every
+t13-tb placed two peaks there at P = 24 and measured 147 cycles for both, over the limit. In trial
+t14-rtl the same run, regenerated with the reference model's search changed to match, measured 100
+cycles for both, and all twelve runs passed. Every
 candidate that the search can report has its trailer pair inside the window, so the figures of
 the table and the worst cases above hold for every peak. The cost falls on a burst more than 16
 symbols late, outside the acquisition range, whose true peak lies at that candidate, and on a
