@@ -209,6 +209,30 @@ and every gate-level run therefore use the project's plain-write model (``tb/fak
 which otherwise behaves as the kit's. A write replaces the word, a read returns the old word at the
 same edge, and the read word becomes unknown after an edge with ``ce_in`` low.
 
+Write data path
+~~~~~~~~~~~~~~~
+
+A written beat waits for the buffer's decision in ``view_data_q`` and then passes two more
+registers on the wr branch. Each bank pair (banks 0-1, 2-3, 4-5 and 6-7) has its own copy of both:
+a rising-edge register ``g_pair[k].write_data_q`` and a falling-edge register
+``g_pair[k].sram_write_data_q``, which drives ``wd_in`` of the pair's two macros and nothing else.
+The four copies of a stage always hold the same word. They exist so that each copy is placed at its
+own pair's pins, because a single falling-edge register has to reach all eight macros across the
+190 um SRAM row in half a cycle (run r10's worst data path went from it through two repair buffers
+to bank 5 in 373 ps). With the copies, only the full-cycle path from ``view_data_q`` to the four
+rising-edge copies crosses the row. The half-cycle path from a rising-edge copy to its falling-edge
+copy, and the path from the falling-edge copy to its two macros, stay within one pair. Synthesis
+would merge registers that load the same value, so the copies carry the keep attribute. They add
+768 flops and leave the latency unchanged, since they replace the single stages one for one.
+
+Each falling-edge copy launches its word at the falling edge of cycle n, and the macros capture it
+at the rising edge that ends cycle n, 500 ps later (290 ps of that are left for wire and buffers,
+as given under `Timing budget`_). The next word is launched at the following falling edge, half a
+cycle after that capture edge, so the macros' 55 ps of derated hold time is met with about 440 ps
+to spare and no hold buffers. A write in cycle n therefore stores the word that
+``g_pair[k].write_data_q`` loaded at the rising edge that starts cycle n, which is the word that
+``view_data_q`` held in cycle n - 1, as with the single stages before.
+
 Jobs and segments
 ~~~~~~~~~~~~~~~~~
 
@@ -252,7 +276,8 @@ Three root clock gates (``acq_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its ``
 ``scan_en``) sit next to the clock root. Each gated branch gets its own tree below its gate.
 Synthesis infers 300 more clock gates inside the units. The internal reset is ORed into the enable
 of every clock gate, root and inferred, because a synchronous reset behind a closed gate never
-acts.
+acts. The root gates take it from their own copy of the last reset stage, described under `Reset
+pipeline`_.
 
 ======  =================================================  =========================================
 Gate    Registers                                          Enable
@@ -356,13 +381,24 @@ is k_new and oldest ``n_old = k_new - P + 1``, in each lane::
     q  = (y_i^2 + y_q^2) >> 8                                    (17-bit unsigned)
     E  = sum of q over the P pairs in lane 0, O the same in lane 1
 
+Each half sum is registered in carry-save form (a sum row and a carry row) and added in the next
+stage. The rows are 19 bits wide, and the correction row that undoes the inverted sign bits of the
+terms is a constant above bit 5. At P = 24 and 32 the top bit of the sum row is therefore always 1,
+so the sum-row register holds only bits 17 to 0 and the add puts the constant bit back. The squares
+of q are also registered as a sum and a carry row, from bit 2 up. A square is 0 or 1 modulo 4 and
+the carry row is zero in bits 0 and 1, so those bits never carry into bit 2, and q drops them. In
+run r11 synthesis removed both kinds of register bit, and the rtl check found them without a
+partner in the netlist.
+
 Metric and peak
 ~~~~~~~~~~~~~~~
 
 In pass one, with ``s = S >>> 4`` per component (15-bit), the metric is
 ``M = s1i^2 + s1q^2 + s2i^2 + s2q^2`` (30-bit unsigned). The candidates are the offsets
-``n0 = n_old`` from 4 to W - P in ascending order, lane 0 before lane 1 at each offset. The first
-candidate is always taken, and a later one replaces the best only when its M is strictly greater.
+``n0 = n_old`` from 4 to W - P in ascending order, lane 0 before lane 1 at each offset, except
+lane 1 at offset W - P, whose trailer correlation would need the first sample after the window (see
+`Latency`_). The first candidate is always taken, and a later one replaces the best only when its
+M is strictly greater.
 The result is n0, p (the lane), S1 and S2 of that lane, and E and O of that offset.
 
 Estimator
@@ -448,9 +484,19 @@ Reset pipeline
 ``acq_reset_sync`` holds two flops with asynchronous clear from ``rst_n`` and D tied to 1. Its
 output is ``rst_n`` itself when ``test_mode`` is 1 and the second flop otherwise. Two plain flops on
 the ungated clock, neither scanned, follow it (``reset_stage_a``, then ``reset_stage_b``), and the
-internal synchronous reset is ``rst = ~reset_stage_b``. ``s_axis_tready`` is a plain register
-loaded with ``reset_stage_a & reset_stage_b``. No output is gated asynchronously, so no
+internal synchronous reset is ``rst = ~reset_stage_b[0]``. ``s_axis_tready`` is a plain register
+loaded with ``reset_stage_a & reset_stage_b[0]``. No output is gated asynchronously, so no
 asynchronous path reaches a port.
+
+The last stage has two flops with the same input and clock. ``reset_stage_b[0]`` gives ``rst`` to
+the whole design, and ``reset_stage_b[1]`` gives ``gate_rst``, which drives only the reset terms of
+the enables of the three root gates (``dp_enable`` at the top level, ``wr_enable`` in the buffer
+and ``cfg_enable`` in the configuration decoder). The root gates are clocked about 500 ps before
+the registers that launch their enables. In run r11 the reset reached them through four levels of
+buffers of the design-wide reset net and missed setup there by 44.8 to 67.5 ps after the clock
+tree, and a layout trial that gave the enables a copy of the last stage met them. Neither flop is
+scanned, and both carry the keep attribute, because synthesis would otherwise merge them. They
+change at the same edges, so every edge count below holds for either.
 
 If ``rst_n`` falls between edges e0 - 1 and e0, ``s_axis_tready`` is still 1 up to and including
 edge e1 and 0 after it. The beats accepted at e0 and e1 enter logic that is not yet in reset, and
@@ -763,16 +809,24 @@ that meets a write to its bank waits one cycle for each such write. With one wri
 read the worst case is 103 cycles at P = 24 and 127 at P = 48. With no other burst queued,
 ``m_axis_tready`` high and no write on the bank of either first read, the latency is exactly the
 total of the table, plus one cycle when the first pass-two sample lies in the last three samples of
-its word. The ``latency`` run checks every probe against that exact figure at P = 24. A ``latency`` run generated at P = 48
+its word. The ``latency`` run checks every probe at P = 24 against the limit, and against the exact
+figure wherever this section gives one. A ``latency`` run generated at P = 48
 (``model/gen_cases.py --span 48 --seed 4``) and simulated with ``CORR_SPAN`` set to 48 measured 124
 and 125 cycles, the second with the first pass-two sample late in its word.
 
-Preambles from on time to 16 symbols late give peaks at offsets up to 26. A peak at the last
-candidate, offset W - P on the late lane, lies beyond that range, for a burst more than 16 symbols
-late or a false peak. Its trailer correlation pair needs the first word after the window, so its
-pass two starts only when the carrier's next beat is written, and the latency grows by most of a
-beat period. A ``latency`` run built with two such peaks at P = 24 measured 147 cycles, over the
-limit.
+Preambles from on time to 16 symbols late give peaks at offsets up to 26. Offset W - P on the late
+lane lies beyond that range, and the peak search leaves it out. Its trailer correlation pair ends
+at sample 2W, the first sample after the window, so its pass two could start only once the
+carrier's next beat is written, which can be a whole beat period of the carrier (129 cycles at
+full rate) after the close. Before this candidate was left out, the ``latency`` run of trial
+t13-tb placed two peaks there at P = 24 and measured 147 cycles for both, over the limit. In trial
+t14-rtl the same run, regenerated with the reference model's search changed to match, measured 100
+cycles for both, and all twelve runs passed. Every
+candidate that the search can report has its trailer pair inside the window, so the figures of
+the table and the worst cases above hold for every peak. The cost falls on a burst more than 16
+symbols late, outside the acquisition range, whose true peak lies at that candidate, and on a
+false peak there. The search then reports the best of the remaining candidates instead. The
+figures of the table do not change.
 
 Datapath load and the short-burst envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
