@@ -276,3 +276,146 @@ Found while building the model
        has its last sample written.
      - The model's check that every burst's last sample lies in its words, in every run, and its
        test of N(256) = 72; window_edges (preambles 16 symbols late, peaks up to offset 25)
+
+Changes after run r11
+---------------------
+
+Four changes made after run r11 were reviewed in the same way, by working cases through the
+requirements, the specification and the RTL. They give each bank pair its own rising-edge and
+falling-edge write-data registers, give the root clock gates' enables their own copy of the last
+reset stage, leave lane 1 at offset W - P out of the peak search, and leave the constant or unused
+bits of the correlator's carry-save rows out of their registers. The fixes in this table are
+proposed and are not yet made in the RTL, the model or the other documents.
+
+The trials ran ``signoff run signoff/lisboa_acq.toml --only design,bench`` on merge commit 24e20d4
+(trial t15-review-a) or on a copy of it with one change:
+
+* t15-review-b with the model's search changed as C1 proposes and the latency vectors regenerated.
+* t15-review-c as b, with ``CORR_SPAN`` at 48 and the vectors generated at P = 48 (seed 4, the
+  latency run with seed 2).
+* t15-review-d as b, with ``CORR_SPAN`` at 32 and the vectors generated at P = 32 (seed 1, the
+  latency run with seed 3).
+* t15-review-e as b, with ``gate_rst`` tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The RTL leaves lane 1 at offset W - P out of the search, but the reference model still
+       takes it, and the latency vectors come from that model. The ``latency`` run fails on this
+       branch (t15-review-a). For the probe that places carrier 2's preamble at that candidate,
+       the RTL reports another peak, its descriptor reads delta 4582 where the vectors expect 1302,
+       and the run ends with ``BENCH FAIL`` after 35 failures. The specification's figures of trial
+       t14-rtl rest on a model change that is not in the repository, so the bench check of CI
+       fails.
+     - high
+     - Search lane 0 alone at offset W - P in the model, let the generator accept a preamble
+       placed at that candidate with another peak, and regenerate the vectors. Only the latency
+       run's ``expect.hex`` and ``meta.hex`` change, and the other eleven runs regenerate
+       unchanged. Add a model test of the skipped candidate. The verification plan's latency
+       table then reads 100 cycles, exact, for probes 6 and 8, and its statement that the run
+       fails goes.
+     - latency, with the fix: all twelve runs pass at P = 24 with probes 6 and 8 at 100 cycles and
+       ``FIGURE latency_cycles 102`` (t15-review-b), at P = 32 with 111 (t15-review-d) and at
+       P = 48 with 126 (t15-review-c)
+   * - C2
+     - The wr gate's enable is the worst setup path of run r11 (+0.5 ps at SS, from
+       ``u_ingest.beat_select_q[1]`` to the gate's ``ENA``), and the copies raise the registers
+       below that gate from 592 to 1,360. A deeper tree below the gate moves its clock further
+       ahead of the registers that launch its enable (about 450 ps now). The dp and cfg gates are
+       delayed at their clock pins when the branches are balanced, so only the wr enable loses
+       that time. The half-cycle hop from a rising-edge copy to its falling-edge copy stays
+       inside the pair only if the placer puts both there, and no placement setting asks for it.
+       The change has not been placed, clocked or timed. Run r11's single register met the path
+       to bank 5 with 1.4 ps.
+     - medium
+     - Take the RTL through placement, the clock tree and routing before it is accepted, and
+       compare the wr enable's slack and the four pairs' half-cycle paths with run r11's. If the
+       enable loses its margin, load the rising-edge copies on ``write_now`` from the ungated
+       clock, so that synthesis gives them leaf gates and the wr tree stays 512 registers smaller.
+     - not covered
+   * - C3
+     - The specification's scan section still counts 208 falling-edge SRAM input registers with
+       one 128-bit write-data register for all banks, and seven unscanned flops. This RTL has
+       592 falling-edge registers (four 128-bit copies and 80 address and enable bits) and eight
+       unscanned flops, which is what the flow's synthesis of this RTL lists as unscanned.
+     - low
+     - Correct the counts. The chains need no change, because the stitching script puts every
+       falling-edge flop of a stripe at the head of its chain, whatever their number.
+     - scan replacement's check of the unscanned list against the netlist. The scan shift
+       simulation was not run on this RTL.
+   * - C4
+     - N(L) is justified in the specification by the late-lane peak at offset W - P, which the
+       search can no longer report. The latest candidate left, lane 0 at W - P, needs word
+       ``floor((2 (OFFSET_MAX + L) - 1) / 8)``, one word less than N(L) - 1 when L is a multiple
+       of 4 (70 against 71 at L = 256).
+     - low
+     - None in the RTL. The extra word costs one write for each burst whose L is a multiple of 4,
+       and the write guard then protects one word more than needed, which is safe, so N(L) can
+       stay as it is. The specification and the comment on ``LAST_WORD_BIAS`` should say that
+       the last word is kept as margin.
+     - the model's check, in every run, that each burst's last needed sample lies in its words
+   * - C5
+     - The specification cites ``model/gen_cases.py --span 48 --seed 4`` for the P = 48 latency
+       figures, but that latency run no longer generates. Carrier 5 gets a false peak at (8, 1)
+       with its preamble at (22, 1), with the committed model and with the fix of C1 alike.
+     - low
+     - Cite seed 2 and its figures. With the fix of C1 its twelve probes expect and measure 124
+       to 126 cycles, the worst with writes on a first read.
+     - latency at P = 48 (t15-review-c)
+   * - C6
+     - With ``gate_rst`` tied low, so that no root gate opens for the reset, the four-state run
+       on the RTL still passes. The likely reason is that an unknown enable passes unknown edges
+       through the kit's gate model, and Icarus treats a change from 0 to unknown as a rising
+       edge, so the reset still acts. The four-state run named under L3 therefore does not
+       cover the root gates' reset term.
+     - low
+     - None in the design. The testbench covers the term: with ``gate_rst`` tied low, eleven of
+       the twelve runs fail (t15-review-e). L3 should name those runs for the root gates.
+     - testbench runs (t15-review-e), and sign-off's gate-level runs from random starts (not run
+       on this RTL)
+
+The other cases worked through the changes came out correct:
+
+* A write to bank 5 followed by a read of bank 4 in the next cycles. The read needs no write data,
+  ``rd_ready`` looks only at the read's own bank, and bank 4 ignores the pair's shared
+  ``wd_in`` while its write enable is low. The ``workload`` run writes and reads every bank pair
+  and checks every burst bit-exact.
+* Write timing. A write in cycle n stores the word that ``view_data_q`` held in cycle n - 1
+  through either pair's two copies, as with the single stages. The falling-edge launch gives the
+  macro inputs about 440 ps of hold margin, and the hop from a rising-edge copy to its
+  falling-edge copy has half a cycle of hold margin. The flow's synthesis of this RTL keeps all
+  eight 128-bit copies apart.
+* A write during reset assertion or release, or with ``scan_en`` high. Writes already decided
+  complete, ``write_select_q`` is cleared at edge e2 of the specification's reset sequence, and
+  the wr gate stays open through the reset on ``gate_rst``. No beat is accepted before edge f5.
+  ``acq_sram`` holds ``ce_in`` low while ``scan_en`` is high, so shift writes nothing.
+* The reset copy. Both flops load ``reset_stage_a`` on the ungated clock, so ``rst`` and
+  ``gate_rst`` change at the same edges for asynchronous assertion, synchronous release and the
+  ``test_mode`` bypass. They could differ for one cycle only if ``reset_stage_a`` resolved a
+  metastable value at the next edge, which needs ``rst_n`` to change asynchronously while
+  ``test_mode`` bypasses the synchronizer. Even then a gate opens one edge late during a reset
+  of several cycles, or passes one edge after it with nothing valid, and the coefficient sets
+  load only on a stored beat. Both flops stay off
+  the chains in the flow's synthesis of this RTL, and the four-state run passes.
+* A burst whose true preamble lies at the dropped candidate. Over random tick and beat phases the
+  generator's timing places preambles from on time to 16 symbols late at (offset, lane) (5, 1) to
+  (26, 0), so every burst in the acquisition range keeps its peak. A noisy slot, or a burst more
+  than 16 symbols late, reports the best of the other candidates, as the specification states.
+  W - P is 28 at every span.
+* The correlator widths. The constant function follows the RTL's adder tree row by row and marks
+  a bit known only when the adder's inputs fix it. The top bit of the sum row is always 1 at
+  P = 24 and 32, where it is dropped, and varies at 36 to 48, where it is kept. At P = 28 it was
+  1 in 20,000 random and extreme cases, but the function cannot prove it and keeps the register.
+  Only a build at P = 28 would then show a register without a partner again. Over all 16,384
+  inputs the square's carry row is 0 in bits 0 and 1 and the sum row there is 0 or 1, so two
+  squares never carry into bit 2. The flow's synthesis of this RTL keeps exactly the correlator
+  register bits that run r11's netlist kept, so none of the new RTL's registers is left without
+  a partner there. The rtl and equivalence
+  checks were not run on this RTL.
