@@ -70,9 +70,11 @@ Slot of a 256-symbol burst  8,258 cycles                         256 / 31 MHz
 Slot counter tick           37.04 cycles                         1,000 MHz / 27 MHz
 ==========================  ===================================  ===============================
 
-N(L) covers the latest candidate of the peak search. A peak at offset OFFSET_MAX on the late
-lane (p = 1) needs sample ``2 (OFFSET_MAX + L)`` for its last symbol, and that sample lies in word
-``floor((OFFSET_MAX + L) / 4)`` of the burst.
+N(L) was sized for a peak at offset OFFSET_MAX on the late lane (p = 1), whose last symbol needs
+sample ``2 (OFFSET_MAX + L)`` in word ``floor((OFFSET_MAX + L) / 4)`` of the burst. The peak search
+leaves that candidate out (see Latency), so every candidate that can be reported needs at most
+the word before it when L is a multiple of 4 (70 words instead of 71 at L = 256). The extra word
+is kept as margin, so the buffer's word count and its last-word guard are unchanged.
 
 Units and pipeline
 ------------------
@@ -811,8 +813,9 @@ read the worst case is 103 cycles at P = 24 and 127 at P = 48. With no other bur
 total of the table, plus one cycle when the first pass-two sample lies in the last three samples of
 its word. The ``latency`` run checks every probe at P = 24 against the limit, and against the exact
 figure wherever this section gives one. A ``latency`` run generated at P = 48
-(``model/gen_cases.py --span 48 --seed 4``) and simulated with ``CORR_SPAN`` set to 48 measured 124
-and 125 cycles, the second with the first pass-two sample late in its word.
+(``model/gen_cases.py --span 48 --seed 2``) and simulated with ``CORR_SPAN`` set to 48 measured 124
+to 126 cycles (design review C5: seed 4 no longer builds a latency run at P = 48, since one of its
+carriers gets a false peak).
 
 Preambles from on time to 16 symbols late give peaks at offsets up to 26. Offset W - P on the late
 lane lies beyond that range, and the peak search leaves it out. Its trailer correlation pair ends
