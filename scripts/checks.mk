@@ -107,12 +107,17 @@ check-utilization-bad: | $(CHECKS_DIR)
 	  UTILIZATION_FLOORPLAN=$(CHECKS_DIR)/utilization_bad_floorplan.odb UTILIZATION_RANGE="$(UTILIZATION_RANGE)" \
 	  $(check_openroad) scripts/utilization.tcl,^utilization)
 
-# Idle against workload power at the typical corner
+# Idle against workload power at the typical corner, with the idle clock power by section of the tree
 idle-power: | $(CHECKS_DIR)
 	$(call run_check,POWER_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_NETLIST),POWER_NETLIST=$(CHECK_NETLIST)) \
 	  $(if $(CHECK_SPEF),POWER_SPEF=$(CHECK_SPEF)) $(check_openroad) scripts/idle_power.tcl,^idle_power,^idle_power: PASS$$)
 
 idle-power-bad: | $(CHECKS_DIR)
+	$(call make_bad,tests/cases/idle_power_breakdown_bad/make_bad.tcl,BAD_SOURCE=$(CHECK_DATABASE) \
+	  BAD_DATABASE=$(CHECKS_DIR)/idle_power_breakdown_bad.odb)
+	$(call expect_failure,idle_power_breakdown_bad,POWER_DATABASE=$(CHECKS_DIR)/idle_power_breakdown_bad.odb \
+	  $(if $(CHECK_NETLIST),POWER_NETLIST=$(CHECK_NETLIST)) $(if $(CHECK_SPEF),POWER_SPEF=$(CHECK_SPEF)) \
+	  $(check_openroad) scripts/idle_power.tcl,^idle_power)
 	$(call make_bad,tests/cases/idle_power_bad/make_bad.tcl,BAD_SOURCE=$(CHECK_DATABASE) \
 	  BAD_DATABASE=$(CHECKS_DIR)/idle_power_bad.odb)
 	$(call expect_failure,idle_power_bad,POWER_DATABASE=$(CHECKS_DIR)/idle_power_bad.odb \
