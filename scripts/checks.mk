@@ -9,6 +9,7 @@ CHECK_SPEF ?= $(FLOW_DIR)/6_final.spef
 CHECK_CHAINS ?= $(FLOW_DIR)/4_1_global_place.chains
 CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_SIGNOFF_RUN ?= build/signoff/lisboa_acq
+IR_REPORT_RUN ?= lisboa_acq
 CHECK_THREADS ?= 4
 CHECKS_DIR ?= build/checks
 HANDOFF_DIR ?= build/handoff
@@ -139,9 +140,11 @@ check-port-skew-bad: | $(CHECKS_DIR)
 	$(call expect_failure,port_skew_bad,PORT_SKEW_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_SPEF),PORT_SKEW_SPEF=$(CHECK_SPEF)) \
 	  PORT_SKEW_DELAY="s_axis 6" PORT_SKEW_THREADS=$(CHECK_THREADS) $(OPENROAD) scripts/port_skew.tcl,^port skew: )
 
-# Power-virus IR report with its activity, from a whole sign-off run
+# Power-virus IR report with its activity and drop map, from a whole sign-off run
 ir-report: | $(CHECKS_DIR)
-	$(call run_check,scripts/ir_report.sh $(CHECK_SIGNOFF_RUN) $(HANDOFF_DIR)/ir,.,^ir_report: PASS$$)
+	$(call run_check,scripts/ir_report.sh $(CHECK_SIGNOFF_RUN) $(HANDOFF_DIR)/ir $(IR_REPORT_RUN),.,^ir_report: PASS$$)
 
 ir-report-bad: | $(CHECKS_DIR)
 	$(call expect_failure,ir_report_bad,scripts/ir_report.sh tests/cases/ir_report_bad $(CHECKS_DIR)/ir_report_bad,.)
+	$(call expect_failure,ir_report_drop_bad,scripts/ir_report.sh tests/cases/ir_report_drop_bad \
+	  $(CHECKS_DIR)/ir_report_drop_bad,.)
