@@ -28,8 +28,8 @@ Not classified                                 0.000    0.0%           0.000
 Clock total                             5,004  5.471    100.0%         9.821
 ======================================  =====  =======  =============  ===========
 
-Of the delay buffers' idle power, 2.175 mW lies on the ungated branch, 0.012 mW ahead of the
-root gates and 0.006 mW below them.
+Of the delay buffers' idle power, 2.175 mW lies on the ungated branch (1,076 cells), 0.012 mW
+ahead of the root gates (5 cells) and 0.006 mW below them (946 cells).
 
 Cause
 -----
@@ -40,8 +40,9 @@ runs is the ungated branch, and almost all of it feeds closed gates. The ungated
 configuration parser and output stage, 989 copies that the clock tree stage makes so that each
 gate clocks at most 16 registers within 24 um, and 6 copies for scan pin registers. A closed gate
 still takes the clock at its ``CLK`` pin, so the tree that reaches these 1,298 pins (247 ``BUFx12``
-buffers, 2.519 mW) and the delay chains that balance them (2.175 mW, mostly ``BUFx2`` chains in
-front of early leaf gates) toggle on every cycle, as do the gates' own clock pins (0.508 mW).
+buffers, 2.519 mW) and the delay chains that balance them (1,076 delay buffers, 2.175 mW, of which
+939 are ``BUFx2`` cells in chains ahead of leaf gates) toggle on every cycle, as do the gates' own
+clock pins (0.508 mW).
 The 254 registers without any gate and their leaf buffers cost little.
 
 The ungated branch buffers are the largest section and the delay buffers the second. Together
@@ -99,8 +100,9 @@ each SRAM at its Liberty power plus 6 mW of full access, 66.6 mW in all, which i
 Checked and not checked
 -----------------------
 
-The check failed, as before, on the 29.5% share. The breakdown's failing twin renames the
-datapath's root gate in a copy of the database, and the check stops with ``the clock network
-holds 2 of the root gates``. Glitch power is left out, since the bench runs without cell
-delays. The breakdown was made on r11's database alone. No change to the clock tree was built
-or measured here.
+The check failed, as before, on the 29.5% share. Its failing twin ran both broken inputs. A copy
+of the database with the datapath's root gate renamed stops the check with ``the clock network
+holds 2 of the root gates``. A copy with the three root gates held open fails on 55.1%, and its
+breakdown then puts the gated branches first, at 3.833 mW of 10.883 mW, with nothing left
+unclassified. Glitch power is left out, since the bench runs without cell delays. The breakdown
+was made on r11's database alone. No change to the clock tree was built or measured here.

@@ -427,6 +427,10 @@ foreach run $bench_runs {
       incr counted
       if {$place in {ungated leaf} && $section ne "root"} {
         set below [tcl::mathop::+ 0 {*}[dict values $units]]
+        if {$below == 0} {
+          set units {none 1}
+          set below 1
+        }
         dict for {unit count} $units {
           add_to unit_power $run,$unit,$section [expr {$power * $count / $below}]
         }
@@ -446,7 +450,7 @@ foreach run $bench_runs {
   set remainder($run) [expr {$split($run,clock_group) - $classified}]
 }
 
-# Break the clock power down by section. Delay buffers ahead of the root gates count as above.
+# Break the clock power down by section, and the delay buffers by place
 puts "idle_power: | clock section | cells | idle mW | share of idle clock | workload mW |"
 set idle_clock $split(idle,clock_group)
 foreach {section label} $sections {
@@ -458,10 +462,17 @@ puts [format "idle_power: | not classified | | %.3f | %.1f%% | %.3f |" [expr {1e
   [expr {100 * $remainder(idle) / $idle_clock}] [expr {1e3 * $remainder(workload)}]]
 puts [format "idle_power: | clock total | %d | %.3f | 100.0%% | %.3f |" [dict size $clock_cells] [expr {1e3 * $idle_clock}] \
   [expr {1e3 * $split(workload,clock_group)}]]
+set delay_counts {}
+dict for {name entry} $clock_cells {
+  if {[lindex $entry 0] eq "delay"} {
+    dict incr delay_counts [lindex $entry 1]
+  }
+}
 set delay_places {}
 foreach place {above ungated leaf gated} {
   if {[info exists place_power(idle,delay,$place)]} {
-    lappend delay_places [format "%s %.3f mW" $place [expr {1e3 * $place_power(idle,delay,$place)}]]
+    lappend delay_places [format "%s %d cells %.3f mW" $place [count_of $delay_counts $place] \
+      [expr {1e3 * $place_power(idle,delay,$place)}]]
   }
 }
 puts "idle_power: idle delay buffers by place: [join $delay_places {, }]"
@@ -524,7 +535,6 @@ foreach row [lsort -real -decreasing -index 1 $unit_rows] {
     [expr {1e3 * $unit_power(idle,$unit,tree)}] [expr {1e3 * $unit_power(idle,$unit,leaf_buffers)}] \
     [expr {1e3 * $unit_power(idle,$unit,leaf_gates)}] [expr {1e3 * $unit_power(idle,$unit,delay)}] [expr {1e3 * $clock}] [expr {1e3 * $own}]]
 }
-
 if {[llength $below_roots]} {
   puts "idle_power: units clocked only below the root gates: [join [lsort $below_roots] {, }]"
 }
