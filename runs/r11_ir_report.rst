@@ -7,7 +7,7 @@ not this file.
 Sign-off solves the static drop of the supply grid once for VDD and once for VSS at the power of the
 power-virus workload, the testbench run ``test=workload`` in mode ``func`` at corner TT. The bumps
 are the only sources: the solve holds 84 VDD and 84 VSS feed points on M9 (1.6 um squares) at their
-potential, which form 28 VDD and 28 VSS bumps. The solved power is 87.1 mW, 20.5 mW in standard
+potential, which form 10 VDD and 10 VSS bumps. The solved power is 87.1 mW, 20.5 mW in standard
 cells and 66.6 mW in the 8 SRAMs, each counted at its Liberty power plus the 6 mW of full access
 that the sign-off limits add. The SRAM figures rest on that abstract model and are estimates.
 
@@ -42,10 +42,12 @@ VSS  50, 160   5.01 mV              15.99 mV  u_reader registers and u_buffer re
 VSS  80, 140   5.01 mV              15.99 mV  SRAM g_bank[2]
 ===  ========  ===================  ========  ============================================
 
-The worst VDD square, at (110, 140) um, holds SRAM g_bank[3]. The worst VSS square, at (20, 130) um,
-holds u_derotator registers and u_reader registers. The SRAM row sees at most 5.01 mV at 1.25 times
-the power, 15.99 mV inside the limit. The correlator (u_corr registers) sees at most 3.60 mV at 1.25
-times the power, 17.40 mV inside the limit.
+The worst VDD square, at (110, 140) um, holds SRAM g_bank[3], and its worst point lies 28 um from
+the centre of the nearest VDD bump. The worst VSS square, at (20, 130) um, holds u_derotator
+registers and u_reader registers, and its worst point lies 37 um from the centre of the nearest VSS
+bump. The SRAM row sees at most 5.01 mV at 1.25 times the power, 15.99 mV inside the limit. The
+correlator (u_corr registers) sees at most 3.60 mV at 1.25 times the power, 17.40 mV inside the
+limit.
 
 The worst drop at the SRAMs and at each unit's registers, at 1.25 times the power:
 

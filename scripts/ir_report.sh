@@ -80,6 +80,7 @@ LIMIT_PCT = 3.0
 VIRUS_SCALE = 1.25
 MAP_BIN_UM = 2.0
 SPOT_BIN_UM = 10.0
+PAD_UM = 15.0
 
 
 def fail(message):
@@ -182,7 +183,8 @@ def is_register(name):
 def is_physical(name):
     return name in cells and cells[name][0].startswith(("FILLER", "TAPCELL", "DECAP"))
 
-# Read the bumps, the solve's only sources, in DBU of 1000 per um
+# Read the bumps, the solve's only sources, in DBU of 1000 per um. A bump pad covers several
+# feed points, which lie within PAD_UM of each other.
 bumps = {}
 for net in ("VDD", "VSS"):
     script = "\n".join(read_lines(f"{run}/ir/{net}.tcl"))
@@ -199,7 +201,7 @@ for net in ("VDD", "VSS"):
     pads = []
     for layer, x, y, size in points:
         for pad in pads:
-            if abs(pad[0][1] - x) < 1.0 and abs(pad[0][2] - y) <= 15.0:
+            if abs(pad[0][1] - x) <= PAD_UM and abs(pad[0][2] - y) <= PAD_UM:
                 pad.append((layer, x, y, size))
                 break
         else:
@@ -268,6 +270,13 @@ for net in ("VDD", "VSS"):
     for key in sorted(square, key=square.get, reverse=True)[:3]:
         owners = " and ".join(owner for owner, _ in members[key].most_common(2)) or "no registers"
         spots.append((net, key[0] * SPOT_BIN_UM, key[1] * SPOT_BIN_UM, square[key], owners))
+
+# Measure how far the worst point of each net lies from a bump of its own
+bump_distance = {}
+for net in ("VDD", "VSS"):
+    names, xs, ys, drop = drops[net]
+    worst = int(np.argmax(drop))
+    bump_distance[net] = min(math.hypot(xs[worst] - x, ys[worst] - y) for x, y in bumps[net][1])
 
 # Take the worst drop at the SRAMs and at each unit's registers
 regions = defaultdict(lambda: {"VDD": 0.0, "VSS": 0.0, "count": 0, "xs": [], "ys": []})
@@ -368,8 +377,9 @@ text = [title, "=" * len(title), "",
         table(["Net", "Square", f"Worst at {VIRUS_SCALE} times", "Margin", "Holds most"],
               [[net, f"{x:.0f}, {y:.0f}", f"{drop * VIRUS_SCALE:.2f} mV", f"{limit_mv - drop * VIRUS_SCALE:.2f} mV", owners]
                for net, x, y, drop, owners in spots]), "",
-        " ".join(f"The worst {net} square, at ({x:.0f}, {y:.0f}) um, holds {owners}." for net, x, y, _, owners in
-                 [next(spot for spot in spots if spot[0] == net) for net in ("VDD", "VSS")])
+        " ".join(f"The worst {net} square, at ({x:.0f}, {y:.0f}) um, holds {owners}, and its worst point lies "
+                 f"{bump_distance[net]:.0f} um from the centre of the nearest {net} bump."
+                 for net, x, y, _, owners in [next(spot for spot in spots if spot[0] == net) for net in ("VDD", "VSS")])
         + "".join(f" The {title_} sees at most {max(regions[key]['VDD'], regions[key]['VSS']) * VIRUS_SCALE:.2f} mV at "
                   f"{VIRUS_SCALE} times the power, {limit_mv - max(regions[key]['VDD'], regions[key]['VSS']) * VIRUS_SCALE:.2f} "
                   f"mV inside the limit."
