@@ -9,6 +9,7 @@ CHECK_SPEF ?= $(FLOW_DIR)/6_final.spef
 CHECK_CHAINS ?= $(FLOW_DIR)/4_1_global_place.chains
 CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_SIGNOFF_RUN ?= build/signoff/lisboa_acq
+IR_REPORT_RUN ?= lisboa_acq
 CHECK_THREADS ?= 4
 CHECKS_DIR ?= build/checks
 HANDOFF_DIR ?= build/handoff
@@ -107,12 +108,17 @@ check-utilization-bad: | $(CHECKS_DIR)
 	  UTILIZATION_FLOORPLAN=$(CHECKS_DIR)/utilization_bad_floorplan.odb UTILIZATION_RANGE="$(UTILIZATION_RANGE)" \
 	  $(check_openroad) scripts/utilization.tcl,^utilization)
 
-# Idle against workload power at the typical corner
+# Idle against workload power at the typical corner, with the idle clock power by section of the tree
 idle-power: | $(CHECKS_DIR)
 	$(call run_check,POWER_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_NETLIST),POWER_NETLIST=$(CHECK_NETLIST)) \
 	  $(if $(CHECK_SPEF),POWER_SPEF=$(CHECK_SPEF)) $(check_openroad) scripts/idle_power.tcl,^idle_power,^idle_power: PASS$$)
 
 idle-power-bad: | $(CHECKS_DIR)
+	$(call make_bad,tests/cases/idle_power_breakdown_bad/make_bad.tcl,BAD_SOURCE=$(CHECK_DATABASE) \
+	  BAD_DATABASE=$(CHECKS_DIR)/idle_power_breakdown_bad.odb)
+	$(call expect_failure,idle_power_breakdown_bad,POWER_DATABASE=$(CHECKS_DIR)/idle_power_breakdown_bad.odb \
+	  $(if $(CHECK_NETLIST),POWER_NETLIST=$(CHECK_NETLIST)) $(if $(CHECK_SPEF),POWER_SPEF=$(CHECK_SPEF)) \
+	  $(check_openroad) scripts/idle_power.tcl,^idle_power)
 	$(call make_bad,tests/cases/idle_power_bad/make_bad.tcl,BAD_SOURCE=$(CHECK_DATABASE) \
 	  BAD_DATABASE=$(CHECKS_DIR)/idle_power_bad.odb)
 	$(call expect_failure,idle_power_bad,POWER_DATABASE=$(CHECKS_DIR)/idle_power_bad.odb \
@@ -134,9 +140,11 @@ check-port-skew-bad: | $(CHECKS_DIR)
 	$(call expect_failure,port_skew_bad,PORT_SKEW_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_SPEF),PORT_SKEW_SPEF=$(CHECK_SPEF)) \
 	  PORT_SKEW_DELAY="s_axis 6" PORT_SKEW_THREADS=$(CHECK_THREADS) $(OPENROAD) scripts/port_skew.tcl,^port skew: )
 
-# Power-virus IR report with its activity, from a whole sign-off run
+# Power-virus IR report with its activity and drop map, from a whole sign-off run
 ir-report: | $(CHECKS_DIR)
-	$(call run_check,scripts/ir_report.sh $(CHECK_SIGNOFF_RUN) $(HANDOFF_DIR)/ir,.,^ir_report: PASS$$)
+	$(call run_check,scripts/ir_report.sh $(CHECK_SIGNOFF_RUN) $(HANDOFF_DIR)/ir $(IR_REPORT_RUN),.,^ir_report: PASS$$)
 
 ir-report-bad: | $(CHECKS_DIR)
 	$(call expect_failure,ir_report_bad,scripts/ir_report.sh tests/cases/ir_report_bad $(CHECKS_DIR)/ir_report_bad,.)
+	$(call expect_failure,ir_report_drop_bad,scripts/ir_report.sh tests/cases/ir_report_drop_bad \
+	  $(CHECKS_DIR)/ir_report_drop_bad,.)
