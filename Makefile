@@ -185,5 +185,8 @@ include scripts/checks.mk
 # Clock tree, routing, finishing and views
 include flow/backend.mk
 
+# Hand-off views of the final database
+include flow/handoff.mk
+
 # Full sign-off from a clean checkout
 include scripts/signoff.mk

@@ -1,4 +1,4 @@
-# lisboa_acq clock tree, routing and views
+# lisboa_acq clock tree, routing and finishing
 
 VIEW_CORNERS := SS TT FF
 BACKEND_COMMON := flow/config.tcl $(FUNC_SDC)
@@ -13,11 +13,8 @@ VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_
 # (make finish FINISH_SOURCE=6_3_eco), which routes again
 FINISH_SOURCE ?= 6_3_vt_eco
 FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
-VIEWS_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.model.sdc flow/config.tcl flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
-FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.model.sdc \
-  6_final.gds 6_final.png lisboa_acq.lef)
-TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/lisboa_acq_$(corner).lib)
+FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds 6_final.png)
 
 .PHONY: cts global-route route eco vt-eco finish views port-skew port-skew-bad
 
@@ -27,7 +24,8 @@ route: $(FLOW_DIR)/6_2_route.odb
 eco: $(FLOW_DIR)/6_3_eco.odb
 vt-eco: $(FLOW_DIR)/6_3_vt_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
-views: $(TIMING_MODELS)
+# The abstract and the timing models are written with the other hand-off views (flow/handoff.mk)
+views: handoff
 port-skew: $(FLOW_DIR)/5_cts.port_skew.rpt
 
 # Run one back-end stage, keep its log with its run time and show its own progress lines
@@ -106,16 +104,6 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(call backend_stage,finish)
 
 $(FINAL_VIEWS): $(FLOW_DIR)/6_final.odb
-
-$(FLOW_DIR)/6_views.sum: $(VIEWS_INPUTS) FORCE
-	$(call stamp,$(VIEWS_INPUTS))
-
-# One timing model a session, each at its own corner
-$(TIMING_MODELS): $(FLOW_DIR)/lisboa_acq_%.lib: $(FLOW_DIR)/6_views.sum
-	@echo "views: $* corner, log in $(FLOW_DIR)/logs/views_$*.log"
-	@VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/logs/views_$*.log; echo "views: $* failed"; exit 1; }
-	@grep -E '^views: ' $(FLOW_DIR)/logs/views_$*.log
 
 $(FLOW_DIR)/5_port_skew.sum: $(PORT_SKEW_INPUTS) FORCE
 	$(call stamp,$(PORT_SKEW_INPUTS))

@@ -27,7 +27,7 @@ STEP_FUNCTIONS = \
   }; \
   views_present() { \
     missing=0; \
-    for view in $(FINAL_VIEWS) $(TIMING_MODELS); do \
+    for view in $(FINAL_VIEWS) $(HANDOFF_VIEWS); do \
       [ -s $$view ] || { echo "views: $$view is missing"; missing=1; }; \
     done; \
     return $$missing; \
@@ -51,15 +51,16 @@ STEP_FUNCTIONS = \
     echo "$$(( $${\#results[@]} - failed )) passed, $$failed failed"; \
   }
 
-# Build the final database, the port-skew report of the tree and the views, start the sign-off
-# command, run the floorplan check and the own checks with their twins beside it, and the IR
-# report once it has ended
+# Build the final database, the port-skew report of the tree and the hand-off views, start the
+# sign-off command, run the floorplan check and the own checks with their twins beside it, and
+# the IR report once it has ended. The manifest is written again last, so that it lists the IR
+# report too.
 signoff: | $(CHECKS_DIR)
 	@$(STEP_FUNCTIONS); \
 	step flow $(MAKE) --no-print-directory $(FLOW_DIR)/6_final.odb; \
 	[ "$$verdict" = passed ] || blocked="the final database was not built"; \
 	step port-skew-cts $(MAKE) --no-print-directory port-skew; \
-	step views eval '$(MAKE) --no-print-directory views && views_present'; \
+	step handoff eval '$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff && views_present'; \
 	signoff_pid=; \
 	if [ -z "$$blocked" ]; then \
 	  mkdir -p $(dir $(SIGNOFF_RUN_OUT)); signoff_start=$$(date +%s); \
@@ -71,6 +72,8 @@ signoff: | $(CHECKS_DIR)
 	own_checks $(OWN_CHECKS); \
 	step signoff-run wait_signoff; \
 	own_checks $(LATE_CHECKS); \
+	step handoff-manifest $(MAKE) --no-print-directory handoff-manifest; \
+	own_checks handoff-check; \
 	summary | tee $(SIGNOFF_SUMMARY); \
 	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null | tail -1 | tee -a $(SIGNOFF_SUMMARY); \
 	[ $$failed -eq 0 ]
