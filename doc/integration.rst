@@ -1,53 +1,83 @@
 lisboa-acq integration notes
 ============================
 
-lisboa-acq is delivered as a flat hard block for the hub ASIC, which carries eight of them. These
-notes give what you need to place, clock, reset, power and time the block at the top level. The
-ports are specified in the interface specification and the block's own plan in the specification.
+lisboa-acq is delivered as a flat hard block for the hub ASIC, which carries eight of them. It
+takes the channelizer's 128-bit stream on its west edge and drives the detector's 64-bit stream
+from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
+clock, time, reset, test and power the block at the top level. The ports and the function behind
+them are specified in the interface specification, and the block's own plan in the
+specification. Figures marked r11 come from run r11, the routed design of commit 1d09f6d, and
+will be refreshed from a later run.
+
+Outline and pins
+----------------
+
+The block is 246.348 x 190.350 um, with the core inset by 1.35 um on every side. Every signal pin
+is a rectangle 0.024 um wide and 0.2 um deep at the die edge. The table gives each edge's pins in
+order, from south to north on the west and east edges and from west to east on the south edge,
+with the pin centres in um from the lower-left corner.
+
+=======  =====  ==================================================================  =============
+Edge     Layer  Pins, in order                                                      Centres (um)
+=======  =====  ==================================================================  =============
+west     M4     ``s_axis_tdata[0]`` to ``s_axis_tdata[127]``                        1.740 to
+                                                                                    96.636
+west     M4     ``s_axis_tuser[0]`` to ``s_axis_tuser[4]``, ``s_axis_tlast``,       97.404 to
+                ``s_axis_tvalid``, ``s_axis_tready``                                102.636
+east     M4     ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``                         2.028 to
+                                                                                    89.772
+east     M4     ``m_axis_tid[0]`` to ``m_axis_tid[3]``, ``m_axis_tuser[0]``,        91.164 to
+                ``m_axis_tuser[1]``, ``m_axis_tlast``, ``m_axis_tvalid``,           102.300
+                ``m_axis_tready``
+south    M5     ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ...                3.420 to
+                ``scan_out[7]``                                                     106.044
+south    M5     ``rst_n``, ``ncr_ref``, ``clk``, ``scan_en``, ``test_mode``         112.908 to
+                                                                                    133.452
+south    M5     ``scan_in[8]``, ``scan_out[8]``, ... ``scan_in[15]``,               140.268 to
+                ``scan_out[15]``                                                    242.940
+=======  =====  ==================================================================  =============
+
+``clk`` sits at x = 123.180 um, the centre of the south edge. The north edge has no pins. The
+abstract blocks every layer from M1 to M9 over the whole block, so the top routes nothing across
+it, and its only other pins are the supply pins on M9 described under `Power bumps and supply`_.
+Place the block so that the channelizer abuts the west edge, since the input budget below assumes
+it.
 
 Clock
 -----
 
-The block has one clock, ``clk``, at 1.0 GHz in function and 100 MHz in scan shift, on one pin at
-the centre of the south edge. Inside, three root clock gates (dp, wr and cfg) sit next to the
-root. Every stream pin register hangs on the ungated branch, so the ``s_axis`` and ``m_axis`` port
-groups see one clock arrival, within 50 ps of its mean. The Liberty model gives the block's clock
-latency, and you balance the top's tree to it.
+``clk`` is the only clock. It runs at 1.0 GHz in function and at 100 MHz in scan shift. Inside,
+the tree starts at the pin with three root clock gates and an ungated branch. The ``s_axis`` and
+the ``m_axis`` registers each hang on a branch of their own from the root, balanced to the other
+branches, so both streams see one clock arrival.
+
+The insertion delay at each corner, from the pin to the registers, is given below (run r11, the
+routed design with extracted parasitics). The mean is taken over every register, midway between
+its early and late arrival under the 5% derates, and it is the point from which the port budgets
+count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, over every register of the block, gated branches included, without
+derate.
+
+======  ====================  ============================
+Corner  Mean arrival (ps)     Range in the model (ps)
+======  ====================  ============================
+SS      494.0                 425.5 to 603.2
+TT      347.5                 298.5 to 422.0
+FF      263.6                 225.2 to 319.7
+======  ====================  ============================
+
+Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
+arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
+0.90 fF at SS and 1.05 fF at FF.
 
 ``ncr_ref``, the 27 MHz network clock reference, is not a clock inside the block. It is sampled as
-data through a three-flop synchronizer, so you route it as an ordinary asynchronous signal.
+data by a three-flop synchronizer, so route it as an asynchronous signal.
 
-Reset
------
+Port timing
+-----------
 
-``rst_n`` is active low and asynchronous. The block synchronizes its release and follows it with
-a two-flop reset pipeline, and ``test_mode`` bypasses the synchronizer, which shortens the release
-by two cycles. ``s_axis_tready`` is low around a reset, at the edges given under "Reset pipeline"
-in the specification, so the channelizer keeps a beat offered until it is accepted, as AXI4-Stream
-requires. The same section says how long ``test_mode`` must stay steady around an edge of
-``rst_n``.
-
-A reset of one slice alone leaves the other slices running. It clears the slot counter, the plan
-and the coefficients, so after it the host sends a COUNTER_LOAD packet to realign the slot counter
-with network time, then reloads the coefficients and the plan. The window-open tick in each
-descriptor shows that the slice has realigned.
-
-Pins and port budgets
----------------------
-
-=============================  =====  =====  ==================================================
-Group                          Pins   Edge   Placement
-=============================  =====  =====  ==================================================
-``s_axis_*``                   136    west   beside the logic strip, facing the channelizer,
-                                             which abuts the block
-``m_axis_*``                   73     east   beside the logic strip, toward the detector across
-                                             the die
-``clk``                        1      south  centre of the edge
-``rst_n``, ``ncr_ref``,        37     south  either side of ``clk``
-``scan_*``, ``test_mode``
-=============================  =====  =====  ==================================================
-
-The budgets below count from the mean clock arrival at the block's port registers.
+The stream ports reach registers next to their pins, and the budgets count from the mean clock
+arrival at the block's registers, as given under `Clock`_. They hold at every corner.
 
 =================================  =========================  ======================================
 Ports                              Budget                     Reason
@@ -58,53 +88,244 @@ Ports                              Budget                     Reason
 ``m_axis_tvalid``, ``tdata``,      output delay 0 to 500 ps   the detector sits across the die
 ``tid``, ``tuser``, ``tlast``
 ``m_axis_tready``                  input delay 0 to 500 ps    the same interface
-``ncr_ref``, ``rst_n``             max delay 1.0 ns           asynchronous, first synchronizer stage
+``ncr_ref``, ``rst_n``             max delay 1.0 ns from the  asynchronous, first synchronizer stage
+                                   pin, no hold
 =================================  =========================  ======================================
 
-Every input, the clock included, is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output
-with a load of 10 fF. A top-level driver that is weaker, or a load that is larger, eats into the
-budget above.
+An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
+edge reaches the block's registers on average, that is 894 ps after the edge at the ``clk`` pin at
+SS (494.0 + 400). An output delay of 500 ps leaves you 500 ps of the next cycle for your wire and
+your capture register's setup, counted from the same mean arrival. The block was closed with a
+``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is weaker, or a
+load that is larger, eats into the budget.
+
+How the Liberty model carries them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three models (``lisboa_acq_SS.lib``, ``_TT.lib`` and ``_FF.lib``) are written by OpenROAD's
+``write_timing_model`` from the routed design with extracted parasitics, each in a session of its
+own with only its corner loaded. With several corners loaded, the fast model takes the slow
+corner's clock-to-output delays, which hides hold misses at the top. The models describe the
+function mode: ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
+
+* Each stream input has a ``setup_rising`` and a ``hold_rising`` arc to ``clk``, and each output a
+  ``rising_edge`` arc from ``clk`` with a table over the load. ``scan_in`` bits whose chain starts
+  on a falling-edge flop have falling-edge arcs. The arcs are measured at the block's pins, so
+  they hold the block's clock tree. A setup arc is negative where the clock reaches the register
+  later than the data.
+* The arcs are nominal. ``write_timing_model`` left the constraints' 5% derates out: the
+  ``s_axis_tdata[3]`` hold arc at FF (207.3 ps) and the ``s_axis_tvalid`` setup arc at SS
+  (-101.9 ps) equal the flat paths' clock and data delays without derate within 2 ps (r11).
+* The models were written without a driving cell on any input, because ``write_timing_model``
+  adds a driver's delay to every arc from its port, and from the clock port to every arc of the
+  block. Time your own drivers into the pins, with the pin capacitance that the model states.
+* Read the model with your clock propagated. With the clock ideal, OpenSTA adds the model's
+  clock-tree arcs once more: the ``s_axis`` input's setup slack below read -250.9 ps instead of
+  +174.6 ps at SS, which is exactly the 425.5 ps of the minimum clock-tree arc.
+
+Your budgets are met when your arrival at each input pin, counted from the clock edge at the
+``clk`` pin, satisfies the model's setup and hold arcs with 30 ps of setup and 8 ps of hold
+uncertainty, and when your capture of each output allows for the model's clock-to-output delay at
+your load.
+
+The table compares the worst input and output path of each stream as the model times them and as
+the flat design times them, in OpenSTA, run r11. For the model, ``scripts/handoff_paths.tcl``
+puts it alone in a wrapper with the clock propagated, input delays of the mean arrival plus the
+budget, output delays of the budget less the mean arrival, a ``BUFx2_ASAP7_75t_R`` driver and
+10 fF. The flat design is the final netlist with its SPEF and ``lisboa_acq_func.sdc``. Setup is
+taken at SS and hold at FF. ``make handoff-paths`` repeats it on the folder's views.
+
+=================  =====  ======================  ===================================  ==========  =========
+Path               Check  Port                    Register in the flat design          Model (ps)  Flat (ps)
+=================  =====  ======================  ===================================  ==========  =========
+``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[6]_reg``    174.6       88.3
+``s_axis`` input   hold   ``s_axis_tdata[3]``     ``u_ingest.beat_data_q[3]_reg``      49.4        13.8
+``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     205.5       236.1
+``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     157.0       133.2
+``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[63]_reg``         109.5       26.5
+``m_axis`` input   hold   ``m_axis_tready``       ``u_output.queue_count_q[1]_reg``    63.9        25.9
+``m_axis`` output  setup  ``m_axis_tdata[55]``    ``u_output.tdata_q[55]_reg``         172.4       206.6
+``m_axis`` output  hold   ``m_axis_tdata[34]``    ``u_output.tdata_q[34]_reg``         77.9        57.7
+=================  =====  ======================  ===================================  ==========  =========
+
+The slack is the worst of the path's group of ports.
+
+Every path meets its budget in both views, but they differ by up to 86 ps. Two causes were traced
+on these paths. The nominal arcs leave out the 5% derate of the clock and data delays, which is
+about 40 ps of the ``s_axis_tvalid`` setup at SS and 19 ps of the ``s_axis_tdata[3]`` hold at
+FF. The flat constraints count the budgets from the clock pin of one register (the reference pin
+under `Hand-off views`_), whose arrival OpenSTA takes late on setup paths and early on hold paths,
+46 ps after the mean at SS and 17 ps before it at FF. This makes the flat design's inputs
+pessimistic and its outputs optimistic against the mean. At FF the model reads 36 to 38 ps more
+hold slack than the flat design on the inputs and 20 to 24 ps more on the outputs, so keep that
+margin when you balance your tree to the model, and time the assembled top flat, with ``lisboa_acq.v``, its SPEF and
+``lisboa_acq_func.sdc``, before you sign it off.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. The block synchronizes its release and follows it with a
+two-flop reset pipeline. ``s_axis_tready`` is low around a reset, at the edges given under "Reset
+pipeline" in the specification: if ``rst_n`` rises between edges f0 - 1 and f0, the first beat can
+be accepted at edge f5. The channelizer keeps a beat offered until it is accepted, as AXI4-Stream
+requires. No port accepts a transfer while the logic behind it is in reset.
+
+A reset of one slice alone leaves the other slices running. It clears the slot counter, the plan
+and the coefficients, so after it the host sends a COUNTER_LOAD packet to realign the slot counter
+with network time, then reloads the coefficients and the plan. The window-open tick in each
+descriptor shows that the slice has realigned.
+
+``test_mode`` bypasses the reset synchronizer, which shortens the release by two cycles (first
+beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rst_n``. Tie
+``scan_en`` and ``test_mode`` low in function.
 
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are both 1 in shift and both 0 in function. The 16 chains of 950 or
-951 flops each run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched after placement, so the
-RTL ties ``scan_out`` low. Each chain inverts, because the scan flops shift through QN. While
-``scan_en`` is high the SRAMs are not enabled.
+The block has full scan in 16 chains of 935 or 936 flops (14,973 in all, run r11), from
+``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
+ports, length, first and last register, the number of falling-edge flops, the edge at which its
+``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
+against the flow's stitch report.
 
-Power bumps and IR share
-------------------------
+Shift with these pin settings:
 
-The block takes its supply only from the hub's 50 um bump array over it, VDD and VSS alternating in
-both directions. You place the block so that the array falls on the 20 bump positions listed under
-"Power grid and bump array" in the specification, measured from the block's lower-left corner. The
-die outline, derived under "Die size" in the specification, is the floorplan's until RTL freeze,
-and the bump positions follow it. Two bump rows lie over the SRAM row along the north edge, which
-is the block's IR hot spot together with the correlator. Inside the block, M8 and M9 carry the
-block's own power straps and nothing else, so the top routes nothing over the block on any layer up
-to M9.
+=============  =======  ================================================================
+Pin            Value    Reason
+=============  =======  ================================================================
+``clk``        100 MHz  shift clock, 10 ns period
+``scan_en``    1        every scan flop takes its scan input and every clock gate is open
+``test_mode``  1        the reset synchronizer is bypassed
+``rst_n``      1        held inactive while the chains shift, changed only between patterns
+=============  =======  ================================================================
+
+The 208 falling-edge SRAM input registers lead their chains, so no lockup latch is needed. A chain
+led by them (chains 0 to 8, 11 and 12 in r11) takes ``scan_in`` at the falling edge of ``clk``,
+the others at the rising edge. ``scan_out`` changes after the rising edge. The scan flops shift
+through their inverting output, so a chain of odd length inverts: chains 0, 5 and 10 (935 flops)
+invert, and the others do not. In shift, the tester launches ``scan_in`` and captures ``scan_out``
+within 4 ns of the mean clock arrival (input and output delays 0 to 4,000 ps in
+``lisboa_acq_shift.sdc``). The SRAMs are not enabled while ``scan_en`` is high.
+
+In function, the scan pins keep budgets of their own (``scan_in`` 0 to 100 ps, because chains
+start on falling-edge flops, and ``scan_out`` 0 to 500 ps). ``scan_out`` then carries the last
+register of each chain. Eight of them are datapath registers without reset and stay unknown until
+written, so use no ``scan_out`` bit as a functional signal.
+
+Power bumps and supply
+----------------------
+
+The block takes its supply only from the hub's 50 um bump array over it, VDD and VSS alternating
+in both directions. The nets are ``VDD`` (0.7 V typical, 0.63 V at SS) and ``VSS``. Place the
+block so that the array falls on the 20 positions below, measured from the block's lower-left
+corner. VDD takes the positions whose column and row indices add up to an even number.
+
+===  ===========================================  ===========================================
+Row  VDD bumps (x, y in um)                       VSS bumps (x, y in um)
+===  ===========================================  ===========================================
+0    (23.336, 20.175), (123.336, 20.175),         (73.336, 20.175), (173.336, 20.175)
+     (223.336, 20.175)
+1    (73.336, 70.175), (173.336, 70.175)          (23.336, 70.175), (123.336, 70.175),
+                                                  (223.336, 70.175)
+2    (23.336, 120.175), (123.336, 120.175),       (73.336, 120.175), (173.336, 120.175)
+     (223.336, 120.175)
+3    (73.336, 170.175), (173.336, 170.175)        (23.336, 170.175), (123.336, 170.175),
+                                                  (223.336, 170.175)
+===  ===========================================  ===========================================
+
+Each bump lands on the M9 straps under its 16 um pad. The abstract gives them as the supply pins:
+28 rectangles for each net, 1.6 um wide and 16 um long, two or three under each pad. M8 and M9
+carry the block's own power straps and nothing else. The rows at y = 120.175 and 170.175 um lie
+over the SRAM row along the north edge, which is the block's IR hot spot together with the
+correlator.
 
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
-macro pins, and the block uses all of it. Any drop above the bumps, in the package and the bumps
-themselves, belongs to the chip's budget and adds to the block's. The power-virus power, the grid
-and the split of the limit between its levels are given in the specification, and the workload
-run's power replaces the estimate there.
+macro pins. It is 3% at 1.25 times the power-virus power, that is 16.8 mV at the power-virus power
+itself. Sign-off of run r11 read 4.50 mV of worst drop (0.64% of 0.7 V) at the 87.1 mW of the
+``workload`` run, which is the power virus, with the bumps as the only sources. Any drop
+above the bumps, in the package and the bumps themselves, belongs to the chip's budget and adds to
+the block's. The IR report and its activity are handed off in the folder's ``ir`` subfolder once
+sign-off has run.
+
+Latency and throughput
+----------------------
+
+The detector and the channelizer can rely on these figures, derived under "Latency" and "Datapath
+load and the short-burst envelope" in the specification.
+
+* The block never lowers ``s_axis_tready`` outside reset, so it never stalls the channelizer at
+  the aggregate 992 Msample/s.
+* With no other burst queued and ``m_axis_tready`` high, the first corrected sample beat is valid
+  on ``m_axis`` 100 cycles after the edge at which the window's closing beat is accepted, plus one
+  cycle when the first pass-two sample lies late in its word, and plus one cycle for each write
+  that meets a first read on its bank. The worst case is 103 cycles, against the specification's
+  128, and the ``latency`` testbench run measured 101.
+* A burst whose peak falls on the last candidate offset on the late timing phase (a burst more
+  than 16 symbols late, or a false peak) waits for its carrier's next beat. A testbench run built
+  with two such peaks measured 147 cycles, over the 128, so size the detector's buffering for that
+  case or accept the loss of such bursts.
+* All 16 carriers at 31 Msymbol/s are served for bursts of 63 symbols or more (496 Msymbol/s, as
+  the ``workload`` run measures). Shorter bursts are served while the average load allows. Beyond
+  that, windows are dropped and counted, never corrupted.
+* ``m_axis`` follows AXI4-Stream, so a beat stays on the port until it is accepted. A detector
+  that holds ``m_axis_tready`` low for long slows the datapath, and windows that can then not be
+  served are dropped and counted, never corrupted.
+
+Estimates on the SRAM model
+---------------------------
+
+The kit's ``fakeram_256x128`` has a typical view only, and no layout. These figures rest on it and
+are estimates:
+
+* the block's internal timing on the SRAM paths (the read path into the read register and the
+  hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
+  block's sign-off slack of run r11 (setup +0.5 ps at SS, hold +5.4 ps at FF) includes them;
+* the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
+  requirements set;
+* the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.
+
+The stream ports' paths start and end at registers of the ingest and output units and reach no
+SRAM pin, so the port timing above does not rest on the SRAM view.
 
 Hand-off views
 --------------
 
-The block is handed off with the views below, each to be built by the Makefile from the block's own
-checkout and the installed tools. The flow now stops after detailed placement, so none of them is
-built yet.
+``make handoff`` writes the views of one run's final database, as ``FLOW_DIR`` holds it, into
+``build/handoff`` (``HANDOFF_DIR``), and ``make signoff`` runs it. Set ``HANDOFF_RUN`` to the
+run's name, which the manifest records.
 
-* GDS of the routed block,
-* LEF abstract of the block,
-* Liberty timing models for the slow (SS, 0.63 V, 100 C) and fast (FF) corners, each written in a
-  session of its own and from an SDC without ``set_driving_cell``,
-* the final netlist, with the scan chains stitched,
-* SPEF of the routed block,
-* the SDC of each mode (``func`` and ``shift``),
-* the power-virus IR report with the workload run's activity, and the idle-to-full power figure.
+==========================  ========================================================================
+File                        Contents
+==========================  ========================================================================
+``lisboa_acq.gds``          layout of the routed block, SRAMs as empty cells
+``lisboa_acq.lef``          abstract: signal pins, supply pins on M9 under the bumps, M1 to M9
+                            blocked over the block
+``lisboa_acq_SS.lib``,      timing models, one corner each
+``_TT.lib``, ``_FF.lib``
+``lisboa_acq.v``            final netlist without supply ports, taps and fill
+``lisboa_acq_supply.v``     final netlist with ``VDD`` and ``VSS`` ports and every cell, for LVS
+``lisboa_acq_SS.spef``,     parasitics of each corner. ASAP7 has one extraction rule set, so the
+``_TT.spef``, ``_FF.spef``  three are the same extraction, as sign-off extracts each corner
+``lisboa_acq_func.sdc``,    constraints of each mode in plain SDC, in ps and fF
+``lisboa_acq_shift.sdc``
+``lisboa_acq.scan``         scan chains and shift settings
+``MANIFEST``                every file with its size and SHA-256, the run and the commit
+``ir/``                     power-virus IR report with its activity, after sign-off
+==========================  ========================================================================
 
-The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
+The SDC files are evaluated from the project's constraints on the final database. They read
+alone, without any of the tools' own files and without Tcl variables. The port budgets name the
+clock pin of the register nearest the mean clock arrival at all three corners as their reference
+pin (``u_plan.next_tick_q[7][15]_reg/CLK`` in function, r11), so they serve for timing the block
+flat with its netlist and SPEF. With the Liberty model, use the budgets as described under
+`Port timing`_ instead.
+
+``make handoff-check`` holds each view to its source: every view present, the netlists' ports and
+supply ports, each signal pin on its edge and layer, every bump feed point of the sign-off
+configuration on a supply pin of its net, the three models' clock-to-output delays at least a
+tenth apart from corner to corner, each SPEF of this design, the scan description against the
+stitch report, the manifest against the files, and each SDC read alone by OpenSTA with the
+netlist, whose constraints must equal those of the session that evaluated it. ``make
+handoff-check-bad`` shows each of these checks failing on a broken view: a fast model copied from
+the slow one, an abstract without its VSS pins, a chain described one flop short, the project's
+constraints read as they stand, and a changed input budget.

@@ -23,7 +23,7 @@ HANDOFF_SDC_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/conf
 HANDOFF_MODEL_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(HANDOFF_WORK)/lisboa_acq_model.sdc \
   flow/config.tcl flow/handoff_model.tcl
 
-.PHONY: handoff handoff-manifest handoff-check handoff-check-bad
+.PHONY: handoff handoff-manifest handoff-check handoff-check-bad handoff-paths
 # Keep the stamps that pattern rules write, or make deletes them and reruns every session
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sum) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sum)
@@ -124,3 +124,20 @@ handoff-check-bad:
 	  grep -q -E -- "$$line" $(HANDOFF_BAD)/all.log || { echo "handoff-check-bad: no line like '$$line'"; exit 1; }; \
 	done
 	@echo "handoff-check-bad: the checks failed as expected"
+
+# Worst stream paths as the timing models and as the flat design time them, at SS for setup and
+# FF for hold, for the integration notes. The wrapper takes each corner's mean clock arrival from
+# its model's log.
+handoff-paths:
+	@for corner in SS FF; do \
+	  latency=$$(sed -n 's/^handoff model: '$$corner' corner, mean clock arrival at the registers \([0-9.]*\) ps$$/\1/p' \
+	    $(HANDOFF_WORK)/model_$$corner.log); \
+	  [ -n "$$latency" ] || { echo "handoff-paths: no mean clock arrival in $(HANDOFF_WORK)/model_$$corner.log"; exit 1; }; \
+	  for view in model flat; do \
+	    echo "handoff-paths: $$view at $$corner, log in $(HANDOFF_WORK)/paths_$${view}_$$corner.log"; \
+	    PATHS_VIEW=$$view PATHS_CORNER=$$corner PATHS_LATENCY=$$latency \
+	      sta -no_init -no_splash -exit scripts/handoff_paths.tcl > $(HANDOFF_WORK)/paths_$${view}_$$corner.log 2>&1 || \
+	      { tail -5 $(HANDOFF_WORK)/paths_$${view}_$$corner.log; exit 1; }; \
+	    grep -E '^paths: ' $(HANDOFF_WORK)/paths_$${view}_$$corner.log; \
+	  done; \
+	done
