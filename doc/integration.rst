@@ -66,6 +66,11 @@ TT      347.5                 298.5 to 422.0
 FF      263.6                 225.2 to 319.7
 ======  ====================  ============================
 
+The port registers lie close to that mean. Sign-off allows them 50 ps from it at every corner and
+measured 25.5 ps at SS, 22.0 ps at TT and 26.3 ps at FF (r11). The project's own check allows
+30 ps. On r11's final views it passed for both streams and found the scan pin registers 30.7 ps
+from the mean at SS, which stays an open miss.
+
 Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
 arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
 0.90 fF at SS and 1.05 fF at FF.
@@ -203,8 +208,9 @@ The 208 falling-edge SRAM input registers lead their chains, so no lockup latch 
 led by them (chains 0 to 8, 11 and 12 in r11) takes ``scan_in`` at the falling edge of ``clk``,
 the others at the rising edge. ``scan_out`` changes after the rising edge. The scan flops shift
 through their inverting output, so a chain of odd length inverts: chains 0, 5 and 10 (935 flops)
-invert, and the others do not. In shift, the tester launches ``scan_in`` and captures ``scan_out``
-within 4 ns of the mean clock arrival (input and output delays 0 to 4,000 ps in
+invert, and the others do not. The shift constraints give the tester 4 ns of the 10 ns period on
+each side: ``scan_in`` may change up to 4 ns after the mean clock arrival, and ``scan_out`` is
+captured with 4 ns of output delay (input and output delays 0 to 4,000 ps in
 ``lisboa_acq_shift.sdc``). The SRAMs are not enabled while ``scan_en`` is high.
 
 In function, the scan pins keep budgets of their own (``scan_in`` 0 to 100 ps, because chains
