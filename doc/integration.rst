@@ -332,6 +332,7 @@ configuration on a supply pin of its net, the three models' clock-to-output dela
 tenth apart from corner to corner, each SPEF of this design, the scan description against the
 stitch report, the manifest against the files, and each SDC read alone by OpenSTA with the
 netlist, whose constraints must equal those of the session that evaluated it. ``make
-handoff-check-bad`` shows each of these checks failing on a broken view: a fast model copied from
-the slow one, an abstract without its VSS pins, a chain described one flop short, the project's
-constraints read as they stand, and a changed input budget.
+handoff-check-bad`` shows each of these checks failing on a broken view: a folder without its scan
+description, a fast model copied from the slow one, an abstract without its VSS pins and with
+``clk`` on M4, a supply netlist without its VSS port, a SPEF of another design, a chain described
+one flop short, the project's constraints read as they stand, and a changed input budget.

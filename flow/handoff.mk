@@ -102,24 +102,28 @@ handoff-check:
 	[ $$failed -eq 0 ] || { echo "handoff-check: FAIL"; exit 1; }; \
 	echo "handoff-check: PASS"
 
-# The same checks must fail on broken views: a fast model copied from the slow one, a LEF
-# without its VSS pins, a chain described one flop short, constraints that still source the
-# sign-off procedures, and constraints with one budget changed
+# The same checks must fail on broken views: a folder without its scan description, a fast model
+# copied from the slow one, a LEF without its VSS pins and with clk on another layer, a netlist
+# without its VSS port, a SPEF of another design, a chain described one flop short, constraints
+# that still source the sign-off procedures, and constraints with one budget changed
 handoff-check-bad:
 	@echo "handoff-check-bad: writing broken views into $(HANDOFF_BAD)"
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/incomplete
 	@cp -l $(HANDOFF_DIR)/* $(HANDOFF_BAD)/views/
+	@cp -l $(HANDOFF_DIR)/* $(HANDOFF_BAD)/incomplete/ && rm $(HANDOFF_BAD)/incomplete/lisboa_acq.scan
 	@tclsh tests/cases/handoff_bad/make_bad.tcl $(HANDOFF_DIR) $(HANDOFF_BAD)/views
 	@failed=0; \
-	CHECK_HANDOFF=$(HANDOFF_BAD)/views CHECK_CHAINS=$(FLOW_DIR)/4_1_global_place.chains CHECK_BUMPS=$(SIGNOFF_CONFIG) \
-	  tclsh scripts/check_handoff.tcl > $(HANDOFF_BAD)/check.log 2>&1 && failed=1; \
+	for folder in views incomplete; do \
+	  CHECK_HANDOFF=$(HANDOFF_BAD)/$$folder CHECK_CHAINS=$(FLOW_DIR)/4_1_global_place.chains CHECK_BUMPS=$(SIGNOFF_CONFIG) \
+	    tclsh scripts/check_handoff.tcl > $(HANDOFF_BAD)/check_$$folder.log 2>&1 && failed=1; \
+	done; \
 	for case in source:constraints/lisboa_acq_func.sdc budget:$(HANDOFF_BAD)/views/lisboa_acq_func.sdc; do \
 	  CHECK_SDC=$${case#*:} CHECK_NETLIST=$(HANDOFF_DIR)/lisboa_acq.v CHECK_EXPECTED=$(HANDOFF_WORK)/lisboa_acq_func.session.sdc \
 	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_BAD)/check_sdc_$${case%%:*}.log 2>&1 && failed=1; \
 	done; \
-	cat $(HANDOFF_BAD)/check.log $(HANDOFF_BAD)/check_sdc_*.log | grep -E 'FAIL' ; \
+	cat $(HANDOFF_BAD)/check_*.log | grep -E 'FAIL' ; \
 	[ $$failed -eq 0 ] || { echo "handoff-check-bad: a check passed a broken input"; exit 1; }
-	@cat $(HANDOFF_BAD)/check.log $(HANDOFF_BAD)/check_sdc_*.log > $(HANDOFF_BAD)/all.log
+	@cat $(HANDOFF_BAD)/check_*.log > $(HANDOFF_BAD)/all.log
 	@grep -v '^#' tests/cases/handoff_bad/expected_output | while read -r line; do \
 	  grep -q -E -- "$$line" $(HANDOFF_BAD)/all.log || { echo "handoff-check-bad: no line like '$$line'"; exit 1; }; \
 	done

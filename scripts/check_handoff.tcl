@@ -228,15 +228,20 @@ if {[dict size $slowest] == 3} {
 }
 
 # SPEF: one file a corner, each of this design
+set foreign {}
 foreach corner $corners {
   set handle [open $folder/${design}_$corner.spef]
   set header [read $handle 2000]
   close $handle
   if {![regexp {\*DESIGN\s+"lisboa_acq"} $header]} {
-    fail spef "${design}_$corner.spef is not a SPEF of $design"
+    lappend foreign ${design}_$corner.spef
   }
 }
-pass spef "[llength $corners] corners"
+if {[llength $foreign]} {
+  fail spef "[join $foreign {, }] is not a SPEF of $design"
+} else {
+  pass spef "[llength $corners] corners"
+}
 
 # Scan description against the stitch report of global placement
 set description [read_file $folder/$design.scan]
