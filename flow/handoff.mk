@@ -32,7 +32,7 @@ handoff: $(HANDOFF_VIEWS)
 	@$(MAKE) --no-print-directory handoff-manifest
 
 handoff-manifest:
-	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(FLOW_DIR) 2> /dev/null
+	@scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_RUN) $(FLOW_DIR)
 
 # Run one hand-off session into its log
 # $(1) log name, $(2) settings, $(3) script
