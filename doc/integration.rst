@@ -38,8 +38,9 @@ south    M5     ``scan_in[8]``, ``scan_out[8]``, ... ``scan_in[15]``,           
 =======  =====  ==================================================================  =============
 
 ``clk`` sits at x = 123.180 um, the centre of the south edge. The north edge has no pins. The
-abstract blocks every layer from M1 to M9 over the whole block, so the top routes nothing across
-it, and its only other pins are the supply pins on M9 described under `Power bumps and supply`_.
+abstract blocks every layer from M1 to M9 from the block's lower edge up to y = 189.65 um, which
+covers every shape of the block, so the top routes nothing across it. Its only other pins are the
+supply pins on M9 described under `Power bumps and supply`_.
 Place the block so that the channelizer abuts the west edge, since the input budget below assumes
 it.
 
@@ -305,7 +306,7 @@ File                        Contents
 ==========================  ========================================================================
 ``lisboa_acq.gds``          layout of the routed block, SRAMs as empty cells
 ``lisboa_acq.lef``          abstract: signal pins, supply pins on M9 under the bumps, M1 to M9
-                            blocked over the block
+                            blocked over the block's shapes
 ``lisboa_acq_SS.lib``,      timing models, one corner each
 ``_TT.lib``, ``_FF.lib``
 ``lisboa_acq.v``            final netlist without supply ports, taps and fill
