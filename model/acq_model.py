@@ -70,7 +70,8 @@ class Span:
         self.start_mul = 3 * span // 2 + 4
 
     def burst_words(self, length):
-        # The latest candidate (offset_max, late lane) needs word (offset_max + length) // 4
+        # N(L) still reaches word (offset_max + length) // 4, which only the late lane at offset_max, left out
+        # of the peak search, would need
         return (self.offset_max + length) // 4 + 1
 
 
@@ -219,17 +220,23 @@ class Estimate:
     amp: int
 
 
+def candidate_lanes(span, offset):
+    return (0, 1) if offset < span.offset_max else (0,)
+
+
 def pass_one(samples, coefficients, span):
     count = 2 * span.window
     derotated = [derotate(samples[j], 0) for j in range(count)]
     outputs = [filter_output(derotated, j, coefficients.taps, 0) for j in range(count)]
 
     # search offsets in order, lane 0 before lane 1, strict improvement only
+    # The late lane at the last offset is left out, because its trailer pair would need the first sample
+    # after the window.
     best = None
     for offset in range(span.offset_min, span.offset_max + 1):
         even = sum(power(outputs[2 * (offset + k)]) for k in range(span.span))
         odd = sum(power(outputs[2 * (offset + k) + 1]) for k in range(span.span))
-        for lane in (0, 1):
+        for lane in candidate_lanes(span, offset):
             lane_outputs = [outputs[2 * (offset + k) + lane] for k in range(span.span)]
             first, second = half_sums(lane_outputs, coefficients.reference, span.half)
             value = metric(first, second)
@@ -393,10 +400,6 @@ LATENCY_LIMIT = 128
 WRITE_AFTER_ACCEPT = 3
 
 
-def trailer_word(span, peak):
-    return (2 * (peak.offset + span.span) + peak.lane - 1) // 8
-
-
 def first_read_waits(span, close_cycle, bank_beats):
     """Cycles by which the pass-one and the pass-two first read wait for writes to their bank, given the cycles
     at which the bank's written beats were accepted."""
@@ -420,11 +423,9 @@ def first_read_cycles(span, close_cycle):
 
 def first_sample_latency(span, peak, waits=(0, 0)):
     """Cycles from the closing beat at the pins to the first sample beat valid on m_axis, for a burst with no
-    other burst queued and m_axis_tready high, with the given waits of its two first reads. None when the
-    trailer pair lies beyond the window, where pass two waits for the carrier's next beat and the
-    specification gives only the limit."""
-    if trailer_word(span, peak) >= span.window_words:
-        return None
+    other burst queued and m_axis_tready high, with the given waits of its two first reads."""
+    if peak.lane not in candidate_lanes(span, peak.offset):
+        raise ValueError(f"offset {peak.offset} lane {peak.lane} is no candidate of the peak search")
     cycles = (LATENCY_TO_CLOSE + LATENCY_TO_PASS_ONE + LATENCY_FIRST_READ + span.window - 1 + LATENCY_ESTIMATE
               + LATENCY_TO_PASS_TWO + LATENCY_FIRST_READ + LEAD_PAIRS + LATENCY_PAIR + LATENCY_OUTPUT)
 

@@ -503,6 +503,10 @@ class Builder:
                 raise GenerationError(f"{self.name}: burst {burst.ident} bound to set {burst.set_index}")
             s0 = design.s_pre - 8 * burst.first_beat
             want = ((s0 + 7) // 2, (s0 + 7) % 2)
+
+            # expect a preamble on the late lane at the last offset half a symbol early, on the early lane
+            if want[1] not in model.candidate_lanes(self.span, want[0]):
+                want = (want[0], 0)
             got = (burst.peak.offset, burst.peak.lane)
             if want != got:
                 raise GenerationError(f"{self.name}: carrier {design.carrier} tick {design.tick:#x}: peak {got}, "
@@ -528,7 +532,7 @@ class Builder:
         probes = [d.burst for d in self.designs if d.probe]
         words = [self.span.span, len(delivered), len({b.carrier for b in delivered}), len(probes)]
         for burst in probes:
-            words += [burst.close_position, burst.carrier, self.probe_latency(burst) or 0]
+            words += [burst.close_position, burst.carrier, self.probe_latency(burst)]
         return words
 
     def probe_latency(self, burst):
@@ -602,16 +606,20 @@ def latency(builder):
     probes += [first, second]
     k = builder.tick_at(builder.end_time(second) + 450) + 1
 
-    # place preambles so that the peak is the last candidate, W - P, on the late and on the early lane
+    # Place preambles at the last candidate of each lane, W - P early and W - P - 1 late, and at the late lane
+    # of W - P, which the search leaves out, so that the peak moves to the early lane there.
     last = []
-    for carrier, length, lane in ((2, span.span, 1), (9, 64, 0), (12, 64, 1)):
+    top = span.offset_max
+    for carrier, length, placed, want in ((2, span.span, (top, 1), (top, 0)), (10, span.span, (top - 1, 1), None),
+                                          (9, 64, (top, 0), None), (12, 64, (top, 1), (top, 0)),
+                                          (14, 64, (top - 1, 1), None)):
         k = builder.clear_tick(carrier, k)
-        s_pre = 8 * builder.first_beat_at(carrier, k) + 2 * span.offset_max - 7 + lane
+        s_pre = 8 * builder.first_beat_at(carrier, k) + 2 * placed[0] - 7 + placed[1]
         design = builder.burst(carrier, k, length, s_pre=s_pre, probe=True)
-        last.append((design, lane))
+        last.append((design, placed, want or placed))
         free = builder.end_time(design) + 450
         k = builder.tick_at(free - builder.close_time(design) + builder.rising(k)) + 1
-    probes += [design for design, _ in last]
+    probes += [design for design, _, _ in last]
 
     # Pin the probe's closing beat, and open a window on the other carrier of its bank whose first beats are
     # written in the cycles of the probe's first reads, so that each read waits once for each write.
@@ -659,24 +667,25 @@ def latency(builder):
     builder.checks.append(check_alone)
 
     def check_last(run):
-        for design, lane in last:
+        for design, placed, want in last:
             peak = design.burst.peak
-            if (peak.offset, peak.lane) != (span.offset_max, lane):
-                raise GenerationError(f"latency: carrier {design.carrier} peak at {peak.offset} lane {peak.lane}")
-        lanes = ", ".join(f"carrier {design.carrier} lane {lane}" for design, lane in last)
-        builder.lines.append(f"peaks at the last candidate {span.offset_max}: {lanes}")
+            if (peak.offset, peak.lane) != want:
+                raise GenerationError(f"latency: carrier {design.carrier} preamble at {placed}, peak at "
+                                      f"{(peak.offset, peak.lane)}, expected at {want}")
+        placements = ", ".join(f"carrier {design.carrier} {placed[0]}/{placed[1]}"
+                               + (f" -> {want[0]}/{want[1]}" if want != placed else "") for design, placed, want in last)
+        builder.lines.append(f"preambles at the last candidates (offset/lane): {placements}")
     builder.checks.append(check_last)
 
-    # A probe's bank sees no write between its close and its first sample other than the closing beat, the
-    # partner beats placed on its first reads, and, for a peak whose trailer pair lies beyond the window, the
-    # carrier's next beat. Without an exact figure the probe is isolated up to the limit.
+    # A probe's bank sees no write between its close and its first sample other than the closing beat and the
+    # partner beats placed on its first reads.
     def check(run):
         worst = 0
         expected = []
         for design in probes:
             burst = design.burst
             latency = builder.probe_latency(burst)
-            horizon = burst.close_cycle + (latency or 2 * model.LATENCY_LIMIT)
+            horizon = burst.close_cycle + latency
             bank = burst.carrier >> 1
             allowed = {(burst.close_cycle, burst.carrier)}
             if burst.carrier in met:
@@ -692,14 +701,13 @@ def latency(builder):
                                           f"designed {waits}")
             writes = [(cycle, carrier) for cycle, carrier in run.writes
                       if carrier >> 1 == bank and (cycle, carrier) not in allowed
-                      and not (latency is None and carrier == burst.carrier)
                       and burst.close_cycle - model.MARGIN <= cycle <= horizon]
             if writes:
                 raise GenerationError(f"latency: probe on carrier {burst.carrier} meets a write of carrier "
                                       f"{writes[0][1]} at cycle {writes[0][0]}")
             if not all(run.ready_history[burst.close_cycle:horizon + 1]):
                 raise GenerationError(f"latency: m_axis_tready is low behind the probe on carrier {burst.carrier}")
-            expected.append(latency or 0)
+            expected.append(latency)
             for log in run.logs.values():
                 job = log[burst.ident]
                 end = max(job.first_sample, horizon)
@@ -714,9 +722,8 @@ def latency(builder):
                 worst = max(worst, job.first_sample - burst.close_cycle)
         late = sum(1 for design in probes if (2 * design.burst.peak.offset + design.burst.peak.lane) % 8 >= 5)
         builder.lines.append(f"{late} of {len(probes)} probes with the first pass-two sample late in its word, "
-                             f"{len(met)} with writes on their first reads; expected latencies {expected} cycles "
-                             f"(0: the limit of {model.LATENCY_LIMIT} only); model timing corners give {worst} "
-                             f"cycles at most")
+                             f"{len(met)} with writes on their first reads; expected latencies {expected} cycles; "
+                             f"model timing corners give {worst} cycles at most")
     builder.checks.append(check)
 
 

@@ -59,10 +59,15 @@ def test_latency_table():
     extra = [model.first_sample_latency(span, peak(offset, lane)) - 100 for offset in range(4, 8) for lane in (0, 1)]
     assert extra == [0, 0, 0, 0, 0, 1, 1, 1], extra
 
-    # last candidate: only the late lane needs the word after the window
+    # last candidates that the search can report, and the one it leaves out
     assert model.first_sample_latency(span, peak(28, 0)) == 100
-    assert model.first_sample_latency(span, peak(28, 1)) is None
     assert model.first_sample_latency(span, peak(27, 1)) == 101
+    try:
+        model.first_sample_latency(span, peak(28, 1))
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a latency for the late lane at the last offset")
 
     # one cycle for each write that meets a first read
     assert model.first_read_cycles(span, 1000) == (1005, 1087)
@@ -157,6 +162,17 @@ def test_known_answer():
     assert descriptor & 0xFFFF == 0x1234 and descriptor >> 60 == 3
     trailer = beats[-1].data
     assert (trailer >> 40) & 0xFF == peak.offset and (trailer >> 49) & 1 == 1 and (trailer >> 50) & 0xFF == 95
+
+
+def test_last_candidates():
+    for p in (24, 32, 48):
+        span = model.Span(p)
+        last = 2 * span.offset_max - 7
+        for start, want in ((last - 1, (span.offset_max - 1, 1)), (last, (span.offset_max, 0)),
+                            (last + 1, (span.offset_max, 0))):
+            samples, coefficients = synthetic_burst(span, start, 64)
+            peak, _, _, _ = model.process_burst(samples, coefficients, span, 64)
+            assert (peak.offset, peak.lane) == want, (p, start, peak.offset, peak.lane)
 
 
 def test_other_spans():
@@ -289,9 +305,9 @@ def test_config_errors():
 
 
 TESTS = [test_span_constants, test_tables, test_latency_table, test_cordic_quadrants, test_delta_wrap,
-         test_amp_square_root, test_zero_input, test_clean_burst_peak, test_known_answer, test_other_spans,
-         test_line_formats, test_comparison_detects_corruption, test_reset_acceptance, test_test_mode_release,
-         test_reset_cuts_output, test_window_boundary, test_config_errors]
+         test_amp_square_root, test_zero_input, test_clean_burst_peak, test_known_answer, test_last_candidates,
+         test_other_spans, test_line_formats, test_comparison_detects_corruption, test_reset_acceptance,
+         test_test_mode_release, test_reset_cuts_output, test_window_boundary, test_config_errors]
 
 
 def main():

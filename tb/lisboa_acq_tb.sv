@@ -120,7 +120,7 @@ module lisboa_acq_tb;
   int pulse_release [MAX_PULSES];
   int pulse_count;
 
-  // Latency probes, each with its exact figure, or 0 where only the limit applies
+  // Latency probes with their exact figures
   int probe_count;
   int probe_beat [MAX_META];
   int probe_carrier [MAX_META];
@@ -435,7 +435,7 @@ module lisboa_acq_tb;
       probe_carrier[i] = int'(meta_memory[5 + 3 * i]);
       probe_expected[i] = int'(meta_memory[6 + 3 * i]);
       probe_latency[i] = -1;
-      if (probe_expected[i] < 0 || probe_expected[i] > 4 * LATENCY_LIMIT) begin
+      if (probe_expected[i] <= 0 || probe_expected[i] > 4 * LATENCY_LIMIT) begin
         fail(0, $sformatf("latency probe %0d has no valid expected latency", i));
         return;
       end
@@ -475,13 +475,6 @@ module lisboa_acq_tb;
     s_axis_tvalid = source_busy;
   endtask
 
-  function automatic string probe_bound(int probe);
-    if (probe_expected[probe] == 0) begin
-      return $sformatf("expected at most %0d", LATENCY_LIMIT);
-    end
-    return $sformatf("expected exactly %0d, at most %0d", probe_expected[probe], LATENCY_LIMIT);
-  endfunction
-
   // Match a burst's first sample beat to its latency probe
   task automatic match_probe(int carrier, int first_valid);
     int chosen;
@@ -494,9 +487,9 @@ module lisboa_acq_tb;
     end
     if (chosen >= 0) begin
       probe_latency[chosen] = first_valid - beat_accepted[probe_beat[chosen]];
-      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles, %s",
+      $display("latency probe %0d: carrier %0d, window closed at cycle %0d, first sample beat valid at cycle %0d, %0d cycles, expected exactly %0d, at most %0d",
                chosen, carrier, beat_accepted[probe_beat[chosen]], first_valid,
-               probe_latency[chosen], probe_bound(chosen));
+               probe_latency[chosen], probe_expected[chosen], LATENCY_LIMIT);
     end
   endtask
 
@@ -672,7 +665,7 @@ module lisboa_acq_tb;
 
     // Check latency
     // Each probe closes with no other burst queued and only the writes on its bank that the generator
-    // placed, so its figure is exact wherever the table gives one. Every probe is held to the limit.
+    // placed, so its figure is exact. Every probe is also held to the limit.
     worst = -1;
     for (int i = 0; i < probe_count && simulated; i++) begin
       if (probe_latency[i] < 0) begin
@@ -680,7 +673,7 @@ module lisboa_acq_tb;
                               probe_beat[i], probe_carrier[i]));
         continue;
       end
-      if (probe_expected[i] > 0 && probe_latency[i] != probe_expected[i]) begin
+      if (probe_latency[i] != probe_expected[i]) begin
         fail(cycle, $sformatf("latency probe %0d (carrier %0d): first sample beat after %0d cycles, expected exactly %0d",
                               i, probe_carrier[i], probe_latency[i], probe_expected[i]));
       end
