@@ -26,13 +26,16 @@ Besides comparing its two timing corners, the model refuses stimulus that would 
 depend on what the specification leaves free. A configuration packet, a reset or a release must lie
 clear of a counter step, and a sample beat must lie clear of a window boundary unless the run
 probes that boundary on purpose. When a window closes, the model checks that the burst's last
-needed sample lies inside its N(L) words, for the peak that it found. Its 16 tests cover the
+needed sample lies inside its N(L) words, for the peak that it found. Its 18 tests cover the
 derived constants (N(256) = 72 among them), the sine and cosine tables, the CORDIC in every
 quadrant, the wrap of delta, the square root, a zero input, a clean burst's peak, a known answer,
-the other spans, the vector formats, the detection of a corrupted beat by the comparison, the reset
-and test-mode release edges, a reset that cuts an output burst, the window-open boundary and the
-configuration errors, and the latency table of the specification ("Latency"), including which word
-positions add a cycle. All 17 pass.
+the last candidates of the peak search at P = 24, 32 and 48 (a preamble on the late lane at
+W - P is reported on the early lane), the other spans, the vector formats, the detection of a
+corrupted beat by the comparison, the reset and test-mode release edges, a reset that cuts an
+output burst, the window-open boundary and the configuration errors, and the latency table of the
+specification ("Latency"), including which word positions add a cycle and that the candidate left
+out of the search has no figure. All 18 pass. With the late lane at W - P put back into the search,
+the last-candidate and latency-table tests fail.
 
 Testbench runs
 --------------
@@ -54,17 +57,17 @@ exactly while a reset is active) besides the beats themselves.
        words. One status request.
      - Carrier 0 writes 134 words, and its last burst uses words 86 to 5 of its region.
    * - ``latency``
-     - Twelve probes, each closed only after the previous one has left the datapath. Four isolated
-       bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64). A second window on carrier
-       5 opens while its first burst is in flight, takes the carrier's other record and is read
-       alone. Three preambles placed so that the peak is the last candidate, offset W - P, on the
-       late lane (carriers 2 and 12) and on the early lane (carrier 9). Three probes whose first
-       reads meet writes of a window opened on the other carrier of their bank: one write on the
-       pass-one read (carrier 4), one on the pass-two read (carrier 7) and two on the pass-one read
-       (carrier 8).
-     - Every probe against the limit of 128 cycles, and against the exact figure where the
-       specification gives one (see below). Each probe prints its figure and bound, and
-       ``FIGURE latency_cycles`` is the worst of them.
+     - Fourteen probes, each closed only after the previous one has left the datapath. Four
+       isolated bursts (carriers 0, 6 and 11 with L = P, carrier 15 with L = 64). A second window
+       on carrier 5 opens while its first burst is in flight, takes the carrier's other record and
+       is read alone. Preambles at the last candidate of each lane, offset W - P on the early lane
+       (carrier 9) and W - P - 1 on the late lane (carriers 10 and 14), and two at the late lane
+       of W - P, which the search leaves out (carriers 2 and 12). Three probes whose first reads
+       meet writes of a window opened on the other carrier of their bank: one write on the
+       pass-one read (carrier 4), one on the pass-two read (carrier 7) and two on the pass-one
+       read (carrier 8).
+     - Every probe against its exact figure and the limit of 128 cycles (see below). Each probe
+       prints its figure and bounds, and ``FIGURE latency_cycles`` is the worst of them.
    * - ``workload``
      - The power virus. All 16 carriers with full-length bursts aligned to one tick, noise-like
        samples, then a second aligned slot, both passes back to back. Its activity feeds the
@@ -126,8 +129,7 @@ exactly while a reset is active) besides the beats themselves.
        frequency, a coefficient change in mid-traffic, and random back-pressure.
      - All bursts delivered bit-exact.
 
-The ``latency`` run fails on the present RTL and the other eleven pass, at P = 24, in about 2 s of
-simulation in all (see `Latency probes`_).
+All twelve runs pass at P = 24, in about 2.2 s of simulation in all (trial t15-tb, below).
 
 Latency probes
 ~~~~~~~~~~~~~~
@@ -136,52 +138,109 @@ The generator derives each probe's exact figure from the specification's latency
 cycle when the first pass-two sample lies late in its word, and adds one cycle for each write that
 meets a first read. A beat accepted at edge a is written to its bank in cycle a + 3. The pass-one
 first read is requested 5 cycles after the closing beat is accepted and the pass-two first read 82
-cycles after that (at P = 24), each one cycle later for each write it met. A peak whose trailer pair
-lies beyond the window (offset W - P on the late lane) waits for the carrier's next beat, for which
-the specification gives no exact figure, so such a probe is held to the limit alone. The generator
-refuses a probe with another burst in flight, ``m_axis_tready`` low, or a write on its bank other
-than its closing beat, the writes placed on its first reads and, for a late-lane last-candidate
-peak, the carrier's next beat.
+cycles after that (at P = 24), each one cycle later for each write it met. Every peak that the
+search can report has its trailer pair inside the window, so every probe has an exact figure, and
+the testbench refuses a probe without one. The generator refuses a probe with another burst in
+flight, ``m_axis_tready`` low, or a write on its bank other than its closing beat and the writes
+placed on its first reads. It also requires the designed peak of each last-candidate probe. A
+preamble on the late lane at W - P must be reported on the early lane at W - P, half a symbol
+early.
 
-The results below are those of the bench in trial t13-tb
-(``signoff run signoff/lisboa_acq.toml --only design,bench,coverage``) on the RTL of this branch.
+The results below are those of trial t15-tb
+(``signoff run signoff/lisboa_acq.toml --only design,bench,mutants,coverage``, run folder
+``build/so-tb2-2``). A design and bench run of the same sources before it (``build/so-tb2-1``)
+gave the same figures.
 
-======  =======  =================================================  ========  ========
-Probe   Carrier  Case                                               Expected  Measured
-======  =======  =================================================  ========  ========
-0-3     0, 6,    isolated                                           100       100
+======  =======  ====================================================  ========  ========
+Probe   Carrier  Case                                                  Expected  Measured
+======  =======  ====================================================  ========  ========
+0-3     0, 6,    isolated                                              100       100
         11, 15
-4, 5    5        both records in use, first sample late in word     101       101
-6       2        last candidate, late lane, L = P                   <= 128    147
-7       9        last candidate, early lane, L = 64                 100       100
-8       12       last candidate, late lane, L = 64                  <= 128    147
-9       4        one write on the pass-one first read               101       101
-10      7        one write on the pass-two first read, late word    102       102
-11      8        two writes on the pass-one first read              102       102
-======  =======  =================================================  ========  ========
+4, 5    5        both records in use, first sample late in word        101       101
+6       2        preamble at W - P, late lane, L = P, peak at W - P    100       100
+                 early lane
+7       10       last candidate of the late lane, W - P - 1, L = P,    101       101
+                 late word
+8       9        last candidate of the early lane, W - P, L = 64       100       100
+9       12       preamble at W - P, late lane, L = 64, peak at W - P   100       100
+                 early lane
+10      14       last candidate of the late lane, W - P - 1, L = 64,   101       101
+                 late word
+11      4        one write on the pass-one first read                  101       101
+12      7        one write on the pass-two first read                  101       101
+13      8        two writes on the pass-one first read, late word      103       103
+======  =======  ====================================================  ========  ========
 
-The two late-lane last-candidate probes are over the limit, so the run ends with ``BENCH FAIL``
-and prints ``FIGURE latency_cycles 147``. This is an open miss of the RTL against the
-specification's limit, and the probes stay in as they are. Sign-off takes no
-``bench_latency_cycles`` figure from a failing run, and its coverage check stops with an error
-while any run fails, so trial t13-tb measured no coverage. The run takes 0.28 s of simulation wall time
-(20,469 cycles) against 0.13 s before these probes. The exact checks were seen to fail once
-on a bad input: with probe 9's expected figure set to 100 in a copy of the vectors, the run
-reported ``latency probe 9 (carrier 4): first sample beat after 101 cycles, expected exactly
-100``.
+The run prints ``FIGURE latency_cycles 103``, and sign-off reports ``bench_latency_cycles`` 103.
+The run simulates 23,062 cycles in 0.31 s. Before the search left out the late lane at W - P, trial
+t13-tb placed the same preambles on carriers 2 and 12 and measured 147 cycles for both, over the
+limit.
+
+The checks were seen to fail on bad inputs. With probe 9's expected figure raised to 101 in a copy
+of the vectors, the run reported ``latency probe 9 (carrier 12): first sample beat after 100
+cycles, expected exactly 101``, and with it set to 0, ``latency probe 9 has no valid expected
+latency``. With the late lane at W - P put back into the model's search, the generator stopped
+with ``latency: carrier 2 preamble at (28, 1), peak at (28, 1), expected at (28, 0)``.
 
 Mutants and coverage
 --------------------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. The
-testbench catches 30 of 30 and 20 of 20 (two more of the first draw are proved equivalent). The
-mutant that holds ``first_request`` in ``acq_reader`` at 0 requests the first read of every
-segment one cycle later, through the fetch path, so an isolated burst's first sample comes two
-cycles late with every beat still exact. The exact latency check of the ``latency`` run catches it
-(102 and 103 cycles against 100 and 101).
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and
+requires 26 and 14 of them to be caught. In trial t15-tb the testbench caught 29 of 30 and 20 of
+20, two more of the first draw were proved equivalent (``u_output.tvalid_q`` held at 1 and a bit
+of a write to a matched-filter register array), and the check passed in 908 s. The mutant that
+holds ``first_request`` in ``acq_reader`` at 0 requests the first read of every segment one cycle
+later, through the fetch path, so an isolated burst's first sample comes two cycles late with
+every beat still exact. The exact latency check of the ``latency`` run catches it (102 and 103
+cycles against 100 and 101).
 
-Sign-off's coverage check passes. On the current RTL it counts 1,232 of 1,232 lines and 454 of 457
-branches, the three missed branches being in the buffer's write decision.
+Mutant 30 of the general draw survives. It holds ``u_buffer.write_request_q`` at 0 in the enable
+of the wr gate (``wr_enable``). No input sequence in function mode (``scan_en`` at 0) can show it
+at the ports, for the following reasons.
+
+1. The macros take ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` only from falling-edge
+   registers on the wr branch (``bank_enable_q``, ``bank_write_q``, ``bank_address_q`` and
+   ``g_pair[k].sram_write_data_q``), since the SRAM wrapper passes ``chip_enable`` unchanged
+   while ``scan_en`` is 0.
+2. The root gate is a latch-based ICG whose latch only changes while ``clk`` is low, so the wr
+   branch falls only half a cycle after it has risen. Every falling edge belongs to the rising
+   edge just before it.
+3. A write decided in cycle v has its inputs loaded at the falling edge in cycle v + 1, and the
+   macros store it at the rising edge that ends cycle v + 1. ``write_request_q`` is 1 in cycle
+   v + 1, and the mutant removes that edge only when every other term of the enable is 0 then:
+   no sample beat of a carrier with a window filling in the two ingest stages, no read pending
+   or in its read stage, and no burst whose close went out.
+4. With that edge removed, the macro inputs stay as they were until the next rising edge of the
+   branch, because no falling edge comes first (item 2). The macros store the same word at the
+   same address at that edge, one or more cycles late.
+5. Every later read or write has its inputs loaded at a falling edge after that rising edge, so
+   the late write is made before any access that follows it, and every read returns the word that
+   it returns without the mutant.
+6. The other registers on the wr branch carry the difference nowhere. ``view_data_q`` misses a
+   load, but a written beat's data is loaded into it at the edge that the sample-stage term
+   opens, and reaches the write data stages at the next edge, which the view-stage term opens.
+   The mutant removes neither edge. ``read_data_q``, and the macros' read word behind it, differ
+   only while ``rd_data_valid`` is low, and the reader takes ``rd_data`` only while it is high.
+7. Nothing on the ungated or dp branches takes a value from the wr branch except ``rd_data``, so
+   the control, the enable and the ports run the same with and without the mutant.
+
+Raising ``scan_en`` between the removed edge and the next one would lose the late write, because
+``scan_en`` holds the macros idle. That is scan shift, outside function mode, and sign-off holds
+``scan_en`` at 0 in its proofs. The mutant check's own proof leaves instances such as the macros
+out, and it left this mutant undecided.
+
+The argument was checked by simulation in trial t15-tb. Every run was simulated with the term
+removed in a copy of the RTL and with the RTL as it is, through a copy of the testbench that prints
+the output ports and ``s_axis_tready`` whenever they change, and the two traces were compared.
+Neither copy is kept in the repository. The copy removed 1,322 write edges over the twelve runs
+(from 47 to 370 in each run except ``idle``, which writes nothing), and the port traces were
+identical. The same comparison found a difference at cycle 2,196 of ``smoke``, and the testbench
+failed, for a copy without the view-stage term of the enable.
+
+Sign-off's coverage check passes. In trial t15-tb it counts 1,212 of 1,212 lines and 443 of 444
+branches. The missed branch is the early-slot arm of ``forward_free`` in the buffer's write
+decision, a guard drop of the newest window in the carrier's first record followed by the
+carrier's next beat in the next cycle.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -189,7 +248,7 @@ Known weaknesses
 * A write that meets the second pass-two read of a probe whose first pass-two sample lies late in
   its word is not covered. The specification names only the first reads, and the generator keeps
   such writes away from every probe.
-* No committed run places a peak at offset 27. The bank-write probes cover L = P only.
+* The bank-write probes cover L = P only.
 
 Own checks
 ----------
