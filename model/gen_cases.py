@@ -673,7 +673,8 @@ def latency(builder):
                 raise GenerationError(f"latency: carrier {design.carrier} preamble at {placed}, peak at "
                                       f"{(peak.offset, peak.lane)}, expected at {want}")
         placements = ", ".join(f"carrier {design.carrier} {placed[0]}/{placed[1]}"
-                               + (f" -> {want[0]}/{want[1]}" if want != placed else "") for design, placed, want in last)
+                               + (f" -> {want[0]}/{want[1]}" if want != placed else "")
+                               for design, placed, want in last)
         builder.lines.append(f"preambles at the last candidates (offset/lane): {placements}")
     builder.checks.append(check_last)
 
