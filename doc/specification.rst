@@ -621,10 +621,29 @@ their chains, so no lockup latch is needed. The seven flops of ``acq_sync``, ``a
 the reset pipeline are not scanned, and no chain ends on a synchronizer's first stage. Clock gates
 take ``scan_en`` on their test enable, and the SRAM enables are held low while ``scan_en`` is high.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
-after global placement. Where its stripe of the die has one, a chain starts and ends on a flop
-that the clock port drives without a gate, nearest the chain's ends; a chain led by falling-edge
-flops starts on the first of those. The clock tree then puts the 32 scan pin registers on a
-balanced branch (see `Clocks, resets and modes`_).
+after global placement. Where its stripe of the die has one, a chain starts on a flop that the
+clock port drives without a gate; a chain led by falling-edge flops starts on the first of those.
+Every chain ends on the register with a synchronous reset that lies nearest its ``scan_out`` pin.
+The clock tree then puts the 32 scan pin registers on a balanced branch (see `Clocks, resets and
+modes`_).
+
+In function mode ``scan_out`` carries no data, and nothing outside the block may read it. Each
+pin shows the inverted state of its chain's last register, which the reset clears, so the pin is
+known from the first clock edge with ``scan_en`` low while the internal reset is asserted, and it
+stays known after the release. The stitching script finds the registers with reset on the placed
+netlist: with the internal reset (the ``QN`` output of ``reset_stage_b_reg``) asserted and
+``scan_en`` and ``test_mode`` low, their data input is a constant. In trial t13-scan, which
+restitched run r11's placement, 1,073 of the 14,973 scan flops qualified, and the chain ends lay
+29 to 72 um from their pins.
+
+``scan_en`` drives the SE pin of every scan flop and clock gate (15,344 pins). Placement builds a
+buffered tree for it, so that the net does not depend on repair after routing. LVT ``BUFx4f``
+leaves each drive a compact group of at most 24 loads, and LVT ``BUFx8`` buffers drive up to eight
+nodes each on the levels above, up to one root beside the pin. A clock gate counts as one load for
+every 12 registers that it clocks, because the clock tree stage copies each gate once for each
+group of its registers and the copies join the gate's SE net. A gate with more than 24 or 48 such
+loads gets a ``BUFx8`` or ``BUFx12f`` leaf of its own. A tree buffer whose loads see more than
+224 ps (70% of the 320 ps slew limit) at SS on estimated wires is sized up.
 
 Floorplan
 ---------

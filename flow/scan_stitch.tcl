@@ -3,19 +3,33 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect scan flops with their centres, their edge, and whether the clock port drives them
-# without a clock gate between
+# Assert the internal reset, so that the data input of every register with a synchronous reset
+# takes a constant. The scan outputs show their chains' last registers in function mode, and
+# only a register with reset is known there before the first write.
+set reset_pin [get_pins reset_stage_b_reg/QN]
+if {![llength $reset_pin]} {
+  error "scan: reset_stage_b_reg/QN, the internal reset, is missing"
+}
+set_case_analysis 1 $reset_pin
+
+# Collect scan flops with their centres, their edge, whether the clock port drives them without
+# a clock gate between, and whether the reset clears them
 set clock_net [[$block findBTerm clk] getNet]
 set flops {}
+set reset_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF* $master]} continue
   set box [$inst getBBox]
   set falling [string match SDFL* $master]
   set ungated [expr {[[$inst findITerm CLK] getNet] eq $clock_net}]
+  set reset [expr {[sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}}]
+  incr reset_count $reset
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    $falling $ungated]
+    $falling $ungated $reset]
 }
+unset_case_analysis $reset_pin
+puts "scan: $reset_count of [llength $flops] scan flops have a synchronous reset"
 set count [llength $flops]
 if {$count < $scan_chains} {
   error "scan: $count scan flops for $scan_chains chains"
@@ -40,10 +54,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set leading [lsearch -all -inline -index 3 $order 1]
   set trailing [lsearch -all -inline -index 3 $order 0]
 
-  # Start and end the chain on flops clocked straight from the clock port, nearest to the
-  # chain's ends, so that the clock tree can put its two port registers on the balanced branch
-  # of the stream pin registers. A chain led by falling-edge flops starts on the first such
-  # flop that is clocked straight from the port, if there is one.
+  # Start the chain on a flop clocked straight from the clock port, if there is one, so that
+  # the clock tree can put it on the balanced branch of the stream pin registers. A chain led by
+  # falling-edge flops starts on the first such flop that is.
   if {[llength $leading]} {
     set head [lsearch -exact -index 4 $leading 1]
     if {$head > 0} {
@@ -55,16 +68,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set trailing [linsert [lreplace $trailing $head $head] 0 [lindex $trailing $head]]
     }
   }
-  set tail [lsearch -exact -index 4 [lreverse $trailing] 1]
-  if {$tail > 0} {
-    set tail [expr {[llength $trailing] - 1 - $tail}]
-    set trailing [concat [lreplace $trailing $tail $tail] [list [lindex $trailing $tail]]]
+
+  # End the chain on the register with reset nearest its scan_out pin
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set tail_list [expr {[llength $trailing] ? "trailing" : "leading"}]
+  set tail -1
+  set tail_distance 0
+  set index 0
+  foreach entry [set $tail_list] {
+    if {[lindex $entry 5] && $index > 0} {
+      set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+      if {$tail < 0 || $distance < $tail_distance} {
+        set tail $index
+        set tail_distance $distance
+      }
+    }
+    incr index
   }
+  if {$tail < 0} {
+    error "scan: chain $chain holds no register with reset to end on"
+  }
+  set $tail_list [concat [lreplace [set $tail_list] $tail $tail] [list [lindex [set $tail_list] $tail]]]
   set chain_order [concat $leading $trailing]
-  if {![lindex $chain_order 0 4] || ![lindex $chain_order end 4]} {
-    puts "scan: chain $chain does not start and end on flops clocked straight from the port"
-  }
   lappend chains $chain_order
+  lappend tail_distances [expr {double($tail_distance) / $dbu}]
 }
 
 # Connect the scan inputs, each flop to the next, and a buffer to each scan output
@@ -108,6 +137,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setPlacementStatus PLACED
   set falling [llength [lsearch -all -index 3 [lindex $chains $chain] 1]]
   set ends [lmap entry [list [lindex $chains $chain 0] [lindex $chains $chain end]] {expr {[lindex $entry 4] ? "ungated" : "gated"}}]
-  puts "scan: chain $chain, [llength [lindex $chains $chain]] flops, $falling falling-edge first, ends [join $ends /]"
+  puts [format "scan: chain %d, %d flops, %d falling-edge first, ends %s, last flop with reset %.1f um from scan_out" \
+    $chain [llength [lindex $chains $chain]] $falling [join $ends /] [lindex $tail_distances $chain]]
 }
 close $handle
