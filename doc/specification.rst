@@ -871,6 +871,34 @@ Falling-edge input register to an SRAM pin           (500 - 30 - 5 - 55) / 1.05 
 Only the bank arbiter's mux sits before the falling-edge registers, and they are placed at the
 channel mouths next to the macros' pins.
 
-The port budgets, drivers, loads and the allowed port skew are listed in the integration notes. The
-clock-pin slew is at most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT
+The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
+most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT
 comes first for flops and clock buffers, and LVT is unrestricted.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers. A pin register whose clock
+arrives late by some amount gives that much of its input paths' time to the outside and takes it
+from its output paths, and an early one does the reverse. Each group of pin registers therefore
+has a skew budget taken from the port budgets of the mode in which its ports carry data, as a
+share of the time that those budgets leave inside the block (the period less the outside share).
+The stream groups keep 30 ps, which is 5% of the 600 ps that the ``s_axis`` budgets leave and 6% of
+the 500 ps that the ``m_axis`` budgets leave. The scan ports carry data only in the shift mode,
+where the tester takes 4.0 ns of the 10 ns period on each side, and 5% of the remaining 6.0 ns
+gives 300 ps.
+
+======  ===================  ======  ==============  ============  ===========
+Group   Ports carry data in  Period  Port budget     Inside share  Skew budget
+======  ===================  ======  ==============  ============  ===========
+s_axis  func                 1.0 ns  400 ps          600 ps        30 ps
+m_axis  func                 1.0 ns  500 ps          500 ps        30 ps
+scan    shift                10 ns   4.0 ns          6.0 ns        300 ps
+======  ===================  ======  ==============  ============  ===========
+
+``make check-port-skew`` holds each group to its budget at SS, TT and FF, from the mean arrival
+of all registers and from the mean of the pin registers whose ports carry data in the same mode.
+In function mode ``scan_in`` is not read and ``scan_out`` shows a register with reset (see
+`Scan`_), so the function-mode budgets of the scan ports only bound the timing of those paths,
+which sign-off checks. Note that sign-off's clock check applies its own limit to every port
+register besides these budgets.

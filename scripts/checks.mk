@@ -132,7 +132,7 @@ check-port-skew: | $(CHECKS_DIR)
 
 check-port-skew-bad: | $(CHECKS_DIR)
 	$(call expect_failure,port_skew_bad,PORT_SKEW_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_SPEF),PORT_SKEW_SPEF=$(CHECK_SPEF)) \
-	  PORT_SKEW_DELAY="s_axis 6" PORT_SKEW_THREADS=$(CHECK_THREADS) $(OPENROAD) scripts/port_skew.tcl,^port skew: )
+	  PORT_SKEW_DELAY="s_axis 6 scan 30" PORT_SKEW_THREADS=$(CHECK_THREADS) $(OPENROAD) scripts/port_skew.tcl,^port skew: )
 
 # Power-virus IR report with its activity, from a whole sign-off run
 ir-report: | $(CHECKS_DIR)

@@ -58,13 +58,19 @@ if {[info exists ::env(PORT_SKEW_SPEF)]} {
 }
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 
-# Take the limit as 5% of the period or 30 ps, whichever is less, unless PORT_SKEW_LIMIT_PS sets it
+# Take each group's budget from the specification ("Timing budget"), derived from the port
+# budgets of the mode in which the group's ports carry data, unless PORT_SKEW_LIMIT_PS sets one
+# for all groups
+set group_budgets {s_axis {func 30} m_axis {func 30} scan {shift 300}}
 if {[info exists ::env(PORT_SKEW_LIMIT_PS)]} {
-  set limit_ps $::env(PORT_SKEW_LIMIT_PS)
-} else {
-  set limit_ps [expr {min(0.05 * 2 * $half_period, 30.0)}]
+  dict for {group budget} $group_budgets {
+    dict set group_budgets $group [list [lindex $budget 0] $::env(PORT_SKEW_LIMIT_PS)]
+  }
 }
-puts [format "port skew: limit %.1f ps from the mean arrival" $limit_ps]
+dict for {group budget} $group_budgets {
+  puts [format "port skew: %s budget %.1f ps from the mean arrival, ports carry data in %s" $group \
+    [lindex $budget 1] [lindex $budget 0]]
+}
 
 # Find the clock arrival at a register in ps: midway between early and late, on its active edge
 proc arrival {inst} {
@@ -106,27 +112,30 @@ foreach {group patterns} $port_groups {
     }
   }
 }
-# Delay the first pin register of a group by a chain of buffers, in this session only, to see
-# the check fail
+# Delay the first pin register of each group named, by a chain of buffers, in this session only,
+# to see the check fail
 if {[info exists ::env(PORT_SKEW_DELAY)]} {
-  lassign $::env(PORT_SKEW_DELAY) group count
-  set register [lindex [dict values [dict get $group_registers $group]] 0]
-  set clock_pin [$register findITerm CLK]
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_skew_delay_$index]
-    set delayed [odb::dbNet_create $block port_skew_delay_$index]
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation {*}[$register getLocation]
-    $buffer setPlacementStatus PLACED
+  set delay_index 0
+  foreach {group count} $::env(PORT_SKEW_DELAY) {
+    set register [lindex [dict values [dict get $group_registers $group]] 0]
+    set clock_pin [$register findITerm CLK]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_skew_delay_$delay_index]
+      set delayed [odb::dbNet_create $block port_skew_delay_$delay_index]
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $delayed
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}[$register getLocation]
+      $buffer setPlacementStatus PLACED
+      incr delay_index
+    }
+    puts "port skew: $count buffers inserted in front of [$register getName]/CLK"
   }
   # Keep read parasitics, and leave the new nets without wire
   if {![info exists ::env(PORT_SKEW_SPEF)]} {
     estimate_parasitics -placement
   }
-  puts "port skew: $count buffers inserted in front of [$register getName]/CLK"
 }
 
 if {![dict size $port_registers]} {
@@ -142,14 +151,26 @@ proc mean_arrival {entries} {
   }
   return [expr {$total / [dict size $entries]}]
 }
-set port_mean [mean_arrival $port_registers]
 set all_mean [mean_arrival $registers]
-puts [format "port skew: %d registers on port paths, mean arrival %.1f ps" [dict size $port_registers] $port_mean]
 puts [format "port skew: %d registers in all, mean arrival %.1f ps" [dict size $registers] $all_mean]
 
-# Hold the pin registers of both streams and the scan chain ends to both means. Scan stitching
-# ends each chain on a register that the clock port drives without a gate, and the clock tree
-# puts those on a balanced branch of their own.
+# Average the pin registers of the groups whose ports carry data in the same mode
+set mode_means {}
+foreach mode [lsort -unique [lmap {group budget} $group_budgets {lindex $budget 0}]] {
+  set entries {}
+  dict for {group budget} $group_budgets {
+    if {[lindex $budget 0] eq $mode && [dict exists $group_registers $group]} {
+      set entries [dict merge $entries [dict get $group_registers $group]]
+    }
+  }
+  if {![dict size $entries]} continue
+  dict set mode_means $mode [mean_arrival $entries]
+  puts [format "port skew: %d pin registers of mode %s, mean arrival %.1f ps" [dict size $entries] $mode \
+    [dict get $mode_means $mode]]
+}
+
+# Hold each group to its budget from the mean of its mode's pin registers and from the mean of
+# all registers, from which the port budgets count
 set failed 0
 foreach {group patterns} $port_groups {
   if {![dict exists $group_registers $group]} {
@@ -157,6 +178,7 @@ foreach {group patterns} $port_groups {
     incr failed
     continue
   }
+  lassign [dict get $group_budgets $group] mode limit_ps
   set times {}
   dict for {name inst} [dict get $group_registers $group] {
     lappend times [list [arrival $inst] $name]
@@ -166,7 +188,7 @@ foreach {group patterns} $port_groups {
   lassign [lindex $times end] latest latest_name
   puts [format "port skew: %d %s pin registers arrive from %.1f ps (%s) to %.1f ps (%s)" [llength $times] $group \
     $earliest $earliest_name $latest $latest_name]
-  foreach {label mean} [list "port register mean" $port_mean "register mean" $all_mean] {
+  foreach {label mean} [list "port register mean" [dict get $mode_means $mode] "register mean" $all_mean] {
     set offset [expr {max($mean - $earliest, $latest - $mean)}]
     if {$offset <= $limit_ps} {
       set verdict pass
@@ -179,7 +201,7 @@ foreach {group patterns} $port_groups {
 }
 
 if {$failed} {
-  puts "port skew: FAIL, $failed findings over $limit_ps ps at $corner"
+  puts "port skew: FAIL, $failed findings over their budgets at $corner"
   exit 1
 }
 puts "port skew: PASS at $corner"
