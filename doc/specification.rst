@@ -638,12 +638,34 @@ restitched run r11's placement, 1,073 of the 14,973 scan flops qualified, and th
 
 ``scan_en`` drives the SE pin of every scan flop and clock gate (15,344 pins). Placement builds a
 buffered tree for it, so that the net does not depend on repair after routing. LVT ``BUFx4f``
-leaves each drive a compact group of at most 24 loads, and LVT ``BUFx8`` buffers drive up to eight
-nodes each on the levels above, up to one root beside the pin. A clock gate counts as one load for
-every 12 registers that it clocks, because the clock tree stage copies each gate once for each
-group of its registers and the copies join the gate's SE net. A gate with more than 24 or 48 such
-loads gets a ``BUFx8`` or ``BUFx12f`` leaf of its own. A tree buffer whose loads see more than
-224 ps (70% of the 320 ps slew limit) at SS on estimated wires is sized up.
+leaves each drive at most 24 loads within 30 um, LVT ``BUFx8`` buffers drive up to eight nodes on
+each level above (those of the first level within 40 um), and a root beside the pin drives the top
+buffer. A clock gate counts as one load for every 12 registers that it clocks, because the clock
+tree stage copies each gate once for each group of its registers and the copies join the gate's
+SE net. A gate with more than 24 or 48 such loads gets a ``BUFx8`` or ``BUFx12f`` leaf of its own.
+A tree buffer whose loads see more than 224 ps (70% of the 320 ps slew limit) at SS on estimated
+wires is sized up. Once the clock tree stage has made its copies, ``flow/scan_enable_join.tcl``
+joins every gate's SE pin to the nearest leaf, at most eight gates to a leaf. The clock tree stage
+does not run that step yet.
+
+The worst slew on the ``scan_en`` net at SS was as follows. Trial t13-scan ran placement, the
+clock tree stage and global routing on run r11's restitched placement, with leaves of 24 loads
+and no span limit. Trial t16-scan ran placement alone with the present tree and then a global
+route for the estimate.
+
+=============================================  ===========  ==========================
+Stage                                          Run r11      Trial
+=============================================  ===========  ==========================
+Placement, estimated wires                     52.6 ps      116.9 ps (t16)
+Placement, global routes                                    116.3 ps (t16)
+Clock tree, copies on their gates' SE nets     297.6 ps     262.3 ps (t13)
+Clock tree, gates joined to the nearest leaf                173.1 ps (t13)
+Global routing and its repair                  246.6 ps     240.4 ps (t13)
+=============================================  ===========  ==========================
+
+Run r11's tree came from repair_design. Its sign-off, on the routed and extracted design, found
+2 SE pins of copied gates at 321.9 ps. The tree of trial t16-scan has not been through the clock
+tree stage, and no trial has been routed in detail.
 
 Floorplan
 ---------

@@ -96,18 +96,19 @@ foreach iterm [$scan_enable_net getITerms] {
 }
 
 # Split a set of loads at the median of its longer side until each part weighs at most the limit
-proc split_loads {loads limit} {
+# and spans at most the given side
+proc split_loads {loads limit {span 0}} {
   set weight 0
   foreach load $loads {
     incr weight [lindex $load 3]
-  }
-  if {$weight <= $limit || [llength $loads] < 2} {
-    return [list $loads]
   }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($weight <= $limit && ($span == 0 || max($width, $height) <= $span))} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half 0
   set cut 0
@@ -116,8 +117,8 @@ proc split_loads {loads limit} {
     incr cut
   }
   set cut [expr {max(1, $cut)}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_loads [lrange $sorted $cut end] $limit]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $cut end] $limit $span]]
 }
 
 # Drive each group from a buffer at its centre, on a net of its own
@@ -155,22 +156,37 @@ proc drive_groups {groups master prefix} {
   return $drivers
 }
 
-# Build the leaves, then levels of eight above them up to one root
+# Build the leaves, each within 30 um, then levels of eight above them up to one top buffer, the
+# first level within 40 um. The SRAM channels lie about 47 um apart, and a net that joins two of
+# them is routed far around the macros: in trial t13-scan such a leaf reached 240 ps on global
+# routes, against 132 ps estimated at placement, and in trial t15-scan such a first-level net
+# reached 295 ps.
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set level_loads [drive_groups [split_loads $scan_enable_loads 24] $leaf_master scan_enable_leaf]
+set level_loads [drive_groups [split_loads $scan_enable_loads 24 [expr {30 * $dbu}]] $leaf_master scan_enable_leaf]
 set scan_enable_leaves [llength $level_loads]
 set level 1
 while {[llength $level_loads] > 1} {
-  set level_loads [drive_groups [split_loads $level_loads 8] $branch_master scan_enable_level$level]
+  set span [expr {$level == 1 ? 40 * $dbu : 0}]
+  set level_loads [drive_groups [split_loads $level_loads 8 $span] $branch_master scan_enable_level$level]
   incr level
 }
 
-# Move the root beside the pin when no port buffer drives the net
+# Drive the top of the tree from a root beside the pin when no port buffer does. In trial
+# t14-scan a top buffer moved to the pin drove the die-wide top level itself and stayed at
+# 227 ps however large it was made.
 if {$scan_enable_net eq $scan_enable_port_net} {
-  set root [[lindex $level_loads 0 0] getInst]
+  set root [odb::dbInst_create $block $branch_master scan_enable_root]
+  set root_net [odb::dbNet_create $block scan_enable_root_net]
+  set top_input [lindex $level_loads 0 0]
+  $top_input disconnect
+  $top_input connect $root_net
+  [$root findITerm A] connect $scan_enable_port_net
+  [$root findITerm Y] connect $root_net
   set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   $root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + $dbu}]
+  $root setPlacementStatus PLACED
+  incr level
 }
 set scan_enable_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_enable_*]]
 puts "place: scan_en tree of $scan_enable_buffers buffers in $level levels, $scan_enable_leaves leaves,\
