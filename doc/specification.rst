@@ -669,10 +669,51 @@ their chains, so no lockup latch is needed. The seven flops of ``acq_sync``, ``a
 the reset pipeline are not scanned, and no chain ends on a synchronizer's first stage. Clock gates
 take ``scan_en`` on their test enable, and the SRAM enables are held low while ``scan_en`` is high.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
-after global placement. Where its stripe of the die has one, a chain starts and ends on a flop
-that the clock port drives without a gate, nearest the chain's ends; a chain led by falling-edge
-flops starts on the first of those. The clock tree then puts the 32 scan pin registers on a
-balanced branch (see `Clocks, resets and modes`_).
+after global placement. Where its stripe of the die has one, a chain starts on a flop that the
+clock port drives without a gate; a chain led by falling-edge flops starts on the first of those.
+Every chain ends on the register with a synchronous reset that lies nearest its ``scan_out`` pin.
+The clock tree then puts the 32 scan pin registers on a balanced branch (see `Clocks, resets and
+modes`_).
+
+In function mode ``scan_out`` carries no data, and nothing outside the block may read it. Each
+pin shows the inverted state of its chain's last register, which the reset clears, so the pin is
+known from the first clock edge with ``scan_en`` low while the internal reset is asserted, and it
+stays known after the release. The stitching script finds the registers with reset on the placed
+netlist: with the internal reset (the ``QN`` output of ``reset_stage_b_reg``) asserted and
+``scan_en`` and ``test_mode`` low, their data input is a constant. In trial t13-scan, which
+restitched run r11's placement, 1,073 of the 14,973 scan flops qualified, and the chain ends lay
+29 to 72 um from their pins.
+
+``scan_en`` drives the SE pin of every scan flop and clock gate (15,344 pins). Placement builds a
+buffered tree for it, so that the net does not depend on repair after routing. LVT ``BUFx4f``
+leaves each drive at most 24 loads within 30 um, LVT ``BUFx8`` buffers drive up to eight nodes on
+each level above (those of the first level within 40 um), and a root beside the pin drives the top
+buffer. A clock gate counts as one load for every 12 registers that it clocks, because the clock
+tree stage copies each gate once for each group of its registers and the copies join the gate's
+SE net. A gate with more than 24 or 48 such loads gets a ``BUFx8`` or ``BUFx12f`` leaf of its own.
+A tree buffer whose loads see more than 224 ps (70% of the 320 ps slew limit) at SS on estimated
+wires is sized up. Once the clock tree stage has made its copies, ``flow/scan_enable_join.tcl``
+joins every gate's SE pin to the nearest leaf, at most eight gates to a leaf. The clock tree stage
+does not run that step yet.
+
+The worst slew on the ``scan_en`` net at SS was as follows. Trial t13-scan ran placement, the
+clock tree stage and global routing on run r11's restitched placement, with leaves of 24 loads
+and no span limit. Trial t16-scan ran placement alone with the present tree and then a global
+route for the estimate.
+
+=============================================  ===========  ==========================
+Stage                                          Run r11      Trial
+=============================================  ===========  ==========================
+Placement, estimated wires                     52.6 ps      116.9 ps (t16)
+Placement, global routes                                    116.3 ps (t16)
+Clock tree, copies on their gates' SE nets     297.6 ps     262.3 ps (t13)
+Clock tree, gates joined to the nearest leaf                173.1 ps (t13)
+Global routing and its repair                  246.6 ps     240.4 ps (t13)
+=============================================  ===========  ==========================
+
+Run r11's tree came from repair_design. Its sign-off, on the routed and extracted design, found
+2 SE pins of copied gates at 321.9 ps. The tree of trial t16-scan has not been through the clock
+tree stage, and no trial has been routed in detail.
 
 Floorplan
 ---------
@@ -909,6 +950,34 @@ Falling-edge input register to an SRAM pin           (500 - 30 - 5 - 55) / 1.05 
 Only the bank arbiter's mux sits before the falling-edge registers, and they are placed at the
 channel mouths next to the macros' pins.
 
-The port budgets, drivers, loads and the allowed port skew are listed in the integration notes. The
-clock-pin slew is at most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT
+The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
+most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT
 comes first for flops and clock buffers, and LVT is unrestricted.
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers. A pin register whose clock
+arrives late by some amount gives that much of its input paths' time to the outside and takes it
+from its output paths, and an early one does the reverse. Each group of pin registers therefore
+has a skew budget taken from the port budgets of the mode in which its ports carry data, as a
+share of the time that those budgets leave inside the block (the period less the outside share).
+The stream groups keep 30 ps, which is 5% of the 600 ps that the ``s_axis`` budgets leave and 6% of
+the 500 ps that the ``m_axis`` budgets leave. The scan ports carry data only in the shift mode,
+where the tester takes 4.0 ns of the 10 ns period on each side, and 5% of the remaining 6.0 ns
+gives 300 ps.
+
+======  ===================  ======  ==============  ============  ===========
+Group   Ports carry data in  Period  Port budget     Inside share  Skew budget
+======  ===================  ======  ==============  ============  ===========
+s_axis  func                 1.0 ns  400 ps          600 ps        30 ps
+m_axis  func                 1.0 ns  500 ps          500 ps        30 ps
+scan    shift                10 ns   4.0 ns          6.0 ns        300 ps
+======  ===================  ======  ==============  ============  ===========
+
+``make check-port-skew`` holds each group to its budget at SS, TT and FF, from the mean arrival
+of all registers and from the mean of the pin registers whose ports carry data in the same mode.
+In function mode ``scan_in`` is not read and ``scan_out`` shows a register with reset (see
+`Scan`_), so the function-mode budgets of the scan ports only bound the timing of those paths,
+which sign-off checks. Note that sign-off's clock check applies its own limit to every port
+register besides these budgets.
