@@ -663,10 +663,11 @@ replaces 14,973 flops with scan flops and stitches them into 16 chains of 935 or
 (run r11, whose synthesis maps register arrays word by word; r10 had 14,965; run r09, from a
 netlist synthesized with the hierarchy kept, had 15,058 in chains of 941 or 942).
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
-serve the 208 falling-edge SRAM input registers (one 128-bit write-data register for all banks,
-and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops lead
-their chains, so no lockup latch is needed. The seven flops of ``acq_sync``, ``acq_reset_sync`` and
-the reset pipeline are not scanned, and no chain ends on a synchronizer's first stage. Clock gates
+serve the 592 falling-edge SRAM input registers (a 128-bit write-data register for each bank
+pair, and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops
+lead their chains, so no lockup latch is needed. The eight flops of ``acq_sync``,
+``acq_reset_sync`` and the reset pipeline (with the root gates' copy of its last stage) are not
+scanned, and no chain ends on a synchronizer's first stage. Clock gates
 take ``scan_en`` on their test enable, and the SRAM enables are held low while ``scan_en`` is high.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
 after global placement. Where its stripe of the die has one, a chain starts on a flop that the
