@@ -25,8 +25,8 @@ PDN_INPUTS := $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(FLOW_DIR)/4_1_global_place.odb $(FLOW_COMMON) $(FUNC_SDC) flow/place.tcl
 
-.PHONY: all synth floorplan pdn global-place place image ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
-  bumps bumps-check ci clean-flow FORCE
+.PHONY: all synth floorplan pdn global-place place image ci-flow ci-flow-func ci-flow-shift ci-flow-bad check-floorplan \
+  check-floorplan-bad bumps bumps-check ci clean-flow FORCE
 
 all: place
 
@@ -104,14 +104,14 @@ $(FLOW_DIR)/4_2_place.png: $(FLOW_DIR)/4_2_place.odb flow/image.tcl flow/image.p
 	@echo "image: $@"
 
 # Flow through global placement, held to its constraints, macros and supplies in each mode
-ci-flow: $(FLOW_DIR)/4_1_global_place.odb
-	@for mode in func shift; do \
-	  echo "ci-flow: checking $$mode mode"; \
-	  CHECK_DATABASE=4_1_global_place.odb CHECK_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl \
-	    > $(FLOW_DIR)/logs/ci_checks_$$mode.log 2>&1 || \
-	    { grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$$mode.log; tail -5 $(FLOW_DIR)/logs/ci_checks_$$mode.log; exit 1; }; \
-	  grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$$mode.log; \
-	done
+ci-flow: ci-flow-func ci-flow-shift
+
+ci-flow-func ci-flow-shift: ci-flow-%: $(FLOW_DIR)/4_1_global_place.odb
+	@echo "ci-flow: checking $* mode"
+	@CHECK_DATABASE=4_1_global_place.odb CHECK_MODE=$* $(OPENROAD) flow/ci_checks.tcl \
+	  > $(FLOW_DIR)/logs/ci_checks_$*.log 2>&1 || \
+	  { grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$*.log; tail -5 $(FLOW_DIR)/logs/ci_checks_$*.log; exit 1; }
+	@grep -E '^ci-flow' $(FLOW_DIR)/logs/ci_checks_$*.log
 
 # The same checks must fail on constraints that name a missing port
 ci-flow-bad: $(FLOW_DIR)/4_1_global_place.odb
@@ -157,20 +157,77 @@ bumps: $(FLOW_DIR)/3_pdn.odb
 bumps-check: $(FLOW_DIR)/3_pdn.odb
 	@tclsh flow/bump_sources.tcl compare $(FLOW_DIR)/3_pdn.sources.toml $(SIGNOFF_CONFIG)
 
-# Continuous integration: every step runs, and the last line counts them
+# Continuous integration
+CI_DIR := build/ci
+CI_STEPS := signoff-rtl flow signoff-early ci-flow-func ci-flow-shift ci-flow-bad check-floorplan check-floorplan-bad
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+
+# Threads of each step, four in all at any time: the RTL sign-off run beside the flow, then the
+# early run beside two single-thread checks at a time. The flow's sessions take their count from
+# .ci/threads.tcl in place of the thread count in flow/config.tcl.
+CI_JOBS ?= 3
+CI_SIGNOFF_THREADS ?= 2
+CI_FLOW_THREADS ?= 2
+CI_EARLY_THREADS ?= 2
+ci_flow_env = FLOW_CONFIG_OVERLAY=.ci/threads.tcl CI_FLOW_THREADS=$(1)
+
+# The checks of the placed design name the stage files with -o, so that no second make reads or
+# rewrites a stage stamp while another is at work on it
+CI_STAGE_FILES := $(addprefix -o $(FLOW_DIR)/,1_synth.v 2_floorplan.odb 4_1_global_place.odb)
+ci_make = $(MAKE) --no-print-directory $(CI_STAGE_FILES)
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+
+# Run one step into its log, with its lines shown as they come under the step's name, and write
+# its verdict. A step whose input step failed is not run, so that it never judges older files.
+# $(1) step, $(2) input step or nothing, $(3) command
+define ci_step
+	@start=$$(date +%s); \
+	if [ -n "$(2)" ] && ! grep -q "^passed" $(CI_DIR)/$(2).verdict 2>/dev/null; then \
+	  echo "$(1): not run, $(2) did not pass" | tee $(CI_DIR)/$(1).log; verdict=FAILED; \
+	else \
+	  echo "=== $(1) started"; \
+	  if { $(3); } 2>&1 | tee $(CI_DIR)/$(1).log | sed -u 's/^/$(1): /'; then verdict=passed; else verdict=FAILED; fi; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$verdict in $$seconds s" > $(CI_DIR)/$(1).verdict; \
+	echo "=== $(1) $$verdict in $$seconds s"
+endef
+
+ci-step-signoff-rtl:
+	$(call ci_step,signoff-rtl,,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) \
+	  -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff-rtl)
+
+ci-step-flow:
+	$(call ci_step,flow,,$(call ci_flow_env,$(CI_FLOW_THREADS)) $(MAKE) --no-print-directory global-place)
+
+ci-step-signoff-early: ci-step-flow
+	$(call ci_step,signoff-early,flow,$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_global_place.odb \
+	  -j $(CI_EARLY_THREADS) --out $(CI_DIR)/signoff-early)
+
+ci-step-ci-flow-func ci-step-ci-flow-shift ci-step-ci-flow-bad: ci-step-ci-flow-%: ci-step-flow
+	$(call ci_step,ci-flow-$*,flow,$(call ci_flow_env,1) $(ci_make) ci-flow-$*)
+
+ci-step-check-floorplan: ci-step-flow
+	$(call ci_step,check-floorplan,flow,$(ci_make) check-floorplan)
+
+ci-step-check-floorplan-bad: ci-step-flow
+	$(call ci_step,check-floorplan-bad,flow,$(ci_make) check-floorplan-bad)
+
+# Run the steps side by side, then list every verdict; a step without one counts as failed
 ci:
-	@passed=0; failed=0; \
-	step() { \
-	  name=$$1; shift; \
-	  echo "=== $$name"; start=$$(date +%s); \
-	  if "$$@"; then passed=$$((passed + 1)); verdict=passed; else failed=$$((failed + 1)); verdict=FAILED; fi; \
-	  echo "=== $$name $$verdict in $$(( $$(date +%s) - start )) s"; \
-	}; \
-	step signoff-ci $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci; \
-	step ci-flow $(MAKE) --no-print-directory ci-flow; \
-	step signoff-early $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_global_place.odb --out build/signoff-early; \
-	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
-	step check-floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)); \
+	passed=0; failed=0; \
+	echo "=== summary"; \
+	for step in $(CI_STEPS); do \
+	  verdict=$$(cat $(CI_DIR)/$$step.verdict 2>/dev/null || echo "FAILED, no verdict"); \
+	  case $$verdict in passed*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	  echo "$$step: $$verdict"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
