@@ -163,12 +163,12 @@ CI_STEPS := signoff-rtl flow signoff-early ci-flow-func ci-flow-shift ci-flow-ba
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 # Threads of each step, four in all at any time: the RTL sign-off run beside the flow, then the
-# early run beside two single-thread checks at a time. The flow's sessions take their count from
+# early run beside one single-thread check at a time. The flow's sessions take their count from
 # .ci/threads.tcl in place of the thread count in flow/config.tcl.
-CI_JOBS ?= 3
+CI_JOBS ?= 2
 CI_SIGNOFF_THREADS ?= 2
 CI_FLOW_THREADS ?= 2
-CI_EARLY_THREADS ?= 2
+CI_EARLY_THREADS ?= 3
 ci_flow_env = FLOW_CONFIG_OVERLAY=.ci/threads.tcl CI_FLOW_THREADS=$(1)
 
 # The checks of the placed design name the stage files with -o, so that no second make reads or
@@ -194,8 +194,10 @@ define ci_step
 	echo "=== $(1) $$verdict in $$seconds s"
 endef
 
+# The RTL sign-off run ends long before the flow, so it runs at low priority and leaves the flow
+# its share of a loaded machine
 ci-step-signoff-rtl:
-	$(call ci_step,signoff-rtl,,$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) \
+	$(call ci_step,signoff-rtl,,nice -n 10 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) \
 	  -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff-rtl)
 
 ci-step-flow:
