@@ -119,13 +119,43 @@ only its SIGNOFF PASS is signed off.
 
     make ci
 
-This runs `signoff run signoff/lisboa_acq.toml --only lock,design,bench,mutants`, the flow through
-global placement with its constraint, macro and supply checks in both modes, `signoff run --early`
-on the placed database, and the floorplan check with its failing counter-example. CI calls it from
-.ci/run. With an empty HOME, .ci/run passed all five steps here on clean clones of commit
-1d09f6d (37 minutes) and commit 1cbbac0 (33 minutes), beside other runs; the commits after
-1cbbac0 change documentation, runs/, the pending list, and the sign-off configuration back to
-that of 1d09f6d.
+This runs the RTL checks of the sign-off command (`signoff run signoff/lisboa_acq.toml --only
+lock,design,bench,mutants,coverage`) beside the flow through global placement. Once the placed
+database is written, it runs `signoff run --early` on it, the flow's constraint, macro and supply
+checks in both modes (`make ci-flow`), the floorplan check, and the failing counter-examples of both
+checks (`make ci-flow-bad`, `make check-floorplan-bad`). Every line that a step prints starts with
+the step's name, and its log, verdict and time are kept in build/ci. The run ends with a list of
+every step and fails when any step fails. A step whose flow failed is not run and counts as failed,
+so it never judges an older database. CI calls `make ci` from .ci/run, which installs the packages
+first.
+
+The steps keep to four threads at any time. The RTL checks take two at low priority and the flow's
+sessions two, then the early run takes three beside one single-thread check. You can change the
+split with CI_SIGNOFF_THREADS, CI_FLOW_THREADS, CI_EARLY_THREADS and CI_JOBS. Note that the
+floorplan counter-example builds its floorplan with its own settings, and so with the flow's eight
+threads.
+
+Each column below is one run of .ci/run on a clean clone with an empty HOME, held to four cores (taskset) of
+a machine that a full layout run and other jobs loaded at the same time (load average 16 to 25 on
+15 cores for commit b2fc4d2, 10 to 16 for commit c2ebeba). Times are in seconds.
+
+| Step | b2fc4d2, one step after another | c2ebeba, side by side |
+|---|---|---|
+| RTL checks | 460, without coverage | 857 with coverage, beside the flow |
+| Synthesis | 405 | 358 |
+| Floorplan | 21 | 19 |
+| Power grid | 235 | 186 |
+| Global placement | 908 | 848 |
+| Flow checks, both modes | 98 | 54 and 56, beside the early run |
+| Flow checks' counter-example | not run | 45, beside the early run |
+| Early run | 224 | 265 |
+| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run |
+| Whole run | 2,392 (40 min) | 1,688 (28 min) |
+
+The flow and the early run now make the whole path, and CI does not reach its aim of 20 minutes
+without faster stages. In global placement the buffer pass of the first timing-driven iteration
+took 550 of the 908 s, and `check_power_grid` about 190 of the power grid stage's 235 s (run of
+b2fc4d2). Synthesis also runs its report by unit as a second Yosys run beside the netlist run.
 
 ## Layout of the repository
 
