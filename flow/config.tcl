@@ -24,8 +24,8 @@ proc corner_libs {corner vt} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 
-# Sessions
-set flow_threads 8
+# Sessions. FLOW_THREADS pins another count for a run beside other jobs.
+set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 # The detailed router runs alone, on 14 of the 15 cores
 set route_threads 14
 
