@@ -84,8 +84,7 @@ proc insert_driver {master name net loads x y} {
   return $driven
 }
 
-# Drive the root gates and the ungated branch from buffers at the clock pin, and put the root
-# gates beside them, so that the trunk above the gates is two short stages
+# Drive the root gates and the ungated branch from buffers at the clock pin
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set clock_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core [$block getCoreArea]
@@ -102,33 +101,57 @@ foreach iterm [$trunk_net getITerms] {
 }
 set ungated_net [insert_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clock_ungated $trunk_net \
   $ungated_loads $clock_x [expr {$clock_y + $row_dbu}]]
-# The root gates are SLVT: a root gate is clocked about 450 ps before the leaf registers that
-# launch its enable, and the SLVT gate needs about 35 ps less setup time on a slow enable than
-# the RVT one (a trial on run r09's tree moved the wr gate's enable from -30.6 to -1.8 ps). The
-# three flavors share one layout.
+# The root gates are SLVT: a root gate is clocked several hundred ps before the leaf registers
+# that launch its enable, and the SLVT gate needs about 35 ps less setup time on a slow enable
+# than the RVT one (a trial on run r09's tree moved the wr gate's enable from -30.6 to -1.8 ps).
+# The three flavors share one layout.
 set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-set index 0
 foreach gate $root_gates {
   $gate swapMaster $root_gate_master
-  $gate setLocation [expr {$clock_x + (2 * $index - 3) * [$root_gate_master getWidth]}] \
-    [expr {$clock_y + 2 * $row_dbu}]
-  incr index
 }
 
-# Split a list of {iterm x y} into groups of at most limit sinks, each within span DBU of
-# half perimeter, by halving along the longer side
-proc sink_groups {sinks limit span} {
+# Estimate the load in fF of a leaf net on a list of {iterm x y}: the clock pins and a wire of
+# the sinks' half perimeter plus 2 um a sink. That wire puts the three ICGx2 leaf gates with ten
+# registers each, whose clock pins reached 64.9 ps at TT on the extracted run r11, at 12 to 13 fF,
+# where the kit's table gives 55 to 60 ps.
+set sink_pin_ff 0.47
+set leaf_wire_ff_per_um 0.19
+set sink_wire_um 2.0
+proc group_load {sinks} {
+  global sink_pin_ff leaf_wire_ff_per_um sink_wire_um dbu
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set wire [expr {$spread + $sink_wire_um * [llength $sinks]}]
+  return [expr {$sink_pin_ff * [llength $sinks] + $leaf_wire_ff_per_um * $wire}]
+}
+
+# Split a list of {iterm x y} into groups of at most capacity fF of load, each within span DBU
+# of half perimeter, by halving along the longer side
+proc sink_groups {sinks capacity span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+  if {[llength $sinks] <= 1 || ([group_load $sinks] <= $capacity && $width + $height <= $span)} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
-    [sink_groups [lrange $sorted $middle end] $limit $span]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$middle - 1}]] $capacity $span] \
+    [sink_groups [lrange $sorted $middle end] $capacity $span]]
+}
+
+# Pick the smallest master whose load limit covers a group, from a list of {master limit}
+proc master_for {group masters} {
+  set load [group_load $group]
+  foreach {master limit} $masters {
+    if {$load <= $limit} {
+      return [[ord::get_db] findMaster $master]
+    }
+  }
+  return [[ord::get_db] findMaster $master]
 }
 
 # List the register clock pins on a net, with their centres
@@ -159,21 +182,20 @@ proc group_centre {group} {
 # each group of its registers, with the same enable, and the registers clocked without a gate
 # get a leaf buffer for each group. The trees are then built down to these drivers alone,
 # which keeps the two gate levels of the datapath branch from adding tree levels of their own.
-set gate_group_limit 16
-set buffer_group_limit 24
-set group_span [expr {24 * $dbu}]
+# A group is as large as its largest driver allows, since every copy of a gate on the ungated
+# branch is clocked in idle.
+set group_span [expr {40 * $dbu}]
 set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
-
-# An ICGx2 leaf gate with 11 to 16 registers left their clock pins at up to 72.7 ps of slew at
-# the typical corner on the routed design (run r09), against the specification's 60 ps: such
-# groups get the ICGx3
-set large_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-set large_gate_sinks 10
-proc leaf_gate_for {sinks} {
-  global leaf_gate_master large_gate_master large_gate_sinks
-  return [expr {$sinks > $large_gate_sinks ? $large_gate_master : $leaf_gate_master}]
-}
 set leaf_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+# Size leaf drivers for 45 ps of slew at TT on the estimated load, which leaves 15 ps below the
+# specification's 60 ps for extraction. Limits in fF from the kit's TT tables at 20 ps input slew.
+set leaf_gate_masters {
+  ICGx2_ASAP7_75t_R 9.6 ICGx3_ASAP7_75t_R 14.0 ICGx4_ASAP7_75t_R 18.4 ICGx5_ASAP7_75t_R 22.2
+}
+set leaf_buffer_masters {BUFx4_ASAP7_75t_R 17.5 BUFx6f_ASAP7_75t_R 27.6 BUFx8_ASAP7_75t_R 33.5}
+set gate_group_capacity [lindex $leaf_gate_masters end]
+set buffer_group_capacity [lindex $leaf_buffer_masters end]
 set inferred_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $root_gates} {
@@ -183,13 +205,13 @@ foreach inst [$block getInsts] {
 set clones 0
 foreach gate $inferred_gates {
   set gate_net [[$gate findITerm GCLK] getNet]
-  set groups [sink_groups [register_sinks $gate_net] $gate_group_limit $group_span]
-  $gate swapMaster [leaf_gate_for [llength [lindex $groups 0]]]
+  set groups [sink_groups [register_sinks $gate_net] $gate_group_capacity $group_span]
+  $gate swapMaster [master_for [lindex $groups 0] $leaf_gate_masters]
   lassign [group_centre [lindex $groups 0]] x y
   $gate setLocation $x $y
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
-    set clone [odb::dbInst_create $block [leaf_gate_for [llength $group]] "[$gate getName]_clone_$index"]
+    set clone [odb::dbInst_create $block [master_for $group $leaf_gate_masters] "[$gate getName]_clone_$index"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -353,13 +375,67 @@ set leaf_buffers 0
 foreach {branch net} $branch_nets {
   set sinks [register_sinks $net]
   if {![llength $sinks]} continue
-  foreach group [sink_groups $sinks $buffer_group_limit $group_span] {
+  foreach group [sink_groups $sinks $buffer_group_capacity $group_span] {
     lassign [group_centre $group] x y
-    insert_driver $leaf_buffer_master "clock_leaf_$leaf_buffers" $net [lmap sink $group {lindex $sink 0}] $x $y
+    insert_driver [master_for $group $leaf_buffer_masters] "clock_leaf_$leaf_buffers" $net \
+      [lmap sink $group {lindex $sink 0}] $x $y
     incr leaf_buffers
   }
 }
 puts "clock: $leaf_buffers leaf buffers added"
+
+# Move each root gate to the centre of its branch's leaf drivers, with the buffers below it.
+# At the clock pin, a gated branch ran about 100 ps of buffers below its gate before its tree
+# began, and the enable, launched at a leaf register, was captured that much earlier.
+foreach gate $root_gates {
+  set branch [lindex [split [$gate getName] .] 0]
+  set branch_net [dict get $branch_nets $branch]
+  set xs {}
+  set ys {}
+  foreach iterm [$branch_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $gate setLocation $x $y
+  if {[dict exists $scan_sub_branches $branch]} {
+    [$block findInst clock_main_$branch] setLocation $x [expr {$y + $row_dbu}]
+    [$block findInst clock_scan_$branch] setLocation [expr {$x + [$buffer_master getWidth]}] [expr {$y + $row_dbu}]
+  }
+}
+
+# Run a trunk of buffers from the root buffer to each root gate, one every 40 um along the
+# vertical and then the horizontal leg. It is clocked in idle, so it carries no delay cells.
+set trunk_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set trunk_step [expr {40 * $dbu}]
+set trunk_buffers {}
+foreach gate $root_gates {
+  set branch [lindex [split [$gate getName] .] 0]
+  lassign [$gate getLocation] gate_x gate_y
+  set rise [expr {abs($gate_y - $clock_y)}]
+  set length [expr {$rise + abs($gate_x - $clock_x)}]
+  set stages [expr {$length / $trunk_step}]
+  set clock_pin [$gate findITerm CLK]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set distance [expr {$stage * $length / ($stages + 1)}]
+    if {$distance <= $rise} {
+      set x $clock_x
+      set y [expr {$clock_y + ($gate_y > $clock_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$clock_x + ($gate_x > $clock_x ? 1 : -1) * ($distance - $rise)}]
+      set y $gate_y
+    }
+    set name clock_trunk_${branch}_$stage
+    insert_driver $trunk_master $name [$clock_pin getNet] [list $clock_pin] $x $y
+    set clock_pin [[$block findInst $name] findITerm A]
+    lappend trunk_buffers [$block findInst $name]
+  }
+  puts [format "clock: %s at the centre of its branch, %.1f um from the clock pin, %d trunk buffers" \
+    $branch [expr {double($length) / $dbu}] $stages]
+}
 detailed_placement
 
 # Build a tree for each branch, down to the leaf drivers. The dummy loads stay off, because
@@ -374,7 +450,7 @@ foreach {branch net} $branch_nets {
 
 # Hold the root drivers at the clock pin, which the tree builder otherwise moves to the centre
 # of their branches
-set root_drivers $root_gates
+set root_drivers [concat $root_gates $trunk_buffers]
 foreach name {clock_root clock_ungated clock_west clock_east clock_scan} {
   lappend root_drivers [$block findInst $name]
 }
@@ -404,6 +480,26 @@ foreach name [lmap driver $root_drivers {$driver getName}] {
   set location [[$block findInst $name] getLocation]
   puts [format "clock: %s at (%.2f, %.2f) um" $name \
     [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+}
+
+# Take out the buffer below each root gate that has a scan sub-branch, now that the trees are
+# built, so that the gate drives its tree and the sub-branch's buffer directly. Kept, it made
+# the wr branch the latest by 26 ps and every other branch was delayed to it (run r11).
+dict for {branch sub_net} $scan_sub_branches {
+  set main [$block findInst clock_main_$branch]
+  set gate_net [[$main findITerm A] getNet]
+  set main_net [[$main findITerm Y] getNet]
+  foreach iterm [$main_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+  }
+  odb::dbInst_destroy $main
+  odb::dbNet_destroy $main_net
+  set index [lsearch -exact $branch_nets $main_net]
+  set branch_nets [lreplace $branch_nets $index $index $gate_net]
+  puts "clock: clock_main_$branch taken out"
 }
 
 # Name the branch of a clock pin by the root gate or root buffer above it
@@ -482,10 +578,13 @@ proc active_arrival {pin master} {
 }
 
 # Measure each leaf driver: its number of sinks and their mean clock arrival in ps
-proc leaf_arrivals {} {
+proc leaf_arrivals {{leaves {}}} {
   global leaf_drivers
+  if {![llength $leaves]} {
+    set leaves $leaf_drivers
+  }
   set arrivals {}
-  foreach leaf $leaf_drivers {
+  foreach leaf $leaves {
     lassign $leaf inst input output
     set total 0.0
     set count 0
@@ -587,14 +686,30 @@ foreach {branch net} $branch_nets {
 # buffers drew 3.7 mW of the 5.8 mW idle clock power after the tree.
 set leaf_tolerance_ps 12.0
 
-# Delay each early leaf driver to the target arrival, and upsize each late leaf buffer. A
+# Delay early leaf drivers on the port register branches alone, where the port skew limit
+# applies. Elsewhere the sized leaf drivers keep the spread, and repair takes what is left.
+set port_branches {west east scan scan_*}
+set port_leaves {}
+foreach leaf $leaf_drivers {
+  foreach pattern $port_branches {
+    if {[string match $pattern [lindex $leaf 3]]} {
+      lappend port_leaves $leaf
+      break
+    }
+  }
+}
+
+# Delay each early port leaf driver to the target arrival, and upsize each late leaf driver. A
 # delay buffer's delay follows its load, so this runs in rounds.
 set leaf_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set leaf_pad_ps 20.0
-set upsized_masters {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set upsized_masters {
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
 set delay_chains 0
 proc balance_leaves {target rounds} {
-  global leaf_drivers leaf_tolerance_ps leaf_pad_ps leaf_pad_master upsized_masters delay_chains
+  global leaf_drivers port_leaves leaf_tolerance_ps leaf_pad_ps leaf_pad_master upsized_masters delay_chains
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [leaf_arrivals]
@@ -604,7 +719,7 @@ proc balance_leaves {target rounds} {
       lassign $leaf inst input output
       lassign [dict get $arrivals $inst] count mean
       set master_name [[$inst getMaster] getName]
-      if {$mean < $target - $leaf_tolerance_ps} {
+      if {$mean < $target - $leaf_tolerance_ps && $leaf in $port_leaves} {
         # Rounded down, since a delay buffer on a light leaf delays more than the nominal step
         # and later rounds add what is still missing
         set pads [expr {max(1, int(($target - $mean) / $leaf_pad_ps))}]
@@ -621,10 +736,9 @@ proc balance_leaves {target rounds} {
   }
 }
 
-# Aim at the arrival that three fifths of the sinks reach. The latest leaves set the spread
-# either way; a lower target delays fewer leaves.
+# Aim at the arrival that three fifths of the port registers reach
 estimate_parasitics -placement
-set leaf_target [arrival_quantile [leaf_arrivals] 0.6]
+set leaf_target [arrival_quantile [leaf_arrivals $port_leaves] 0.6]
 balance_leaves $leaf_target 3
 
 # Legalize the new clock cells, and correct the leaves that legalizing moved
