@@ -241,6 +241,7 @@ set stream_groups {
   east {{m_axis_tready} {m_axis_tvalid m_axis_tdata* m_axis_tid* m_axis_tuser* m_axis_tlast}}
 }
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set port_registers {}
 foreach {side patterns} $stream_groups {
   lassign $patterns inputs outputs
   set loads {}
@@ -249,7 +250,9 @@ foreach {side patterns} $stream_groups {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $ungated_net} {
+    if {$clock_pin eq "NULL"} continue
+    dict set port_registers [[$clock_pin getInst] getName] 1
+    if {[$clock_pin getNet] eq $ungated_net} {
       dict set loads $clock_pin 1
     }
   }
@@ -276,6 +279,7 @@ foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst findITerm CLK] ne "NULL"} {
     dict set scan_registers [$inst getName] $inst
+    dict set port_registers [$inst getName] 1
   }
 }
 
@@ -624,9 +628,22 @@ proc insert_delay {master name net loads count x y} {
 }
 
 # Delay each branch to the latest one, by the mean arrival of its sinks. A root gate is delayed
-# at its clock pin rather than below it, which leaves its enable path the same time.
+# at its clock pin rather than below it, which leaves its enable path the same time. The port
+# register branches follow further below.
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set branch_pad_ps 45.0
+set leaf_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set leaf_pad_ps 20.0
+set port_branches {west east scan scan_*}
+proc port_branch {branch} {
+  global port_branches
+  foreach pattern $port_branches {
+    if {[string match $pattern $branch]} {
+      return 1
+    }
+  }
+  return 0
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [leaf_arrivals]
@@ -649,15 +666,14 @@ dict for {branch entries} $branch_arrivals {
 }
 set branch_counts {}
 foreach {branch net} $branch_nets {
-  dict set branch_counts $branch [expr {round(($latest - [dict get $branch_means $branch]) / $branch_pad_ps)}]
+  if {![port_branch $branch]} {
+    dict set branch_counts $branch [expr {round(($latest - [dict get $branch_means $branch]) / $branch_pad_ps)}]
+  }
 }
 foreach {branch net} $branch_nets {
+  if {[port_branch $branch]} continue
   set mean [dict get $branch_means $branch]
   set count [dict get $branch_counts $branch]
-  # A scan sub-branch lies below its root gate, and the gate's delay buffers delay it too
-  if {[string match scan_* $branch]} {
-    set count [expr {max(0, $count - [dict get $branch_counts [string range $branch 5 end]])}]
-  }
   puts [format "clock: branch %s at %.1f ps, %d delay buffers" $branch $mean $count]
   if {!$count} continue
   set driver [[$net getFirstOutput] getInst]
@@ -680,29 +696,73 @@ foreach {branch net} $branch_nets {
   insert_delay $pad_master clock_delay_$branch $net $loads $count $x $y
 }
 
+# Delay each port register branch one buffer at a time, until its latest leaf is within a step
+# of the arrival that half of all registers reach. Its registers must lie within the port skew
+# limit of the whole design's mean, and its early leaves are delayed further below. A chain in
+# front of a tree root delays more than its nominal step (seven buffers put the east branch 22 ps
+# past that arrival in trial t13b), so each buffer is measured before the next.
+estimate_parasitics -placement
+set leaf_target [arrival_quantile [leaf_arrivals] 0.5]
+set branch_leaves {}
+foreach leaf $leaf_drivers {
+  if {[port_branch [lindex $leaf 3]]} {
+    dict lappend branch_leaves [lindex $leaf 3] $leaf
+  }
+}
+set branch_delays {}
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {branch leaves} $branch_leaves {
+    set last 0.0
+    dict for {inst entry} [leaf_arrivals $leaves] {
+      set last [expr {max($last, [lindex $entry 1])}]
+    }
+    dict set branch_lasts $branch $last
+    if {$last >= $leaf_target - $leaf_pad_ps} continue
+    set net [dict get $branch_nets $branch]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    insert_driver $leaf_pad_master clock_delay_${branch}_$round $net $loads $x $y
+    dict incr branch_delays $branch
+    incr added
+  }
+  if {!$added} break
+}
+dict for {branch leaves} $branch_leaves {
+  puts [format "clock: branch %s latest leaf at %.1f ps against %.1f ps, %d delay buffers" $branch \
+    [dict get $branch_lasts $branch] $leaf_target [expr {[dict exists $branch_delays $branch] ? [dict get $branch_delays $branch] : 0}]]
+}
+
 # A leaf driver within this much of the target keeps its arrival. Each delay buffer in front of a
 # leaf driver toggles on every clock edge, gated or not: in run r09 (a tolerance of 8 ps and a
 # target at four fifths of the sinks) 1,750 of 2,504 leaf drivers were delayed, and the delay
 # buffers drew 3.7 mW of the 5.8 mW idle clock power after the tree.
 set leaf_tolerance_ps 12.0
 
-# Delay early leaf drivers on the port register branches alone, where the port skew limit
-# applies. Elsewhere the sized leaf drivers keep the spread, and repair takes what is left.
-set port_branches {west east scan scan_*}
+# Delay early leaf drivers on the port register branches, and those of port registers on other
+# branches, where the port skew limit applies. Elsewhere the sized leaf drivers keep the spread,
+# and repair takes what is left.
 set port_leaves {}
 foreach leaf $leaf_drivers {
-  foreach pattern $port_branches {
-    if {[string match $pattern [lindex $leaf 3]]} {
-      lappend port_leaves $leaf
-      break
+  set port [port_branch [lindex $leaf 3]]
+  foreach iterm [[[[lindex $leaf 0] findITerm [lindex $leaf 2]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $port_registers [[$iterm getInst] getName]]} {
+      set port 1
     }
+  }
+  if {$port} {
+    lappend port_leaves $leaf
   }
 }
 
 # Delay each early port leaf driver to the target arrival, and upsize each late leaf driver. A
 # delay buffer's delay follows its load, so this runs in rounds.
-set leaf_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set leaf_pad_ps 20.0
 set upsized_masters {
   BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
   ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
@@ -736,9 +796,7 @@ proc balance_leaves {target rounds} {
   }
 }
 
-# Aim at the arrival that three fifths of the port registers reach
-estimate_parasitics -placement
-set leaf_target [arrival_quantile [leaf_arrivals $port_leaves] 0.6]
+# Aim at the arrival that half of all registers reach
 balance_leaves $leaf_target 3
 
 # Legalize the new clock cells, and correct the leaves that legalizing moved
