@@ -264,7 +264,7 @@ foreach {side patterns} $stream_groups {
 # Give the scan pin registers a branch of their own as well: the flop that each scan input
 # feeds and the flop that drives each scan output. A chain led by falling-edge flops starts on a
 # register of the gated write path, and some chains hold no ungated register near their ends.
-# Such a register keeps its root gate, the RTL's cell: below that gate, a buffer at the clock pin
+# Such a register keeps its root gate, the RTL's cell: below that gate, a buffer beside the gate
 # drives the gate's own branch and a second one a scan sub-branch, on which the register gets
 # copies of its inferred leaf gates, with the same enable and test pins. Copies of a root gate
 # broke the rtl check's clock comparison on run r10 (a cell that the RTL does not have), while
@@ -452,8 +452,8 @@ foreach {branch net} $branch_nets {
   lappend tree_nets [$net getName]
 }
 
-# Hold the root drivers at the clock pin, which the tree builder otherwise moves to the centre
-# of their branches
+# Hold the root buffers, the trunk and the root gates where they stand, since the tree builder
+# otherwise moves root drivers to the centre of their branches
 set root_drivers [concat $root_gates $trunk_buffers]
 foreach name {clock_root clock_ungated clock_west clock_east clock_scan} {
   lappend root_drivers [$block findInst $name]
