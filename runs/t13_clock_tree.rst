@@ -261,9 +261,11 @@ Not run
   on a register that loses an enable), but its failing twin was not rerun.
 - The rtl check was not run. The tree adds no copy of a root gate, and copies inferred leaf
   gates as before, in fewer and larger groups.
-- Global routing of t13c, because its tree was ready only near the end of the time allowed. Its
-  tree differs from t13b's only in the delay buffers of the port branches and 14 more padded
-  leaves, so t13b's global-route figures are the nearest reading.
+- Global routing of t13c to the end. It was started on 6 threads once the other sessions had
+  ended, reached ``global route setup WNS -39.5 ps TNS -2594.5 ps at SS, hold WNS -8.1 ps`` before
+  repair (t13b: -48.2 ps and -5.6 ps), and was stopped in its setup repair at the end of the time
+  allowed. Its tree differs from t13b's only in the delay buffers of the port branches and 14
+  more padded leaves, so t13b's repaired figures are the nearest reading.
 - Global routing and the own checks of t13a-r11, to keep within the thread budget. Its tree
   figures show that without the copy of the reset stage the leaf gate enable
   ``_151933__clone_1/ENA`` misses by 38.8 ps after repair. Its root gate enables were not read.
