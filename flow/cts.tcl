@@ -375,6 +375,9 @@ dict for {name register} $scan_registers {
 lappend branch_nets scan $scan_net
 puts "clock: $scan_moved of [dict size $scan_registers] scan pin registers on a branch of their own, $scan_clones leaf gates copied for them, scan sub-branches below [dict keys $scan_sub_branches]"
 
+# Join the gates' test enables, copies included, to the scan enable tree
+source flow/scan_enable_join.tcl
+
 set leaf_buffers 0
 foreach {branch net} $branch_nets {
   set sinks [register_sinks $net]
