@@ -39,7 +39,10 @@ Port               Dir  Width  Edge   Function
 ``scan_out``       out  16     south  scan chain outputs, tied low in the RTL
 =================  ===  =====  =====  ==========================================================
 
-Every ``s_axis`` input and every ``m_axis`` output is registered at the pin. Both streams follow
+Every ``s_axis`` data input and every ``m_axis`` output is registered at the pin. The handshakes
+are not: ``s_axis_tvalid`` reaches the ingest registers through a few gates of beat decoding, and
+``m_axis_tready`` reaches the output queue's registers through its pop logic, both within the
+port budgets of the specification. Both streams follow
 AXI4-Stream. Once ``m_axis_tvalid`` is high, the beat and its sidebands stay unchanged until
 ``m_axis_tready`` is high, except when a reset clears the stream.
 

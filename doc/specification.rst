@@ -576,8 +576,8 @@ VSS strap beside it, and the pitch between two straps of one net.
 ==========  ==========  ========================================  ==================================
 Layer       Direction   Straps                                    Connection to the layer below
 ==========  ==========  ========================================  ==================================
-M9          vertical    0.48 um wide at 0.04 um spacing, each     V8 at every crossing with M8, cut
-                        net every 1.04 um                         pitch 0.114 um (the bumps feed M9
+M9          vertical    1.6 um wide at 1.0 um spacing, each       V8 at every crossing with M8, cut
+                        net every 5.2 um                          pitch 0.114 um (the bumps feed M9
                                                                   from above)
 M8          horizontal  as M9                                     V7 at every crossing with M7, cut
                                                                   pitch 0.078 um
