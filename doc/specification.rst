@@ -680,7 +680,7 @@ In function mode ``scan_out`` carries no data, and nothing outside the block may
 pin shows the inverted state of its chain's last register, which the reset clears, so the pin is
 known from the first clock edge with ``scan_en`` low while the internal reset is asserted, and it
 stays known after the release. The stitching script finds the registers with reset on the placed
-netlist: with the internal reset (the ``QN`` output of ``reset_stage_b_reg``) asserted and
+netlist: with the internal reset (the ``QN`` output of ``reset_stage_b[0]_reg``) asserted and
 ``scan_en`` and ``test_mode`` low, their data input is a constant. In trial t13-scan, which
 restitched run r11's placement, 1,073 of the 14,973 scan flops qualified, and the chain ends lay
 29 to 72 um from their pins.

@@ -6,9 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Assert the internal reset, so that the data input of every register with a synchronous reset
 # takes a constant. The scan outputs show their chains' last registers in function mode, and
 # only a register with reset is known there before the first write.
-set reset_pin [get_pins reset_stage_b_reg/QN]
+set reset_pin [get_pins {reset_stage_b\[0\]_reg/QN}]
 if {![llength $reset_pin]} {
-  error "scan: reset_stage_b_reg/QN, the internal reset, is missing"
+  error {scan: reset_stage_b[0]_reg/QN, the internal reset, is missing}
 }
 set_case_analysis 1 $reset_pin
 
