@@ -419,3 +419,159 @@ The other cases worked through the changes came out correct:
   register bits that run r11's netlist kept, so none of the new RTL's registers is left without
   a partner there. The rtl and equivalence
   checks were not run on this RTL.
+
+The clock tree change that followed was reviewed in the same way, on commit 3e6b45e. It moves the
+three root clock gates from the clock pin to the centre of their branches, fed by a trunk of
+``BUFx8`` buffers, sizes leaf gates and leaf buffers from an estimated load, balances the branches
+at their roots and keeps leaf delay chains only in front of port-register leaves, joins every
+clock gate's test enable to the nearest leaf of the scan enable tree, and ends every scan chain on
+a register with a synchronous reset. The figures below were read on the databases of trial
+t13-clock with parasitics estimated from placement, one corner a session: t13c's tree database at
+SS and FF, and t13b's global-route database for the routes of leaf nets. Note that those trials
+ran the clock tree stage without the join step, on a placement that has no scan enable tree, with
+chains stitched by the earlier stitching script, and from a netlist that has neither the bank
+pairs' write-data copies nor the present names of the reset stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C7
+     - The stitching script asserts the internal reset at ``reset_stage_b_reg/QN``. With the last
+       reset stage as a two-bit register, the flow's synthesis of this RTL names its flops
+       ``reset_stage_b[0]_reg`` and ``reset_stage_b[1]_reg``, so stitching stops with "the
+       internal reset is missing" right after global placement, and neither CI's flow nor a full
+       run gets past that step on this branch.
+     - high
+     - Assert ``reset_stage_b[0]_reg/QN``, the flop that gives ``rst``. The root gates' copy
+       must not be used, because it resets nothing but their enables. Commit 9f82cfa on main
+       makes exactly this change, and it is not on this branch.
+     - the flow through global placement in CI, not run on this branch
+   * - C8
+     - The tree stage joins each gate's test enable to the nearest scan enable leaf before it
+       moves the root gates, so each root gate takes the leaf nearest its placed position and is
+       then moved away from it. On t13c's placement the wr gate moves 133 um, from (168.4, 43.5)
+       to (100.9, 109.3), the dp gate 52 um and the cfg gate 39 um, while the leaves are built for
+       loads within 30 um. As run, without the join, t13c left the wr gate's SE pin 136 um from
+       its driver at 155.6 ps of slew at SS. The committed stage has not been run at all, since
+       the join step stops on a placement without the scan enable tree.
+     - low
+     - Join the test enables after the trunk is built, once the root gates stand at their
+       branches. Then run the stage on a placement made by the present placement script and read
+       the worst slew on the scan enable tree. The specification's scan section, which says that
+       the tree stage does not run the join yet, should be brought up to date.
+     - not covered
+   * - C9
+     - The trial record gives the scan pin registers as failing at SS by 2 to 10 ps against
+       30 ps, and blames ``u_plan.next_tick_q[4][26]_reg`` as one of five scan pin registers left
+       on their own branch. On t13c's tree database that register is on the scan branch, behind
+       ``clock_scan_gate_3``, a copied leaf gate with this register alone, and it is the latest
+       of its group (573.3 ps late arrival at SS, against the balancing target of 532.9 ps and a
+       mean of 544.6 ps for the scan branch's registers behind buffers). The leaf balancing put a
+       delay buffer (``clock_delay_4_0``) in front of that gate in its first round, when the
+       leaf was early, and then upsized the gate to ``ICGx5`` because the leaf was late, which
+       cannot take back the buffer's delay. The five left behind are stream pin registers that
+       also end chains (the tail of chain 0 on the west branch, and both ends of chains 14 and
+       15 on the east branch), so moving them would not change the figure. The FAIL lines come
+       from an earlier port skew script that held every group to 30 ps. Against the
+       specification's budgets, which the committed script applies, t13c passes at SS, TT and
+       FF, with the scan group 40.1 ps from the mean of all registers at SS against 300 ps.
+       Sign-off's clocks check holds registers on port paths to 50 ps in function mode, and
+       that same figure grew from 21.4 to 30.7 ps between the tree and the final views in run
+       r11. The committed stitching also moves the chain ends to registers with reset, such as
+       those of ``u_config``, ``u_plan`` and ``u_sched``, and each of them that sits behind an
+       inferred gate gets a copy like ``clock_scan_gate_3``. t13c had three.
+     - medium
+     - Pad a leaf only when it is early by at least one delay buffer's measured delay, and when
+       a padded leaf ends late, take a buffer out instead of upsizing its driver. Correct the
+       record's cause and limit. Read port skew at all three corners with the committed
+       stitching before the change is accepted.
+     - ``scripts/port_skew.tcl`` at SS, TT and FF on t13c (passed the specification's
+       budgets). Sign-off's clocks check was not run on any trial, nor was a tree built on
+       chains from the committed stitching.
+   * - C10
+     - With every root gate closed, t13c still clocks the root buffer, the four branch drivers,
+       the 8 trunk buffers, the clock pins of the 3 root gates, 4 delay buffers in front of the
+       cfg gate's clock pin, 1 delay buffer at the ungated root, 144 tree and wire buffers of
+       the ungated, west, east and scan branches, 9 delay buffers at the roots of the port
+       branches, 98 delay buffers in front of port leaves, 45 leaf buffers, the clock pins of
+       737 leaf gates, and 255 registers without a gate. The registers behind those leaf gates
+       toggle whenever their enables are high. By the record's own estimate, idle clock power
+       falls from 6.65 mW to 3.70 mW (t13b) or 3.75 mW (t13c), which would put the idle share at
+       about 18% if run r11's simulated figure scaled alike. That is still above the
+       specification's 15%, and it was not simulated.
+     - medium
+     - None in the tree. The trunk and root gates draw about 0.1 mW in the record's estimate,
+       and the cfg gate's delay buffers must stay above the gate, where they give its enable
+       setup time. The rest is the ungated branch (7,063 registers and 737 leaf gates in t13c),
+       which only the RTL's gating can reduce. Measure the share with ``make idle-power`` on the
+       first routed run with this tree. Any RTL change that follows needs its own review.
+     - not covered
+   * - C11
+     - The tree stage's enable check compares, for each scan pin register that it moves to the
+       scan branch, the enable nets of the gates above its clock pin before and after the move.
+       That proves only that those 27 registers (t13c) keep their gating. It does not look at
+       the 992 copies of inferred gates, the stream pin registers moved to the west and east
+       branches, the SRAM clock pins hung after the tree, the buffer taken out below the wr gate,
+       or the test enables that the join step rewires. It runs before repair, and it has no
+       failing twin, so "passed in every trial" says nothing about the rest of the tree.
+     - low
+     - Record the enable nets above every register and SRAM clock pin before the first edit,
+       compare them at the end of the stage, and check that every SE pin reaches ``scan_en``
+       through buffers alone. Give the check a failing twin, such as a copy whose ``ENA`` is
+       moved to another net. Until then the rtl check at sign-off, which compares the clock
+       gating with the RTL, is the only proof.
+     - the tree stage's stop on a lost enable (t13a to t13c). The rtl check was not run on any
+       trial.
+
+The other cases worked through the clock tree change came out correct:
+
+* A root gate's enable launched at a leaf register and captured at the moved gate. In t13c the
+  gates' clocks arrive at 192.9 ps (wr), 147.7 ps (dp) and 340.5 ps (cfg) at SS, and the enables
+  have +47.1, +42.9 and +97.2 ps of setup slack there. Hold at FF has +253.3, +271.1 and
+  +151.7 ps, since the launching leaves are clocked hundreds of ps after the gates. The gate reset
+  copy, placed beside the last reset stage at (109.7, 37.0) um, reaches the three enables with
+  +91.5, +42.9 and +430.3 ps of setup slack at SS and +369.8, +382.6 and +186.6 ps of hold slack
+  at FF. It gives the dp gate's worst path.
+* A register on the ungated branch talking to a register behind the wr gate. One ``BUFx4`` at
+  the ungated root balances the two branches' mean arrivals to 530.8 and 533.1 ps at SS, and
+  they stay within 2 ps at FF (278.2 and 280.1 ps). The leaves inside a branch are no longer
+  padded, so the registers of the ungated branch are clocked from 495.0 to 590.8 ps at SS and
+  those of the wr branch from 450.0 to 620.7 ps. The tree stage's own report gives the leaf
+  groups from 449.6 to 621.6 ps, against 537.3 to 649.5 ps in run r11. Hold repair takes up
+  that spread. The tree's repair left +13.2 ps of hold at FF and added 8,256 cells, against
+  8,182 in run r11. The setup lost on leaf gate enables is given in the record, and global
+  routing's repair closed it in t13a.
+* An SRAM clock pin hung on the register tree. Each macro gets a leaf buffer of its own on the
+  wr tree net that feeds the nearest wr leaf driver, 3.5 to 13.1 um away. In t13c the macros'
+  clocks arrive at 539.4 to 571.4 ps at SS, where the wr registers' mean is 533.1 ps, and at
+  283.9 to 307.8 ps at FF. The read path from ``rd_out`` keeps +353.1 ps of setup slack at SS and
+  +183.0 ps of hold slack at FF. The falling-edge input registers still launch half a cycle
+  ahead of these clocks.
+* A falling-edge write-data register at the head of a scan chain. In t13c, 13 of the 16 chains
+  start with falling-edge flops, and no chain has a rising-edge flop ahead of a falling-edge
+  one. The only change of edge is therefore from falling to rising, which the rising-edge flop
+  captures half a shift period later, so no lockup latch is needed. The stitching puts every
+  falling-edge flop of a stripe first, so this holds for the bank pairs' copies too.
+* Shift mode at 10 ns with ``scan_en`` and ``test_mode`` held at 1. All 1,358 clock gates of
+  t13c (root gates, inferred gates and their copies) read 1 on ``SE``, so every gate is open. The
+  join step only moves an ``SE`` pin from one buffer of ``scan_en`` to another. The gates are
+  latch-based and ``scan_en`` is static while the chains shift, so the gated clocks cannot
+  glitch.
+* A leaf gate copy whose registers span two SRAM channels. No leaf net of t13c joins two
+  channels. The facing edges of neighbouring channels lie 33.4 um apart, within the 40 um that a
+  leaf group may span, so such a group can occur. The nearest case in t13c is eight of the 1,428
+  leaf nets with two or more registers, which have registers on both sides of bank 0's macro
+  (x from 28.2 to 45.0 um), in the strip west of it and in the first pair's channel. In t13b's
+  global routes those nets cross the macro on M5 and M6, above its M1 to M4 obstructions, with
+  43.9 to 83.8 um of route guides, and their worst sink slew is 50.2 ps at SS. A group across
+  two channels would cross two abutting macros in the same way.
+* The chain ends in function mode. A chain's last register is cleared by the reset, and every
+  gate above it is open during reset because the reset is ORed into every enable, copies
+  included. So ``scan_out`` is known from the first edge with the reset asserted. This was
+  checked on the scripts alone, because the trials' chains come from the earlier stitching.
