@@ -693,9 +693,9 @@ buffer. A clock gate counts as one load for every 12 registers that it clocks, b
 tree stage copies each gate once for each group of its registers and the copies join the gate's
 SE net. A gate with more than 24 or 48 such loads gets a ``BUFx8`` or ``BUFx12f`` leaf of its own.
 A tree buffer whose loads see more than 224 ps (70% of the 320 ps slew limit) at SS on estimated
-wires is sized up. Once the clock tree stage has made its copies, ``flow/scan_enable_join.tcl``
-joins every gate's SE pin to the nearest leaf, at most eight gates to a leaf. The clock tree stage
-does not run that step yet.
+wires is sized up. Once the clock tree stage has made its copies and moved the root gates to
+their branches, it joins every gate's SE pin to the nearest leaf, at most eight gates to a leaf
+(design review C8).
 
 The worst slew on the ``scan_en`` net at SS was as follows. Trial t13-scan ran placement, the
 clock tree stage and global routing on run r11's restitched placement, with leaves of 24 loads

@@ -375,8 +375,6 @@ dict for {name register} $scan_registers {
 lappend branch_nets scan $scan_net
 puts "clock: $scan_moved of [dict size $scan_registers] scan pin registers on a branch of their own, $scan_clones leaf gates copied for them, scan sub-branches below [dict keys $scan_sub_branches]"
 
-# Join the gates' test enables, copies included, to the scan enable tree
-source flow/scan_enable_join.tcl
 
 set leaf_buffers 0
 foreach {branch net} $branch_nets {
@@ -443,6 +441,10 @@ foreach gate $root_gates {
   puts [format "clock: %s at the centre of its branch, %.1f um from the clock pin, %d trunk buffers" \
     $branch [expr {double($length) / $dbu}] $stages]
 }
+
+# Join the gates' test enables, copies included, to the scan enable tree, once every gate
+# stands where the tree will have it
+source flow/scan_enable_join.tcl
 detailed_placement
 
 # Build a tree for each branch, down to the leaf drivers. The dummy loads stay off, because
