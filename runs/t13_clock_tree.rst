@@ -148,17 +148,23 @@ that. Without them, the port registers spread too far:
   register as a port leaf, whatever its branch.
 
 With that, t13c passed at TT and FF, and the stream registers passed at SS (``s_axis`` 23.2 ps,
-``m_axis`` 17.1 ps). The scan pin registers failed at SS by 2 to 10 ps::
+``m_axis`` 17.1 ps). The script of that time held the scan pin registers to 30 ps too, and so
+reported them as failing at SS::
 
     port skew: 32 scan pin registers arrive from 497.3 ps (u_ingest.beat_data_q[6]_reg) to 536.0 ps (u_plan.next_tick_q[4][26]_reg)
     port skew: scan FAIL, 32.0 ps from the port register mean
     port skew: scan FAIL, 40.1 ps from the register mean
 
-The latest one, ``u_plan.next_tick_q[4][26]_reg``, is one of the five scan pin registers that stay
-on their own branch, and leaf padding can only delay a leaf, not bring it forward. r11 and t12
-passed at SS (21.4 and 19.8 ps). Two changes could close it, and neither was tried: aim the port
-leaves at the port registers' latest leaf instead of the median of all registers, with the port
-branches delayed to match, or move those five registers onto the scan branch as the other 27 are.
+The specification's "Port register skew" section gives the scan group a budget of 300 ps, derived
+from the shift window, and the committed ``scripts/port_skew.tcl`` holds each group to its own
+budget. Against it, t13c passes at all three corners, with the scan group 40.1 ps from the mean
+of all registers at SS. An earlier version of this record named
+``u_plan.next_tick_q[4][26]_reg`` as one of five scan pin registers left on their own branch.
+That was wrong: on t13c's tree it sits on the scan branch behind ``clock_scan_gate_3``, a copied
+leaf gate with this register alone. The leaf balancing put a delay buffer in front of that gate
+while the leaf was early and then upsized the gate once it was late, which cannot take back the
+buffer's delay, so the register ended as the latest of its group. The five registers left on their own branches are stream pin registers that also end
+chains. The design review lists this as finding C9.
 
 Results
 -------
