@@ -6,12 +6,12 @@ CTS_INPUTS := $(FLOW_DIR)/4_2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
 EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
-ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
+ECO_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl
 VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/vt_eco.tcl
-# The routed database that finishing reads: 6_3_vt_eco after the threshold-voltage repair, which
-# changes no wire, 6_2_route straight from the router, or 6_3_eco after the full repair stage
-# (make finish FINISH_SOURCE=6_3_eco), which routes again
-FINISH_SOURCE ?= 6_3_vt_eco
+# The routed database that finishing reads: 6_3_eco, the repair of the threshold-voltage
+# repair's database with only the changed nets routed again. make finish FINISH_SOURCE=6_3_vt_eco
+# finishes without it, and FINISH_SOURCE=6_2_route straight from the router.
+FINISH_SOURCE ?= 6_3_eco
 FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds 6_final.png)
@@ -81,12 +81,16 @@ $(FLOW_DIR)/6_2_route.spef: $(FLOW_DIR)/6_2_extract.sum
 $(FLOW_DIR)/6_3_eco.sum: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-# Repair the routed design on its extracted wires and route what changed, on jemalloc as above
+# Repair the threshold-voltage repair's database on its extracted wires, legalize the changed
+# cells, then route the changed nets in detail, on jemalloc as above
 $(FLOW_DIR)/6_3_eco.odb: export LD_PRELOAD = $(JEMALLOC)
 $(FLOW_DIR)/6_3_eco.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
+$(FLOW_DIR)/6_3_eco.odb: export ECO_INPUT = $(FLOW_DIR)/6_3_vt_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.sum
 	$(call backend_stage,eco)
 	@grep -E '^eco: ' $(FLOW_DIR)/logs/eco.log || true
+	$(call backend_stage,eco_route)
+	@grep -E '^eco route: |^\[INFO DRT-0199\]' $(FLOW_DIR)/logs/eco_route.log | tail -3 || true
 
 $(FLOW_DIR)/6_3_vt_eco.sum: $(VT_ECO_INPUTS) FORCE
 	$(call stamp,$(VT_ECO_INPUTS))

@@ -1,25 +1,16 @@
 # lisboa_acq routed design repair
-#
-# Repairs slew, setup and hold on the routed database with its extracted parasitics, legalizes
-# only new and resized cells, and routes the nets that changed. On run r09's database (trial of
-# 2026-12-20) the repairs and the incremental global route completed: setup from -45.4 to +5.2 ps
-# on placement estimates for the new nets, 374 cells changed and 707 nets to route. The detailed
-# router then worked through its first iteration over the whole die at the pace and memory of
-# the first route (33 GB after 7 minutes), so the run was stopped and the stage is not in the
-# default chain. A repair by threshold-voltage swaps alone, which would keep every wire, stopped
-# with a segmentation fault in the global router's callback on swapMaster.
 
 source flow/config.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $flow_threads
 source $platform_dir/liberty_suppressions.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/6_2_route.odb"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$flow_dir/6_3_eco.odb"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/6_2_route.spef"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$flow_dir/6_3_eco.placed.odb"}]
 
 # Read the routed database
 read_db $eco_input
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Read setup and hold corners. The SRAM has a typical view only, which serves both.
 set fast_corner FF
@@ -51,31 +42,60 @@ proc report_stage {stage} {
   global block slow_corner fast_corner
   set slow [sta::find_scene $slow_corner]
   set fast [sta::find_scene $fast_corner]
-  puts [format "timing: %s setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s" $stage \
+  puts [format "eco: %s setup WNS %.1f ps TNS %.1f ps at %s, hold WNS %.1f ps TNS %.1f ps at %s" $stage \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] $slow_corner \
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] $fast_corner]
-  puts [format "timing: %s %d slew and %d capacitance misses" $stage \
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  puts [format "eco: %s %d slew and %d capacitance misses with the test pins free" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     incr cells
   }
-  puts "cells: $stage $cells standard cells without taps and fill"
+  puts "eco: $stage $cells standard cells without taps and fill"
 }
 
 # Time the routed wires: parasitics extracted from them on every net, and placement estimates for
-# the nets that repair changes. Extraction runs in a session of its own, because it rewrites the
-# wires and the detailed router then misses pins of the nets that it reroutes. Global-route
-# estimates are not used: the guides read back from the routed database miss pins of some nets,
-# and repair_design then stops on them (RSZ-0074).
-set routed_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/6_2_route.spef"}]
+# the nets that repair changes. The fill cells go first: removed after read_spef, they leave the
+# estimator inconsistent and repair_design stops (EST-0104). Global-route estimates are not used:
+# the guides read back from the routed database miss pins of some nets, and repair_design then
+# stops on them (RSZ-0074).
+remove_fillers
 estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $routed_spef
+  read_spef -corner $corner $eco_spef
 }
-report_stage routed
+report_stage [expr {[info exists ::env(ECO_CHECK)] ? "rerouted" : "routed"}]
+
+# Check a repaired and rerouted database on its own extraction, and stop there: every net with
+# two pins or more must have a wire. ECO_CHECK_UNWIRE takes the wires off that many nets first,
+# to see the check fail.
+if {[info exists ::env(ECO_CHECK)]} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[info exists ::env(ECO_CHECK_UNWIRE)] && $taken < $::env(ECO_CHECK_UNWIRE) && [$net getWire] ne "NULL" \
+        && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unwired
+    }
+  }
+  puts "eco: $unwired nets with two pins or more without a wire"
+  if {$unwired} {
+    error "eco: $unwired nets are not routed"
+  }
+  exit 0
+}
 
 # Record every cell and the pins of every signal net, to find the wires that repair breaks. The
 # three threshold voltages share each cell's layout, so a swap between them keeps its wires.
@@ -83,8 +103,6 @@ proc cell_state {inst} {
   set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
   return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
-
-remove_fillers
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
@@ -98,16 +116,28 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# Repair slew and capacitance with a margin, since the misses left after routing sit on long
-# enable nets whose extracted load exceeds the estimate. Wires are cut at 100 um as well: each
-# SRAM write-data bit runs about 200 um along the row from one register to eight macros, and a
-# single buffer left up to 497 ps of slew and 221 ps of wire delay at the far bank after global
-# routing. The test pins are lifted, as at placement.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 100 -slew_margin 15 -cap_margin 15
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Count the endpoints that the repairs aim at
+proc failing_endpoints {kind corner margin_ps} {
+  return [llength [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $margin_ps]]
+}
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5
+puts "eco: [failing_endpoints max $slow_corner $eco_setup_margin_ps] endpoints within $eco_setup_margin_ps ps of setup at $slow_corner,\
+  [failing_endpoints min $fast_corner $eco_hold_margin_ps] within $eco_hold_margin_ps ps of hold at $fast_corner"
+
+# Repair only the slew and capacitance misses on the extraction, with the test pins lifted as at
+# placement. On run r11 this buffered 14 long nets along the SRAM row even without margin, and
+# they are rerouted whole, over a quarter of the die. Long wires are not cut here: global routing
+# does that.
+set eco_repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "slew setup hold"}]
+if {"slew" in $eco_repairs} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Give a root clock gate whose enable misses setup the SLVT cell. A root gate is clocked about
 # 450 ps before the leaf registers that launch its enable, and the SLVT gate needs about 35 ps less
@@ -122,17 +152,26 @@ foreach gate {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg} {
   }
 }
 
-# Repair setup at the slow corner, then hold at the fast corner with the test pins lifted
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_iterations $repair_iterations -verbose
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Repair hold at the fast corner with the test pins lifted, then setup at the slow corner on the
+# worst paths by sizing and threshold-voltage swaps. repair_timing -setup as the first repair of
+# the session crashed (signal 11) on r11's database. Setup gets no buffers: on run r11 they
+# went onto high-fanout nets that span the correlator, and every net of a changed cell is rerouted
+# whole. The pass and buffer limits keep the repair to a few hundred cells.
+if {"hold" in $eco_repairs} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 0.3 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -max_repairs_per_pass 20 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+}
+report_stage "repaired on estimates"
 
-# Legalize only new and resized cells: the rest are locked while the placer runs
+# Legalize only new and resized cells: the others are locked while the placer runs. If they find
+# no room between locked neighbours, the repair is not local and the stage stops.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -146,11 +185,8 @@ set locked_placement [catch {detailed_placement} message]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# Free every cell where a new or resized cell finds no room between locked neighbours
 if {$locked_placement} {
-  puts "eco: legalizing with locked cells failed ($message), legalizing with every cell free"
-  detailed_placement
+  error "eco: legalizing new and resized cells between locked neighbours failed: $message"
 }
 check_placement
 
@@ -168,7 +204,7 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
-set rerouted 0
+set unwired 0
 set nets_to_route {}
 set changed_names {}
 foreach net [$block getNets] {
@@ -183,16 +219,37 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {!$changed} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr unwired
   }
-  if {$changed} {
+  lappend nets_to_route $net
+  dict set changed_names $name 1
+}
+puts "eco: [dict size $changed_cells] cells added, resized or moved, [dict size $changed_names] of their nets to route\
+  ($unwired of them lost their wires here)"
+
+# Route too every net that repair left without a wire although its pins and cells are as before.
+# On r11's database repair_timing -setup took the wires off 71 such nets, around the moves that it
+# tried and undid.
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_names [$net getName]]} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend nets_to_route $net
-    dict set changed_names $name 1
+    dict set changed_names [$net getName] 1
+    incr bare
   }
 }
-puts "eco: [dict size $changed_cells] cells added, resized or moved, $rerouted nets to route again"
+puts "eco: $bare more nets without wires after repair, [dict size $changed_names] nets to route"
+
+# Stop where the repair is not local. The bound is on the nets to route, which set the size of
+# the routing window.
+set max_nets_to_route [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 2000}]
+if {[dict size $changed_names] > $max_nets_to_route} {
+  error "eco: [dict size $changed_names] nets to route, more than the bound of $max_nets_to_route"
+}
 
 # Mark the nets of every changed cell for the incremental router: the changes came before it
 # was opened, so it has not seen them. A move away and back again marks each net of the cell.
@@ -229,32 +286,35 @@ foreach net $nets_to_route {
   }
   incr remade
 }
-set nets_to_route {}
-foreach name [dict keys $changed_names] {
-  lappend nets_to_route [$block findNet $name]
-}
 puts "eco: $remade nets that repair created made again for the router"
 
-# Route the changed nets globally. Repair has already removed the wires of the nets that it
-# touched.
+# Route the changed nets globally; every other net keeps its guides and its wires
 global_route -end_incremental -congestion_report_file $flow_dir/6_3_eco.congestion.rpt
 set unguided 0
-foreach net $nets_to_route {
+foreach name [dict keys $changed_names] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
     incr unguided
   }
 }
-puts "eco: $unguided of [llength $nets_to_route] changed nets without global routing guides"
 if {$unguided} {
   error "eco: the incremental global router left $unguided changed nets without guides"
 }
 set unrouted 0
+set expected 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
     incr unrouted
   }
+  if {[dict exists $changed_names [$net getName]]} {
+    incr expected
+  }
 }
-puts "eco: $unrouted nets without wires before detailed routing"
+puts "eco: $unrouted nets without wires, $expected expected"
+if {$unrouted != $expected} {
+  error "eco: $unrouted nets without wires, but $expected changed nets to route"
+}
 
 # Fill the rows again, as before the first detailed route
 set fill_cells {}
@@ -265,19 +325,10 @@ foreach vt {R L SL} {
 }
 filler_placement $fill_cells
 global_connect
+check_placement
 
-# Route in detail
-detailed_route \
-  -droute_end_iter 30 \
-  -output_drc $flow_dir/6_3_eco.drc.rpt \
-  -verbose 1
-check_antennas -report_file $flow_dir/6_3_eco.antenna.rpt
+# Write the placed database and the nets that the incremental route must wire
 write_db $eco_output
-
-# Report the repaired design on its own extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_3_eco.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $flow_dir/6_3_eco.spef
-}
-report_stage repaired
+set net_list [open [file rootname $eco_output].nets w]
+puts $net_list [join [lsort [dict keys $changed_names]] \n]
+close $net_list

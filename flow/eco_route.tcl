@@ -1,0 +1,37 @@
+# lisboa_acq detailed routing after repair
+
+source flow/config.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $route_threads
+set eco_placed [expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "$flow_dir/6_3_eco.placed.odb"}]
+set eco_output [expr {[info exists ::env(ECO_ROUTED)] ? $::env(ECO_ROUTED) : "$flow_dir/6_3_eco.odb"}]
+
+# Read the repaired database, whose changed nets have guides and no wires
+read_db $eco_placed
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set nets_to_route [split [string trim [read [open [file rootname $eco_placed].nets]]] \n]
+puts "eco route: [llength $nets_to_route] nets to route"
+
+# Route in detail. The router keeps every wire that it finds and routes the bare nets, but its
+# first iteration still visits every worker of the die.
+detailed_route \
+  -droute_end_iter 30 \
+  -output_drc $flow_dir/6_3_eco.drc.rpt \
+  -verbose 1
+
+# Check that every net with two pins or more has a wire
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "eco route: $unwired nets with two pins or more left without a wire"
+if {$unwired} {
+  error "eco route: $unwired nets are not routed"
+}
+
+check_antennas -report_file $flow_dir/6_3_eco.antenna.rpt
+write_db $eco_output
