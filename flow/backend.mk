@@ -6,7 +6,8 @@ CTS_INPUTS := $(FLOW_DIR)/4_2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan
 GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
 EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
-ECO_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl
+ECO_PLACE_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
+ECO_INPUTS := $(FLOW_DIR)/6_3_eco.placed.odb flow/config.tcl flow/eco_route.tcl
 VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/vt_eco.tcl
 # The routed database that finishing reads: 6_3_eco, the repair of the threshold-voltage
 # repair's database with only the changed nets routed again. make finish FINISH_SOURCE=6_3_vt_eco
@@ -78,19 +79,41 @@ $(FLOW_DIR)/6_2_route.spef: $(FLOW_DIR)/6_2_extract.sum
 	@EXTRACT_DATABASE=$(FLOW_DIR)/6_2_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	  > $(FLOW_DIR)/logs/extract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/extract.log; echo "extract: failed"; exit 1; }
 
+$(FLOW_DIR)/6_3_eco_place.sum: $(ECO_PLACE_INPUTS) FORCE
+	$(call stamp,$(ECO_PLACE_INPUTS))
+
+# Repair the threshold-voltage repair's database on its extracted wires and legalize the changed
+# cells; the changed nets get guides and lose their wires
+$(FLOW_DIR)/6_3_eco.placed.odb: export ECO_INPUT = $(FLOW_DIR)/6_3_vt_eco.odb
+$(FLOW_DIR)/6_3_eco.placed.odb: $(FLOW_DIR)/6_3_eco_place.sum
+	$(call backend_stage,eco)
+	@grep -E '^eco: ' $(FLOW_DIR)/logs/eco.log || true
+
 $(FLOW_DIR)/6_3_eco.sum: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-# Repair the threshold-voltage repair's database on its extracted wires, legalize the changed
-# cells, then route the changed nets in detail, on jemalloc as above
+# Route the changed nets in detail, on jemalloc as above. An attempt that stops on a pin without
+# an access point (DRT-1231) adds that pin to the list whose nets lose their wires, and the next
+# attempt routes them too.
+ECO_ROUTE_ATTEMPTS ?= 4
 $(FLOW_DIR)/6_3_eco.odb: export LD_PRELOAD = $(JEMALLOC)
 $(FLOW_DIR)/6_3_eco.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
-$(FLOW_DIR)/6_3_eco.odb: export ECO_INPUT = $(FLOW_DIR)/6_3_vt_eco.odb
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_3_eco.sum
-	$(call backend_stage,eco)
-	@grep -E '^eco: ' $(FLOW_DIR)/logs/eco.log || true
-	$(call backend_stage,eco_route)
-	@grep -E '^eco route: |^\[INFO DRT-0199\]' $(FLOW_DIR)/logs/eco_route.log | tail -3 || true
+	@rm -f $(FLOW_DIR)/6_3_eco.unwire; touch $(FLOW_DIR)/6_3_eco.unwire
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(FLOW_DIR)/logs/eco_route_$$attempt.log; \
+	  echo "eco_route: attempt $$attempt, log in $$log"; start=$$(date +%s); \
+	  if $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
+	    echo "eco_route: finished in $$(( $$(date +%s) - start )) s"; \
+	    grep -E '^eco route: |^\[INFO DRT-0199\]' $$log | tail -3; \
+	    exit 0; \
+	  fi; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | sort -u); \
+	  if [ -z "$$pins" ]; then tail -20 $$log; echo "eco_route: failed"; exit 1; fi; \
+	  echo "eco_route: no access point on $$pins, their nets lose their wires"; \
+	  echo "$$pins" >> $(FLOW_DIR)/6_3_eco.unwire; \
+	done; \
+	echo "eco_route: failed after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 $(FLOW_DIR)/6_3_vt_eco.sum: $(VT_ECO_INPUTS) FORCE
 	$(call stamp,$(VT_ECO_INPUTS))

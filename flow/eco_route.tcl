@@ -13,6 +13,29 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set nets_to_route [split [string trim [read [open [file rootname $eco_placed].nets]]] \n]
 puts "eco route: [llength $nets_to_route] nets to route"
 
+# Take the wires off the nets of pins that an earlier attempt found without an access point. The
+# router stops with DRT-1231 on such a pin of a net that repair did not touch, and routes it once
+# the net has no wire; the net keeps its guides from the first global route.
+set unwire_file $flow_dir/6_3_eco.unwire
+if {[file exists $unwire_file]} {
+  foreach pin [split [string trim [read [open $unwire_file]]] \n] {
+    if {$pin eq ""} continue
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco route: no instance $inst_name for pin $pin"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {![llength [$net getGuides]]} {
+      error "eco route: net [$net getName] of pin $pin has no guides"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco route: wire taken off [$net getName] for pin $pin"
+  }
+}
+
 # Route in detail. The router keeps every wire that it finds and routes the bare nets, but its
 # first iteration still visits every worker of the die.
 detailed_route \
