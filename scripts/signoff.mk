@@ -8,6 +8,8 @@ OWN_CHECKS ?= check-utilization check-slvt check-scan check-four-state check-fou
   check-port-skew
 LATE_CHECKS ?= ir-report
 SIGNOFF_RUN_OUT ?= build/signoff/signoff-run.out
+# Extra arguments of the sign-off run, e.g. SIGNOFF_RUN_ARGS=--record to renew runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 
 .PHONY: signoff signoff-run signoff-checks
 
@@ -82,7 +84,7 @@ signoff: | $(CHECKS_DIR)
 # a log without a verdict.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
 	@grep -q -E '^SIGNOFF (PASS|OPEN)\b' $(SIGNOFF_LOG) || { echo "signoff-run: no PASS or OPEN verdict in $(SIGNOFF_LOG)"; exit 1; }
 
 # Own checks and their twins alone, on the files that build/ holds. The floorplan check is left
