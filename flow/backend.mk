@@ -9,10 +9,11 @@ EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
 ECO_PLACE_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
 ECO_INPUTS := $(FLOW_DIR)/6_3_eco.placed.odb flow/config.tcl flow/eco_route.tcl
 VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/vt_eco.tcl
-# The routed database that finishing reads: 6_3_eco, the repair of the threshold-voltage
-# repair's database with only the changed nets routed again. make finish FINISH_SOURCE=6_3_vt_eco
-# finishes without it, and FINISH_SOURCE=6_2_route straight from the router.
-FINISH_SOURCE ?= 6_3_eco
+# The routed database that finishing reads: 6_3_vt_eco after the threshold-voltage repair, which
+# changes no wire. make finish FINISH_SOURCE=6_3_eco finishes from the ECO stage, which repairs
+# and reroutes only what changed, and FINISH_SOURCE=6_2_route straight from the router. The ECO
+# stage is not in the default chain, since its detailed route has not yet ended on run r12.
+FINISH_SOURCE ?= 6_3_vt_eco
 FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds 6_final.png)
