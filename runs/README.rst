@@ -159,7 +159,8 @@ the run that answered r09's misses, with r10_cts_trial.diff, a trial of the cloc
 routed, and r11_clean_signoff.rst for the first ``make signoff`` from a clean checkout, with
 r11_trials.diff (flow changes tried on its placement, not routed), r11_signoff_excerpt.txt,
 r11_record_excerpt.txt (the second sign-off run on its views), r11_rtl_excerpt.txt (the rtl
-check alone with the present pending list) and r11_port_skew.txt. The placed layout of r06 is placed.png, and its worst setup paths are in
+check alone with the present pending list) and r11_port_skew.txt. t15_idle_power.rst records the
+trial that keeps the ungated clock gates whole, measured against run r12's tree. The placed layout of r06 is placed.png, and its worst setup paths are in
 r06_placed_paths.txt. The routed layout of r11 is routed.png (supply nets hidden), the picture
 that flow/finish.tcl writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert.
 runs/signoff.csv holds the figures of the last sign-off run made with --record (see
