@@ -125,8 +125,9 @@ t15c has over r12.
 The ``gates`` branch was balanced to the latest branch (``u_gate_wr``) in 45 ps steps, while the
 ungated branch undershot the same aim. Trial t15d instead padded the ``gates`` branch one BUFx2
 at a time until it was within 10 ps of the ungated branch's mean (one buffer, 7.3 ps short). Its
-setup repair ended at -12.1 ps on ``u_estimator.radicand[16]_reg/D``, a datapath register, and
-its hold repair was not finished. That change is not part of the committed script.
+setup repair ended at -12.1 ps on ``u_estimator.radicand[16]_reg/D``, a datapath register. A
+rerun on four threads ended its setup repair at the same figure, and neither run finished its hold
+repair within the time allowed. That change is not part of the committed script.
 
 Remaining idle clock power
 --------------------------
