@@ -74,8 +74,8 @@ Results
 -------
 
 The figures come from ``make idle-power`` on each tree database (parasitics estimated from
-placement, TT) and from the tree stage's own report after its repair. t15c ran the script as
-committed. Each clock section gives its cells and its
+placement, TT) and from the tree stage's own report after its repair. t15c ran
+``flow/cts.tcl`` with the change in ``t15_cts_trial.diff``. Each clock section gives its cells and its
 idle power. In t15c the section of ungated leaf gates also holds the 510 group buffers, which
 stand still while their gate is closed. Both benches passed on both netlists, with activity on
 every pin.
@@ -127,7 +127,8 @@ ungated branch undershot the same aim. Trial t15d instead padded the ``gates`` b
 at a time until it was within 10 ps of the ungated branch's mean (one buffer, 7.3 ps short). Its
 setup repair ended at -12.1 ps on ``u_estimator.radicand[16]_reg/D``, a datapath register. A
 rerun on four threads ended its setup repair at the same figure, and neither run finished its hold
-repair within the time allowed. That change is not part of the committed script.
+repair within the time allowed. Neither change is in the flow: t15c's is kept as
+``t15_cts_trial.diff`` against commit 0d9629d, because it loses setup and port skew.
 
 Remaining idle clock power
 --------------------------
