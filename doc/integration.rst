@@ -48,9 +48,14 @@ Clock
 -----
 
 ``clk`` is the only clock. It runs at 1.0 GHz in function and at 100 MHz in scan shift. Inside,
-the tree starts at the pin with three root clock gates and an ungated branch. The ``s_axis`` and
-the ``m_axis`` registers each hang on a branch of their own from the root, balanced to the other
-branches, so both streams see one clock arrival.
+a trunk of ``BUFx8`` buffers, which runs whenever the clock does, takes the clock from the pin to
+the three root clock gates (``u_gate_wr``, ``u_gate_dp`` and ``u_gate_cfg``). Each gate is placed
+at the centre of the registers of its branch, so a gated branch starts in the middle of its
+registers and has few levels. The ungated branch starts at the pin, and so do three branches for
+the port registers: ``west`` for the ``s_axis`` pin registers, ``east`` for the ``m_axis`` pin
+registers and ``scan`` for the registers at the chain ends. The branches are balanced at their
+roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
+both streams see one clock arrival close to the mean of all registers.
 
 The insertion delay at each corner, from the pin to the registers, is given below (run r11, the
 routed design with extracted parasitics). The mean is taken over every register, midway between

@@ -274,7 +274,9 @@ design.
    * - ``scripts/four_state_sim.sh``
      - Icarus run of the RTL, or of a netlist with cells modelled from Liberty, with every input
        unknown but clock and reset during the reset. No control output is unknown from the fifth
-       cycle of the reset on, through the ``smoke`` stimulus.
+       cycle of the reset on, through the ``smoke`` stimulus. ``scan_out`` counts as a control
+       output. Every chain ends on a register with a synchronous reset, so each bit must be known
+       in function mode after layout too.
      - ``tests/cases/four_state_sim_bad``
      - RTL: pass, 19,493 cycles judged. Final netlist: fail, 8 of the 16 ``scan_out`` bits unknown
        in all 19,493 cycles and no other output unknown (r09 and r10: the same miss)
@@ -303,13 +305,16 @@ design.
    * - ``scripts/idle_power.tcl``
      - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
        activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
-     - ``tests/cases/idle_power_bad``
+     - ``tests/cases/idle_power_bad`` (root gates held open) and ``idle_power_breakdown_bad`` (a
+       root gate renamed)
      - Fail, 29.5% (6.142 mW idle against 20.820 mW, of which 5.471 mW idle clock; r10: 27.5%)
    * - ``scripts/port_skew.tcl``
-     - Clock arrival at the port registers (stream pin registers and scan chain ends) against
-       their mean and against all registers' mean, at SS, TT and FF, within 30 ps, a falling-edge
-       register on its falling edge. Since run r10 the scan pin registers are judged as well.
-     - a pin register behind six buffers
+     - Clock arrival at the port registers (stream pin registers and scan chain ends) at SS, TT
+       and FF, a falling-edge register on its falling edge. Each group is held to the budget that
+       the specification derives under "Port register skew" (``s_axis`` and ``m_axis`` 30 ps, scan
+       pin registers 300 ps), from the mean of the pin registers of its mode and from the mean of
+       all registers.
+     - six buffers in front of an ``s_axis`` pin register and 30 in front of a scan pin register
      - On the final views: fail at SS on the scan pin registers, 30.7 ps from the port registers'
        mean (``s_axis`` 24.0 ps, ``m_axis`` 12.9 ps); pass at TT (18.6, 14.6 and 20.7 ps) and FF
        (14.8, 16.0 and 17.6 ps). Right after the tree, pass at all three corners (SS: 17.3, 7.5 and
