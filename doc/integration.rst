@@ -193,11 +193,32 @@ beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rs
 Scan
 ----
 
-The block has full scan in 16 chains of 935 or 936 flops (14,973 in all, run r11), from
+The block has full scan in 16 chains of 983 or 984 flops (15,741 in all, run r12), from
 ``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
 ports, length, first and last register, the number of falling-edge flops, the edge at which its
 ``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
-against the flow's stitch report.
+against the flow's stitch report. The chains of r12 are:
+
+=====  =====  ================  =======  =================================================  ====================================
+Chain  Flops  ``scan_in`` edge  Inverts  First register                                     Last register
+=====  =====  ================  =======  =================================================  ====================================
+0      983    falling           yes      ``u_buffer.g_pair[0].sram_write_data_q[97]_reg``   ``u_config.coef_ref0[39]_reg``
+1      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[38]_reg``   ``u_config.coef_ref0[10]_reg``
+2      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[35]_reg``   ``u_config.coef_ref0[40]_reg``
+3      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[76]_reg``   ``u_corr.group_load_reg``
+4      984    falling           no       ``u_buffer.g_pair[1].sram_write_data_q[52]_reg``   ``u_corr.save_carry[0][37]_reg``
+5      983    falling           yes      ``u_buffer.g_pair[1].sram_write_data_q[69]_reg``   ``u_corr.save_carry[0][75]_reg``
+6      984    falling           no       ``u_buffer.g_pair[2].sram_write_data_q[81]_reg``   ``u_config.entry_valid_reg``
+7      984    falling           no       ``u_buffer.g_pair[2].sram_write_data_q[127]_reg``  ``u_plan.compare_valid_q[8]_reg``
+8      984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[125]_reg``  ``u_plan.late_q[7]_reg``
+9      984    falling           no       ``u_buffer.bank_address_q[6][1]_reg``              ``u_buffer.drop_count_q[4][2]_reg``
+10     983    falling           yes      ``u_buffer.g_pair[3].sram_write_data_q[96]_reg``   ``u_buffer.slot_valid_q[5][1]_reg``
+11     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[61]_reg``   ``u_plan.late_total_q[2]_reg``
+12     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[117]_reg``  ``u_sched.record_count_q[5][0]_reg``
+13     984    rising            no       ``u_output.tdata_q[51]_reg``                       ``u_buffer.count_dropped_q[2]_reg``
+14     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[31]_reg``   ``u_plan.count_refused_q[5]_reg``
+15     984    rising            no       ``u_output.tdata_q[8]_reg``                        ``u_config.count_bad_q[1]_reg``
+=====  =====  ================  =======  =================================================  ====================================
 
 Shift with these pin settings:
 
@@ -210,19 +231,19 @@ Pin            Value    Reason
 ``rst_n``      1        held inactive while the chains shift, changed only between patterns
 =============  =======  ================================================================
 
-The 208 falling-edge SRAM input registers lead their chains, so no lockup latch is needed. A chain
-led by them (chains 0 to 8, 11 and 12 in r11) takes ``scan_in`` at the falling edge of ``clk``,
-the others at the rising edge. ``scan_out`` changes after the rising edge. The scan flops shift
-through their inverting output, so a chain of odd length inverts: chains 0, 5 and 10 (935 flops)
-invert, and the others do not. The shift constraints give the tester 4 ns of the 10 ns period on
-each side: ``scan_in`` may change up to 4 ns after the mean clock arrival, and ``scan_out`` is
-captured with 4 ns of output delay (input and output delays 0 to 4,000 ps in
+The 592 falling-edge SRAM input registers lead their chains, so no lockup latch is needed. A
+chain led by them takes ``scan_in`` at the falling edge of ``clk``, and the others at the rising
+edge. ``scan_out`` changes after the rising edge. The scan flops shift through their inverting
+output, so a chain of odd length inverts. The shift constraints give the tester 4 ns of the 10 ns
+period on each side: ``scan_in`` may change up to 4 ns after the mean clock arrival, and
+``scan_out`` is captured with 4 ns of output delay (input and output delays 0 to 4,000 ps in
 ``lisboa_acq_shift.sdc``). The SRAMs are not enabled while ``scan_en`` is high.
 
 In function, the scan pins keep budgets of their own (``scan_in`` 0 to 100 ps, because chains
-start on falling-edge flops, and ``scan_out`` 0 to 500 ps). ``scan_out`` then carries the last
-register of each chain. Eight of them are datapath registers without reset and stay unknown until
-written, so use no ``scan_out`` bit as a functional signal.
+start on falling-edge flops, and ``scan_out`` 0 to 500 ps). Each chain ends on a register with a
+synchronous reset, so ``scan_out`` shows the inverted state of that register and is known from
+the first clock edge of a reset with ``scan_en`` low. It carries no data in function, so use no
+``scan_out`` bit as a functional signal.
 
 Power bumps and supply
 ----------------------
@@ -230,19 +251,20 @@ Power bumps and supply
 The block takes its supply only from the hub's 50 um bump array over it, VDD and VSS alternating
 in both directions. The nets are ``VDD`` (0.7 V typical, 0.63 V at SS) and ``VSS``. Place the
 block so that the array falls on the 20 positions below, measured from the block's lower-left
-corner. VDD takes the positions whose column and row indices add up to an even number.
+corner. The array of five columns and four rows is centred on the die, and VDD takes the positions
+whose column and row indices add up to an even number.
 
 ===  ===========================================  ===========================================
 Row  VDD bumps (x, y in um)                       VSS bumps (x, y in um)
 ===  ===========================================  ===========================================
-0    (23.336, 20.175), (123.336, 20.175),         (73.336, 20.175), (173.336, 20.175)
-     (223.336, 20.175)
-1    (73.336, 70.175), (173.336, 70.175)          (23.336, 70.175), (123.336, 70.175),
-                                                  (223.336, 70.175)
-2    (23.336, 120.175), (123.336, 120.175),       (73.336, 120.175), (173.336, 120.175)
-     (223.336, 120.175)
-3    (73.336, 170.175), (173.336, 170.175)        (23.336, 170.175), (123.336, 170.175),
-                                                  (223.336, 170.175)
+0    (23.174, 20.175), (123.174, 20.175),         (73.174, 20.175), (173.174, 20.175)
+     (223.174, 20.175)
+1    (73.174, 70.175), (173.174, 70.175)          (23.174, 70.175), (123.174, 70.175),
+                                                  (223.174, 70.175)
+2    (23.174, 120.175), (123.174, 120.175),       (73.174, 120.175), (173.174, 120.175)
+     (223.174, 120.175)
+3    (73.174, 170.175), (173.174, 170.175)        (23.174, 170.175), (123.174, 170.175),
+                                                  (223.174, 170.175)
 ===  ===========================================  ===========================================
 
 Each bump lands on the M9 straps under its 16 um pad. The abstract gives them as the supply pins:
