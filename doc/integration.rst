@@ -57,19 +57,19 @@ registers and ``scan`` for the registers at the chain ends. The branches are bal
 roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
 both streams see one clock arrival close to the mean of all registers.
 
-The insertion delay at each corner, from the pin to the registers, is given below (run r11, the
+The insertion delay at each corner, from the pin to the registers, is given below (run r12, the
 routed design with extracted parasitics). The mean is taken over every register, midway between
 its early and late arrival under the 5% derates, and it is the point from which the port budgets
 count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, over every register of the block, gated branches included, without
-derate.
+``max_clock_tree_path`` arcs for the rising edge, over every register of the block, gated
+branches included, without derate.
 
 ======  ====================  ============================
 Corner  Mean arrival (ps)     Range in the model (ps)
 ======  ====================  ============================
-SS      494.0                 425.5 to 603.2
-TT      347.5                 298.5 to 422.0
-FF      263.6                 225.2 to 319.7
+SS      481.7                 396.6 to 588.7
+TT      339.4                 283.8 to 416.3
+FF      258.3                 218.8 to 318.2
 ======  ====================  ============================
 
 The port registers lie close to that mean. Sign-off allows them 50 ps from it at every corner and
@@ -79,7 +79,7 @@ from the mean at SS, which stays an open miss.
 
 Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
 arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
-0.90 fF at SS and 1.05 fF at FF.
+0.90 fF at SS, 0.96 fF at TT and 1.04 fF at FF (r12).
 
 ``ncr_ref``, the 27 MHz network clock reference, is not a clock inside the block. It is sampled as
 data by a three-flop synchronizer, so route it as an asynchronous signal.
@@ -104,11 +104,11 @@ Ports                              Budget                     Reason
 =================================  =========================  ======================================
 
 An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
-edge reaches the block's registers on average, that is 894 ps after the edge at the ``clk`` pin at
-SS (494.0 + 400). An output delay of 500 ps leaves you 500 ps of the next cycle for your wire and
-your capture register's setup, counted from the same mean arrival. The block was closed with a
-``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is weaker, or a
-load that is larger, eats into the budget.
+edge reaches the block's registers on average, that is 882 ps after the edge at the ``clk`` pin
+at SS (481.7 + 400 in r12). An output delay of 500 ps leaves you 500 ps of the next cycle for your
+wire and your capture register's setup, counted from the same mean arrival. The block was closed
+with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is
+weaker, or a load that is larger, eats into the budget.
 
 How the Liberty model carries them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,14 +125,15 @@ function mode: ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
   they hold the block's clock tree. A setup arc is negative where the clock reaches the register
   later than the data.
 * The arcs are nominal. ``write_timing_model`` left the constraints' 5% derates out: the
-  ``s_axis_tdata[3]`` hold arc at FF (207.3 ps) and the ``s_axis_tvalid`` setup arc at SS
-  (-101.9 ps) equal the flat paths' clock and data delays without derate within 2 ps (r11).
+  ``s_axis_tdata[1]`` hold arc at FF (196.9 ps for falling data) and the ``s_axis_tvalid`` setup
+  arc at SS (-107.2 ps) equal the flat paths' clock and data delays without derate within 1 ps
+  (r12).
 * The models were written without a driving cell on any input, because ``write_timing_model``
   adds a driver's delay to every arc from its port, and from the clock port to every arc of the
   block. Time your own drivers into the pins, with the pin capacitance that the model states.
 * Read the model with your clock propagated. With the clock ideal, OpenSTA adds the model's
-  clock-tree arcs once more: the ``s_axis`` input's setup slack below read -250.9 ps instead of
-  +174.6 ps at SS, which is exactly the 425.5 ps of the minimum clock-tree arc.
+  clock-tree arcs once more: the ``s_axis`` input's setup slack below read -203.3 ps instead of
+  +193.2 ps at SS (r12), which is the 396.6 ps of the minimum clock-tree arc.
 
 Your budgets are met when your arrival at each input pin, counted from the clock edge at the
 ``clk`` pin, satisfies the model's setup and hold arcs with 30 ps of setup and 8 ps of hold
@@ -140,37 +141,41 @@ uncertainty, and when your capture of each output allows for the model's clock-t
 your load.
 
 The table compares the worst input and output path of each stream as the model times them and as
-the flat design times them, in OpenSTA, run r11. For the model, ``scripts/handoff_paths.tcl``
-puts it alone in a wrapper with the clock propagated, input delays of the mean arrival plus the
-budget, output delays of the budget less the mean arrival, a ``BUFx2_ASAP7_75t_R`` driver and
-10 fF. The flat design is the final netlist with its SPEF and ``lisboa_acq_func.sdc``. Setup is
-taken at SS and hold at FF. ``make handoff-paths`` repeats it on the folder's views.
+the flat design times them, in OpenSTA, on the hand-off views of run r12. For the model,
+``scripts/handoff_paths.tcl`` puts it alone in a wrapper with the clock propagated, input delays
+of the mean arrival plus the budget, output delays of the budget less the mean arrival, a
+``BUFx2_ASAP7_75t_R`` driver and 10 fF. The flat design is the final netlist with its SPEF and
+``lisboa_acq_func.sdc``. Setup is taken at SS and hold at FF. ``make handoff-paths`` repeats it on
+the folder's views.
 
 =================  =====  ======================  ===================================  ==========  =========
 Path               Check  Port                    Register in the flat design          Model (ps)  Flat (ps)
 =================  =====  ======================  ===================================  ==========  =========
-``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[6]_reg``    174.6       88.3
-``s_axis`` input   hold   ``s_axis_tdata[3]``     ``u_ingest.beat_data_q[3]_reg``      49.4        13.8
-``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     205.5       236.1
-``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     157.0       133.2
-``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[63]_reg``         109.5       26.5
-``m_axis`` input   hold   ``m_axis_tready``       ``u_output.queue_count_q[1]_reg``    63.9        25.9
-``m_axis`` output  setup  ``m_axis_tdata[55]``    ``u_output.tdata_q[55]_reg``         172.4       206.6
-``m_axis`` output  hold   ``m_axis_tdata[34]``    ``u_output.tdata_q[34]_reg``         77.9        57.7
+``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[7]_reg``    193.2       114.4
+``s_axis`` input   hold   ``s_axis_tdata[1]``     ``u_ingest.beat_data_q[1]_reg``      53.6        22.3
+``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     269.9       300.0
+``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     118.1       94.3
+``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[0]_reg``          79.7        1.6
+``m_axis`` input   hold   ``m_axis_tready``       ``u_output.tdata_q[45]_reg``         58.3        26.3
+``m_axis`` output  setup  ``m_axis_tdata[51]``    ``u_output.tdata_q[51]_reg``         143.8       172.6
+``m_axis`` output  hold   ``m_axis_tvalid``       ``u_output.tvalid_q_reg``            64.4        43.1
 =================  =====  ======================  ===================================  ==========  =========
 
-The slack is the worst of the path's group of ports.
+The slack is the worst of the path's group of ports. The port and register are those of the flat
+design's worst path. The model's worst ``s_axis`` hold lies on ``s_axis_tdata[15]``, whose arc
+is 0.8 ps longer than that of ``s_axis_tdata[1]``.
 
-Every path meets its budget in both views, but they differ by up to 86 ps. Two causes were traced
+Every path meets its budget in both views, but they differ by up to 79 ps. Two causes were traced
 on these paths. The nominal arcs leave out the 5% derate of the clock and data delays, which is
-about 40 ps of the ``s_axis_tvalid`` setup at SS and 19 ps of the ``s_axis_tdata[3]`` hold at
+about 40 ps of the ``s_axis_tvalid`` setup at SS and 16 ps of the ``s_axis_tdata[1]`` hold at
 FF. The flat constraints count the budgets from the clock pin of one register (the reference pin
 under `Hand-off views`_), whose arrival OpenSTA takes late on setup paths and early on hold paths,
-46 ps after the mean at SS and 17 ps before it at FF. This makes the flat design's inputs
-pessimistic and its outputs optimistic against the mean. At FF the model reads 36 to 38 ps more
-hold slack than the flat design on the inputs and 20 to 24 ps more on the outputs, so keep that
-margin when you balance your tree to the model, and time the assembled top flat, with ``lisboa_acq.v``, its SPEF and
-``lisboa_acq_func.sdc``, before you sign it off.
+41.7 ps after the mean at SS and 14.3 ps before it at FF. This makes the flat design's inputs
+pessimistic and its outputs optimistic against the mean. The ``m_axis_tready`` setup, which the
+flat design meets by 1.6 ps, reads 79.7 ps in the model for both reasons. At FF the model reads 31
+to 32 ps more hold slack than the flat design on the inputs and 21 to 24 ps more on the outputs,
+so keep that margin when you balance your tree to the model, and time the assembled top flat,
+with ``lisboa_acq.v``, its SPEF and ``lisboa_acq_func.sdc``, before you sign it off.
 
 Reset
 -----
@@ -350,9 +355,9 @@ File                        Contents
 The SDC files are evaluated from the project's constraints on the final database. They read
 alone, without any of the tools' own files and without Tcl variables. The port budgets name the
 clock pin of the register nearest the mean clock arrival at all three corners as their reference
-pin (``u_plan.next_tick_q[7][15]_reg/CLK`` in function, r11), so they serve for timing the block
-flat with its netlist and SPEF. With the Liberty model, use the budgets as described under
-`Port timing`_ instead.
+pin (``u_buffer.g_pair[2].write_data_q[58]_reg/CLK`` in function, r12), so they serve for timing
+the block flat with its netlist and SPEF. With the Liberty model, use the budgets as described
+under `Port timing`_ instead.
 
 ``make handoff-check`` holds each view to its source: every view present, the netlists' ports and
 supply ports, each signal pin on its edge and layer, every bump feed point of the sign-off
