@@ -6,8 +6,9 @@ takes the channelizer's 128-bit stream on its west edge and drives the detector'
 from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
 clock, time, reset, test and power the block at the top level. The ports and the function behind
 them are specified in the interface specification, and the block's own plan in the
-specification. Figures marked r11 come from run r11, the routed design of commit 1d09f6d, and
-will be refreshed from a later run.
+specification. Figures marked r12 come from run r12, the routed design of commit 0d9629d,
+built by ``make signoff`` in a clean clone. Where r12 gave no figure, the figure is marked with
+the run that made it.
 
 Outline and pins
 ----------------
@@ -298,11 +299,12 @@ load and the short-burst envelope" in the specification.
   on ``m_axis`` 100 cycles after the edge at which the window's closing beat is accepted, plus one
   cycle when the first pass-two sample lies late in its word, and plus one cycle for each write
   that meets a first read on its bank. The worst case is 103 cycles, against the specification's
-  128, and the ``latency`` testbench run measured 101.
-* A burst whose peak falls on the last candidate offset on the late timing phase (a burst more
-  than 16 symbols late, or a false peak) waits for its carrier's next beat. A testbench run built
-  with two such peaks measured 147 cycles, over the 128, so size the detector's buffering for that
-  case or accept the loss of such bursts.
+  128. The ``latency`` testbench run holds every probe to its exact figure and measured 103 at
+  worst (trial t15-tb, on the RTL).
+* The peak search leaves out the last candidate offset on the late timing phase, whose pass two
+  would have to wait for the carrier's next beat. A burst more than 16 symbols late whose true
+  peak lies there, or a false peak there, is reported at the best remaining candidate instead, so
+  the figures above hold for every burst.
 * All 16 carriers at 31 Msymbol/s are served for bursts of 63 symbols or more (496 Msymbol/s, as
   the ``workload`` run measures). Shorter bursts are served while the average load allows. Beyond
   that, windows are dropped and counted, never corrupted.
