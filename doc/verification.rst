@@ -256,12 +256,16 @@ Own checks
 These scripts cover the targets that sign-off does not measure. Each takes its inputs from make
 variables, by default the final views of the flow (``build/flow/6_final.odb``, ``6_final.v`` and
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
-which it must fail (``make CHECK-bad``). The results below are those of run r11 on the final views,
-inside ``make signoff`` on a clean clone of commit 1d09f6d (``make signoff``'s summary: 17 steps passed and 4 failed, the four-state netlist run, idle power,
-port skew on the final views and the sign-off run, whose verdict was FAIL; every bad twin failed
-as it should). r10's results are given
-for comparison. The floorplan check ran in the same ``make signoff`` on r11's floorplan and placed
-design.
+which it must fail (``make CHECK-bad``).
+
+The last results are those of run r12, ``make signoff`` on a clean clone of commit 0d9629d. That
+run was stopped during the scan shift simulation, before it wrote its summary, while the sign-off
+run beside it had passed only its size and design checks. It gave results for the floorplan,
+utilization and SLVT checks, whose bad twins failed as they should, and for port skew right after
+the tree. The other rows keep the results of run r11 (commit 1d09f6d), marked r11. The summary of
+r11's ``make signoff`` listed 17 steps passed and 4 failed (the four-state netlist run, idle
+power, port skew on the final views and the sign-off run, whose verdict was FAIL), and every bad
+twin failed as it should.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +274,7 @@ design.
    * - Script
      - What it checks
      - Bad input
-     - Last result (r11)
+     - Last result
    * - ``scripts/four_state_sim.sh``
      - Icarus run of the RTL, or of a netlist with cells modelled from Liberty, with every input
        unknown but clock and reset during the reset. No control output is unknown from the fifth
@@ -278,36 +282,39 @@ design.
        output. Every chain ends on a register with a synchronous reset, so each bit must be known
        in function mode after layout too.
      - ``tests/cases/four_state_sim_bad``
-     - RTL: pass, 19,493 cycles judged. Final netlist: fail, 8 of the 16 ``scan_out`` bits unknown
-       in all 19,493 cycles and no other output unknown (r09 and r10: the same miss)
+     - r12: not run. r11: RTL pass, 19,493 cycles judged. Final netlist fail, 8 of the 16
+       ``scan_out`` bits unknown in all 19,493 cycles and no other output unknown, on chains that
+       still ended on registers without reset
    * - ``scripts/scan_shift_sim.sh``
      - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
        Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - Pass, 16 chains of 935 or 936 flops (r10: the same; r09: 941 or 942)
+     - r12: stopped during the simulation of its 16 chains of 983 or 984 flops, no result. r11:
+       pass, 16 chains of 935 or 936 flops
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
        pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
        halo and channel blockages, pin edges and layers, top routing layer M7, and 16 chains that
        cover every scan flop, balanced within 5%, with the falling-edge flops first.
      - ``tests/cases/floorplan_bad``
-     - Pass at the floorplan and on the placed design (``make check-floorplan``)
+     - r12: pass, 54 items at the floorplan and 71 on the placed design
    * - ``scripts/utilization.tcl``
      - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
        core of the final database equal to the floorplan's.
      - ``tests/cases/utilization_bad``
-     - Pass, 53.20% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
-       unchanged (r10: 52.66%)
+     - r12: pass, 53.90% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
+       unchanged (r11: 53.20%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells at most 32% of the standard cells.
      - ``tests/cases/slvt_share_bad``
-     - Pass, 2.0% (r10: 1.0%)
+     - r12: pass, 1.3%, 1,324 of 101,062 cells (r11: 2.0%)
    * - ``scripts/idle_power.tcl``
      - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
        activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad`` (root gates held open) and ``idle_power_breakdown_bad`` (a
        root gate renamed)
-     - Fail, 29.5% (6.142 mW idle against 20.820 mW, of which 5.471 mW idle clock; r10: 27.5%)
+     - r12: not run. r11: fail, 29.5% (6.142 mW idle against 20.820 mW, of which 5.471 mW idle
+       clock)
    * - ``scripts/port_skew.tcl``
      - Clock arrival at the port registers (stream pin registers and scan chain ends) at SS, TT
        and FF, a falling-edge register on its falling edge. Each group is held to the budget that
@@ -315,16 +322,19 @@ design.
        pin registers 300 ps), from the mean of the pin registers of its mode and from the mean of
        all registers.
      - six buffers in front of an ``s_axis`` pin register and 30 in front of a scan pin register
-     - On the final views: fail at SS on the scan pin registers, 30.7 ps from the port registers'
-       mean (``s_axis`` 24.0 ps, ``m_axis`` 12.9 ps); pass at TT (18.6, 14.6 and 20.7 ps) and FF
-       (14.8, 16.0 and 17.6 ps). Right after the tree, pass at all three corners (SS: 17.3, 7.5 and
-       21.4 ps; ``runs/r11_port_skew.txt``). r10 failed at 90.7 ps at SS on the final views
+     - r12 right after the tree, with parasitics estimated from placement: pass at all three
+       corners. The worst offsets from either mean were 17.8 ps (``s_axis``), 12.4 ps
+       (``m_axis``) and 77.4 ps (scan) at SS, 10.8, 9.8 and 41.5 ps at TT, and 13.4, 13.2 and
+       29.0 ps at FF. The latest scan pin register is
+       ``u_buffer.g_pair[3].sram_write_data_q[31]_reg`` (584.9 ps at SS, against a mean of
+       507.5 ps). On the final views: not run in r12. r11 held every group to 30 ps and failed at
+       SS on the scan pin registers (30.7 ps)
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
        activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - Pass, activity of 356,867 pins, power of 247,493 instances and four drop maps copied
-       from the sign-off run of r11; ``make signoff`` runs it once that run has ended
+     - r12: not run, since its sign-off run did not end. r11: pass, activity of 356,867 pins,
+       power of 247,493 instances and four drop maps copied from the sign-off run
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.
@@ -337,9 +347,14 @@ Known weaknesses of the checks
 - Up to run r09, ``scripts/port_skew.tcl`` left the 32 scan pin registers unjudged, while
   sign-off's clocks check counts them among the port registers and failed on them (115.6 ps at
   SS), so the script passed a tree that sign-off failed. It judges them since run r10.
-- ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. After layout each bit is
-  the last flop of a chain, a datapath register without reset, so it stays unknown in function
-  mode. The miss is listed as open and the check is unchanged.
+- The script now holds the scan pin registers to the 300 ps of their shift budget, while
+  sign-off's clocks check holds every port register to 50 ps from the mean. After r12's tree
+  the scan pin registers lay 77.4 ps from the mean of all registers at SS, so the script can pass
+  a tree that sign-off's check fails. r12's sign-off run did not reach that check.
+- ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. Up to run r11 eight of the
+  bits showed chain ends without reset and stayed unknown in function mode. The chains end
+  on registers with reset since run r12, which did not reach the four-state run, so the fix is
+  not yet shown on a netlist.
 - The idle-power twin holds the three root gates open. It has been seen to fail only on databases
   where the good check also fails, so it does not show that the check can tell the two apart.
 
@@ -348,8 +363,14 @@ Sign-off of the routed design
 
 The gate-level runs of the testbench, equivalence, clock-domain crossings, timing with extracted
 parasitics at all three corners, clock checks, power, static IR drop, DRC and LVS ran in the full
-sign-off runs of r09, r10 and r11. The results of r11 are in the README and
-``runs/r11_clean_signoff.rst``, and every failing item is a row in ``signoff/pending``. Against
-r10, r11 closed port skew and the rtl check's clocks and SRAM inputs, left 8 registers' next states
-open in the rtl check instead of 7,555, and failed clock slew at TT and slew on two pins, which r10
-had passed (see the README).
+sign-off runs of r09, r10 and r11. The results of r11 are in the README and in the run record of
+r11, and every failing item is a row in ``signoff/pending``. Against r10, r11 closed port skew and
+the rtl check's clocks and SRAM inputs, left 8 registers' next states open in the rtl check
+instead of 7,555, and failed clock slew at TT and slew on two pins, which r10 had passed (see the
+README).
+
+Run r12 gave no verdict. Its sign-off run on the routed design of commit 0d9629d passed the size
+(2 of 2 items) and design (14 of 14) checks and was then stopped together with the ``make signoff``
+that started it, so none of the checks listed above ran on r12. The flow's own reading of r12's routed
+design, with its own extraction, gave a setup WNS of -5.9 ps at SS and a hold WNS of -3.9 ps at
+FF.
