@@ -371,6 +371,6 @@ README).
 
 Run r12 gave no verdict. Its sign-off run on the routed design of commit 0d9629d passed the size
 (2 of 2 items) and design (14 of 14) checks and was then stopped together with the ``make signoff``
-that started it, so none of the checks listed above ran on r12. The flow's own reading of r12's routed
-design, with its own extraction, gave a setup WNS of -5.9 ps at SS and a hold WNS of -3.9 ps at
-FF.
+that started it, so none of the checks listed above ran on r12. The flow's finishing stage read a
+setup WNS of -5.9 ps at SS and a hold WNS of -3.9 ps at FF on r12's routed design, with the
+parasitics of its own extraction.
