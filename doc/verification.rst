@@ -327,7 +327,7 @@ twin failed as it should.
        (``m_axis``) and 77.4 ps (scan) at SS, 10.8, 9.8 and 41.5 ps at TT, and 13.4, 13.2 and
        29.0 ps at FF. The latest scan pin register is
        ``u_buffer.g_pair[3].sram_write_data_q[31]_reg`` (584.9 ps at SS, against a mean of
-       507.5 ps). On the final views: not run in r12. r11 held every group to 30 ps and failed at
+       507.5 ps). On the final views: not run in r12. Run r11 held every group to 30 ps and failed at
        SS on the scan pin registers (30.7 ps)
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
@@ -350,7 +350,7 @@ Known weaknesses of the checks
 - The script now holds the scan pin registers to the 300 ps of their shift budget, while
   sign-off's clocks check holds every port register to 50 ps from the mean. After r12's tree
   the scan pin registers lay 77.4 ps from the mean of all registers at SS, so the script can pass
-  a tree that sign-off's check fails. r12's sign-off run did not reach that check.
+  a tree that sign-off's check fails. The sign-off run of r12 did not reach that check.
 - ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. Up to run r11 eight of the
   bits showed chain ends without reset and stayed unknown in function mode. The chains end
   on registers with reset since run r12, which did not reach the four-state run, so the fix is
