@@ -6,8 +6,9 @@ takes the channelizer's 128-bit stream on its west edge and drives the detector'
 from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
 clock, time, reset, test and power the block at the top level. The ports and the function behind
 them are specified in the interface specification, and the block's own plan in the
-specification. Figures marked r11 come from run r11, the routed design of commit 1d09f6d, and
-will be refreshed from a later run.
+specification. Figures marked r12 come from run r12, the routed design of commit 0d9629d,
+built by ``make signoff`` in a clean clone. Where r12 gave no figure, the figure is marked with
+the run that made it.
 
 Outline and pins
 ----------------
@@ -48,33 +49,42 @@ Clock
 -----
 
 ``clk`` is the only clock. It runs at 1.0 GHz in function and at 100 MHz in scan shift. Inside,
-the tree starts at the pin with three root clock gates and an ungated branch. The ``s_axis`` and
-the ``m_axis`` registers each hang on a branch of their own from the root, balanced to the other
-branches, so both streams see one clock arrival.
+a trunk of ``BUFx8`` buffers, which runs whenever the clock does, takes the clock from the pin to
+the three root clock gates (``u_gate_wr``, ``u_gate_dp`` and ``u_gate_cfg``). Each gate is placed
+at the centre of the registers of its branch, so a gated branch starts in the middle of its
+registers and has few levels. The ungated branch starts at the pin, and so do three branches for
+the port registers: ``west`` for the ``s_axis`` pin registers, ``east`` for the ``m_axis`` pin
+registers and ``scan`` for the registers at the chain ends. The branches are balanced at their
+roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
+both streams see one clock arrival close to the mean of all registers.
 
-The insertion delay at each corner, from the pin to the registers, is given below (run r11, the
+The insertion delay at each corner, from the pin to the registers, is given below (run r12, the
 routed design with extracted parasitics). The mean is taken over every register, midway between
 its early and late arrival under the 5% derates, and it is the point from which the port budgets
 count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, over every register of the block, gated branches included, without
-derate.
+``max_clock_tree_path`` arcs for the rising edge, over every register of the block, gated
+branches included, without derate.
 
 ======  ====================  ============================
 Corner  Mean arrival (ps)     Range in the model (ps)
 ======  ====================  ============================
-SS      494.0                 425.5 to 603.2
-TT      347.5                 298.5 to 422.0
-FF      263.6                 225.2 to 319.7
+SS      481.7                 396.6 to 588.7
+TT      339.4                 283.8 to 416.3
+FF      258.3                 218.8 to 318.2
 ======  ====================  ============================
 
-The port registers lie close to that mean. Sign-off allows them 50 ps from it at every corner and
-measured 25.5 ps at SS, 22.0 ps at TT and 26.3 ps at FF (r11). The project's own check allows
-30 ps. On r11's final views it passed for both streams and found the scan pin registers 30.7 ps
-from the mean at SS, which stays an open miss.
+The port registers lie close to that mean. Sign-off's clock check allows every port register
+50 ps from it at every corner, and measured 25.5 ps at SS, 22.0 ps at TT and 26.3 ps at FF in r11.
+The sign-off run of r12 did not reach that check. The project's own check holds the stream pin
+registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
+ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
+registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
+and the scan pin registers within 77.4, 41.5 and 24.7 ps. The check did not run on r12's final
+views.
 
 Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
 arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
-0.90 fF at SS and 1.05 fF at FF.
+0.90 fF at SS, 0.96 fF at TT and 1.04 fF at FF (r12).
 
 ``ncr_ref``, the 27 MHz network clock reference, is not a clock inside the block. It is sampled as
 data by a three-flop synchronizer, so route it as an asynchronous signal.
@@ -99,11 +109,11 @@ Ports                              Budget                     Reason
 =================================  =========================  ======================================
 
 An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
-edge reaches the block's registers on average, that is 894 ps after the edge at the ``clk`` pin at
-SS (494.0 + 400). An output delay of 500 ps leaves you 500 ps of the next cycle for your wire and
-your capture register's setup, counted from the same mean arrival. The block was closed with a
-``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is weaker, or a
-load that is larger, eats into the budget.
+edge reaches the block's registers on average, that is 882 ps after the edge at the ``clk`` pin
+at SS (481.7 + 400 in r12). An output delay of 500 ps leaves you 500 ps of the next cycle for your
+wire and your capture register's setup, counted from the same mean arrival. The block was closed
+with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is
+weaker, or a load that is larger, eats into the budget.
 
 How the Liberty model carries them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,14 +130,15 @@ function mode: ``scan_en`` and ``test_mode`` are held at 0 and have no arcs.
   they hold the block's clock tree. A setup arc is negative where the clock reaches the register
   later than the data.
 * The arcs are nominal. ``write_timing_model`` left the constraints' 5% derates out: the
-  ``s_axis_tdata[3]`` hold arc at FF (207.3 ps) and the ``s_axis_tvalid`` setup arc at SS
-  (-101.9 ps) equal the flat paths' clock and data delays without derate within 2 ps (r11).
+  ``s_axis_tdata[1]`` hold arc at FF (196.9 ps for falling data) and the ``s_axis_tvalid`` setup
+  arc at SS (-107.2 ps) equal the flat paths' clock and data delays without derate within 1 ps
+  (r12).
 * The models were written without a driving cell on any input, because ``write_timing_model``
   adds a driver's delay to every arc from its port, and from the clock port to every arc of the
   block. Time your own drivers into the pins, with the pin capacitance that the model states.
 * Read the model with your clock propagated. With the clock ideal, OpenSTA adds the model's
-  clock-tree arcs once more: the ``s_axis`` input's setup slack below read -250.9 ps instead of
-  +174.6 ps at SS, which is exactly the 425.5 ps of the minimum clock-tree arc.
+  clock-tree arcs once more: the ``s_axis`` input's setup slack below read -203.3 ps instead of
+  +193.2 ps at SS (r12), which is the 396.6 ps of the minimum clock-tree arc.
 
 Your budgets are met when your arrival at each input pin, counted from the clock edge at the
 ``clk`` pin, satisfies the model's setup and hold arcs with 30 ps of setup and 8 ps of hold
@@ -135,37 +146,41 @@ uncertainty, and when your capture of each output allows for the model's clock-t
 your load.
 
 The table compares the worst input and output path of each stream as the model times them and as
-the flat design times them, in OpenSTA, run r11. For the model, ``scripts/handoff_paths.tcl``
-puts it alone in a wrapper with the clock propagated, input delays of the mean arrival plus the
-budget, output delays of the budget less the mean arrival, a ``BUFx2_ASAP7_75t_R`` driver and
-10 fF. The flat design is the final netlist with its SPEF and ``lisboa_acq_func.sdc``. Setup is
-taken at SS and hold at FF. ``make handoff-paths`` repeats it on the folder's views.
+the flat design times them, in OpenSTA, on the hand-off views of run r12. For the model,
+``scripts/handoff_paths.tcl`` puts it alone in a wrapper with the clock propagated, input delays
+of the mean arrival plus the budget, output delays of the budget less the mean arrival, a
+``BUFx2_ASAP7_75t_R`` driver and 10 fF. The flat design is the final netlist with its SPEF and
+``lisboa_acq_func.sdc``. Setup is taken at SS and hold at FF. ``make handoff-paths`` repeats it on
+the folder's views.
 
 =================  =====  ======================  ===================================  ==========  =========
 Path               Check  Port                    Register in the flat design          Model (ps)  Flat (ps)
 =================  =====  ======================  ===================================  ==========  =========
-``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[6]_reg``    174.6       88.3
-``s_axis`` input   hold   ``s_axis_tdata[3]``     ``u_ingest.beat_data_q[3]_reg``      49.4        13.8
-``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     205.5       236.1
-``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     157.0       133.2
-``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[63]_reg``         109.5       26.5
-``m_axis`` input   hold   ``m_axis_tready``       ``u_output.queue_count_q[1]_reg``    63.9        25.9
-``m_axis`` output  setup  ``m_axis_tdata[55]``    ``u_output.tdata_q[55]_reg``         172.4       206.6
-``m_axis`` output  hold   ``m_axis_tdata[34]``    ``u_output.tdata_q[34]_reg``         77.9        57.7
+``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[7]_reg``    193.2       114.4
+``s_axis`` input   hold   ``s_axis_tdata[1]``     ``u_ingest.beat_data_q[1]_reg``      53.6        22.3
+``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     269.9       300.0
+``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     118.1       94.3
+``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[0]_reg``          79.7        1.6
+``m_axis`` input   hold   ``m_axis_tready``       ``u_output.tdata_q[45]_reg``         58.3        26.3
+``m_axis`` output  setup  ``m_axis_tdata[51]``    ``u_output.tdata_q[51]_reg``         143.8       172.6
+``m_axis`` output  hold   ``m_axis_tvalid``       ``u_output.tvalid_q_reg``            64.4        43.1
 =================  =====  ======================  ===================================  ==========  =========
 
-The slack is the worst of the path's group of ports.
+The slack is the worst of the path's group of ports. The port and register are those of the flat
+design's worst path. The model's worst ``s_axis`` hold lies on ``s_axis_tdata[15]``, whose arc
+is 0.8 ps longer than that of ``s_axis_tdata[1]``.
 
-Every path meets its budget in both views, but they differ by up to 86 ps. Two causes were traced
+Every path meets its budget in both views, but they differ by up to 79 ps. Two causes were traced
 on these paths. The nominal arcs leave out the 5% derate of the clock and data delays, which is
-about 40 ps of the ``s_axis_tvalid`` setup at SS and 19 ps of the ``s_axis_tdata[3]`` hold at
+about 40 ps of the ``s_axis_tvalid`` setup at SS and 16 ps of the ``s_axis_tdata[1]`` hold at
 FF. The flat constraints count the budgets from the clock pin of one register (the reference pin
 under `Hand-off views`_), whose arrival OpenSTA takes late on setup paths and early on hold paths,
-46 ps after the mean at SS and 17 ps before it at FF. This makes the flat design's inputs
-pessimistic and its outputs optimistic against the mean. At FF the model reads 36 to 38 ps more
-hold slack than the flat design on the inputs and 20 to 24 ps more on the outputs, so keep that
-margin when you balance your tree to the model, and time the assembled top flat, with ``lisboa_acq.v``, its SPEF and
-``lisboa_acq_func.sdc``, before you sign it off.
+41.7 ps after the mean at SS and 14.3 ps before it at FF. This makes the flat design's inputs
+pessimistic and its outputs optimistic against the mean. The ``m_axis_tready`` setup, which the
+flat design meets by 1.6 ps, reads 79.7 ps in the model for both reasons. At FF the model reads 31
+to 32 ps more hold slack than the flat design on the inputs and 21 to 24 ps more on the outputs,
+so keep that margin when you balance your tree to the model, and time the assembled top flat,
+with ``lisboa_acq.v``, its SPEF and ``lisboa_acq_func.sdc``, before you sign it off.
 
 Reset
 -----
@@ -188,11 +203,32 @@ beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rs
 Scan
 ----
 
-The block has full scan in 16 chains of 935 or 936 flops (14,973 in all, run r11), from
+The block has full scan in 16 chains of 983 or 984 flops (15,741 in all, run r12), from
 ``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
 ports, length, first and last register, the number of falling-edge flops, the edge at which its
 ``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
-against the flow's stitch report.
+against the flow's stitch report. The chains of r12 are:
+
+=====  =====  ================  =======  =================================================  ====================================
+Chain  Flops  ``scan_in`` edge  Inverts  First register                                     Last register
+=====  =====  ================  =======  =================================================  ====================================
+0      983    falling           yes      ``u_buffer.g_pair[0].sram_write_data_q[97]_reg``   ``u_config.coef_ref0[39]_reg``
+1      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[38]_reg``   ``u_config.coef_ref0[10]_reg``
+2      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[35]_reg``   ``u_config.coef_ref0[40]_reg``
+3      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[76]_reg``   ``u_corr.group_load_reg``
+4      984    falling           no       ``u_buffer.g_pair[1].sram_write_data_q[52]_reg``   ``u_corr.save_carry[0][37]_reg``
+5      983    falling           yes      ``u_buffer.g_pair[1].sram_write_data_q[69]_reg``   ``u_corr.save_carry[0][75]_reg``
+6      984    falling           no       ``u_buffer.g_pair[2].sram_write_data_q[81]_reg``   ``u_config.entry_valid_reg``
+7      984    falling           no       ``u_buffer.g_pair[2].sram_write_data_q[127]_reg``  ``u_plan.compare_valid_q[8]_reg``
+8      984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[125]_reg``  ``u_plan.late_q[7]_reg``
+9      984    falling           no       ``u_buffer.bank_address_q[6][1]_reg``              ``u_buffer.drop_count_q[4][2]_reg``
+10     983    falling           yes      ``u_buffer.g_pair[3].sram_write_data_q[96]_reg``   ``u_buffer.slot_valid_q[5][1]_reg``
+11     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[61]_reg``   ``u_plan.late_total_q[2]_reg``
+12     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[117]_reg``  ``u_sched.record_count_q[5][0]_reg``
+13     984    rising            no       ``u_output.tdata_q[51]_reg``                       ``u_buffer.count_dropped_q[2]_reg``
+14     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[31]_reg``   ``u_plan.count_refused_q[5]_reg``
+15     984    rising            no       ``u_output.tdata_q[8]_reg``                        ``u_config.count_bad_q[1]_reg``
+=====  =====  ================  =======  =================================================  ====================================
 
 Shift with these pin settings:
 
@@ -205,19 +241,19 @@ Pin            Value    Reason
 ``rst_n``      1        held inactive while the chains shift, changed only between patterns
 =============  =======  ================================================================
 
-The 208 falling-edge SRAM input registers lead their chains, so no lockup latch is needed. A chain
-led by them (chains 0 to 8, 11 and 12 in r11) takes ``scan_in`` at the falling edge of ``clk``,
-the others at the rising edge. ``scan_out`` changes after the rising edge. The scan flops shift
-through their inverting output, so a chain of odd length inverts: chains 0, 5 and 10 (935 flops)
-invert, and the others do not. The shift constraints give the tester 4 ns of the 10 ns period on
-each side: ``scan_in`` may change up to 4 ns after the mean clock arrival, and ``scan_out`` is
-captured with 4 ns of output delay (input and output delays 0 to 4,000 ps in
+The 592 falling-edge SRAM input registers lead their chains, so no lockup latch is needed. A
+chain led by them takes ``scan_in`` at the falling edge of ``clk``, and the others at the rising
+edge. ``scan_out`` changes after the rising edge. The scan flops shift through their inverting
+output, so a chain of odd length inverts. The shift constraints give the tester 4 ns of the 10 ns
+period on each side: ``scan_in`` may change up to 4 ns after the mean clock arrival, and
+``scan_out`` is captured with 4 ns of output delay (input and output delays 0 to 4,000 ps in
 ``lisboa_acq_shift.sdc``). The SRAMs are not enabled while ``scan_en`` is high.
 
 In function, the scan pins keep budgets of their own (``scan_in`` 0 to 100 ps, because chains
-start on falling-edge flops, and ``scan_out`` 0 to 500 ps). ``scan_out`` then carries the last
-register of each chain. Eight of them are datapath registers without reset and stay unknown until
-written, so use no ``scan_out`` bit as a functional signal.
+start on falling-edge flops, and ``scan_out`` 0 to 500 ps). Each chain ends on a register with a
+synchronous reset, so ``scan_out`` shows the inverted state of that register and is known from
+the first clock edge of a reset with ``scan_en`` low. It carries no data in function, so use no
+``scan_out`` bit as a functional signal.
 
 Power bumps and supply
 ----------------------
@@ -225,19 +261,20 @@ Power bumps and supply
 The block takes its supply only from the hub's 50 um bump array over it, VDD and VSS alternating
 in both directions. The nets are ``VDD`` (0.7 V typical, 0.63 V at SS) and ``VSS``. Place the
 block so that the array falls on the 20 positions below, measured from the block's lower-left
-corner. VDD takes the positions whose column and row indices add up to an even number.
+corner. The array of five columns and four rows is centred on the die, and VDD takes the positions
+whose column and row indices add up to an even number.
 
 ===  ===========================================  ===========================================
 Row  VDD bumps (x, y in um)                       VSS bumps (x, y in um)
 ===  ===========================================  ===========================================
-0    (23.336, 20.175), (123.336, 20.175),         (73.336, 20.175), (173.336, 20.175)
-     (223.336, 20.175)
-1    (73.336, 70.175), (173.336, 70.175)          (23.336, 70.175), (123.336, 70.175),
-                                                  (223.336, 70.175)
-2    (23.336, 120.175), (123.336, 120.175),       (73.336, 120.175), (173.336, 120.175)
-     (223.336, 120.175)
-3    (73.336, 170.175), (173.336, 170.175)        (23.336, 170.175), (123.336, 170.175),
-                                                  (223.336, 170.175)
+0    (23.174, 20.175), (123.174, 20.175),         (73.174, 20.175), (173.174, 20.175)
+     (223.174, 20.175)
+1    (73.174, 70.175), (173.174, 70.175)          (23.174, 70.175), (123.174, 70.175),
+                                                  (223.174, 70.175)
+2    (23.174, 120.175), (123.174, 120.175),       (73.174, 120.175), (173.174, 120.175)
+     (223.174, 120.175)
+3    (73.174, 170.175), (173.174, 170.175)        (23.174, 170.175), (123.174, 170.175),
+                                                  (223.174, 170.175)
 ===  ===========================================  ===========================================
 
 Each bump lands on the M9 straps under its 16 um pad. The abstract gives them as the supply pins:
@@ -249,10 +286,16 @@ correlator.
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
 macro pins. It is 3% at 1.25 times the power-virus power, that is 16.8 mV at the power-virus power
 itself. Sign-off of run r11 read 4.50 mV of worst drop (0.64% of 0.7 V) at the 87.1 mW of the
-``workload`` run, which is the power virus, with the bumps as the only sources. Any drop
-above the bumps, in the package and the bumps themselves, belongs to the chip's budget and adds to
-the block's. The IR report and its activity are handed off in the folder's ``ir`` subfolder once
-sign-off has run.
+``workload`` run, which is the power virus, with the bumps as the only sources. The sign-off run
+of r12 stopped before its power and IR checks, so r12 has no drop figure. Any drop above the
+bumps, in the package and the bumps themselves, belongs to the chip's budget and adds to the
+block's. The IR report and its activity are handed off in the folder's ``ir`` subfolder once
+sign-off has run, and r12's folder does not contain it.
+
+In idle (the stream at full rate and no slot scheduled) the standard cells drew 29.5% of their
+power in the ``workload`` run in r11, 6.142 mW against 20.820 mW at TT, which is over the
+specification's 15%. The tree of r11 still had its root gates at the clock pin. The idle figure
+was not measured on r12.
 
 Latency and throughput
 ----------------------
@@ -266,11 +309,12 @@ load and the short-burst envelope" in the specification.
   on ``m_axis`` 100 cycles after the edge at which the window's closing beat is accepted, plus one
   cycle when the first pass-two sample lies late in its word, and plus one cycle for each write
   that meets a first read on its bank. The worst case is 103 cycles, against the specification's
-  128, and the ``latency`` testbench run measured 101.
-* A burst whose peak falls on the last candidate offset on the late timing phase (a burst more
-  than 16 symbols late, or a false peak) waits for its carrier's next beat. A testbench run built
-  with two such peaks measured 147 cycles, over the 128, so size the detector's buffering for that
-  case or accept the loss of such bursts.
+  128. The ``latency`` testbench run holds every probe to its exact figure and measured 103 at
+  worst (trial t15-tb, on the RTL).
+* The peak search leaves out the last candidate offset on the late timing phase, whose pass two
+  would have to wait for the carrier's next beat. A burst more than 16 symbols late whose true
+  peak lies there, or a false peak there, is reported at the best remaining candidate instead, so
+  the figures above hold for every burst.
 * All 16 carriers at 31 Msymbol/s are served for bursts of 63 symbols or more (496 Msymbol/s, as
   the ``workload`` run measures). Shorter bursts are served while the average load allows. Beyond
   that, windows are dropped and counted, never corrupted.
@@ -286,7 +330,9 @@ are estimates:
 
 * the block's internal timing on the SRAM paths (the read path into the read register and the
   hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
-  block's sign-off slack of run r11 (setup +0.5 ps at SS, hold +5.4 ps at FF) includes them;
+  block's sign-off slack of run r11 (setup +0.5 ps at SS, hold +5.4 ps at FF) includes them.
+  The sign-off run of r12 stopped before timing, and the finishing stage of r12 read setup -5.9 ps
+  at SS and hold -3.9 ps at FF on its own extraction;
 * the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
   requirements set;
 * the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.
@@ -323,9 +369,9 @@ File                        Contents
 The SDC files are evaluated from the project's constraints on the final database. They read
 alone, without any of the tools' own files and without Tcl variables. The port budgets name the
 clock pin of the register nearest the mean clock arrival at all three corners as their reference
-pin (``u_plan.next_tick_q[7][15]_reg/CLK`` in function, r11), so they serve for timing the block
-flat with its netlist and SPEF. With the Liberty model, use the budgets as described under
-`Port timing`_ instead.
+pin (``u_buffer.g_pair[2].write_data_q[58]_reg/CLK`` in function, r12), so they serve for timing
+the block flat with its netlist and SPEF. With the Liberty model, use the budgets as described
+under `Port timing`_ instead.
 
 ``make handoff-check`` holds each view to its source: every view present, the netlists' ports and
 supply ports, each signal pin on its edge and layer, every bump feed point of the sign-off
@@ -336,4 +382,6 @@ netlist, whose constraints must equal those of the session that evaluated it. ``
 handoff-check-bad`` shows each of these checks failing on a broken view: a folder without its scan
 description, a fast model copied from the slow one, an abstract without its VSS pins and with
 ``clk`` on M4, a supply netlist without its VSS port, a SPEF of another design, a chain described
-one flop short, the project's constraints read as they stand, and a changed input budget.
+one flop short, the project's constraints read as they stand, and a changed input budget. The
+``make signoff`` of r12 was stopped before it reached these checks, so r12's views have not been
+held to them.
