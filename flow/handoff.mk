@@ -109,8 +109,8 @@ handoff-check:
 handoff-check-bad:
 	@echo "handoff-check-bad: writing broken views into $(HANDOFF_BAD)"
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/incomplete
-	@cp -l $(HANDOFF_DIR)/* $(HANDOFF_BAD)/views/
-	@cp -l $(HANDOFF_DIR)/* $(HANDOFF_BAD)/incomplete/ && rm $(HANDOFF_BAD)/incomplete/lisboa_acq.scan
+	@cp -rl $(HANDOFF_DIR)/* $(HANDOFF_BAD)/views/
+	@cp -rl $(HANDOFF_DIR)/* $(HANDOFF_BAD)/incomplete/ && rm $(HANDOFF_BAD)/incomplete/lisboa_acq.scan
 	@tclsh tests/cases/handoff_bad/make_bad.tcl $(HANDOFF_DIR) $(HANDOFF_BAD)/views
 	@failed=0; \
 	for folder in views incomplete; do \
