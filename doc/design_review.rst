@@ -339,7 +339,9 @@ The trials ran ``signoff run signoff/lisboa_acq.toml --only design,bench`` on me
        compare the wr enable's slack and the four pairs' half-cycle paths with run r11's. If the
        enable loses its margin, load the rising-edge copies on ``write_now`` from the ungated
        clock, so that synthesis gives them leaf gates and the wr tree stays 512 registers smaller.
-     - not covered
+     - run r12 (clean clone of 0d9629d), final views read at SS alone: the wr enable +63.2 ps
+       (dp +57.0 ps, cfg +128.8 ps), the worst ``wd_in`` path +21.8 ps, the pairs' half-cycle
+       paths at least +257.7 ps
    * - C3
      - The specification's scan section still counts 208 falling-edge SRAM input registers with
        one 128-bit write-data register for all banks, and seven unscanned flops. This RTL has
@@ -465,7 +467,8 @@ pairs' write-data copies nor the present names of the reset stages.
        branches. Then run the stage on a placement made by the present placement script and read
        the worst slew on the scan enable tree. The specification's scan section, which says that
        the tree stage does not run the join yet, should be brought up to date.
-     - not covered
+     - run r12: the join ran after the trunk, and the final views' worst SE pin slew is 103.6 ps
+       at SS (``u_mf.partial[3][49]_reg/SE``)
    * - C9
      - The trial record gives the scan pin registers as failing at SS by 2 to 10 ps against
        30 ps, and blames ``u_plan.next_tick_q[4][26]_reg`` as one of five scan pin registers left
@@ -511,7 +514,9 @@ pairs' write-data copies nor the present names of the reset stages.
        setup time. The rest is the ungated branch (7,063 registers and 737 leaf gates in t13c),
        which only the RTL's gating can reduce. Measure the share with ``make idle-power`` on the
        first routed run with this tree. Any RTL change that follows needs its own review.
-     - not covered
+     - run r12's tree with parasitics from placement: 16.5% (trial t15-idle, runs/t15_idle_power.rst);
+       ``make idle-power`` on run r12's final netlist with extracted parasitics: 17.6%, still
+       over the limit (runs/r12_idle_power.rst)
    * - C11
      - The tree stage's enable check compares, for each scan pin register that it moves to the
        scan branch, the enable nets of the gates above its clock pin before and after the move.

@@ -74,8 +74,9 @@ FF      258.3                 218.8 to 318.2
 ======  ====================  ============================
 
 The port registers lie close to that mean. Sign-off's clock check allows every port register
-50 ps from it at every corner, and measured 25.5 ps at SS, 22.0 ps at TT and 26.3 ps at FF in r11.
-The sign-off run of r12 did not reach that check. The project's own check holds the stream pin
+50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
+(``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, an open miss), 38.5 ps at TT and 24.1 ps at
+FF, and the stream pin registers lie well inside. The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -285,17 +286,18 @@ correlator.
 
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
 macro pins. It is 3% at 1.25 times the power-virus power, that is 16.8 mV at the power-virus power
-itself. Sign-off of run r11 read 4.50 mV of worst drop (0.64% of 0.7 V) at the 87.1 mW of the
-``workload`` run, which is the power virus, with the bumps as the only sources. The sign-off run
-of r12 stopped before its power and IR checks, so r12 has no drop figure. Any drop above the
-bumps, in the package and the bumps themselves, belongs to the chip's budget and adds to the
-block's. The IR report and its activity are handed off in the folder's ``ir`` subfolder once
-sign-off has run, and r12's folder does not contain it.
+itself. Sign-off of run r12 read 4.02 mV of worst drop on VSS (0.57% of 0.7 V) and 3.74 mV on VDD
+(0.53%), both at the SRAM row, at the 83.9 mW of the ``workload`` run, which is the power virus,
+with the bumps as the only sources. At 1.25 times that power the drop is 5.02 mV (0.72%). Any
+drop above the bumps, in the package and the bumps themselves, belongs to the chip's budget and
+adds to the block's. The IR report and its activity are handed off in the folder's ``ir``
+subfolder once sign-off has run.
 
-In idle (the stream at full rate and no slot scheduled) the standard cells drew 29.5% of their
-power in the ``workload`` run in r11, 6.142 mW against 20.820 mW at TT, which is over the
-specification's 15%. The tree of r11 still had its root gates at the clock pin. The idle figure
-was not measured on r12.
+In idle (the stream at full rate and no slot scheduled) the standard cells draw 17.6% of their
+power in the ``workload`` run, 3.086 mW against 17.525 mW at TT on r12's final netlist with its
+extracted parasitics, which is over the specification's 15% (r11: 29.5%). Most of the idle power
+is the ungated clock tree to the leaf gates of the scheduler, buffer control and plan. The SRAMs
+add 1.117 mW in idle and 18.509 mW under the workload by their Liberty model, an estimate.
 
 Latency and throughput
 ----------------------
@@ -330,9 +332,8 @@ are estimates:
 
 * the block's internal timing on the SRAM paths (the read path into the read register and the
   hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
-  block's sign-off slack of run r11 (setup +0.5 ps at SS, hold +5.4 ps at FF) includes them.
-  The sign-off run of r12 stopped before timing, and the finishing stage of r12 read setup -5.9 ps
-  at SS and hold -3.9 ps at FF on its own extraction;
+  block's sign-off slack of run r12 (setup -0.6 ps at SS on one port path, hold -3.9 ps at FF
+  on three scan-input paths, both open misses) includes them;
 * the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
   requirements set;
 * the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.

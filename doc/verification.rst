@@ -258,14 +258,8 @@ variables, by default the final views of the flow (``build/flow/6_final.odb``, `
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
 which it must fail (``make CHECK-bad``).
 
-The last results are those of run r12, ``make signoff`` on a clean clone of commit 0d9629d. That
-run was stopped during the scan shift simulation, before it wrote its summary, while the sign-off
-run beside it had passed only its size and design checks. It gave results for the floorplan,
-utilization and SLVT checks, whose bad twins failed as they should, and for port skew right after
-the tree. The other rows keep the results of run r11 (commit 1d09f6d), marked r11. The summary of
-r11's ``make signoff`` listed 17 steps passed and 4 failed (the four-state netlist run, idle
-power, port skew on the final views and the sign-off run, whose verdict was FAIL), and every bad
-twin failed as it should.
+The last results are those of run r12 (commit 0d9629d, its final sign-off and own checks made by
+``make signoff`` at commit 7b2b0f6 on the same build, see the run record of r12). Its summary listed 22 steps passed and 3 failed: idle power (17.6%), the sign-off run (verdict FAIL) and the hand-off check's broken-input twin, which stopped on copying the IR subfolder. That twin was corrected and then failed as it should on every broken view, on the same build. Every other bad twin failed as it should.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +276,14 @@ twin failed as it should.
        output. Every chain ends on a register with a synchronous reset, so each bit must be known
        in function mode after layout too.
      - ``tests/cases/four_state_sim_bad``
-     - r12: not run. r11: RTL pass, 19,493 cycles judged. Final netlist fail, 8 of the 16
-       ``scan_out`` bits unknown in all 19,493 cycles and no other output unknown, on chains that
-       still ended on registers without reset
+     - r12: RTL pass and final netlist pass, 19,493 cycles judged, no control output unknown
+       (r11: 8 of the 16 ``scan_out`` bits unknown on the final netlist, on chains that still
+       ended on registers without reset)
    * - ``scripts/scan_shift_sim.sh``
      - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
        Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - r12: stopped during the simulation of its 16 chains of 983 or 984 flops, no result. r11:
-       pass, 16 chains of 935 or 936 flops
+     - r12: pass, 16 chains of 983 or 984 flops on the final netlist (r11: 935 or 936)
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
        pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
@@ -313,8 +306,8 @@ twin failed as it should.
        activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad`` (root gates held open) and ``idle_power_breakdown_bad`` (a
        root gate renamed)
-     - r12: not run. r11: fail, 29.5% (6.142 mW idle against 20.820 mW, of which 5.471 mW idle
-       clock)
+     - r12: fail, 17.6% (3.086 mW idle against 17.525 mW, of which 2.404 mW idle clock; r11:
+       29.5%)
    * - ``scripts/port_skew.tcl``
      - Clock arrival at the port registers (stream pin registers and scan chain ends) at SS, TT
        and FF, a falling-edge register on its falling edge. Each group is held to the budget that
@@ -327,14 +320,15 @@ twin failed as it should.
        (``m_axis``) and 77.4 ps (scan) at SS, 10.8, 9.8 and 41.5 ps at TT, and 13.4, 13.2 and
        29.0 ps at FF. The latest scan pin register is
        ``u_buffer.g_pair[3].sram_write_data_q[31]_reg`` (584.9 ps at SS, against a mean of
-       507.5 ps). On the final views: not run in r12. Run r11 held every group to 30 ps and failed at
-       SS on the scan pin registers (30.7 ps)
+       507.5 ps). On the final views: pass at all three corners, at SS ``s_axis`` 27.5 ps, ``m_axis``
+       25.2 ps and scan pin registers 75.1 ps from the register mean (r11 held every group to 30 ps
+       and failed at SS on the scan pin registers, 30.7 ps)
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
        activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - r12: not run, since its sign-off run did not end. r11: pass, activity of 356,867 pins,
-       power of 247,493 instances and four drop maps copied from the sign-off run
+     - r12: pass, activity of 357,126 pins, power of 250,783 instances and four drop maps copied
+       from the sign-off run; worst drop 4.02 mV on VSS at the SRAM row (runs/r12_ir_report.rst)
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.
@@ -350,11 +344,10 @@ Known weaknesses of the checks
 - The script now holds the scan pin registers to the 300 ps of their shift budget, while
   sign-off's clocks check holds every port register to 50 ps from the mean. After r12's tree
   the scan pin registers lay 77.4 ps from the mean of all registers at SS, so the script can pass
-  a tree that sign-off's check fails. The sign-off run of r12 did not reach that check.
+  a tree that sign-off's check fails, and it did on r12 (75.1 ps at SS in function mode).
 - ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. Up to run r11 eight of the
   bits showed chain ends without reset and stayed unknown in function mode. The chains end
-  on registers with reset since run r12, which did not reach the four-state run, so the fix is
-  not yet shown on a netlist.
+  on registers with reset since run r12, whose final netlist passed.
 - The idle-power twin holds the three root gates open. It has been seen to fail only on databases
   where the good check also fails, so it does not show that the check can tell the two apart.
 
@@ -369,8 +362,9 @@ the rtl check's clocks and SRAM inputs, left 8 registers' next states open in th
 instead of 7,555, and failed clock slew at TT and slew on two pins, which r10 had passed (see the
 README).
 
-Run r12 gave no verdict. Its sign-off run on the routed design of commit 0d9629d passed the size
-(2 of 2 items) and design (14 of 14) checks and was then stopped together with the ``make signoff``
-that started it, so none of the checks listed above ran on r12. The flow's finishing stage read a
-setup WNS of -5.9 ps at SS and a hold WNS of -3.9 ps at FF on r12's routed design, with the
-parasitics of its own extraction.
+Run r12's sign-off run ended SIGNOFF FAIL with 25 checks passed, among them the gate-level runs
+(24 of 24 items), equivalence, crossings, the rtl check (7 of 7 items, r11 failed it on 8
+registers), electrical, power, IR, DRC, LVS, routing and the goals. Slack failed on setup at SS
+by 0.6 ps on one port path and on hold at FF by 3.9 ps on three scan-input paths in both modes,
+and clocks was open on the port skew of one scan pin register (75.1 ps against 50 ps). Each miss
+is a row in ``signoff/pending``, and the run record of r12 gives their causes.

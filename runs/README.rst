@@ -147,8 +147,24 @@ the last stage it reached, after that stage's repair.
      - 0
      - 0
 
+   * - r12
+     - RTL of 0d9629d: write-data register for each bank pair, gate reset copy, peak search
+       without the late lane at W - P; clock tree with root gates at their branches, scan enable
+       tree; make signoff from a clean clone
+     - GDS and full sign-off
+     - 101,062
+     - 14,884
+     - -5.9
+     - -0.01
+     - 1
+     - -3.9
+     - 0
+     - 0
+
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
-TNS, and the TNS of r10 and r11 is 0. Their DRC column is the detailed router's violation count; the sign-off
+TNS, and the TNS of r10 and r11 is 0. Row r12 gives the finishing report's two-corner figures;
+read with the slow corner alone in the flow, setup is +3.8 ps, and sign-off read -0.6 ps
+(r12_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
@@ -159,9 +175,13 @@ the run that answered r09's misses, with r10_cts_trial.diff, a trial of the cloc
 routed, and r11_clean_signoff.rst for the first ``make signoff`` from a clean checkout, with
 r11_trials.diff (flow changes tried on its placement, not routed), r11_signoff_excerpt.txt,
 r11_record_excerpt.txt (the second sign-off run on its views), r11_rtl_excerpt.txt (the rtl
-check alone with the present pending list) and r11_port_skew.txt. t15_idle_power.rst records the
-trial that keeps the ungated clock gates whole, measured against run r12's tree. The placed layout of r06 is placed.png, and its worst setup paths are in
-r06_placed_paths.txt. The routed layout of r11 is routed.png (supply nets hidden), the picture
-that flow/finish.tcl writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert.
-runs/signoff.csv holds the figures of the last sign-off run made with --record (see
-r11_clean_signoff.rst).
+check alone with the present pending list) and r11_port_skew.txt. r12_closure.rst records run
+r12 class by class against r11's misses, with r12_signoff_excerpt.txt, r12_idle_power.rst,
+r12_ir_report.rst and r12_handoff_manifest.txt. t13_clock_tree.rst records the clock tree trials
+that r12 carries, t14_routing.rst (with t14_window.tcl and t14_eco_trial.diff) where the
+detailed router's markers lie and the windowed ECO routing that was tried, and
+t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated clock gates whole.
+The placed layout of r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt.
+The routed layout of r12 is routed.png (supply nets hidden), the picture that flow/finish.tcl
+writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
+the figures of run r12's sign-off run, made with --record.

@@ -53,4 +53,4 @@ Not checked
 -----------
 
 Glitch power is left out, since the benches run without cell delays. The broken-input twin
-(``make idle-power-bad``) ran in the same ``make signoff``: @@IDLEBAD@@.
+(``make idle-power-bad``) ran in the same ``make signoff``: a copy with a root gate renamed stopped the check with ``the clock network holds 2 of the root gates``, and a copy with the three root gates held open failed on 45.7%.
