@@ -20,8 +20,9 @@ the flow). Its first sign-off run was stopped; the ECO stage added after it did 
 final sign-off ran in a second clone at commit 7b2b0f6 with a copy of that build, as
 `make signoff HANDOFF_RUN=r12 SIGNOFF_RUN_ARGS=--record`, whose stamps took every flow stage as
 built. The commits between 0d9629d and 7b2b0f6 change no input of the default chain, and the
-commits after it change documents, run records and the pending list only
-(runs/r12_closure.rst).
+commits after it change documents, run records, the pending list and the hand-off check's
+broken-input twin only (runs/r12_closure.rst). `make signoff`'s summary for r12 listed 22 steps
+passed and 3 failed: idle power, the sign-off run and that twin, which was then corrected.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
