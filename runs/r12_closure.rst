@@ -298,8 +298,9 @@ stopped on another SE pin of the scan enable tree after about 60% of the first i
 Both pins are SE pins of ``SDFHx1`` cells on leaf nets of the scan enable tree, far from any
 change. Trial t16 takes the wires off all 1,190 scan enable leaf nets before routing. Its first run,
 at low priority beside the sign-off run's own checks, was killed by the kernel for memory at
-10% of the first iteration (30.9 GB). Its rerun on 12 threads had finished pin access and was
-in its first iteration when this record was written, so it has no result.
+10% of the first iteration (30.9 GB). Its rerun on 12 threads passed 90% of the first iteration
+without DRT-1231, with 4,154 markers at that point, but had not ended when this record was
+written, so it has no routed result, timing or marker count.
 Since the stage did not end, ``make finish`` still reads the threshold-voltage repair's
 database, and run r12's hold and setup misses stay open. Why the router finds no access point
 on pins that it routed in the first detailed route was not traced.
