@@ -659,9 +659,9 @@ Scan
 ----
 
 The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
-replaces 14,973 flops with scan flops and stitches them into 16 chains of 935 or 936 flops
-(run r11, whose synthesis maps register arrays word by word; r10 had 14,965; run r09, from a
-netlist synthesized with the hierarchy kept, had 15,058 in chains of 941 or 942).
+replaces 15,741 flops with scan flops and stitches them into 16 chains (trial t18: 951 to 1,023
+flops; run r12, before chains beyond the SRAM row gave their falling-edge flops away: 983 or 984;
+run r11: 14,973 flops in chains of 935 or 936).
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
 serve the 592 falling-edge SRAM input registers (a 128-bit write-data register for each bank
 pair, and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops
@@ -672,6 +672,16 @@ take ``scan_en`` on their test enable, and the SRAM enables are held low while `
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by script
 after global placement. Where its stripe of the die has one, a chain starts on a flop that the
 clock port drives without a gate; a chain led by falling-edge flops starts on the first of those.
+A chain led by falling-edge flops starts on a register of the ``wr`` gate's branch, whose gate
+stands at the centre of that branch inside the SRAM row, and the tree reaches the registers beyond
+the row's ends last: on run r12 the head of chain 14, beyond the row's east end, arrived 75 ps
+after the register mean at sign-off, over the 50 ps that sign-off allows a port register. So a
+chain whose ``scan_in`` pin lies beyond the row's ends (chains 0, 1 and 14 on this floorplan)
+gives its falling-edge flops to the nearest chain within the row's span that has falling-edge
+flops of its own, after them, and starts on a rising-edge flop. In trial t18, from the netlist and
+floorplan of run r12, this moved the latest leaf of the ``wr`` gate's scan sub-branch from
+624.2 ps to 553.3 ps at SS after the tree, against a balancing target of 542.3 ps, and left the
+chains at 951 to 1,023 flops.
 Every chain ends on the register with a synchronous reset that lies nearest its ``scan_out`` pin.
 The clock tree then puts the 32 scan pin registers on a balanced branch (see `Clocks, resets and
 modes`_).
@@ -950,6 +960,16 @@ Falling-edge input register to an SRAM pin           (500 - 30 - 5 - 55) / 1.05 
 
 Only the bank arbiter's mux sits before the falling-edge registers, and they are placed at the
 channel mouths next to the macros' pins.
+
+Hold is repaired after the tree and again after global routing, at FF with both test pins free so
+that shift paths are repaired too, to 15 ps above the 8 ps of hold uncertainty. A scan-input path
+(one scan flop's ``QN`` to the next flop's ``SI``) has no logic, so its hold slack is the skew
+between the two registers, and where they hang on different branches that skew moved by 18.5 ps
+at FF from the global-route estimates to the extracted wires on run r12 (three paths from the
+``west`` port branch to the ``cfg`` branch missed by 3.9 ps at sign-off). Those paths have a whole
+period for setup in function mode and the 10 ns shift period, so after the hold repair at global
+routing every ``SI`` pin within 30 ps of hold at FF gets ``HB1xp67`` hold cells in front of it
+(``flow/scan_hold_pad.tcl``), which the repair itself does not use.
 
 The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
 most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT

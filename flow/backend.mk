@@ -3,7 +3,7 @@
 VIEW_CORNERS := SS TT FF
 BACKEND_COMMON := flow/config.tcl $(FUNC_SDC)
 CTS_INPUTS := $(FLOW_DIR)/4_2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_enable_join.tcl
-GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route.tcl
+GLOBAL_ROUTE_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) flow/global_route.tcl flow/scan_hold_pad.tcl
 DETAIL_ROUTE_INPUTS := $(FLOW_DIR)/6_1_grt.odb flow/config.tcl flow/detail_route.tcl
 EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
 ECO_PLACE_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl

@@ -105,6 +105,17 @@ set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
+
+# Pad the scan inputs whose hold rests on the skew between two branches, in two rounds on the
+# rerouted wires (flow/scan_hold_pad.tcl)
+source flow/scan_hold_pad.tcl
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  scan_hold_pad $round
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
+}
 check_placement
 global_connect
 estimate_parasitics -global_routing

@@ -96,6 +96,64 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend tail_distances [expr {double($tail_distance) / $dbu}]
 }
 
+# A chain led by falling-edge flops starts on a register of the wr gate's branch, whose gate
+# stands at the centre of that branch inside the SRAM row, and the branch's tree reaches the
+# registers beyond the row's ends last. On run r12 the head of chain 14, beyond the row's east
+# end, arrived 75 ps after the register mean at sign-off, against 50 ps for a port register, while
+# the heads of the chains within the row's span stayed inside it (the tree's estimates from the
+# same placement: 645 ps for that head, 567 to 605 ps for the others). So a chain whose scan_in pin
+# lies beyond the row's ends gives its falling-edge flops to the nearest chain within the span
+# that has falling-edge flops of its own, after them, and starts on a rising-edge flop.
+set row_min 1e12
+set row_max -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_min [expr {min($row_min, [$box xMin])}]
+    set row_max [expr {max($row_max, [$box xMax])}]
+  }
+}
+proc scan_in_x {chain} {
+  global block
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc leading_count {order} {
+  return [llength [lsearch -all -index 3 $order 1]]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [scan_in_x $chain]
+  set order [lindex $chains $chain]
+  set given [leading_count $order]
+  if {($x >= $row_min && $x <= $row_max) || !$given || [llength $order] == $given} continue
+  set receiver -1
+  for {set other 0} {$other < $scan_chains} {incr other} {
+    set other_x [scan_in_x $other]
+    set other_order [lindex $chains $other]
+    if {$other_x < $row_min || $other_x > $row_max || ![leading_count $other_order] ||
+        [leading_count $other_order] == [llength $other_order]} continue
+    if {$receiver < 0 || abs($other_x - $x) < abs([scan_in_x $receiver] - $x)} {
+      set receiver $other
+    }
+  }
+  if {$receiver < 0} {
+    error "scan: chain $chain lies beyond the SRAM row and no chain within it has falling-edge flops"
+  }
+  set receiving [lindex $chains $receiver]
+  set kept [leading_count $receiving]
+  lset chains $receiver [concat [lrange $receiving 0 [expr {$kept - 1}]] [lrange $order 0 [expr {$given - 1}]] \
+    [lrange $receiving $kept end]]
+  # Start on a flop clocked straight from the clock port, if there is one; the last flop, the
+  # register with reset nearest scan_out, stays last
+  set order [lrange $order $given end]
+  set head [lsearch -exact -index 4 [lrange $order 0 end-1] 1]
+  if {$head > 0} {
+    set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+  }
+  lset chains $chain $order
+  puts "scan: chain $chain, beyond the SRAM row, gives its $given falling-edge flops to chain $receiver"
+}
+
 # Connect the scan inputs, each flop to the next, and a buffer to each scan output
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set handle [open $flow_dir/4_1_global_place.chains w]
