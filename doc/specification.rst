@@ -681,7 +681,9 @@ gives its falling-edge flops to the nearest chain within the row's span that has
 flops of its own, after them, and starts on a rising-edge flop. In trial t18, from the netlist and
 floorplan of run r12, this moved the latest leaf of the ``wr`` gate's scan sub-branch from
 624.2 ps to 553.3 ps at SS after the tree, against a balancing target of 542.3 ps, and left the
-chains at 951 to 1,023 flops.
+chains at 951 to 1,023 flops. The longest chain sets the shift time, 4% more than equal chains of
+984 flops; the floorplan check holds the chains within 8% of each other (5% before this change).
+The flops are not moved back between the chains to even them out.
 Every chain ends on the register with a synchronous reset that lies nearest its ``scan_out`` pin.
 The clock tree then puts the 32 scan pin registers on a balanced branch (see `Clocks, resets and
 modes`_).
