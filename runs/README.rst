@@ -161,10 +161,24 @@ the last stage it reached, after that stage's repair.
      - 0
      - 0
 
+   * - r13
+     - RTL of 0d9629d; chains beyond the SRAM row give their falling-edge flops away, hold cells
+       on scan inputs at global routing (flow of 63130a7); make signoff in a clone whose
+       synthesis was copied (r13_closure.rst)
+     - GDS and full sign-off
+     - 101,394
+     - 14,903
+     - -14.7
+     - -0.02
+     - 1
+     - -5.6
+     - 0
+     - 0
+
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
-TNS, and the TNS of r10 and r11 is 0. Row r12 gives the finishing report's two-corner figures;
-read with the slow corner alone in the flow, setup is +3.8 ps, and sign-off read -0.6 ps
-(r12_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
+TNS, and the TNS of r10 and r11 is 0. Rows r12 and r13 give the finishing report's two-corner figures;
+read with the slow corner alone in the flow, r12's setup is +3.8 ps, and sign-off read -0.6 ps
+(r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
@@ -181,7 +195,11 @@ r12_ir_report.rst and r12_handoff_manifest.txt. t13_clock_tree.rst records the c
 that r12 carries, t14_routing.rst (with t14_window.tcl and t14_eco_trial.diff) where the
 detailed router's markers lie and the windowed ECO routing that was tried, and
 t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated clock gates whole.
+r13_closure.rst records run r13 against r12's misses, with r13_signoff_excerpt.txt and
+r13_handoff_manifest.txt; its trials t17 (hold cells without the skew filter, stopped) and t18
+(the tree with the new chains, which became r13's own clone) are recorded there.
 The placed layout of r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt.
-The routed layout of r12 is routed.png (supply nets hidden), the picture that flow/finish.tcl
+The routed layout of r13 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
-the figures of run r12's sign-off run, made with --record.
+the figures of run r13's sign-off run, made with --record. r13_ir_report.rst and
+r13_ir_drop.png are its IR report, written by scripts/ir_report.sh.
