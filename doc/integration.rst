@@ -75,8 +75,10 @@ FF      258.3                 218.8 to 318.2
 
 The port registers lie close to that mean. Sign-off's clock check allows every port register
 50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
-(``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, an open miss), 38.5 ps at TT and 24.1 ps at
-FF, and the stream pin registers lie well inside. The project's own check holds the stream pin
+(``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, the head of a chain beyond the SRAM row's east
+end), 38.5 ps at TT and 24.1 ps at FF. Since run r13 such chains start on a rising-edge flop, and
+the check passes in every mode and corner (r13; the project's own check on r13's final views puts
+the scan pin registers 27.4 ps from the mean of all registers at SS). The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -204,18 +206,18 @@ beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rs
 Scan
 ----
 
-The block has full scan in 16 chains of 983 or 984 flops (15,741 in all, run r12), from
+The block has full scan in 16 chains of 951 to 1,023 flops (15,741 in all, run r13), from
 ``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
 ports, length, first and last register, the number of falling-edge flops, the edge at which its
 ``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
-against the flow's stitch report. The chains of r12 are:
+against the flow's stitch report. The chains of r13 are:
 
 =====  =====  ================  =======  =================================================  ====================================
 Chain  Flops  ``scan_in`` edge  Inverts  First register                                     Last register
 =====  =====  ================  =======  =================================================  ====================================
-0      983    falling           yes      ``u_buffer.g_pair[0].sram_write_data_q[97]_reg``   ``u_config.coef_ref0[39]_reg``
-1      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[38]_reg``   ``u_config.coef_ref0[10]_reg``
-2      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[35]_reg``   ``u_config.coef_ref0[40]_reg``
+0      977    rising            yes      ``u_ingest.beat_data_q[2]_reg``                    ``u_config.coef_ref0[39]_reg``
+1      951    rising            yes      ``u_ingest.beat_data_q[16]_reg``                   ``u_config.coef_ref0[10]_reg``
+2      1,023  falling           yes      ``u_buffer.g_pair[0].sram_write_data_q[35]_reg``   ``u_config.coef_ref0[40]_reg``
 3      984    falling           no       ``u_buffer.g_pair[0].sram_write_data_q[76]_reg``   ``u_corr.group_load_reg``
 4      984    falling           no       ``u_buffer.g_pair[1].sram_write_data_q[52]_reg``   ``u_corr.save_carry[0][37]_reg``
 5      983    falling           yes      ``u_buffer.g_pair[1].sram_write_data_q[69]_reg``   ``u_corr.save_carry[0][75]_reg``
@@ -225,9 +227,9 @@ Chain  Flops  ``scan_in`` edge  Inverts  First register                         
 9      984    falling           no       ``u_buffer.bank_address_q[6][1]_reg``              ``u_buffer.drop_count_q[4][2]_reg``
 10     983    falling           yes      ``u_buffer.g_pair[3].sram_write_data_q[96]_reg``   ``u_buffer.slot_valid_q[5][1]_reg``
 11     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[61]_reg``   ``u_plan.late_total_q[2]_reg``
-12     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[117]_reg``  ``u_sched.record_count_q[5][0]_reg``
+12     991    falling           yes      ``u_buffer.g_pair[3].sram_write_data_q[117]_reg``  ``u_sched.record_count_q[5][0]_reg``
 13     984    rising            no       ``u_output.tdata_q[51]_reg``                       ``u_buffer.count_dropped_q[2]_reg``
-14     984    falling           no       ``u_buffer.g_pair[3].sram_write_data_q[31]_reg``   ``u_plan.count_refused_q[5]_reg``
+14     977    rising            yes      ``u_output.tdata_q[55]_reg``                       ``u_plan.count_refused_q[5]_reg``
 15     984    rising            no       ``u_output.tdata_q[8]_reg``                        ``u_config.count_bad_q[1]_reg``
 =====  =====  ================  =======  =================================================  ====================================
 
@@ -332,8 +334,8 @@ are estimates:
 
 * the block's internal timing on the SRAM paths (the read path into the read register and the
   hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
-  block's sign-off slack of run r12 (setup -0.6 ps at SS on one port path, hold -3.9 ps at FF
-  on three scan-input paths, both open misses) includes them;
+  block's sign-off slack of run r13 (setup -5.3 ps at SS on one port path, hold -5.6 ps at FF
+  on six scan-input paths, both open misses; r12: -0.6 and -3.9 ps) includes them;
 * the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
   requirements set;
 * the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.

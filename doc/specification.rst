@@ -970,8 +970,13 @@ between the two registers, and where they hang on different branches that skew m
 at FF from the global-route estimates to the extracted wires on run r12 (three paths from the
 ``west`` port branch to the ``cfg`` branch missed by 3.9 ps at sign-off). Those paths have a whole
 period for setup in function mode and the 10 ns shift period, so after the hold repair at global
-routing every ``SI`` pin within 30 ps of hold at FF gets ``HB1xp67`` hold cells in front of it
-(``flow/scan_hold_pad.tcl``), which the repair itself does not use.
+routing every ``SI`` pin within 30 ps of hold at FF whose capture clock arrives 20 ps or more
+after its launch clock gets ``HB1xp67`` hold cells in front of it (``flow/scan_hold_pad.tcl``),
+which the repair itself does not use. On run r13 this padded 354 pins, but the filter read each
+clock pin's arrival from the pin's own property, which for a register behind the ``cfg`` gate
+left out the gate's branch (254.9 ps for 299.1 ps at FF), so the ``west`` to ``cfg`` paths that
+it was written for were not padded and missed hold by 5.6 ps at sign-off. The filter must take
+both arrivals from the timing path itself; until a run shows that, the miss is a pending row.
 
 The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
 most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT

@@ -8,38 +8,38 @@ pulse, sliding correlator over both timing phases), estimates timing, frequency,
 amplitude, and sends the corrected matched-filter samples with a descriptor on a 64-bit
 AXI4-Stream to the trellis detector. It is one flat ASAP7 block on a 1.0 GHz core clock.
 
-![Routed layout of run r12, supply nets hidden](runs/routed.png)
+![Routed layout of run r13, supply nets hidden](runs/routed.png)
 
-**Status: not signed off.** Run r12's sign-off ended SIGNOFF FAIL: 25 checks passed, slack
-failed on setup at SS by 0.6 ps (one endpoint) and on hold at FF by 3.9 ps (three scan-input
-paths), and clocks was open on the port skew of one scan pin register. Every miss is now a row in
-signoff/pending with its figure, and idle power (17.6% against 15%) is an open own check. Figures
-come from run r12 unless a row names another run. Run r12 was `make signoff HANDOFF_RUN=r12` in a
-clean clone of commit 0d9629d, through the threshold-voltage repair and finishing (2 h 45 min for
-the flow). Its first sign-off run was stopped; the ECO stage added after it did not finish, so the
-final sign-off ran in a second clone at commit 7b2b0f6 with a copy of that build, as
-`make signoff HANDOFF_RUN=r12 SIGNOFF_RUN_ARGS=--record`, whose stamps took every flow stage as
-built. The commits between 0d9629d and 7b2b0f6 change no input of the default chain, and the
-commits after it change documents, run records, the pending list and the hand-off check's
-broken-input twin only (runs/r12_closure.rst). `make signoff`'s summary for r12 listed 22 steps
-passed and 3 failed: idle power, the sign-off run and that twin, which was then corrected.
+**Status: not signed off, and Release 1.0 is not made.** The latest run, r13, ended SIGNOFF FAIL:
+25 checks passed; electrical failed on the slew of one net (0.352 ns against 0.32 ns at SS, 27
+pins, a placement repair buffer's 54-load net whose routed wire is slow at its far pins); slack
+was open on setup at SS (-5.3 ps, one port path) and hold at FF (-5.6 ps, six scan-input paths),
+both on the pending list; clocks passed, so the port skew of r12 is closed. Idle power (17.6%
+against 15%) is an open own check. Figures come from run r13 unless a row names another run.
+
+Run r13 was `make signoff HANDOFF_RUN=r13 SIGNOFF_RUN_ARGS=--record` in a clone whose flow ran
+commit 63130a7's stages and whose sign-off ran at commit dcd0626 (no flow input differs between
+them). Its synthesis was copied from another clone with the same synthesis inputs, so its build
+folder did not begin empty and it is not a release run (runs/r13_closure.rst). The commits after
+dcd0626 change documents, run records and the pending list only. `make signoff`'s summary for r13
+listed 23 steps passed and 2 failed: idle power and the sign-off run (runs/r13_closure.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | missed by 0.6 ps on one endpoint, `m_axis_tready` to `u_output.tdata_q[0]_reg` (r11: met, +0.5 ps) | sign-off, r12 |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | missed by 3.9 ps on three scan-input paths in both modes, TNS -9.9 ps (r11: met, +5.4 ps) | sign-off, r12 |
-| Slew | at most 0.32 ns | met; worst SE pin 103.6 ps at SS (r11: 0.3219 ns on two pins) | sign-off, r12 |
-| Clock slew at the registers | at most 60 ps at TT | met, 49.8 ps at `u_sched.record_drops_q[9][3]_reg/CLK` (r11: 64.9 ps, 30 pins over) | sign-off, r12 |
-| Port-register clock skew (sign-off) | 5% of the period (50 ps in function mode) | 75.1 ps at SS in function mode on one scan pin register, `u_buffer.g_pair[3].sram_write_data_q[31]_reg` (pending); TT 38.5 ps, FF 24.1 ps and shift mode pass (r11: 25.5 ps) | sign-off, r12 |
-| First corrected sample after the window closes | at most 128 cycles | 103 cycles, worst of 14 probes | `test=latency`, sign-off r12 |
-| Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload`, sign-off r12 |
-| Cells | about 48,000 (estimate), ceiling 96,000 in the limits | 87,082 synthesized; 101,062 routed (with the clock tree and repair buffers) | r12 |
-| SLVT share of cells | at most 32% | 1.3% | `make check-slvt`, r12 |
-| Starting utilization, width to height 1.3 | 53% | 53.90% in the core fixed at RTL freeze, 243.648 x 187.650 um, die 246.348 x 190.350 um (46,892.3 um2 against the goal of 46,893) | `make check-utilization`, r12 |
-| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | 4.02 mV worst (0.57%) on VSS and 3.74 mV (0.53%) on VDD at the SRAM row, at the workload's power of 83.9 mW with the SRAMs, the bumps as the only sources; 5.02 mV (0.72%) at 1.25 times | sign-off and `make ir-report`, r12 |
-| Idle standard-cell power over full load | at most 15% | 17.6% (3.086 mW idle, 17.525 mW under the workload), final netlist, extracted parasitics (r11: 29.5%) | `make idle-power`, r12 |
-| Port-register skew against the mean arrival (own check, budget per group) | streams 30 ps, scan pin registers 300 ps | after the tree at SS: `s_axis` 13.7 ps, `m_axis` 12.4 ps, scan pin registers 61.9 ps; on the final views with extracted parasitics, SS: `s_axis` 27.5 ps, `m_axis` 25.2 ps, scan pin registers 75.1 ps; TT and FF pass | `make port-skew` and `make check-port-skew`, r12 |
-| Line and branch coverage | at least 90% | 100% (1,212 of 1,212) and 99.8% (443 of 444) | sign-off, r12 |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | missed by 5.3 ps on one endpoint, `m_axis_tready` to `u_output.tdata_q[0]_reg` (pending; r12: -0.6 ps) | sign-off, r13 |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | missed by 5.6 ps on six scan-input paths into `u_config.coef_mf1` in both modes, TNS -17.9 ps (pending; r12: -3.9 ps) | sign-off, r13 |
+| Slew | at most 0.32 ns | missed on one net: 0.352 ns at SS, 0.374 ns at FF, 27 to 29 pins of `net7500` (r12: met, 103.6 ps worst) | sign-off, r13 |
+| Clock slew at the registers | at most 60 ps at TT | met (clocks check, 10 of 10 items; r12: 49.8 ps) | sign-off, r13 |
+| Port-register clock skew (sign-off) | 5% of the period (50 ps) | met in every mode and corner (r12: 75.1 ps at SS on one scan pin register) | sign-off, r13 |
+| First corrected sample after the window closes | at most 128 cycles | 103 cycles, worst of 14 probes | `test=latency`, sign-off r13 |
+| Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload`, sign-off r13 |
+| Cells | about 48,000 (estimate), ceiling 96,000 in the limits | 87,082 synthesized; 101,394 routed (with the clock tree, repair buffers and 416 scan hold cells) | r13 |
+| SLVT share of cells | at most 32% | 1.3% (1,342 of 101,394 cells) | `make check-slvt`, r13 |
+| Starting utilization, width to height 1.3 | 53% | 53.90% in the core fixed at RTL freeze, 243.648 x 187.650 um, die 246.348 x 190.350 um (46,892.3 um2 against the goal of 46,893); 57.17% on the final database | `make check-utilization`, r13 |
+| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | 4.01 mV worst (0.57%) on VSS and 3.74 mV (0.53%) on VDD at the SRAM row, at the workload's power of 83.8 mW with the SRAMs, the bumps as the only sources; 5.02 mV (0.72%) at 1.25 times (runs/r13_ir_report.rst) | sign-off and `make ir-report`, r13 |
+| Idle standard-cell power over full load | at most 15% | 17.6% (3.083 mW idle, 17.478 mW under the workload), final netlist, extracted parasitics (r12: 17.6%, r11: 29.5%) | `make idle-power`, r13 |
+| Port-register skew against the mean arrival (own check, budget per group) | streams 30 ps, scan pin registers 300 ps | after the tree at SS: `s_axis` 18.9 ps, `m_axis` 13.2 ps, scan pin registers 20.5 ps from the register mean (r12: 61.9 ps); on the final views with extracted parasitics, SS: `s_axis` 28.6 ps, `m_axis` 19.2 ps, scan pin registers 27.4 ps from the register mean (r12: 27.5, 25.2 and 75.1 ps); TT and FF pass | `make port-skew` and `make check-port-skew`, r13 |
+| Line and branch coverage | at least 90% | met (coverage, 3 of 3 items; one branch uncovered, `rtl/acq_buffer.sv` line 274, as in r12's 443 of 444) | sign-off, r13 |
 
 ## Closed and open
 
@@ -52,54 +52,60 @@ Closed:
   the late lane at offset W - P left out of the peak search, and the correlator's constant and
   unread register bits left out.
 - The self-checking testbench: all twelve runs pass on the RTL and, in sign-off's gate-level runs,
-  on the synthesized and the final netlists (24 of 24 items, run r12). Coverage and both mutant
-  sets pass. The latency run probes the last candidates on both lanes and first reads that meet
-  bank writes, every probe exact, worst 103 cycles.
+  on the synthesized and the final netlists (24 of 24 items, runs r12 and r13). Coverage and both
+  mutant sets pass. The latency run probes the last candidates on both lanes and first reads that
+  meet bank writes, every probe exact, worst 103 cycles.
 - `make signoff` as one command from a clean checkout, to GDS and the hand-off views, the sign-off
-  run and every own check (run r11; run r12 in two steps, as the status above says).
-- The root clock gates' enables: met after the tree (r12: -0.8 ps after the tree's repair, +1.0 ps
-  after global routing's, against r11's -67.5 and -44.4 ps) and on the final views (+63.2, +57.0
-  and +128.8 ps at SS).
-- The SRAM write path: worst `wd_in` path +21.8 ps at SS on the final views, no SRAM fan-out
-  buffer needed.
-- Clock slew at TT, and slew on the scan enable net, which placement now builds as a buffered tree.
-- The rtl check's register comparison (r11: 8 registers through 12 removed bits). On r12 the rtl
-  check passed 7 of 7 items.
-- The four-state run of the final netlist: no control output unknown in 19,493 cycles (every scan
-  chain now ends on a register with reset). Scan shift through all 16 chains of the final netlist.
+  run and every own check (run r11; runs r12 and r13 not from an empty build folder, as their
+  records say).
+- The root clock gates' enables (met since r12), the SRAM write path, clock slew at TT, and slew
+  on the scan enable net.
+- Sign-off's port skew (r13: clocks 10 of 10 items; r12: 75.1 ps on one scan pin register). A
+  chain whose `scan_in` pin lies beyond the SRAM row's ends now gives its falling-edge flops to a
+  chain within the row's span and starts on a rising-edge flop (runs/r13_closure.rst).
+- The rtl check (7 of 7 items), equivalence, crossings, LVS, DRC, routing, the power grid and IR
+  (sign-off, r13).
+- The four-state run of the final netlist and scan shift through all 16 chains of it (r13).
 - The own port-skew check with each group's budget derived in the specification.
-- CI with coverage (`make ci`, 8 steps side by side).
+- CI with coverage (`make ci`, 8 steps side by side): passed on commit 314cfca in 1,972 s.
 
 Open (each with its figure in signoff/pending or the run records):
-- Run r12's sign-off ended SIGNOFF FAIL. Setup at SS (0.6 ps) and hold at FF in shift mode
-  (3.9 ps) missed beyond the pending list of that run; both are now pending rows, beside hold in
-  function mode and the port skew below. No run has yet been made with this pending list.
-- Setup at SS misses by 0.6 ps on `m_axis_tready` into `u_output.tdata_q[0]_reg` in sign-off's
-  reading, where the flow's own reading at SS alone gave +3.8 ps. The input budget counts from the
-  register nearest the mean clock arrival, and small moves of that reference move the path.
-- Hold at FF misses by 3.9 ps on three scan-input paths from `u_ingest.beat_data_q` (west port
-  branch) to `u_config.coef_mf1` (cfg branch), whose cells are RVT already, so the
-  threshold-voltage repair cannot slow them. The ECO stage (`make eco`) inserts 16 hold buffers,
-  but its detailed route stopped twice with DRT-1231 on scan enable pins that it had not touched,
-  so it is not in the default chain (runs/r12_closure.rst).
-- Port skew in sign-off's function mode: one scan pin register lies 75.1 ps from the port
-  registers' mean at SS (limit 50 ps), because the wr gate's scan sub-branch ends 81 ps after the
-  tree's balancing target. The specification derives 300 ps for this group from the shift window,
-  and the own check holds it there.
-- Idle standard-cell power: 17.6% against 15% (r11 29.5%). 1.680 mW of the 2.404 mW of idle
-  clock power is the ungated branch's tree to the 723 leaf gates of the scheduler, buffer control
-  and plan. Trial t15 kept those gates whole and reached 12.7% on r12's placement, but lost setup
-  and port skew (runs/t15_idle_power.rst).
-- Detailed routing still takes 99 minutes and 39.1 GB on 14 threads; trial t14 found the first
-  iteration's markers in the dense logic and on the grid's M3 pads, and no change made it cheaper
-  (runs/t14_routing.rst).
-- CI takes 28 to 46 minutes against the aim of 20.
+- Run r13's sign-off ended SIGNOFF FAIL on electrical: one net, `net7500` (the placement repair
+  buffer `place7518`, BUFx10, 54 loads within 28 x 26 um), reaches 0.352 ns of slew at SS on its
+  far pins through the routed wire (8.5 kOhm summed over its SPEF segments), which global
+  routing's repair passed on its estimates. It is now a pending row; the net has to be split on
+  the routed wires. r12 passed this check.
+- Setup at SS misses by 5.3 ps on `m_axis_tready` into `u_output.tdata_q[0]_reg` (r12: 0.6 ps).
+  Eleven cells, among them a BUFx24 on the 56-load select of the 64-bit pin register's mux, share
+  the 430 ps that the port's 500 ps budget leaves; every cell is SLVT. Only sizing in the ECO
+  stage or a shorter select in the RTL can recover it.
+- Hold at FF misses by 5.6 ps on six scan-input paths from `u_ingest.beat_data_q` (west port
+  branch) into `u_config.coef_mf1` (cfg branch), in both modes. The hold cells that global routing
+  now puts in front of scan inputs that rest on branch skew (354 pins in r13) missed these paths:
+  the filter read the capture register's clock arrival from the pin's property, which left out
+  the gate's branch (254.9 ps for 299.1 ps at FF). It has to take both arrivals from the timing
+  path itself.
+- The ECO stage (`make eco`): its repair works on the routed database, but its whole-die detailed
+  route stopped with DRT-1231 on untouched scan enable pins (r12), so finishing reads the
+  threshold-voltage repair's database and the last violations are not closed by ECO.
+- Idle standard-cell power: 17.6% against 15% (r13 as r12; r11 29.5%), after three attempts
+  (runs/t13_clock_tree.rst, r12_idle_power.rst, t15_idle_power.rst). 1.679 mW of the 2.402 mW of
+  idle clock power is the ungated branch's tree to the 723 leaf gates of the scheduler, buffer
+  control and plan.
+- Detailed routing takes 89 minutes and 39.2 GB at peak on 14 threads (r13; r12 99 minutes,
+  39.1 GB), with 29,625 markers after the first iteration; trial t14 found no change that made it
+  cheaper (runs/t14_routing.rst).
+- Release 1.0: it needs one `make signoff` from an empty build folder in a clean clone of the
+  release commit, about four hours on this machine.
+- CI takes 33 to 46 minutes against the aim of 20.
 - The cell count is about 87,000 after synthesis against the 48,000-cell estimate
   (runs/sizing.rst).
-- Known weaknesses: the threshold-voltage repair's own timing report after its hold swaps read
-  -600.4 ps at SS on run r12, while a fresh session on the same database read -5.9 ps, so its
-  report cannot be trusted after swaps. The 50 um bump array leaves up to 74 um to a bump of each
-  net, not the planned 35 um. The Liberty models carry no 5% derate.
+- Known weaknesses: the scan chains are 951 to 1,023 flops long since the hand-over, and the
+  floorplan check now allows 8% between them (5% before); the flops are not moved back to even
+  them out. The threshold-voltage repair's own timing report after its hold swaps cannot be
+  trusted (r13: -785.6 ps at SS, against -14.7 ps in the finishing session). The 50 um bump array
+  leaves up to 74 um to a bump of each net, not the planned 35 um. The Liberty models carry no 5%
+  derate.
 
 ## Tools
 
@@ -131,17 +137,18 @@ threads.
 Each column below is one run of .ci/run on a clean clone with an empty HOME, held to four cores
 (taskset) of a machine that other jobs loaded at the same time: a full layout run and other jobs
 for commits b2fc4d2 and c2ebeba (load average 10 to 25 on 15 cores), and run r12's detailed
-router on 14 threads with two trials beside it for commit f8bc9d7. Times are in seconds.
+router on 14 threads with two trials beside it for commit f8bc9d7, and run r13's detailed router
+on 14 threads for commit 314cfca. Times are in seconds.
 
-| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side |
-|---|---|---|---|
-| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow |
-| Flow to global placement | 1,569 | 1,411 | 2,351 |
-| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run |
-| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run |
-| Early run | 224 | 265 | 429 |
-| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run |
-| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) |
+| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side |
+|---|---|---|---|---|
+| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow |
+| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 |
+| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run |
+| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run |
+| Early run | 224 | 265 | 429 | 244 |
+| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run |
+| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) |
 
 CI does not reach its aim of 20 minutes. On a quiet machine the flow to global placement and the
 early run make the longest path (about 28 minutes on commit c2ebeba); under load the mutant
@@ -178,8 +185,9 @@ The flow's stages are make targets, and each restarts only when the content of i
 changes: `synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts` (with the port-skew report),
 `global-route`, `route`, `vt-eco` (threshold-voltage swaps, no wire changed), `eco` (repair on
 the routed wires, legalizing and rerouting only what changed), and `finish` (GDS, DEF, netlist,
-SPEF and layout picture). Finishing reads the ECO stage's database by default;
-`make finish FINISH_SOURCE=6_3_vt_eco` finishes without it.
+SPEF and layout picture). Finishing reads the threshold-voltage repair's database by default;
+`make finish FINISH_SOURCE=6_3_eco` finishes from the ECO stage instead, whose whole-die detailed
+route has not yet ended on a routed run.
 
 `make handoff` (also run by `make signoff`) writes the views that chip integration takes into
 build/handoff from the final database: GDS, the LEF abstract with its M8 and M9 supply pins,
