@@ -81,9 +81,37 @@ report_stage "global route"
 # placement, and reroute what moved. The margins cover the step from global-route estimates to
 # extracted wires: with 10% margins, 12 pins at the ends of long nets still came out at
 # 0.331 ns against 0.32 ns on the extracted design (run r09).
+#
+# Nets of more than 40 loads are split as well. On run r13 net7500, a placement repair buffer's
+# net to 54 loads within 28 x 26 um, passed here on its estimates and reached 0.352 ns at its far
+# pins on the extracted wires; and the 56-load select of the 64-bit output register's mux gave
+# 90 ps of wire delay on the one path that missed setup (m_axis_tready to u_output.tdata_q[0]).
+# The limit holds in this session only: sign-off has no fanout limit, and the clock and scan
+# enable trees are built to their own.
+set max_fanout 40
+proc count_wide_nets {limit} {
+  global block
+  set wide 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr wide
+    }
+  }
+  return $wide
+}
+puts "fanout: [count_wide_nets $max_fanout] signal nets over $max_fanout loads before repair"
+set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+puts "fanout: [count_wide_nets $max_fanout] signal nets over $max_fanout loads after repair"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
@@ -106,8 +134,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_1_grt.congestion.rpt
 
-# Pad the scan inputs whose hold rests on the skew between two branches, in two rounds on the
-# rerouted wires (flow/scan_hold_pad.tcl)
+# Pad the scan and data inputs whose hold rests on the skew between two branches, in two rounds
+# on the rerouted wires (flow/scan_hold_pad.tcl)
 source flow/scan_hold_pad.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing

@@ -1,32 +1,42 @@
-# lisboa_acq hold padding of scan inputs, sourced by flow/global_route.tcl after hold repair
+# lisboa_acq hold padding of paths between clock branches, sourced by flow/global_route.tcl
+# after hold repair
 #
 # A scan-input path runs from one scan flop's output to the next flop's SI pin with little or no
-# logic between, so its hold slack is the difference of the two registers' clock arrivals. Where
-# the two hang on different branches of the tree, that difference moved by 18.5 ps at FF from the
-# global-route estimates to the extracted wires on run r12: u_ingest.beat_data_q[87]_reg (west
-# port branch) to u_config.coef_mf1[2]_reg/SI (cfg branch) read +14.6 ps after repair at global
-# routing and -3.9 ps at sign-off, with every cell RVT, so that no threshold-voltage swap could
-# slow it. Repair with a larger margin for the whole design would buffer every short path; these
-# paths alone have a whole period for setup in function mode and 10 ns in shift, so each SI pin
-# within scan_hold_margin_ps of hold at the fast corner gets delay cells in front of it here.
+# logic between, so its hold slack is the difference of the two registers' clock arrivals less
+# the hold time. Where the two hang on different branches of the tree, that difference moves from
+# the global-route estimates to the extracted wires: by 18.5 ps at FF on run r12
+# (u_ingest.beat_data_q[87]_reg, west port branch, to u_config.coef_mf1[2]_reg/SI, cfg branch)
+# and by about 20 ps on run r13, with every cell RVT, so that no threshold-voltage swap could
+# slow them. A functional D pin behind the same skew moved alike (u_config.coef_mf1[54]_reg/D,
+# -0.6 ps at sign-off on r13). Repair with a larger margin for the whole design would buffer
+# every short path, so each such pin gets one hold cell in front of it here instead.
 #
-# Expects: fast_corner, block, and the session's parasitics estimated from the global routes.
-# Call it between 'global_route -start_incremental' and 'detailed_placement', so that the
-# incremental router sees the new cells and nets, and estimate the parasitics again before the
-# next round.
+# Expects: fast_corner, slow_corner, block, and the session's parasitics estimated from the
+# global routes. Call it between 'global_route -start_incremental' and 'detailed_placement', so
+# that the incremental router sees the new cells and nets, and estimate the parasitics again
+# before the next round.
 
-set scan_hold_margin_ps 30.0
-set scan_hold_skew_ps 20.0
-# The kit's hold buffer. Repair may not use it (the platform's *xp* pattern), but one placed by
-# name serves: about 12 ps at FF on the short net to one SI pin (estimate, checked in rounds)
-set scan_hold_master HB1xp67_ASAP7_75t_R
-set scan_hold_step_ps 12.0
+# A pin is padded when its hold slack at FF is under scan_hold_margin_ps and its path rests on
+# scan_hold_skew_ps of clock skew or more. Paths between registers of one branch rest on 10 to
+# 15 ps by this measure (the derates on the leaf nets and the 8 ps hold uncertainty, tree
+# database of run r13), those from the west port branch into the cfg branch on 38 to 43 ps.
+set scan_hold_margin_ps 35.0
+set scan_hold_skew_ps 25.0
+# The kit's hold cells and their delay at FF on a short net to one pin, from the kit's FF
+# Liberty tables at 5 to 10 ps of input slew and a light load. Repair may not use them (the
+# platform's *xp* pattern), but a cell placed by name serves. One cell a pin and round: the
+# smallest that covers the pin's deficit, the largest where none does.
+set scan_hold_masters {
+  HB1xp67_ASAP7_75t_R 12.0
+  HB2xp67_ASAP7_75t_R 19.0
+  HB3xp67_ASAP7_75t_R 27.0
+  HB4xp67_ASAP7_75t_R 35.0
+}
+# A hold cell delays the path at SS about three times as much as at FF: a D pin takes one only
+# where its setup slack at SS keeps this much after three times the cell's delay
+set scan_hold_setup_keep_ps 30.0
 set scan_hold_cells 0
 
-# List the SI pins within margin_ps of hold at the corner whose capture register's clock arrives
-# at least skew_ps after the launch register's (earliest arrivals, the fast corner's in a session
-# of both). The misses of run r12 rested on 52 ps of skew between two branches at FF, while a
-# path between registers of one leaf driver rests on almost none. Paths from scan_in are left out.
 proc register_clock_pin {pin} {
   if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
     return {}
@@ -38,26 +48,46 @@ proc register_clock_pin {pin} {
   }
   return {}
 }
+
+# List the SI and D pins within margin_ps of hold at the corner whose path rests on skew_ps of
+# clock skew or more. The skew is read from the timing path: its data required time less the
+# capture register's hold time (the late capture clock arrival less common-path pessimism, plus
+# the hold uncertainty) less the launch register's early clock arrival. The launch arrival is the
+# clock pin's, of the edge that launches: the one at or before the path's first data arrival.
+# A clock pin's arrival property leaves out the root gate's branch behind some gates (run r13:
+# 254.9 ps for a capture pin whose path gives 299.1 ps), which only raises the skew found here
+# and pads more; the capture side is read from the path alone. Paths from scan_in are left out.
+# Returns {pin slack skew} for each.
 proc scan_hold_endpoints {corner margin_ps skew_ps} {
   # Read the paths first: a pin's arrival can start a search that frees the path objects
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $margin_ps] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend candidates [list $pin [get_property $path startpoint] [get_property $path slack]]
-    }
+    set pin [get_property $path_end endpoint]
+    set kind [get_property $pin lib_pin_name]
+    if {$kind ni {SI D}} continue
+    set start [[$path_end path] start_path]
+    lappend candidates [list [get_full_name $pin] [get_full_name [$start pin]] \
+      [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$start arrival]] \
+      [sta::time_sta_ui [expr {[$path_end data_required_time] - [$path_end margin]}]]]
   }
   set found {}
   foreach candidate $candidates {
-    lassign $candidate pin start slack
-    # The clock pins of the launch register (the startpoint is its output) and the capture one
-    set launch [register_clock_pin $start]
-    set capture [register_clock_pin $pin]
-    if {$capture eq "" || $launch eq ""} continue
-    set skew [expr {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise]}]
+    lassign $candidate name start_name slack start_arrival capture
+    set start [get_pins -quiet $start_name]
+    if {![llength $start]} continue
+    set launch_clock [register_clock_pin $start]
+    if {$launch_clock eq ""} continue
+    set launch {}
+    foreach arrival [list [get_property $launch_clock arrival_min_rise] [get_property $launch_clock arrival_min_fall]] {
+      if {$arrival <= $start_arrival && ($launch eq "" || $arrival > $launch)} {
+        set launch $arrival
+      }
+    }
+    if {$launch eq ""} continue
+    set skew [expr {$capture - $launch}]
     if {$skew >= $skew_ps} {
-      lappend found [list [get_full_name $pin] $slack]
+      lappend found [list $name $slack $skew]
     }
   }
   return $found
@@ -65,29 +95,61 @@ proc scan_hold_endpoints {corner margin_ps skew_ps} {
 
 # Pad once on the present parasitics; the caller reroutes and calls it again for what is left
 proc scan_hold_pad {round} {
-  global fast_corner block scan_hold_margin_ps scan_hold_skew_ps scan_hold_master scan_hold_step_ps
+  global fast_corner block scan_hold_margin_ps scan_hold_skew_ps scan_hold_masters scan_hold_setup_keep_ps
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   set endpoints [scan_hold_endpoints $fast_corner $scan_hold_margin_ps $scan_hold_skew_ps]
-  set cells 0
+  # Setup slack of each D pin, read before any change
+  set setup_slack {}
+  foreach endpoint $endpoints {
+    set name [lindex $endpoint 0]
+    if {[string match */D $name]} {
+      dict set setup_slack $name [get_property [get_pins $name] slack_max]
+    }
+  }
+  set counts {}
+  set pins 0
+  set skipped 0
   set dbu [$block getDbUnitsPerMicron]
   foreach endpoint $endpoints {
-    lassign $endpoint name slack
-    # At most three cells a pin in one round; the next round measures again
-    set count [expr {min(3, max(1, int(ceil(($scan_hold_margin_ps - $slack) / $scan_hold_step_ps))))}]
+    lassign $endpoint name slack skew
+    set deficit [expr {$scan_hold_margin_ps - $slack}]
+    set master {}
+    foreach {candidate delay} $scan_hold_masters {
+      set master $candidate
+      set master_delay $delay
+      if {$delay >= $deficit} break
+    }
+    if {[dict exists $setup_slack $name]} {
+      # Step down to a smaller cell where setup cannot take this one
+      while {[dict get $setup_slack $name] < 3 * $master_delay + $scan_hold_setup_keep_ps} {
+        set index [lsearch -exact $scan_hold_masters $master]
+        if {$index < 2} {
+          set master {}
+          break
+        }
+        set master [lindex $scan_hold_masters [expr {$index - 2}]]
+        set master_delay [lindex $scan_hold_masters [expr {$index - 1}]]
+      }
+      if {$master eq ""} {
+        incr skipped
+        continue
+      }
+    }
     set pin [get_pins $name]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      # Named here: without -buffer_name, insert_buffer crashed while making a name
-      incr ::scan_hold_cells
-      insert_buffer -buffer_cell $scan_hold_master -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name scan_hold_$::scan_hold_cells -net_name scan_hold_${::scan_hold_cells}_net
-      incr cells
-    }
+    # Named here: without -buffer_name, insert_buffer crashed while making a name
+    incr ::scan_hold_cells
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold_$::scan_hold_cells -net_name scan_hold_${::scan_hold_cells}_net
+    dict incr counts $master
+    incr pins
   }
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-  puts [format "scan hold: round %d, %d SI pins within %.1f ps of hold at %s on %.1f ps of skew or more, padded with %d cells of %s" \
-    $round [llength $endpoints] $scan_hold_margin_ps $fast_corner $scan_hold_skew_ps $cells $scan_hold_master]
+  set used [join [lmap {master count} $counts {string cat "$count $master"}] ", "]
+  puts [format "scan hold: round %d, %d pins within %.1f ps of hold at %s on %.1f ps of skew or more, %d padded (%s), %d D pins left for setup" \
+    $round [llength $endpoints] $scan_hold_margin_ps $fast_corner $scan_hold_skew_ps $pins \
+    [expr {$used eq "" ? "none" : $used}] $skipped]
 }
