@@ -17,9 +17,10 @@
 # before the next round.
 
 # A pin is padded when its hold slack at FF is under scan_hold_margin_ps and its path rests on
-# scan_hold_skew_ps of clock skew or more. Paths between registers of one branch rest on 10 to
-# 15 ps by this measure (the derates on the leaf nets and the 8 ps hold uncertainty, tree
-# database of run r13), those from the west port branch into the cfg branch on 38 to 43 ps.
+# scan_hold_skew_ps of clock skew or more. Paths between registers of one branch rest on 18 to
+# 23 ps by this measure (the derates on the leaf nets and the 8 ps hold uncertainty; ten
+# u_config.coef_mf1 pins on run r13's tree database), those from the west port branch into the
+# cfg branch on 46 to 51 ps.
 set scan_hold_margin_ps 35.0
 set scan_hold_skew_ps 25.0
 # The kit's hold cells and their delay at FF on a short net to one pin, from the kit's FF
