@@ -77,8 +77,8 @@ The port registers lie close to that mean. Sign-off's clock check allows every p
 50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
 (``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, the head of a chain beyond the SRAM row's east
 end), 38.5 ps at TT and 24.1 ps at FF. Since run r13 such chains start on a rising-edge flop, and
-the check passes in every mode and corner (r13; the project's own check on r13's final views puts
-the scan pin registers 27.4 ps from the mean of all registers at SS). The project's own check holds the stream pin
+the check passes in every mode and corner (r13 and r14; the project's own check on r14's final
+views puts the scan pin registers 27.0 ps from the mean of all registers at SS, r13's 27.4 ps). The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -206,11 +206,11 @@ beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rs
 Scan
 ----
 
-The block has full scan in 16 chains of 951 to 1,023 flops (15,741 in all, run r13), from
+The block has full scan in 16 chains of 951 to 1,023 flops (15,741 in all, runs r13 and r14), from
 ``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
 ports, length, first and last register, the number of falling-edge flops, the edge at which its
 ``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
-against the flow's stitch report. The chains of r13 are:
+against the flow's stitch report. The chains of r13 and r14 (the same placement) are:
 
 =====  =====  ================  =======  =================================================  ====================================
 Chain  Flops  ``scan_in`` edge  Inverts  First register                                     Last register
@@ -334,8 +334,8 @@ are estimates:
 
 * the block's internal timing on the SRAM paths (the read path into the read register and the
   hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
-  block's sign-off slack of run r13 (setup -5.3 ps at SS on one port path, hold -5.6 ps at FF
-  on six scan-input paths, both open misses; r12: -0.6 and -3.9 ps) includes them;
+  block's sign-off slack of run r14 (setup +15.2 ps at SS, hold +3.7 ps at FF; r13: -5.3 and
+  -5.6 ps) includes them;
 * the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
   requirements set;
 * the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.

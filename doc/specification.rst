@@ -970,13 +970,38 @@ between the two registers, and where they hang on different branches that skew m
 at FF from the global-route estimates to the extracted wires on run r12 (three paths from the
 ``west`` port branch to the ``cfg`` branch missed by 3.9 ps at sign-off). Those paths have a whole
 period for setup in function mode and the 10 ns shift period, so after the hold repair at global
-routing every ``SI`` pin within 30 ps of hold at FF whose capture clock arrives 20 ps or more
-after its launch clock gets ``HB1xp67`` hold cells in front of it (``flow/scan_hold_pad.tcl``),
-which the repair itself does not use. On run r13 this padded 354 pins, but the filter read each
-clock pin's arrival from the pin's own property, which for a register behind the ``cfg`` gate
-left out the gate's branch (254.9 ps for 299.1 ps at FF), so the ``west`` to ``cfg`` paths that
-it was written for were not padded and missed hold by 5.6 ps at sign-off. The filter must take
-both arrivals from the timing path itself; until a run shows that, the miss is a pending row.
+routing each ``SI`` pin, and each ``D`` pin that keeps the setup slack for it, within 35 ps of
+hold at FF whose path rests on 25 ps of clock skew or more gets one hold cell in front of it
+(``flow/scan_hold_pad.tcl``), the smallest of ``HB1xp67`` to ``HB4xp67`` (about 12 to 35 ps at
+FF) that covers the pin's deficit; the repair itself does not use these cells. The skew is read
+from the timing path: its data required time less the capture register's hold time, less the
+launch register's early clock arrival. Paths between registers of one branch rest on 18 to 23 ps
+by this measure (the derates and the 8 ps hold uncertainty), the ``west`` to ``cfg`` paths on 46
+to 51 ps. A ``D`` pin takes a cell only where its setup slack at SS keeps 30 ps after three times
+the cell's delay. Run r13's filter read each clock pin's arrival from the pin's own property,
+which for a register behind the ``cfg`` gate left out the gate's branch (254.9 ps for 299.1 ps
+at FF), so the paths that it was written for were not padded and missed hold by 5.6 ps at
+sign-off. On r13's tree database the present filter padded 4,187 pins in its first round and 39
+in its second, all six of r13's misses among them (trial t19).
+
+Global routing's repair also splits every signal net of more than 40 loads, a limit set in that
+session alone. On run r13 a placement repair buffer's net to 54 loads passed the repair on its
+global-route estimates and reached 0.352 ns of slew at its far pins on the extracted wires, and
+on the one path that missed setup the 56-load select of the 64-bit output register's mux brought
+the AO21x1 at its far end to 123.4 ps at SS, for a 4.2 fF load (read at SS alone on r13's routed
+database with its extracted wires). In trial t19 the repair put 244 buffers on 172 nets (102 on 51 in
+r13), and no net of more than 40 loads was left of the 121 before.
+
+After detailed routing, the threshold-voltage repair (``flow/vt_eco.tcl``) swaps flavors on the
+extracted wires, which leaves every wire in place: data cells on paths that miss setup at SS go
+one flavor faster a round, and cells on paths that miss hold at FF one flavor slower where setup
+keeps 4 ps. Where a path still misses setup at SS read alone, as sign-off reads it, its capture
+register goes SLVT, or LVT, if every path that the register launches or captures keeps 2 ps of
+hold at FF read alone with the test pins free. The SLVT ``SDFHx1`` needs about 15 ps less setup
+time at SS than the RVT one, the LVT one about 8 ps less, and each gives a faster clock to output
+at FF. This is the one place where a flop leaves RVT. Its sessions read the extracted wires
+before the constraints, since the port budgets count from the registers' mean clock arrival as
+it stands when the constraints are read.
 
 The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
 most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT

@@ -283,8 +283,8 @@ The last results are those of run r12 (commit 0d9629d, its final sign-off and ow
      - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
        Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - r13: pass, 16 chains of 951 to 1,023 flops on the final netlist (r12: 983 or 984; r11: 935
-       or 936)
+     - r14: pass, 16 chains of 951 to 1,023 flops on the final netlist, as r13 (r12: 983 or 984;
+       r11: 935 or 936)
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
        pairs flush with the core's top, clock pins south and pin edges facing a 14 um channel, the
@@ -292,7 +292,7 @@ The last results are those of run r12 (commit 0d9629d, its final sign-off and ow
        cover every scan flop, balanced within 8% (5% before run r13), with the falling-edge flops
        first.
      - ``tests/cases/floorplan_bad``
-     - r13: pass, 71 items on the placed design (r12: 54 at the floorplan and 71 placed)
+     - r14: pass, 71 items on the placed design, as r13 (r12: 54 at the floorplan and 71 placed)
    * - ``scripts/utilization.tcl``
      - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
        core of the final database equal to the floorplan's.

@@ -174,11 +174,25 @@ the last stage it reached, after that stage's repair.
      - -5.6
      - 0
      - 0
+   * - r14
+     - RTL of 0d9629d; hold cells by the path's skew on SI and D pins, nets over 40 loads split at
+       global routing, capture registers in the threshold-voltage repair (flow of f6ada7e); make
+       signoff from an empty build folder in three invocations (r14_closure.rst)
+     - GDS and full sign-off
+     - 105,342
+     - 15,169
+     - +10.4
+     - 0.00
+     - 0
+     - +3.7
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
-TNS, and the TNS of r10 and r11 is 0. Rows r12 and r13 give the finishing report's two-corner figures;
+TNS, and the TNS of r10 and r11 is 0. Rows r12 to r14 give the finishing report's two-corner figures;
 read with the slow corner alone in the flow, r12's setup is +3.8 ps, and sign-off read -0.6 ps
-(r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
+(r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst); r14's reads
++15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
@@ -198,8 +212,13 @@ t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated cl
 r13_closure.rst records run r13 against r12's misses, with r13_signoff_excerpt.txt and
 r13_handoff_manifest.txt; its trials t17 (hold cells without the skew filter, stopped) and t18
 (the tree with the new chains, which became r13's own clone) are recorded there.
+t19_trials.rst records trials t19 (global routing with the hold cells read by the path's skew
+and the split of wide nets, on r13's tree database), t20 (capture registers in the
+threshold-voltage repair, on r13's routed database) and t21 (the wide nets' buffers made at least
+a BUFx6f, global routing only). r14_closure.rst records run r14, with r14_signoff_excerpt.txt,
+r14_handoff_manifest.txt, r14_ir_report.rst and r14_ir_drop.png.
 The placed layout of r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt.
-The routed layout of r13 is routed.png (supply nets hidden), the picture that flow/finish.tcl
+The routed layout of r14 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
-the figures of run r13's sign-off run, made with --record. r13_ir_report.rst and
-r13_ir_drop.png are its IR report, written by scripts/ir_report.sh.
+the figures of run r14's sign-off run, made with --record. r14_ir_report.rst and
+r14_ir_drop.png are its IR report, written by scripts/ir_report.sh.
