@@ -990,7 +990,11 @@ global-route estimates and reached 0.352 ns of slew at its far pins on the extra
 on the one path that missed setup the 56-load select of the 64-bit output register's mux brought
 the AO21x1 at its far end to 123.4 ps at SS, for a 4.2 fF load (read at SS alone on r13's routed
 database with its extracted wires). In trial t19 the repair put 244 buffers on 172 nets (102 on 51 in
-r13), and no net of more than 40 loads was left of the 121 before.
+r13), and no net of more than 40 loads was left of the 121 before. Run r14 showed that the repair chose
+BUFx2 cells for the split, and four of them, each on 40 loads, brought their far pins to 0.384 ns
+at SS on the extracted wires. Every buffer on a net of more than 24 loads is therefore made at
+least a BUFx6f right after that repair (0.198 ns on the same wires; trial t21 sized 519 buffers,
+and has not been routed).
 
 After detailed routing, the threshold-voltage repair (``flow/vt_eco.tcl``) swaps flavors on the
 extracted wires, which leaves every wire in place: data cells on paths that miss setup at SS go

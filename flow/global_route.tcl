@@ -112,6 +112,42 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 puts "fanout: [count_wide_nets $max_fanout] signal nets over $max_fanout loads after repair"
+
+# The repair splits a wide net with the smallest buffer that meets its estimates. On run r14 four
+# such BUFx2 cells, each on 40 loads over up to 54 x 31 um, brought their far pins to 0.384 ns
+# of slew at SS on the extracted wires, against 0.32 ns. On those same wires, read at SS alone,
+# the worst far pin came to 0.335 ns with an SLVT BUFx2, 0.257 ns with BUFx4f, 0.198 ns with
+# BUFx6f and 0.159 ns with BUFx12f. So every buffer that drives more than 24 loads is made at
+# least a BUFx6f here, in its own flavor, before the placement is legalized.
+set wide_net_loads 24
+set wide_net_master BUFx6f
+proc size_wide_net_buffers {limit master_base} {
+  global block
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> strength vt]} continue
+    if {$strength >= 6} continue
+    set master [[ord::get_db] findMaster ${master_base}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "fanout: no master ${master_base}_ASAP7_75t_$vt"
+    }
+    $inst swapMaster $master
+    incr sized
+  }
+  return $sized
+}
+puts "fanout: [size_wide_net_buffers $wide_net_loads $wide_net_master] buffers on nets over $wide_net_loads loads made $wide_net_master"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
