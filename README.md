@@ -72,7 +72,8 @@ Closed:
   (sign-off, r14).
 - The four-state run of the final netlist and scan shift through all 16 chains of it (r14).
 - The own port-skew check with each group's budget derived in the specification.
-- CI with coverage (`make ci`, 8 steps side by side): passed on commit 662870a in 1,495 s.
+- CI with coverage (`make ci`, 8 steps side by side): passed on commit 48ad6de in 1,879 s (and on
+  662870a in 1,495 s).
 
 Open (each with its figure in signoff/pending or the run records):
 - Slew at SS on four nets (sign-off r14, electrical open on the pending list): global routing's
@@ -139,18 +140,19 @@ Each column below is one run of .ci/run on a clean clone with an empty HOME, hel
 for commits b2fc4d2 and c2ebeba (load average 10 to 25 on 15 cores), and run r12's detailed
 router on 14 threads with two trials beside it for commit f8bc9d7, and run r13's detailed router
 on 14 threads for commit 314cfca. The run for commit 662870a was not held by taskset; it ran
-beside run r14's global routing (8 threads) and two trials of 3 to 6 threads. Times are in
-seconds.
+beside run r14's global routing (8 threads) and two trials of 3 to 6 threads; the run for
+commit 48ad6de was not held by taskset either, and ran with no other job on the machine. Times
+are in seconds.
 
-| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side |
-|---|---|---|---|---|---|
-| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow |
-| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 |
-| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run |
-| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run |
-| Early run | 224 | 265 | 429 | 244 | 199 |
-| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run |
-| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) |
+| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side | 48ad6de, side by side |
+|---|---|---|---|---|---|---|
+| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow | 736 with coverage, beside the flow |
+| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 | 1,550 |
+| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run | 64 and 66, beside the early run |
+| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run | 62, beside the early run |
+| Early run | 224 | 265 | 429 | 244 | 199 | 329 |
+| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run |
+| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) |
 
 CI does not reach its aim of 20 minutes. On a quiet machine the flow to global placement and the
 early run make the longest path (about 28 minutes on commit c2ebeba); under load the mutant
