@@ -162,13 +162,14 @@ CI_DIR := build/ci
 CI_STEPS := signoff-rtl flow signoff-early ci-flow-func ci-flow-shift ci-flow-bad check-floorplan check-floorplan-bad
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
-# Threads of each step, four in all at any time: the RTL sign-off run beside the flow, then the
-# early run beside one single-thread check at a time. The flow's sessions take their count from
-# .ci/threads.tcl in place of the thread count in flow/config.tcl.
+# Threads of each step, twelve in all at most on the 15 cores: the RTL sign-off run beside the
+# flow, then the early run beside one single-thread check at a time. The flow's sessions take
+# their count from .ci/threads.tcl in place of the thread count in flow/config.tcl. Each count is
+# fixed, so that a CI run repeats exactly.
 CI_JOBS ?= 2
-CI_SIGNOFF_THREADS ?= 2
-CI_FLOW_THREADS ?= 2
-CI_EARLY_THREADS ?= 3
+CI_SIGNOFF_THREADS ?= 4
+CI_FLOW_THREADS ?= 8
+CI_EARLY_THREADS ?= 6
 ci_flow_env = FLOW_CONFIG_OVERLAY=.ci/threads.tcl CI_FLOW_THREADS=$(1)
 
 # The checks of the placed design name the stage files with -o, so that no second make reads or

@@ -73,7 +73,8 @@ Closed:
 - The four-state run of the final netlist and scan shift through all 16 chains of it (r14).
 - The own port-skew check with each group's budget derived in the specification.
 - CI with coverage (`make ci`, 8 steps side by side): passed on commit 48ad6de in 1,879 s (and on
-  662870a in 1,495 s).
+  662870a in 1,495 s), and with the twelve-thread split of the next commit in 1,563 s beside run
+  r15.
 
 Open (each with its figure in signoff/pending or the run records):
 - Slew at SS on four nets (sign-off r14, electrical open on the pending list): global routing's
@@ -96,7 +97,7 @@ Open (each with its figure in signoff/pending or the run records):
 - Release 1.0: it needs one `make signoff` from an empty build folder in a clean clone of the
   release commit, about four hours on this machine, and a closure that ends SIGNOFF PASS or is
   given up.
-- CI takes 25 to 46 minutes against the aim of 20.
+- CI takes 25 to 46 minutes against the aim of 20; global placement's single-thread parts bound it.
 - The cell count is about 87,000 after synthesis against the 48,000-cell estimate
   (runs/sizing.rst).
 - Known weaknesses: the scan chains are 951 to 1,023 flops long since the hand-over, and the
@@ -129,9 +130,10 @@ every step and fails when any step fails. A step whose flow failed is not run an
 so it never judges an older database. CI calls `make ci` from .ci/run, which installs the packages
 first.
 
-The steps keep to four threads at any time. The RTL checks take two at low priority and the flow's
-sessions two, then the early run takes three beside one single-thread check. You can change the
-split with CI_SIGNOFF_THREADS, CI_FLOW_THREADS, CI_EARLY_THREADS and CI_JOBS. Note that the
+The steps keep to twelve threads at most. The RTL checks take four at low priority and the flow's
+sessions eight, then the early run takes six beside one single-thread check (two, two and three
+up to commit 954d720). You can change the split with CI_SIGNOFF_THREADS, CI_FLOW_THREADS,
+CI_EARLY_THREADS and CI_JOBS. Note that the
 floorplan counter-example builds its floorplan with its own settings, and so with the flow's eight
 threads.
 
@@ -141,22 +143,26 @@ for commits b2fc4d2 and c2ebeba (load average 10 to 25 on 15 cores), and run r12
 router on 14 threads with two trials beside it for commit f8bc9d7, and run r13's detailed router
 on 14 threads for commit 314cfca. The run for commit 662870a was not held by taskset; it ran
 beside run r14's global routing (8 threads) and two trials of 3 to 6 threads; the run for
-commit 48ad6de was not held by taskset either, and ran with no other job on the machine. Times
-are in seconds.
+commit 48ad6de was not held by taskset either, and ran with no other job on the machine. The
+run with the twelve-thread split (the Makefile of the commit after 954d720, applied to a clone of
+954d720) ran at nice 5 beside run r15's placement and clock tree on 8 threads. Times are in
+seconds.
 
-| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side | 48ad6de, side by side |
-|---|---|---|---|---|---|---|
-| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow | 736 with coverage, beside the flow |
-| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 | 1,550 |
-| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run | 64 and 66, beside the early run |
-| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run | 62, beside the early run |
-| Early run | 224 | 265 | 429 | 244 | 199 | 329 |
-| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run |
-| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) |
+| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side | 48ad6de, side by side | 954d720 + twelve threads, side by side |
+|---|---|---|---|---|---|---|---|
+| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow | 736 with coverage, beside the flow | 419 with coverage, beside the flow |
+| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 | 1,550 | 1,395 |
+| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run | 64 and 66, beside the early run | 57 and 46, beside the early run |
+| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run | 62, beside the early run | 42, beside the early run |
+| Early run | 224 | 265 | 429 | 244 | 199 | 329 | 144 |
+| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run | 10 and 23, beside the early run |
+| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) | 1,563 (26 min) |
 
 CI does not reach its aim of 20 minutes. On a quiet machine the flow to global placement and the
 early run make the longest path (about 28 minutes on commit c2ebeba); under load the mutant
-runs of the RTL checks do. In global placement the buffer pass of the first timing-driven
+runs of the RTL checks do. Eight threads took global placement from 16 to 14 minutes only (the
+twelve-thread run against the run of 48ad6de, under different loads), since its longest parts
+run on one thread. In global placement the buffer pass of the first timing-driven
 iteration took 550 of the 908 s, and `check_power_grid` about 190 of the power grid stage's
 235 s (run of b2fc4d2).
 
