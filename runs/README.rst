@@ -187,12 +187,37 @@ the last stage it reached, after that stage's repair.
      - +3.7
      - 0
      - 0
+   * - r15
+     - RTL of 0d9629d; every buffer on a net of more than 24 loads at least a BUFx6f at global
+       routing (flow of ea9e5f1); make signoff of 954d720 from an empty build folder in one
+       invocation; its records were lost with the machine (r16_closure.rst)
+     - GDS and full sign-off
+     - 105,391
+     - 15,199
+     - +5.8
+     - 0.00
+     - 0
+     - +2.9
+     - 0
+     - 0
+   * - r16
+     - as r15; make signoff from a clean clone of 2d9532f, one invocation from an empty build
+       folder, SIGNOFF PASS (r16_closure.rst)
+     - GDS and full sign-off
+     - 105,391
+     - 15,199
+     - +5.8
+     - 0.00
+     - 0
+     - +2.9
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
-TNS, and the TNS of r10 and r11 is 0. Rows r12 to r14 give the finishing report's two-corner figures;
+TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
 read with the slow corner alone in the flow, r12's setup is +3.8 ps, and sign-off read -0.6 ps
 (r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst); r14's reads
-+15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
++15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). r15's and r16's read +11.1 ps at SS alone and at sign-off, and hold +2.9 ps (r16_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
@@ -216,9 +241,11 @@ t19_trials.rst records trials t19 (global routing with the hold cells read by th
 and the split of wide nets, on r13's tree database), t20 (capture registers in the
 threshold-voltage repair, on r13's routed database) and t21 (the wide nets' buffers made at least
 a BUFx6f, global routing only). r14_closure.rst records run r14, with r14_signoff_excerpt.txt,
-r14_handoff_manifest.txt, r14_ir_report.rst and r14_ir_drop.png.
+r14_handoff_manifest.txt, r14_ir_report.rst and r14_ir_drop.png. r16_closure.rst records runs
+r15 and r16, with r16_signoff_excerpt.txt, r16_handoff_manifest.txt, r16_ir_report.rst and
+r16_ir_drop.png.
 The placed layout of r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt.
-The routed layout of r14 is routed.png (supply nets hidden), the picture that flow/finish.tcl
+The routed layout of r16 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
-the figures of run r14's sign-off run, made with --record. r14_ir_report.rst and
-r14_ir_drop.png are its IR report, written by scripts/ir_report.sh.
+the figures of run r16's sign-off run, made with --record. r16_ir_report.rst and
+r16_ir_drop.png are its IR report, written by scripts/ir_report.sh.
