@@ -6,9 +6,11 @@ takes the channelizer's 128-bit stream on its west edge and drives the detector'
 from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
 clock, time, reset, test and power the block at the top level. The ports and the function behind
 them are specified in the interface specification, and the block's own plan in the
-specification. Figures marked r12 come from run r12, the routed design of commit 0d9629d,
-built by ``make signoff`` in a clean clone. Where r12 gave no figure, the figure is marked with
-the run that made it.
+specification. Figures marked r16 come from run r16, the routed design of commit 2d9532f built
+by ``make signoff`` in a clean clone, whose views are those of Release 1.0. Figures marked r12
+come from run r12, the routed design of commit 0d9629d, and were not read again on r16; the RTL
+is the same, and the clock tree and flow changed after r12. Where neither gave a figure, the
+figure is marked with the run that made it.
 
 Outline and pins
 ----------------
@@ -58,7 +60,7 @@ registers and ``scan`` for the registers at the chain ends. The branches are bal
 roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
 both streams see one clock arrival close to the mean of all registers.
 
-The insertion delay at each corner, from the pin to the registers, is given below (run r12, the
+The insertion delay at each corner, from the pin to the registers, is given below (run r16, the
 routed design with extracted parasitics). The mean is taken over every register, midway between
 its early and late arrival under the 5% derates, and it is the point from which the port budgets
 count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
@@ -68,17 +70,17 @@ branches included, without derate.
 ======  ====================  ============================
 Corner  Mean arrival (ps)     Range in the model (ps)
 ======  ====================  ============================
-SS      481.7                 396.6 to 588.7
-TT      339.4                 283.8 to 416.3
-FF      258.3                 218.8 to 318.2
+SS      481.1                 395.0 to 579.7
+TT      339.1                 282.4 to 415.8
+FF      258.1                 217.6 to 321.3
 ======  ====================  ============================
 
 The port registers lie close to that mean. Sign-off's clock check allows every port register
 50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
 (``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, the head of a chain beyond the SRAM row's east
 end), 38.5 ps at TT and 24.1 ps at FF. Since run r13 such chains start on a rising-edge flop, and
-the check passes in every mode and corner (r13 and r14; the project's own check on r14's final
-views puts the scan pin registers 27.0 ps from the mean of all registers at SS, r13's 27.4 ps). The project's own check holds the stream pin
+the check passes in every mode and corner (r13 to r16; the project's own check on r16's final
+views puts the scan pin registers 27.8 ps from the mean of all registers at SS, r14's 27.0 ps). The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -112,8 +114,8 @@ Ports                              Budget                     Reason
 =================================  =========================  ======================================
 
 An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
-edge reaches the block's registers on average, that is 882 ps after the edge at the ``clk`` pin
-at SS (481.7 + 400 in r12). An output delay of 500 ps leaves you 500 ps of the next cycle for your
+edge reaches the block's registers on average, that is 881 ps after the edge at the ``clk`` pin
+at SS (481.1 + 400 in r16). An output delay of 500 ps leaves you 500 ps of the next cycle for your
 wire and your capture register's setup, counted from the same mean arrival. The block was closed
 with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is
 weaker, or a load that is larger, eats into the budget.
@@ -149,7 +151,7 @@ uncertainty, and when your capture of each output allows for the model's clock-t
 your load.
 
 The table compares the worst input and output path of each stream as the model times them and as
-the flat design times them, in OpenSTA, on the hand-off views of run r12. For the model,
+the flat design times them, in OpenSTA, on the hand-off views of run r16. For the model,
 ``scripts/handoff_paths.tcl`` puts it alone in a wrapper with the clock propagated, input delays
 of the mean arrival plus the budget, output delays of the budget less the mean arrival, a
 ``BUFx2_ASAP7_75t_R`` driver and 10 fF. The flat design is the final netlist with its SPEF and
@@ -159,29 +161,28 @@ the folder's views.
 =================  =====  ======================  ===================================  ==========  =========
 Path               Check  Port                    Register in the flat design          Model (ps)  Flat (ps)
 =================  =====  ======================  ===================================  ==========  =========
-``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[7]_reg``    193.2       114.4
-``s_axis`` input   hold   ``s_axis_tdata[1]``     ``u_ingest.beat_data_q[1]_reg``      53.6        22.3
-``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     269.9       300.0
-``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     118.1       94.3
-``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[0]_reg``          79.7        1.6
-``m_axis`` input   hold   ``m_axis_tready``       ``u_output.tdata_q[45]_reg``         58.3        26.3
-``m_axis`` output  setup  ``m_axis_tdata[51]``    ``u_output.tdata_q[51]_reg``         143.8       172.6
-``m_axis`` output  hold   ``m_axis_tvalid``       ``u_output.tvalid_q_reg``            64.4        43.1
+``s_axis`` input   setup  ``s_axis_tvalid``       ``u_ingest.beat_select_q[7]_reg``    191.9       110.8
+``s_axis`` input   hold   ``s_axis_tdata[1]``     ``u_ingest.beat_data_q[1]_reg``      55.5        22.1
+``s_axis`` output  setup  ``s_axis_tready``       ``tready_q_reg``                     268.9       301.3
+``s_axis`` output  hold   ``s_axis_tready``       ``tready_q_reg``                     118.5       95.9
+``m_axis`` input   setup  ``m_axis_tready``       ``u_output.tdata_q[10]_reg``         97.4        16.8
+``m_axis`` input   hold   ``m_axis_tready``       ``u_output.tlast_q_reg``             68.3        33.3
+``m_axis`` output  setup  ``m_axis_tdata[51]``    ``u_output.tdata_q[51]_reg``         149.4       180.7
+``m_axis`` output  hold   ``m_axis_tvalid``       ``u_output.tvalid_q_reg``            65.6        45.4
 =================  =====  ======================  ===================================  ==========  =========
 
-The slack is the worst of the path's group of ports. The port and register are those of the flat
-design's worst path. The model's worst ``s_axis`` hold lies on ``s_axis_tdata[15]``, whose arc
-is 0.8 ps longer than that of ``s_axis_tdata[1]``.
+The slack is the worst of the path's group of ports (``make handoff-paths`` on r16's views). The
+port and register are those of the flat design's worst path.
 
-Every path meets its budget in both views, but they differ by up to 79 ps. Two causes were traced
-on these paths. The nominal arcs leave out the 5% derate of the clock and data delays, which is
+Every path meets its budget in both views, but they differ by up to 81 ps. Two causes were traced
+on r12's paths, which differed in the same way. The nominal arcs leave out the 5% derate of the clock and data delays, which is
 about 40 ps of the ``s_axis_tvalid`` setup at SS and 16 ps of the ``s_axis_tdata[1]`` hold at
 FF. The flat constraints count the budgets from the clock pin of one register (the reference pin
 under `Hand-off views`_), whose arrival OpenSTA takes late on setup paths and early on hold paths,
-41.7 ps after the mean at SS and 14.3 ps before it at FF. This makes the flat design's inputs
+41.7 ps after the mean at SS and 14.3 ps before it at FF (r12). This makes the flat design's inputs
 pessimistic and its outputs optimistic against the mean. The ``m_axis_tready`` setup, which the
-flat design meets by 1.6 ps, reads 79.7 ps in the model for both reasons. At FF the model reads 31
-to 32 ps more hold slack than the flat design on the inputs and 21 to 24 ps more on the outputs,
+flat design meets by 16.8 ps, reads 97.4 ps in the model (r16). At FF the model reads 33 to 35 ps
+more hold slack than the flat design on the inputs and 20 to 23 ps more on the outputs (r16),
 so keep that margin when you balance your tree to the model, and time the assembled top flat,
 with ``lisboa_acq.v``, its SPEF and ``lisboa_acq_func.sdc``, before you sign it off.
 
@@ -206,11 +207,11 @@ beat at f3). ``test_mode`` must not change within four cycles of an edge of ``rs
 Scan
 ----
 
-The block has full scan in 16 chains of 951 to 1,023 flops (15,741 in all, runs r13 and r14), from
+The block has full scan in 16 chains of 951 to 1,023 flops (15,741 in all, runs r13 to r16), from
 ``scan_in[i]`` to ``scan_out[i]``. The hand-off folder's ``lisboa_acq.scan`` lists each chain's
 ports, length, first and last register, the number of falling-edge flops, the edge at which its
 ``scan_in`` is taken, and whether it inverts. It is traced from the final database and checked
-against the flow's stitch report. The chains of r13 and r14 (the same placement) are:
+against the flow's stitch report. The chains of r13 to r16 (the same placement; read from r16's ``lisboa_acq.scan``) are:
 
 =====  =====  ================  =======  =================================================  ====================================
 Chain  Flops  ``scan_in`` edge  Inverts  First register                                     Last register
@@ -288,7 +289,7 @@ correlator.
 
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
 macro pins. It is 3% at 1.25 times the power-virus power, that is 16.8 mV at the power-virus power
-itself. Sign-off of run r12 read 4.02 mV of worst drop on VSS (0.57% of 0.7 V) and 3.74 mV on VDD
+itself. Sign-off of run r16 read 4.01 mV of worst drop on VSS (0.57% of 0.7 V) and 3.74 mV on VDD
 (0.53%), both at the SRAM row, at the 83.9 mW of the ``workload`` run, which is the power virus,
 with the bumps as the only sources. At 1.25 times that power the drop is 5.02 mV (0.72%). Any
 drop above the bumps, in the package and the bumps themselves, belongs to the chip's budget and
@@ -296,7 +297,7 @@ adds to the block's. The IR report and its activity are handed off in the folder
 subfolder once sign-off has run.
 
 In idle (the stream at full rate and no slot scheduled) the standard cells draw 17.6% of their
-power in the ``workload`` run, 3.086 mW against 17.525 mW at TT on r12's final netlist with its
+power in the ``workload`` run, 3.091 mW against 17.547 mW at TT on r16's final netlist with its
 extracted parasitics, which is over the specification's 15% (r11: 29.5%). Most of the idle power
 is the ungated clock tree to the leaf gates of the scheduler, buffer control and plan. The SRAMs
 add 1.117 mW in idle and 18.509 mW under the workload by their Liberty model, an estimate.
@@ -334,8 +335,8 @@ are estimates:
 
 * the block's internal timing on the SRAM paths (the read path into the read register and the
   hold of the macro inputs), timed with the typical view and a 10% derate at every corner. The
-  block's sign-off slack of run r14 (setup +15.2 ps at SS, hold +3.7 ps at FF; r13: -5.3 and
-  -5.6 ps) includes them;
+  block's sign-off slack of run r16 (setup +11.1 ps at SS, hold +2.9 ps at FF; r14: +15.2 and
+  +3.7 ps) includes them;
 * the static IR drop and the power figures, which count each SRAM at 6 mW at full access, as the
   requirements set;
 * the GDS, in which each SRAM is an empty cell. You merge the macro's own layout at the top.
@@ -372,7 +373,7 @@ File                        Contents
 The SDC files are evaluated from the project's constraints on the final database. They read
 alone, without any of the tools' own files and without Tcl variables. The port budgets name the
 clock pin of the register nearest the mean clock arrival at all three corners as their reference
-pin (``u_buffer.g_pair[2].write_data_q[58]_reg/CLK`` in function, r12), so they serve for timing
+pin (``u_corr.line[0][658]_reg/CLK`` in function, r16), so they serve for timing
 the block flat with its netlist and SPEF. With the Liberty model, use the budgets as described
 under `Port timing`_ instead.
 
@@ -385,6 +386,6 @@ netlist, whose constraints must equal those of the session that evaluated it. ``
 handoff-check-bad`` shows each of these checks failing on a broken view: a folder without its scan
 description, a fast model copied from the slow one, an abstract without its VSS pins and with
 ``clk`` on M4, a supply netlist without its VSS port, a SPEF of another design, a chain described
-one flop short, the project's constraints read as they stand, and a changed input budget. The
-``make signoff`` of r12 was stopped before it reached these checks, so r12's views have not been
-held to them.
+one flop short, the project's constraints read as they stand, and a changed input budget. The views of
+run r16 passed ``make handoff-check``, and ``make handoff-check-bad`` failed as it should on each
+broken copy of them.

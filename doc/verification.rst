@@ -258,8 +258,11 @@ variables, by default the final views of the flow (``build/flow/6_final.odb``, `
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
 which it must fail (``make CHECK-bad``).
 
-The last results are those of run r12 (commit 0d9629d, its final sign-off and own checks made by
-``make signoff`` at commit 7b2b0f6 on the same build, see the run record of r12). Its summary listed 22 steps passed and 3 failed: idle power (17.6%), the sign-off run (verdict FAIL) and the hand-off check's broken-input twin, which stopped on copying the IR subfolder. That twin was corrected and then failed as it should on every broken view, on the same build. Every other bad twin failed as it should.
+The last results are those of run r16, one ``make signoff`` from a clean clone of commit 2d9532f
+(see the run record of r16). Its summary listed 24 steps passed and 1 failed, idle power (17.6%);
+every bad twin failed as it should. The results of r12, whose summary listed 22 steps passed and
+3 failed (idle power, the sign-off run and the hand-off check's broken-input twin, which stopped
+on copying the IR subfolder and was corrected), stand below where r16's figures are the same.
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +279,15 @@ The last results are those of run r12 (commit 0d9629d, its final sign-off and ow
        output. Every chain ends on a register with a synchronous reset, so each bit must be known
        in function mode after layout too.
      - ``tests/cases/four_state_sim_bad``
-     - r12: RTL pass and final netlist pass, 19,493 cycles judged, no control output unknown
-       (r11: 8 of the 16 ``scan_out`` bits unknown on the final netlist, on chains that still
+     - r16: RTL pass and final netlist pass, 19,493 cycles judged, no control output unknown (r12 the
+       same;
+       r11: 8 of the 16 ``scan_out`` bits unknown on the final netlist, on chains that still
        ended on registers without reset)
    * - ``scripts/scan_shift_sim.sh``
      - Shifts patterns through all 16 chains of the netlist, with cell models taken from Liberty.
        Each chain must show its length and inversion.
      - ``tests/cases/scan_shift_sim_bad``
-     - r14: pass, 16 chains of 951 to 1,023 flops on the final netlist, as r13 (r12: 983 or 984;
+     - r16: pass, 16 chains of 951 to 1,023 flops on the final netlist, as r13 and r14 (r12: 983 or 984;
        r11: 935 or 936)
    * - ``scripts/check_floorplan.tcl``
      - Utilization (53% within 1%) and aspect ratio (1.3 within 0.05), eight SRAMs in R180 and MX
@@ -292,24 +296,24 @@ The last results are those of run r12 (commit 0d9629d, its final sign-off and ow
        cover every scan flop, balanced within 8% (5% before run r13), with the falling-edge flops
        first.
      - ``tests/cases/floorplan_bad``
-     - r14: pass, 71 items on the placed design, as r13 (r12: 54 at the floorplan and 71 placed)
+     - r16: pass (r13 and r14: 71 items on the placed design; r12: 54 at the floorplan and 71 placed)
    * - ``scripts/utilization.tcl``
      - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
        core of the final database equal to the floorplan's.
      - ``tests/cases/utilization_bad``
-     - r12: pass, 53.90% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
-       unchanged (r11: 53.20%)
+     - r16: pass, 53.90% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
+       unchanged, 57.82% on the final database (r11: 53.20%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells at most 32% of the standard cells.
      - ``tests/cases/slvt_share_bad``
-     - r12: pass, 1.3%, 1,324 of 101,062 cells (r11: 2.0%)
+     - r16: pass, 1.1%, 1,211 of 105,391 cells (r12: 1.3%; r11: 2.0%)
    * - ``scripts/idle_power.tcl``
      - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
        activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad`` (root gates held open) and ``idle_power_breakdown_bad`` (a
        root gate renamed)
-     - r12: fail, 17.6% (3.086 mW idle against 17.525 mW, of which 2.404 mW idle clock; r11:
-       29.5%)
+     - r16: fail, 17.6% (3.091 mW idle against 17.547 mW, of which 2.405 mW idle clock; r12:
+       17.6%; r11: 29.5%); on the pending list after three attempts
    * - ``scripts/port_skew.tcl``
      - Clock arrival at the port registers (stream pin registers and scan chain ends) at SS, TT
        and FF, a falling-edge register on its falling edge. Each group is held to the budget that
@@ -324,13 +328,15 @@ The last results are those of run r12 (commit 0d9629d, its final sign-off and ow
        ``u_buffer.g_pair[3].sram_write_data_q[31]_reg`` (584.9 ps at SS, against a mean of
        507.5 ps). On the final views: pass at all three corners, at SS ``s_axis`` 27.5 ps, ``m_axis``
        25.2 ps and scan pin registers 75.1 ps from the register mean (r11 held every group to 30 ps
-       and failed at SS on the scan pin registers, 30.7 ps)
+       and failed at SS on the scan pin registers, 30.7 ps). r16: pass right after the tree (SS
+       ``s_axis`` 18.9, ``m_axis`` 13.2 and scan 20.5 ps from the register mean) and on the final
+       views at all three corners (SS 28.9, 18.2 and 27.8 ps)
    * - ``scripts/ir_report.sh``
      - Collects the power and IR figures of a whole sign-off run for the hand-off, with the
        activity of its ``test=workload`` run, and fails on a run without them.
      - ``tests/cases/ir_report_bad``
-     - r12: pass, activity of 357,126 pins, power of 250,783 instances and four drop maps copied
-       from the sign-off run; worst drop 4.02 mV on VSS at the SRAM row (runs/r12_ir_report.rst)
+     - r16: pass, activity of 365,784 pins; worst drop 4.01 mV on VSS at the SRAM row, 5.02 mV at
+       1.25 times (runs/r16_ir_report.rst; r12: 4.02 mV)
    * - ``scripts/ir_budget.py``
      - Derives the split of the IR-drop limit from the built floorplan and grid, and fails when
        the modelled drop exceeds the limit.
@@ -370,3 +376,10 @@ registers), electrical, power, IR, DRC, LVS, routing and the goals. Slack failed
 by 0.6 ps on one port path and on hold at FF by 3.9 ps on three scan-input paths in both modes,
 and clocks was open on the port skew of one scan pin register (75.1 ps against 50 ps). Each miss
 is a row in ``signoff/pending``, and the run record of r12 gives their causes.
+
+Runs r13 and r14 closed port skew, setup and hold; r14 missed slew at SS on four nets. Run r15
+(commit 954d720) had no slew miss, and its sign-off failed only on the pending list's slew row,
+under which nothing failed. Run r16, ``make signoff`` from a clean clone of commit 2d9532f, ended
+SIGNOFF PASS with 27 checks passed: slack 42 of 42 items (setup +11.1 ps at SS, hold +2.9 ps at
+FF), electrical 13 of 13, clocks 10 of 10, rtl 7 of 7, the gate-level runs 24 of 24, coverage,
+mutants, equivalence, crossings, LVS, DRC, routing, grid, IR and power (run record of r16).
