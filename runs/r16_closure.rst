@@ -138,6 +138,19 @@ What is left
   another register that the repair did not touch (``u_output.queue_data_q[4][25]_reg``,
   ``u_output.queue_data_q[2][57]_reg``, ``u_buffer.write_count_q[2][2]_reg``); the stage takes
   the wires off such a pin's net and tries again, so each attempt costs a whole-die first
-  iteration and finds one more pin.
+  iteration and finds one more pin. The fourth attempt routed clean in 2,661 s (39 min 1 s in the
+  router, 37,409 MB at peak on 6 threads), with 180, 149, 152, 6 and 0 markers after its
+  iterations. On the rerouted database, extracted again (flow/extract.tcl) and read with the
+  stage's own check (``ECO_CHECK=1``, both corners in one session)::
+
+    eco: rerouted setup WNS 6.5 ps TNS 0.0 ps at SS, hold WNS 5.8 ps TNS 0.0 ps at FF
+    eco: rerouted 0 slew and 0 capacitance misses with the test pins free
+    eco: 0 nets with two pins or more without a wire
+
+  against setup +5.8 ps and hold +2.9 ps in the same reading of r16's routed database before the
+  repair (the stage's first line). So the
+  stage repairs and routes a routed database, but four whole-die passes of the router's first
+  iteration took 84 minutes for 8 nets, more than r16's whole detailed route (35 minutes on 14
+  threads), and the result was not finished or signed off.
 - Release 1.0 names commit 2d9532f and this run; a clean-clone ``make signoff`` of the release
   commit itself is the confirming step.

@@ -86,8 +86,10 @@ Open (each with its figure in signoff/pending or the run records):
 - The ECO stage (`make eco`): its repair works on the routed database, but its detailed route
   still visits the whole die in its first iteration, and stops with DRT-1231 on scan enable pins
   of registers that the repair did not touch (run r12, and trial t22 on r16's routed database:
-  4 hold buffers, 8 nets to route, and a new such pin in each of the first three attempts;
-  runs/r16_closure.rst). Finishing reads the threshold-voltage repair's database, which r16
+  4 hold buffers, 8 nets to route, and a new such pin in each of the first three attempts; the
+  fourth routed clean, with hold at FF from +2.9 to +5.8 ps in the flow's two-corner reading, but
+  the four attempts took 84 minutes on 6 threads and 37,409 MB at peak; runs/r16_closure.rst).
+  The result was not finished or signed off. Finishing reads the threshold-voltage repair's database, which r16
   did not need to change; the last violations have not been closed by ECO on any run.
 - Detailed routing needs 39,525 MB at peak on 14 threads of a 48 GB machine (r16), with 29,994
   markers after the first iteration; trial t14 found no change that made it cheaper
