@@ -212,6 +212,18 @@ the last stage it reached, after that stage's repair.
      - +2.9
      - 0
      - 0
+   * - r17
+     - as r15; make signoff from a clean clone of the Release 1.0 commit 94c8665, one invocation
+       from an empty build folder, SIGNOFF PASS, every figure as r16 (r16_closure.rst)
+     - GDS and full sign-off
+     - 105,391
+     - 15,199
+     - +5.8
+     - 0.00
+     - 0
+     - +2.9
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
@@ -243,7 +255,7 @@ threshold-voltage repair, on r13's routed database) and t21 (the wide nets' buff
 a BUFx6f, global routing only). r14_closure.rst records run r14, with r14_signoff_excerpt.txt,
 r14_handoff_manifest.txt, r14_ir_report.rst and r14_ir_drop.png. r16_closure.rst records runs
 r15 and r16, with r16_signoff_excerpt.txt, r16_handoff_manifest.txt, r16_ir_report.rst and
-r16_ir_drop.png.
+r16_ir_drop.png, and run r17 with r17_signoff_excerpt.txt and r17_handoff_manifest.txt.
 The placed layout of r06 is placed.png, and its worst setup paths are in r06_placed_paths.txt.
 The routed layout of r16 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds

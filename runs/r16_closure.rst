@@ -152,5 +152,25 @@ What is left
   stage repairs and routes a routed database, but four whole-die passes of the router's first
   iteration took 84 minutes for 8 nets, more than r16's whole detailed route (35 minutes on 14
   threads), and the result was not finished or signed off.
-- Release 1.0 names commit 2d9532f and this run; a clean-clone ``make signoff`` of the release
-  commit itself is the confirming step.
+- Release 1.0 names commit 2d9532f and this run; run r17 below is the clean-clone ``make signoff``
+  of the release commit itself.
+
+Run r17: the release commit
+---------------------------
+
+Run r17 is ``make signoff HANDOFF_RUN=r17 SIGNOFF_RUN_ARGS=--record`` in a fresh clone of commit
+94c8665, the Release 1.0 commit, in one invocation from an empty build folder, with trial t22's
+last attempt beside its first minutes. Its sign-off run ended (runs/r17_signoff_excerpt.txt)::
+
+    SIGNOFF PASS lisboa_acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and ``make signoff``'s summary was 24 passed and 1 failed, idle power, as r16. Compared with the
+README of 94c8665, every figure came out the same: the sign-off figures (its --record left
+runs/signoff.csv unchanged), the clock tree, global routing, the detailed router's markers
+(29,994 to 0), the threshold-voltage repair (+11.1 ps, +2.9 ps, no swap), cells (105,391),
+SLVT 1.1%, utilization 57.82%, port skew at SS on the final views (scan pin registers 27.8 ps),
+the IR report (VSS 4.01 mV, VDD 3.74 mV) and idle power (3.091 mW against 17.547 mW, 17.6%).
+Its manifest (runs/r17_handoff_manifest.txt) differs from r16's only in the GDS, the three SPEF
+files and the IR report's report.json and workload log, which carry dates or the run's folder;
+the LEF, the Liberty models, the netlists, the SDC and the scan description have the same
+checksums. The flow took 6,133 s (detailed routing 3,072 s) and the sign-off run 1,909 s.

@@ -20,7 +20,9 @@ after three attempts; so `make signoff` exits non-zero. The commits after 2d9532
 README, doc/, runs/ and the figures in the wording of the pending list's one row, none of them an
 input of a build stage; the sign-off run reads the pending list, whose row names are unchanged. Figures come from
 run r16 unless a row names another run; runs r15 (commit 954d720, same flow) and r16 gave the same
-figures wherever both were read (runs/r16_closure.rst).
+figures wherever both were read (runs/r16_closure.rst). Run r17, `make signoff` from a clean clone
+of the Release 1.0 commit 94c8665 itself, ended SIGNOFF PASS with the same 27 checks and gave every
+figure of this README again; its summary was 24 passed and 1 failed, idle power.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -61,7 +63,8 @@ Closed:
   latency run probes the last candidates on both lanes and first reads that meet bank writes,
   every probe exact, worst 103 cycles.
 - `make signoff` as one command from a clean checkout, to GDS, the hand-off views, the sign-off
-  run and every own check, in one invocation from an empty build folder (runs r15 and r16).
+  run and every own check, in one invocation from an empty build folder (runs r15 to r17).
+- Release 1.0 (commit 94c8665): its clean-clone `make signoff` (run r17) matched this README.
 - Sign-off: SIGNOFF PASS at the one level, lisboa_acq (run r16, commit 2d9532f).
 - Setup and hold (slack, 42 of 42 items, since r14). The threshold-voltage repair found nothing
   to swap on r16's routed wires (setup +11.1 ps at SS, hold +2.9 ps at FF, each read alone).
@@ -94,8 +97,6 @@ Open (each with its figure in signoff/pending or the run records):
 - Detailed routing needs 39,525 MB at peak on 14 threads of a 48 GB machine (r16), with 29,994
   markers after the first iteration; trial t14 found no change that made it cheaper
   (runs/t14_routing.rst).
-- Release 1.0's figures come from a clean-clone run of 2d9532f; a `make signoff` from a clean
-  clone of the release commit itself, to compare its figures with this README, is the step left.
 - The cell count is about 87,000 after synthesis against the 48,000-cell estimate
   (runs/sizing.rst).
 - Known weaknesses: the scan chains are 951 to 1,023 flops long since the hand-over, and the
