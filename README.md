@@ -64,7 +64,7 @@ Closed:
   every probe exact, worst 103 cycles.
 - `make signoff` as one command from a clean checkout, to GDS, the hand-off views, the sign-off
   run and every own check, in one invocation from an empty build folder (runs r15 to r17).
-- Release 1.0 (commit 94c8665): its clean-clone `make signoff` (run r17) matched this README.
+- Release 1.0 (commit 94c8665): its clean-clone `make signoff` (run r17) gave every figure of the README of that commit.
 - Sign-off: SIGNOFF PASS at the one level, lisboa_acq (run r16, commit 2d9532f).
 - Setup and hold (slack, 42 of 42 items, since r14). The threshold-voltage repair found nothing
   to swap on r16's routed wires (setup +11.1 ps at SS, hold +2.9 ps at FF, each read alone).
