@@ -52,8 +52,8 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 puts "clock: root gates [lmap gate $root_gates {$gate getName}]"
-if {[llength $root_gates] != 3} {
-  error "clock: found [llength $root_gates] root clock gates, expected 3"
+if {[llength $root_gates] != 4} {
+  error "clock: found [llength $root_gates] root clock gates, expected 4"
 }
 
 # Take the SRAM clock pins off their net, so that the tree builder does not put the macros on a
@@ -640,6 +640,7 @@ set branch_pad_ps 45.0
 set leaf_pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set leaf_pad_ps 20.0
 set port_branches {west east scan scan_*}
+set control_branch u_gate_ctl
 proc port_branch {branch} {
   global port_branches
   foreach pattern $port_branches {
@@ -667,7 +668,9 @@ dict for {branch entries} $branch_arrivals {
     set total_arrival [expr {$total_arrival + $count * $mean}]
   }
   dict set branch_means $branch [expr {$total_arrival / $total_count}]
-  set latest [expr {max($latest, [dict get $branch_means $branch])}]
+  if {$branch ne $control_branch} {
+    set latest [expr {max($latest, [dict get $branch_means $branch])}]
+  }
 }
 set branch_counts {}
 foreach {branch net} $branch_nets {
@@ -675,6 +678,15 @@ foreach {branch net} $branch_nets {
     dict set branch_counts $branch [expr {round(($latest - [dict get $branch_means $branch]) / $branch_pad_ps)}]
   }
 }
+
+# Aim the control branch at the ungated branch's arrival after its delay buffers, not at the
+# latest branch. Its registers were on the ungated branch before the control gate existed, and
+# the port budgets count from the mean arrival of all registers: in trial t15c, 6,022 registers
+# on a branch 14.5 ps later than the ungated one moved that mean by 6.3 ps and failed s_axis
+# port skew. The coarse count is rounded down, and single buffers below close the rest.
+set ungated_aim [expr {[dict get $branch_means ungated] + $branch_pad_ps * [dict get $branch_counts ungated]}]
+dict set branch_counts $control_branch \
+  [expr {max(0, int(floor(($ungated_aim - [dict get $branch_means $control_branch]) / $branch_pad_ps)))}]
 foreach {branch net} $branch_nets {
   if {[port_branch $branch]} continue
   set mean [dict get $branch_means $branch]
@@ -700,6 +712,40 @@ foreach {branch net} $branch_nets {
   }
   insert_delay $pad_master clock_delay_$branch $net $loads $count $x $y
 }
+
+# Bring the control branch to the ungated branch's mean one buffer at a time, in front of the
+# gate's clock pin, while that halves the distance or better
+proc branch_mean {branch} {
+  global leaf_drivers
+  set leaves {}
+  foreach leaf $leaf_drivers {
+    if {[lindex $leaf 3] eq $branch} {
+      lappend leaves $leaf
+    }
+  }
+  set total_count 0
+  set total_arrival 0.0
+  dict for {inst entry} [leaf_arrivals $leaves] {
+    lassign $entry count mean
+    incr total_count $count
+    set total_arrival [expr {$total_arrival + $count * $mean}]
+  }
+  return [expr {$total_arrival / $total_count}]
+}
+set control_gate [$block findInst $control_branch.u_icg]
+set control_pads 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set control_gap [expr {[branch_mean ungated] - [branch_mean $control_branch]}]
+  if {$control_gap < $leaf_pad_ps / 2} break
+  set clock_pin [$control_gate findITerm CLK]
+  lassign [$control_gate getLocation] x y
+  insert_driver $leaf_pad_master clock_delay_${control_branch}_fine_$round [$clock_pin getNet] [list $clock_pin] $x $y
+  incr control_pads
+}
+estimate_parasitics -placement
+puts [format "clock: branch %s at %.1f ps against the ungated branch at %.1f ps, %d single delay buffers" \
+  $control_branch [branch_mean $control_branch] [branch_mean ungated] $control_pads]
 
 # Delay each port register branch one buffer at a time, until its latest leaf is within a step
 # of the arrival that half of all registers reach. Its registers must lie within the port skew

@@ -142,7 +142,7 @@ if {"slew" in $eco_repairs} {
 # Give a root clock gate whose enable misses setup the SLVT cell. A root gate is clocked about
 # 450 ps before the leaf registers that launch its enable, and the SLVT gate needs about 35 ps less
 # setup time on the enable than the RVT one.
-foreach gate {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg} {
+foreach gate {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg u_gate_ctl.u_icg} {
   set slack [get_property [get_pins $gate/ENA] slack_max]
   set master [get_property [get_cells $gate] ref_name]
   if {$slack < 0 && ![string match *_SL $master]} {

@@ -4,6 +4,7 @@ module acq_buffer #(
   parameter int CORR_SPAN = acq_pkg::CORR_SPAN
 ) (
   input  logic         clk,
+  input  logic         ctl_gclk,
   input  logic         wr_gclk,
   input  logic         rst,
   input  logic         gate_rst,
@@ -42,7 +43,8 @@ module acq_buffer #(
   output logic         rd_data_valid,
   output logic [127:0] rd_data,
   output logic [11:0]  count_dropped,
-  output logic         wr_enable
+  output logic         wr_enable,
+  output logic         work
 );
 
   // Offset of the word whose write closes a window (NW1 - 1)
@@ -409,7 +411,7 @@ module acq_buffer #(
     assign carrier_event = write_here | drop_here | retire_here | emit_here | open_valid[c] | (|slot_fresh_q[c]);
     assign offset_event = write_here | (|slot_fresh_q[c]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ctl_gclk) begin
       if (rst) begin
         write_count_q[c] <= 8'd0;
         slot_valid_q[c] <= 2'b00;
@@ -436,7 +438,7 @@ module acq_buffer #(
     // before the open has reached the count and no later beat has. The
     // offset counts the words written since the start.
     for (genvar s = 0; s < 2; s++) begin : g_record
-      always_ff @(posedge clk) begin
+      always_ff @(posedge ctl_gclk) begin
         if (alloc_mask[s]) begin
           slot_length_q[c][s] <= open_length[9*c +: 9];
           slot_set_q[c][s] <= active_set;
@@ -447,7 +449,7 @@ module acq_buffer #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge ctl_gclk) begin
         if (offset_event) begin
           slot_offset_q[c][s] <= (slot_offset_q[c][s] + {7'd0, write_here}) & {8{~slot_fresh_q[c][s]}};
         end
@@ -458,7 +460,7 @@ module acq_buffer #(
   end
 
   // Close event register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctl_gclk) begin
     if (rst) begin
       close_valid_q <= 1'b0;
     end else begin
@@ -466,7 +468,7 @@ module acq_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctl_gclk) begin
     if (emit_valid) begin
       close_carrier_q <= emit_carrier;
       close_start_q <= slot_start_q[emit_carrier][emit_slot];
@@ -479,7 +481,7 @@ module acq_buffer #(
 
   // Abort event register
   // The abort waits one more cycle so that it always follows its own close.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctl_gclk) begin
     if (rst) begin
       abort_stage_q <= 1'b0;
       abort_valid_q <= 1'b0;
@@ -489,7 +491,7 @@ module acq_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctl_gclk) begin
     if (abort_now) begin
       abort_stage_carrier_q <= view_carrier_q;
     end
@@ -509,7 +511,7 @@ module acq_buffer #(
   assign dropped_sum = {1'b0, count_dropped_q} + {8'd0, drop_total};
 
   // Hold the count while no drop is pending
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctl_gclk) begin
     if (rst) begin
       drop_events_q <= 17'd0;
       count_dropped_q <= 12'd0;
@@ -648,6 +650,18 @@ module acq_buffer #(
   // access edge itself, and for a read the capture edge after it. Reads are
   // only made for bursts whose close went out, so those keep it open.
   assign wr_enable = gate_rst | (|(filling_any & sample_select)) | (view_valid_q & (|(view_slots_q & view_filling_q))) | write_request_q | rd_pending | read_stage_q | any_sent;
+
+  // Work present for the control gate
+  // The carrier state, the records and the close, abort and drop events are
+  // clocked by the control gate. A write or a drop needs a valid slot in the
+  // cycle before, and an open comes from the plan, which keeps the gate open
+  // from its compare on, so a valid slot or a pending event is enough here.
+  always_comb begin
+    work = close_valid_q | abort_stage_q | abort_valid_q | (|drop_events_q);
+    for (int c = 0; c < 16; c++) begin
+      work = work | (|slot_valid_q[c]) | (|slot_fresh_q[c]);
+    end
+  end
 
   assign close_valid = close_valid_q;
   assign close_carrier = close_carrier_q;

@@ -2,6 +2,7 @@
 
 module acq_plan (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst,
   input  logic         ncr_ref,
   input  logic         entry_valid,
@@ -14,7 +15,8 @@ module acq_plan (
   output logic [143:0] open_length,
   output logic [31:0]  open_tick,
   output logic [31:0]  slot_count,
-  output logic [11:0]  count_refused_plan
+  output logic [11:0]  count_refused_plan,
+  output logic         work
 );
 
   logic        ncr_sync;
@@ -210,7 +212,7 @@ module acq_plan (
   assign head_high_same = entry_tick[30:16] == selected_head_tick[30:16];
   assign entry_sign_check = entry_tick[31] ^ check_tick_q[31] ^ (entry_tick[30:0] < check_tick_q[30:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       check_valid_q <= 1'b0;
     end else begin
@@ -218,7 +220,7 @@ module acq_plan (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (entry_valid) begin
       check_carrier_q <= entry_carrier;
       check_length_q <= entry_length;
@@ -248,7 +250,7 @@ module acq_plan (
   assign check_accept = check_valid_q & ~check_late_q & ~check_full & ~(check_stale ? check_behind_q : check_order);
   assign check_refused = check_valid_q & ~check_accept;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       pushed_head_q <= 1'b0;
     end else begin
@@ -256,7 +258,7 @@ module acq_plan (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (check_valid_q) begin
       pushed_carrier_q <= check_carrier_q;
     end
@@ -270,7 +272,7 @@ module acq_plan (
   for (genvar c = 0; c < 16; c++) begin : g_queue
     assign push[c] = check_accept & (check_carrier_q == 4'(c));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (rst) begin
         head_valid_q[c] <= 1'b0;
         next_valid_q[c] <= 1'b0;
@@ -282,7 +284,7 @@ module acq_plan (
 
     // A pushed entry goes behind a head that stays, else it becomes the head.
     // The push was refused if the queue was full, so the second place is free.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (pop[c] & next_valid_q[c]) begin
         head_tick_q[c] <= next_tick_q[c];
         head_length_q[c] <= next_length_q[c];
@@ -310,7 +312,7 @@ module acq_plan (
   // Hold the count while no refusal is pending
   assign refused_event = (|late_q) | check_valid_q | (|late_total_q) | entry_refused_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       late_total_q <= 5'd0;
       entry_refused_q <= 1'b0;
@@ -324,6 +326,12 @@ module acq_plan (
 
   assign refused_increment = late_total_q + {4'd0, entry_refused_q};
   assign refused_sum = {1'b0, count_refused_q} + {8'd0, refused_increment};
+
+  // Work present for the control gate
+  // The queues, the check stage and the refusal count are clocked by the
+  // control gate. A new entry wakes it through entry_valid at the top level.
+  // A head's compare and its open or late pulse keep it open until the pop.
+  assign work = (|head_valid_q) | check_valid_q | pushed_head_q | (|late_total_q) | entry_refused_q | (|compare_valid_q) | (|open_valid_q) | (|late_q);
 
   assign open_valid = open_valid_q;
   assign open_tick = counter_q;

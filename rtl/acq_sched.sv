@@ -68,7 +68,8 @@ module acq_sched #(
   output logic         trailer_ready,
   input  logic         trailer_push,
 
-  output logic         busy
+  output logic         busy,
+  output logic         work
 );
 
   localparam int WINDOW = 4 * ((CORR_SPAN + 31) / 4);
@@ -561,5 +562,16 @@ module acq_sched #(
   assign seg_step = seg_step_q;
   assign seg_descriptor = seg_descriptor_q;
   assign busy = seg_valid_q;
+
+  // Work present for the control gate
+  // Every register here loads only on an event from the buffer or the
+  // datapath, or while one of these flags is set. The buffer's events and
+  // the datapath's busy flags enter the gate's work flag at the top level.
+  always_comb begin
+    work = (queue_count_q != 6'd0) | abort_pending_q | kill_valid_q | seg_valid_q | pick_valid_q | fresh_valid_q | retire_valid_q;
+    for (int c = 0; c < 16; c++) begin
+      work = work | context_active_q[c] | (record_count_q[c] != 2'd0);
+    end
+  end
 
 endmodule

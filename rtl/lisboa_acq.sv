@@ -51,9 +51,15 @@ module lisboa_acq #(
   logic                   dp_enable;
   logic                   wr_enable;
   logic                   cfg_enable;
+  logic                   ctl_enable;
   logic                   dp_gclk;
   logic                   wr_gclk;
   logic                   cfg_gclk;
+  logic                   ctl_gclk;
+  logic                   plan_work;
+  logic                   buffer_work;
+  logic                   sched_work;
+  logic                   ctl_work_q;
 
   // Ingest
   logic                   sample_valid;
@@ -254,6 +260,29 @@ module lisboa_acq #(
     .gated_clk (cfg_gclk)
   );
 
+  // Control branch: the scheduler, the plan's queues and check stage, and
+  // the buffer's carrier state, records and events. These stand still in
+  // idle. A new plan entry opens the gate at once, and the registered work
+  // flag keeps it open from the next cycle until every queue, record,
+  // context and event has cleared. The flag also follows the datapath, whose
+  // estimate, report and trailer events land in the scheduler.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctl_work_q <= 1'b0;
+    end else begin
+      ctl_work_q <= entry_valid | plan_work | buffer_work | sched_work | reader_busy | dp_busy | output_busy;
+    end
+  end
+
+  assign ctl_enable = gate_rst | entry_valid | ctl_work_q;
+
+  acq_clock_gate u_gate_ctl (
+    .clk       (clk),
+    .enable    (ctl_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ctl_gclk)
+  );
+
   // Input stream
   acq_ingest u_ingest (
     .clk            (clk),
@@ -301,6 +330,7 @@ module lisboa_acq #(
 
   acq_plan u_plan (
     .clk                (clk),
+    .gclk               (ctl_gclk),
     .rst                (rst),
     .ncr_ref            (ncr_ref),
     .entry_valid        (entry_valid),
@@ -313,7 +343,8 @@ module lisboa_acq #(
     .open_length        (open_length),
     .open_tick          (open_tick),
     .slot_count         (slot_count),
-    .count_refused_plan (count_refused_plan)
+    .count_refused_plan (count_refused_plan),
+    .work               (plan_work)
   );
 
   // Burst buffer
@@ -321,6 +352,7 @@ module lisboa_acq #(
     .CORR_SPAN (CORR_SPAN)
   ) u_buffer (
     .clk              (clk),
+    .ctl_gclk         (ctl_gclk),
     .wr_gclk          (wr_gclk),
     .rst              (rst),
     .gate_rst         (gate_rst),
@@ -356,14 +388,15 @@ module lisboa_acq #(
     .rd_data_valid    (rd_data_valid),
     .rd_data          (rd_data),
     .count_dropped    (count_dropped),
-    .wr_enable        (wr_enable)
+    .wr_enable        (wr_enable),
+    .work             (buffer_work)
   );
 
   // Jobs
   acq_sched #(
     .CORR_SPAN (CORR_SPAN)
   ) u_sched (
-    .clk              (clk),
+    .clk              (ctl_gclk),
     .rst              (rst),
     .close_valid      (close_valid),
     .close_carrier    (close_carrier),
@@ -416,7 +449,8 @@ module lisboa_acq #(
     .trailer_beat     (trailer_beat),
     .trailer_ready    (trailer_ready),
     .trailer_push     (trailer_push),
-    .busy             (sched_busy)
+    .busy             (sched_busy),
+    .work             (sched_work)
   );
 
   acq_reader #(

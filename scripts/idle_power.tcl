@@ -79,7 +79,7 @@ set sections {
   delay        "delay buffers"
   gated        "gated branches"
 }
-set root_gate_names {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg}
+set root_gate_names {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg u_gate_ctl.u_icg}
 
 proc add_to {array_name key value} {
   upvar $array_name sums
