@@ -100,15 +100,15 @@ unit's registers (``on`` is the ungated branch). The cell counts of each unit ar
    * - ``acq_plan``
      - ``ncr_ref`` synchronizer, loadable 32-bit slot counter, plan queues of two entries for each
        carrier, modular compare.
-     - on
+     - on, ctl
    * - ``acq_buffer``
      - Write counts, window records, close and abort events, write guard, bank arbitration,
        falling-edge SRAM input registers, eight ``acq_sram`` banks, 8:1 read mux and read register.
-     - on, wr
+     - on, ctl, wr
    * - ``acq_sched``
      - Pass-one queue, segment scheduling, per-carrier context (estimates, coefficient set, read
        position, pass-two correlation), floor and retire to the buffer.
-     - on
+     - ctl
    * - ``acq_reader``
      - Word requests for the running segment, prefetch, unpacking to one sample pair a cycle, NCO
        phase of each pair, output credits.
@@ -274,7 +274,7 @@ shift   10 ns   ``scan_en`` = 1, ``test_mode`` = 1          scan shift at 100 MH
 ``ncr_ref`` and ``rst_n`` take ``set_max_delay 1.0`` with ``-ignore_clock_latency`` and
 ``set_false_path -hold``, because each reaches only the first stage of its synchronizer.
 
-Three root clock gates (``acq_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its ``SE`` on
+Four root clock gates (``acq_clock_gate``, an ``ICGx1_ASAP7_75t_R`` with its ``SE`` on
 ``scan_en``) sit next to the clock root. Each gated branch gets its own tree below its gate.
 Synthesis infers 300 more clock gates inside the units. The internal reset is ORed into the enable
 of every clock gate, root and inferred, because a synchronous reset behind a closed gate never
@@ -291,6 +291,9 @@ wr      falling-edge SRAM input registers, read register   a write or read in th
                                                            as possible while a fetch is active
                                                            or a segment is offered)
 cfg     the two coefficient sets                           a coefficient beat being stored
+ctl     the scheduler, the plan's queues, check stage and  a new plan entry, or work present in the
+        refusal count, buffer control's carrier state,     cycle before (see below)
+        window records, close, abort and drop events
 ======  =================================================  =========================================
 
 A root gate is clocked near the clock root, about 450 ps at SS before the registers that launch
@@ -300,8 +303,37 @@ on the output stage's back-pressure. The registers below the wr gate are pipelin
 carry nothing across a closed gate, so extra edges leave the function unchanged. All twelve
 testbench runs pass with the wr gate held open.
 
-The ungated branch clocks ingest, plan, the configuration parser, buffer control, the scheduler,
-every pin register and the reset pipeline. All stream pin registers sit on this one branch, so
+The ctl gate holds the control state that stands still while no plan entry is queued or active.
+Its enable is ``gate_rst | entry_valid | ctl_work_q``. The register ``ctl_work_q``, on the
+ungated branch, is loaded in every cycle with ``entry_valid`` and the work flags of the plan, the
+buffer and the scheduler, together with the busy flags of the reader, the datapath and the output
+unit. A unit's work flag is set while any of its gated state can change without a new input from
+outside the branch:
+
+=========  =====================================================================================
+Unit       Work present
+=========  =====================================================================================
+plan       a queued head entry, an entry in the check stage, a pushed head, a pending refusal
+           (``late_total_q``, ``entry_refused_q``), or a compare, open or late pulse in flight
+buffer     a valid or newly opened window slot, a close, abort or drop event register set
+scheduler  a queued pass-one job, a pending or applied abort, a segment or pick in the dispatch
+           registers, a fresh estimate, a retire event, an active context or a burst record
+=========  =====================================================================================
+
+A plan entry leaves ``entry_valid`` high for one cycle, and that opens the gate for the check
+stage at once. From the next cycle ``ctl_work_q`` holds it open, first for the check stage and
+then for the queued entry, until the entry fires. The buffer's window slot, the close event, the
+scheduler's queue and context and the datapath then keep it open until the burst retires. Every
+one-cycle event register is in a work flag, so it always gets the edge that clears it. The gate
+removes only edges at which no register below it would change, so the ports behave exactly as
+with the control state on the ungated branch, and every figure under `Latency`_ holds. The gate
+stays open one cycle longer than needed after the last work clears, because the flag is
+registered.
+
+The ungated branch clocks ingest, the configuration parser, the plan's synchronizer, slot counter,
+pending load and compare stage, buffer control's select and decision stages, write request and
+read pipeline, every pin register and the reset pipeline. These load on every sample beat or
+slot tick. All stream pin registers sit on this one branch, so
 both port groups see one clock arrival. The SRAM clock pins are moved to the register tree after
 clock tree synthesis, and the macros' ``ce_in`` is low except on an access and while ``scan_en``
 is high.
@@ -312,13 +344,22 @@ branch of its own from the clock root, balanced to the other branches: ``west`` 
 ``s_axis`` registers, ``east`` for the ``m_axis`` registers and ``scan`` for the chain ends. A
 scan pin register behind clock gates (such as a falling-edge write-path register leading its
 chain) is clocked on the ``scan`` branch through copies of its gates, which take the same enable
-and test pins, so its gating is unchanged. The flow sizes the three root gates to ``ICGx4`` in
+and test pins, so its gating is unchanged. The flow sizes the four root gates to ``ICGx4`` in
 the SLVT flavor, which needs less setup time on a late enable than the RVT cell, and gives each
 inferred gate with more than ten registers the ``ICGx3``, so that its registers' clock slew stays
 within 60 ps at TT.
 
+The clock tree stage delays every branch at its root to the latest branch, except the ctl branch.
+That branch is delayed to the ungated branch's mean arrival, first in steps of one ``BUFx4``
+(about 45 ps) rounded down, then by single ``BUFx2`` buffers in front of the gate's clock pin
+while the gap exceeds half a step. Its registers were on the ungated branch before the gate was
+added, so the mean clock arrival of all registers, from which the port budgets count (`Port
+register skew`_), stays where it was. A branch built to the latest branch instead moved that mean
+by 6.3 ps in trial t15c and failed the ``s_axis`` skew budget.
+
 Idle means that the channelizer stream runs at full rate with noise-like samples and no plan entry
-is active. Only the ungated branch then toggles. The specification's limit on idle standard-cell
+is active. Only the ungated branch then toggles, together with the trunk up to the four root
+gates. The specification's limit on idle standard-cell
 power is 15% of the workload's, both taken at the typical corner, which is also sign-off's power
 corner. The verification plan gives the measured share.
 
@@ -492,8 +533,8 @@ asynchronous path reaches a port.
 
 The last stage has two flops with the same input and clock. ``reset_stage_b[0]`` gives ``rst`` to
 the whole design, and ``reset_stage_b[1]`` gives ``gate_rst``, which drives only the reset terms of
-the enables of the three root gates (``dp_enable`` at the top level, ``wr_enable`` in the buffer
-and ``cfg_enable`` in the configuration decoder). The root gates are clocked about 500 ps before
+the enables of the four root gates (``dp_enable`` and ``ctl_enable`` at the top level,
+``wr_enable`` in the buffer and ``cfg_enable`` in the configuration decoder). The root gates are clocked about 500 ps before
 the registers that launch their enables. In run r11 the reset reached them through four levels of
 buffers of the design-wide reset net and missed setup there by 44.8 to 67.5 ps after the clock
 tree, and a layout trial that gave the enables a copy of the last stage met them. Neither flop is

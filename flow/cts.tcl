@@ -683,10 +683,8 @@ foreach {branch net} $branch_nets {
 # latest branch. Its registers were on the ungated branch before the control gate existed, and
 # the port budgets count from the mean arrival of all registers: in trial t15c, 6,022 registers
 # on a branch 14.5 ps later than the ungated one moved that mean by 6.3 ps and failed s_axis
-# port skew. The coarse count is rounded down, and single buffers below close the rest.
-set ungated_aim [expr {[dict get $branch_means ungated] + $branch_pad_ps * [dict get $branch_counts ungated]}]
-dict set branch_counts $control_branch \
-  [expr {max(0, int(floor(($ungated_aim - [dict get $branch_means $control_branch]) / $branch_pad_ps)))}]
+# port skew. Its delay buffers are added below, once the ungated branch has its own.
+dict set branch_counts $control_branch 0
 foreach {branch net} $branch_nets {
   if {[port_branch $branch]} continue
   set mean [dict get $branch_means $branch]
@@ -714,7 +712,10 @@ foreach {branch net} $branch_nets {
 }
 
 # Bring the control branch to the ungated branch's mean one buffer at a time, in front of the
-# gate's clock pin, while that halves the distance or better
+# gate's clock pin: branch delay buffers while the gap exceeds 40 ps, then single BUFx2 buffers
+# while it exceeds half of their step. Each buffer is measured before the next, since the
+# ungated branch's buffers came out short of their nominal 45 ps (397.4 ps plus four of them gave
+# 538.9 ps in trial t23).
 proc branch_mean {branch} {
   global leaf_drivers
   set leaves {}
@@ -733,19 +734,25 @@ proc branch_mean {branch} {
   return [expr {$total_arrival / $total_count}]
 }
 set control_gate [$block findInst $control_branch.u_icg]
-set control_pads 0
-for {set round 1} {$round <= 8} {incr round} {
+set control_pads {}
+for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
   set control_gap [expr {[branch_mean ungated] - [branch_mean $control_branch]}]
-  if {$control_gap < $leaf_pad_ps / 2} break
+  if {$control_gap >= 40.0} {
+    set master $pad_master
+  } elseif {$control_gap >= $leaf_pad_ps / 2} {
+    set master $leaf_pad_master
+  } else {
+    break
+  }
   set clock_pin [$control_gate findITerm CLK]
   lassign [$control_gate getLocation] x y
-  insert_driver $leaf_pad_master clock_delay_${control_branch}_fine_$round [$clock_pin getNet] [list $clock_pin] $x $y
-  incr control_pads
+  insert_driver $master clock_delay_${control_branch}_$round [$clock_pin getNet] [list $clock_pin] $x $y
+  lappend control_pads [$master getName]
 }
 estimate_parasitics -placement
-puts [format "clock: branch %s at %.1f ps against the ungated branch at %.1f ps, %d single delay buffers" \
-  $control_branch [branch_mean $control_branch] [branch_mean ungated] $control_pads]
+puts [format "clock: branch %s at %.1f ps against the ungated branch at %.1f ps, delay buffers: %s" \
+  $control_branch [branch_mean $control_branch] [branch_mean ungated] [expr {[llength $control_pads] ? $control_pads : "none"}]]
 
 # Delay each port register branch one buffer at a time, until its latest leaf is within a step
 # of the arrival that half of all registers reach. Its registers must lie within the port skew

@@ -35,6 +35,17 @@ if {$count < $scan_chains} {
   error "scan: $count scan flops for $scan_chains chains"
 }
 
+# Find the SRAM row's span from west to east
+set row_min 1e12
+set row_max -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_min [expr {min($row_min, [$box xMin])}]
+    set row_max [expr {max($row_max, [$box xMax])}]
+  }
+}
+
 # Cut the die into vertical stripes of equal flop counts, one chain each, west to east
 set flops [lsort -integer -index 1 $flops]
 set chains {}
@@ -59,6 +70,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # falling-edge flops starts on the first such flop that is.
   if {[llength $leading]} {
     set head [lsearch -exact -index 4 $leading 1]
+    # Otherwise start on the first falling-edge flop within the SRAM row's span. The wr branch's
+    # tree reaches a write-data register placed beyond the row's end last: in trial t23 the head
+    # of chain 13 at x = 220.2 um, 2 um past the east end, came 61.6 ps after the register mean at
+    # SS after the tree, against 50 ps for a port register.
+    if {$head < 0} {
+      set index 0
+      foreach entry $leading {
+        if {[lindex $entry 1] >= $row_min && [lindex $entry 1] <= $row_max} {
+          set head $index
+          break
+        }
+        incr index
+      }
+    }
     if {$head > 0} {
       set leading [linsert [lreplace $leading $head $head] 0 [lindex $leading $head]]
     }
@@ -104,15 +129,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # same placement: 645 ps for that head, 567 to 605 ps for the others). So a chain whose scan_in pin
 # lies beyond the row's ends gives its falling-edge flops to the nearest chain within the span
 # that has falling-edge flops of its own, after them, and starts on a rising-edge flop.
-set row_min 1e12
-set row_max -1e12
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set row_min [expr {min($row_min, [$box xMin])}]
-    set row_max [expr {max($row_max, [$box xMax])}]
-  }
-}
 proc scan_in_x {chain} {
   global block
   set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
