@@ -323,9 +323,12 @@ scheduler  a queued pass-one job, a pending or applied abort, a segment or pick 
 A plan entry leaves ``entry_valid`` high for one cycle, and that opens the gate for the check
 stage at once. From the next cycle ``ctl_work_q`` holds it open, first for the check stage and
 then for the queued entry, until the entry fires. The buffer's window slot, the close event, the
-scheduler's queue and context and the datapath then keep it open until the burst retires. Every
-one-cycle event register is in a work flag, so it always gets the edge that clears it. The gate
-removes only edges at which no register below it would change, so the ports behave exactly as
+scheduler's queue and context and the datapath then keep it open until the burst retires. The
+rule that makes the gate safe is that whatever loads a gated register at an edge was already
+flagged as work two cycles before that edge, or is ``entry_valid`` in the cycle before it. A
+one-cycle event register is set by work that was flagged, so the edge that clears it passes too,
+and every event register is also in a work flag of its own. The gate removes only edges at which
+no register below it would change, so the ports behave exactly as
 with the control state on the ungated branch, and every figure under `Latency`_ holds. The gate
 stays open one cycle longer than needed after the last work clears, because the flag is
 registered.
@@ -350,9 +353,10 @@ inferred gate with more than ten registers the ``ICGx3``, so that its registers'
 within 60 ps at TT.
 
 The clock tree stage delays every branch at its root to the latest branch, except the ctl branch.
-That branch is delayed to the ungated branch's mean arrival, first in steps of one ``BUFx4``
-(about 45 ps) rounded down, then by single ``BUFx2`` buffers in front of the gate's clock pin
-while the gap exceeds half a step. Its registers were on the ungated branch before the gate was
+Once the other branches have their delay buffers, that branch is delayed to the ungated branch's
+mean arrival by buffers in front of the gate's clock pin, one at a time and each measured before
+the next: a ``BUFx4`` while the gap exceeds 40 ps, then a ``BUFx2`` while it exceeds 10 ps. The
+stage stops if the branch ends more than 10 ps early or 20 ps late. Its registers were on the ungated branch before the gate was
 added, so the mean clock arrival of all registers, from which the port budgets count (`Port
 register skew`_), stays where it was. A branch built to the latest branch instead moved that mean
 by 6.3 ps in trial t15c and failed the ``s_axis`` skew budget.

@@ -751,8 +751,16 @@ for {set round 1} {$round <= 12} {incr round} {
   lappend control_pads [$master getName]
 }
 estimate_parasitics -placement
+set control_gap [expr {[branch_mean ungated] - [branch_mean $control_branch]}]
 puts [format "clock: branch %s at %.1f ps against the ungated branch at %.1f ps, delay buffers: %s" \
   $control_branch [branch_mean $control_branch] [branch_mean ungated] [expr {[llength $control_pads] ? $control_pads : "none"}]]
+
+# Stop on a control branch that ends far from the ungated one. Buffers only delay it, so one that
+# comes out later cannot be pulled back here, and its registers, over a third of all, would move
+# the mean arrival that the port budgets count from.
+if {$control_gap >= $leaf_pad_ps / 2 || $control_gap < -$leaf_pad_ps} {
+  error [format "clock: branch %s ends %.1f ps from the ungated branch's mean" $control_branch [expr {-$control_gap}]]
+}
 
 # Delay each port register branch one buffer at a time, until its latest leaf is within a step
 # of the arrival that half of all registers reach. Its registers must lie within the port skew
