@@ -137,17 +137,26 @@ proc scan_in_x {chain} {
 proc leading_count {order} {
   return [llength [lsearch -all -index 3 $order 1]]
 }
+# Tell whether a chain starts on a falling-edge flop within the row's span
+proc head_within {order} {
+  global row_min row_max
+  set head [lindex $order 0]
+  return [expr {[lindex $head 3] && [lindex $head 1] >= $row_min && [lindex $head 1] <= $row_max}]
+}
+# A chain within the span whose falling-edge flops all lie beyond the row's end gives them away
+# too (trial t23b: chain 13's 17 write-data flops all lay east of the row's end).
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set x [scan_in_x $chain]
   set order [lindex $chains $chain]
   set given [leading_count $order]
-  if {($x >= $row_min && $x <= $row_max) || !$given || [llength $order] == $given} continue
+  if {(($x >= $row_min && $x <= $row_max) && (!$given || [head_within $order])) || !$given ||
+      [llength $order] == $given} continue
   set receiver -1
   for {set other 0} {$other < $scan_chains} {incr other} {
     set other_x [scan_in_x $other]
     set other_order [lindex $chains $other]
     if {$other_x < $row_min || $other_x > $row_max || ![leading_count $other_order] ||
-        [leading_count $other_order] == [llength $other_order]} continue
+        ![head_within $other_order] || [leading_count $other_order] == [llength $other_order]} continue
     if {$receiver < 0 || abs($other_x - $x) < abs([scan_in_x $receiver] - $x)} {
       set receiver $other
     }
@@ -167,7 +176,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
   }
   lset chains $chain $order
-  puts "scan: chain $chain, beyond the SRAM row, gives its $given falling-edge flops to chain $receiver"
+  puts "scan: chain $chain, its scan_in or its falling-edge flops beyond the SRAM row, gives $given falling-edge flops to chain $receiver"
 }
 
 # Connect the scan inputs, each flop to the next, and a buffer to each scan output
