@@ -580,3 +580,148 @@ The other cases worked through the clock tree change came out correct:
   gate above it is open during reset because the reset is ORed into every enable, copies
   included. So ``scan_out`` is known from the first edge with the reset asserted. This was
   checked on the scripts alone, because the trials' chains come from the earlier stitching.
+
+Control clock gate
+------------------
+
+Release 1.0 left the scheduler, the plan and buffer control on the ungated branch, and its idle
+standard-cell power was 17.6% of the workload's against the limit of 15%. The change puts their
+control state behind a fourth root gate, ``ctl``, whose enable is work present (specification,
+"Clocks, resets and modes"). Before the RTL was written, the direction was read against release
+1.0's RTL, which gave P1 to P4. The change was then reviewed by working cases through the
+requirements, the specification and the RTL of commit d6dc041, with the tree of trial t23 for
+the timing cases, which gave Q1 to Q6. The review ran the new RTL and release 1.0 side by side in
+one simulation on the same stimulus, compared every port and about 900 registers (the gated
+state of the three units and their compare and event stages) in every cycle, and checked that no
+one-cycle event register is set while the enable is low. It did so over the twelve runs of the
+testbench, the same generator at seeds 2 to 5 (23 runs), 19 cases of its own that open and close
+the gate many times, and the four first runs of the idle-wake bench. All 58 runs gave no
+mismatch. Neither the side-by-side simulation nor its cases are kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An enable of "a plan entry active" closes the gate in the cycle before the first PLAN
+       entry's queue push, since ``entry_valid`` has already fallen. The push is lost and the
+       slice never leaves idle. After the last entry fires, ``slot_start_q`` never loads and the
+       burst never closes.
+     - high
+     - The enable is work present: ``entry_valid`` at once, then a registered flag of entries
+       and checks in flight, queued entries, valid and new window slots, pending events, active
+       contexts and records, and the datapath's busy flags, with the gate reset ORed in.
+     - latency, config_errors and workload on the RTL and both netlists; idle_wake_long (a plan
+       after 3,627 idle cycles), which fails on a copy whose enable lacks ``entry_valid``
+   * - P2
+     - One-cycle event registers without an enable (``late_total_q``, ``retire_valid_q``,
+       ``kill_valid_q``, ``close_valid_q``, ``entry_refused_q``) miss the edge that clears them.
+       A STATUS beat then reports one refusal too few, and with two gates a stale retire frees a
+       carrier's next slot, so its bursts vanish uncounted.
+     - high
+     - Every event register is in a work flag, and one gate serves the three units, so no event
+       crosses between two gates.
+     - config_errors, workload; idle_wake_twice (late and refused entries, a held drop count)
+   * - P3
+     - A new branch balanced at its root to the latest branch does not hold the mean arrival of
+       all registers. Trial t15c moved it by 6.3 ps, and ``s_axis`` already stood 28.9 ps from it
+       in run r16, against 30 ps.
+     - high
+     - The tree stage delays the ``ctl`` branch to the ungated branch's mean arrival, where its
+       registers were, one measured buffer at a time, and stops when the branch ends more than
+       10 ps early or 20 ps late. Port skew is reported right after the tree.
+     - ``make port-skew`` after the tree, ``make check-port-skew`` on the final views, sign-off's
+       slack and clocks checks (trial t23 and t23b, run r18)
+   * - P4
+     - The saving is not shown. The unit figures of the idle-power report (1.844 mW for the
+       three units) are shares of the whole ungated clock, not of the tree alone, and buffer
+       control and the plan keep stages that load on every beat or tick.
+     - medium
+     - Measure the saving on a clock-tree trial with ``make idle-power`` before the RTL is final.
+     - trial t23 (the run record of the control gate): 7.6% against 16.5% on release 1.0's tree
+   * - Q1
+     - The balancing only adds delay in front of the ``ctl`` gate and nothing checked the result.
+       A branch that comes out later than the ungated one stays late, and its 6,000 registers
+       (38% of all) move the register mean. In t23 it ended 6.0 ps late (544.9 against 538.9 ps).
+     - medium
+     - Delay the branch one measured buffer at a time after the other branches have theirs, and
+       stop the stage on a gap outside -20 to +10 ps.
+     - trial t23b (540.5 against 538.9 ps), run r18's tree log
+   * - Q2
+     - Chain 13 started on a falling-edge write-data register placed 2 um beyond the SRAM row's
+       east end, which arrived 61.6 ps after the register mean at SS in t23, against sign-off's
+       50 ps for a port register (20.5 ps on release 1.0's tree). Its placement, not the gate,
+       put it there.
+     - high
+     - A chain whose falling-edge flops all lie beyond the row's ends gives them to a chain that
+       starts within the row's span.
+     - port skew after the tree and sign-off's clocks check (run r18)
+   * - Q3
+     - The specification and the integration notes still described three root gates, and the
+       specification the rounded-down balancing of d6dc041.
+     - low
+     - Both documents describe the four gates and the balancing as built.
+     - reading the documents against the RTL and the tree stage
+   * - Q4
+     - The specification gave the wrong reason for the gate's safety. An event register set at
+       edge j clears at edge j + 1 only if the enable is high in cycle j, and that enable holds
+       the work of cycle j - 1, that is, the event's cause, not the event. Removing any one of the
+       event registers from the work flags changed no register in 15 runs.
+     - low
+     - The specification states the rule: whatever loads a gated register at an edge was
+       flagged two cycles before that edge, or is ``entry_valid`` in the cycle before it.
+     - the side-by-side simulation of the review
+   * - Q5
+     - The testbench cannot see a wrong work flag or a gate that never closes. Of 28 single
+       terms removed, 2 fail the locked testbench, a gate held open passes every run, and its
+       reset run never resets with the gate closed.
+     - medium
+     - Keep a reset with the gate closed in the idle-wake bench. A gate that never closes shows in
+       ``make idle-power``, which fails above 15% (16.5% on the same tree with the control state
+       ungated), and its twin holds all four root gates open. An entry pushed at its step's edge
+       catches the one term whose loss moves a push.
+     - idle_wake_reset, idle_wake_step, ``make idle-power`` and its twin
+   * - Q6
+     - The plan's work flag keeps the branch clocked while any entry is queued, even many ticks
+       ahead, though ``compare_valid_q`` comes a cycle before every open, late pop and record.
+     - low
+     - None in this release. The specification's idle has no entry scheduled, so the figure is
+       met. Dropping the term would open the gate for about three edges a tick while entries wait,
+       and is left for a later change with its own review.
+     - the side-by-side simulation (no register differed without the term in 15 runs)
+
+The other cases worked through came out correct:
+
+* A configuration packet while the gate is closed. A PLAN's ``entry_valid`` opens the gate for
+  the check stage at once, and the registered flag holds it for the push. COEF, COUNTER_LOAD and
+  STATUS change only ungated or ``cfg`` registers, and they read the gated counters and
+  ``set_busy`` as register outputs that the gate leaves unchanged.
+* A plan entry becoming active on the tick after a long idle. The queued head keeps the flag set.
+  The step is followed by ``stepped_q``, ``compare_valid_q`` and the open pulse, so the pop and
+  the buffer's record have their edge. The new slot, the close event, the queue, the record and
+  the context follow, each flagged a cycle ahead.
+* The first sample of a slot, and a window opening in the same cycle as a beat of its carrier.
+  The select stage reads the slot state of the cycle, as in release 1.0, and window_edges matched
+  cycle for cycle.
+* A bank write meeting the first read. Only ungated and ``wr`` registers take part, and latency
+  matched exactly.
+* A reset asserted and released while the gate is closed, and in mid-traffic. ``rst`` and
+  ``gate_rst`` come from two flops of the same stage, so every reset edge passes the gate.
+* ``scan_en`` or ``test_mode`` changing in either direction. ``SE`` only adds edges, at which no
+  gated register changes, and the latch-based gate does not glitch. ``test_mode`` only bypasses
+  the reset synchronizer.
+* The enable's setup. It is launched by ``entry_valid``, ``reset_stage_b[1]`` and ``ctl_work_q``
+  through one OR gate. On t23's tree the gate's clock arrives at 261.5 ps at SS, and the three
+  have +315.2, +366.4 and +430.1 ps of setup slack, and +187.1 ps of hold at FF. The wide OR into
+  ``ctl_work_q`` has +342.6 ps.
+* Gated registers that feed ungated ones (``floor_valid``, ``floor_word``, ``set_busy``,
+  ``wr_count``, ``count_dropped``, ``count_refused_plan``). They are register outputs equal to
+  release 1.0's in every cycle.
+
+Not checked by the review: routed timing, sign-off, gate-level simulation, equivalence, scan
+shift and ``CORR_SPAN`` 48.

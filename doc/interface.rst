@@ -229,8 +229,9 @@ Where requests meet
      - Every one fires, or is dropped as late, at the same tick.
    * - Plan queue and a tick
      - a PLAN packet stored near a tick
-     - The storing cycle is not specified. Stimulus keeps PLAN packets at least 3 ticks ahead or
-       clearly late.
+     - A header accepted at edge a is judged against the counter just before edge a + 2 and
+       joins the queue at edge a + 3. It is compared at a step if the counter takes the step's
+       value at edge a + 3 or later ("Late plan entries" in the specification).
    * - Slot counter
      - a COUNTER_LOAD pending at a tick
      - The counter takes the loaded value, and the plan compares against it.

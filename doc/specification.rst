@@ -581,6 +581,16 @@ and is popped. At d < 0 it is late, popped and counted, however few ticks late i
 opens a misplaced window. The second entry becomes the head and is compared from the next step on.
 The 32-bit counter wraps every 159 s, and the modular compare makes the wrap harmless.
 
+The storing cycle is exact. A PLAN header accepted at the pins at edge a is judged against the
+counter as it stands just before edge a + 2, and the entry joins its carrier's queue at edge
+a + 3. A step whose new counter value is taken at edge c compares the heads that stand after
+edge c. The counter takes a step's value at edge e + 3, where e is the first edge that samples
+``ncr_ref`` high, so a header accepted at edge e or earlier is compared at that step. A header
+accepted at e + 1 is stored (the counter still reads T - 1) but misses that compare and is popped
+late at the next step. A header accepted at e + 2 or later meets the new value and is refused
+when stored. The ``idle_wake_step`` run of the idle-wake bench holds an entry at edge e after a
+long idle, with the control gate closed until its header arrives.
+
 Power grid and bump array
 -------------------------
 
