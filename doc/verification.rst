@@ -131,6 +131,63 @@ exactly while a reset is active) besides the beats themselves.
 
 All twelve runs pass at P = 24, in about 2.2 s of simulation in all (trial t15-tb, below).
 
+Idle-wake bench
+~~~~~~~~~~~~~~~
+
+The ``ctl`` root gate stops the scheduler, the plan's queues and buffer control while no work is
+present, and its faults show only when the slice leaves a long idle. The testbench is locked, so
+a second bench of the same top, ``lisboa_acq_idle_wake_tb`` (``tests/idle_wake_tb.sv``), covers
+this. It replays stimulus and checks every output beat exactly as the testbench does, from cases
+that the same generator writes into ``tests/cases/idle_wake_*``. It also checks each idle span it
+is given: at least 3,000 cycles, sample beats from all 16 carriers at full rate, no output beat
+and no PLAN header inside it. Sign-off runs it as an extra bench in the coverage and mutant
+checks, not in the gate-level runs. It repeats much of the testbench's code, since the locked
+testbench cannot be split into shared parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What it covers
+     - What it prints or checks
+   * - ``idle_wake_long``
+     - 3,627 idle cycles, then PLAN packets on carrier 4 (a probe three ticks ahead, a second
+       entry in the next cycle, a third refused with the queue full) and five full-length bursts
+       aligned on one tick.
+     - The probe's first sample 100 cycles after its close, status counts (0, 1, 0, 0).
+   * - ``idle_wake_reset``
+     - A bad packet, a late entry and a dropped window, then a reset asserted and released in the
+       middle of a 3,789-cycle idle, with the gate closed, then a counter load, coefficients, a
+       status and a plan. A beat is accepted in the first cycle after the release.
+     - Status all zero after the reset, and carrier 3's descriptor with no drops.
+   * - ``idle_wake_twice``
+     - A first wave that drops a window on carrier 3, a second idle of 3,645 cycles, an entry
+       refused as late when stored and one that a counter load jumps past, then a second wave.
+     - Status counts (0, 2, 0, 1), and the held drop in carrier 3's next descriptor.
+   * - ``idle_wake_coef``
+     - A coefficient packet that reloads set 1 in the middle of a 3,639-cycle idle, after the
+       bursts bound to it have retired, then a wave bound to set 1.
+     - ``refused_coef`` stays 0, and the wave's beats use the new set.
+   * - ``idle_wake_step``
+     - After a 3,620-cycle idle, the only PLAN header accepted at edge e, the first edge that
+       samples ``ncr_ref`` high for the tick that equals its start tick, so the entry joins its
+       queue at the very edge at which the counter takes that value ("Late plan entries" in the
+       specification). Entries at e - 4 and at e + 3 pin the rule from both sides.
+     - The boundary entry fires and its burst is exact, the later one is refused, status counts
+       (0, 1, 0, 0).
+
+The five runs take under 1 s of simulation together. Each fails on a broken copy of the RTL that
+is not kept: a copy whose enable lacks ``entry_valid`` fails all of the first four (for example
+``idle_wake_long`` with ``stream carrier 4, beat 0: expected ... (tick 101 ...), got ... (tick 169
+...)``), a copy without ``gate_rst`` in the enable fails ``idle_wake_reset`` alone, and the mutant
+that inverts ``entry_valid`` in the work flag fails ``idle_wake_step`` (``refused_plan 1``
+expected, 2 seen). The locked testbench's ``reset`` run never resets with the gate closed, and
+on the copy without ``gate_rst`` it still passed. The bench cannot see the gate itself, since no
+bench reaches inside the top. That the gate closes in idle is shown by ``make idle-power`` and by
+an RTL simulation outside the repository that counted its open cycles: 24 of 6,050 in ``idle``
+(the reset), 18,279 of 19,961 in ``workload``.
+
 Latency probes
 ~~~~~~~~~~~~~~
 
@@ -194,7 +251,13 @@ later, through the fetch path, so an isolated burst's first sample comes two cyc
 every beat still exact. The exact latency check of the ``latency`` run catches it (102 and 103
 cycles against 100 and 101).
 
-Mutant 30 of the general draw survives. It holds ``u_buffer.write_request_q`` at 0 in the enable
+With the control gate in the RTL, the draw took one mutant of the new logic, mutant 9, which
+inverts ``entry_valid`` in the input of ``ctl_work_q``. It survived the testbench and the first
+four idle-wake runs, because it delays a queue push by one edge only when the entry is the last
+of its packet and no other work is present. ``idle_wake_step`` catches it, and the check then
+caught 29 of 30 and 20 of 20, with two replaced as proved equivalent.
+
+Mutant 29 of the general draw (numbered 30 before the control gate) survives. It holds ``u_buffer.write_request_q`` at 0 in the enable
 of the wr gate (``wr_enable``). No input sequence in function mode (``scan_en`` at 0) can show it
 at the ports, for the following reasons.
 
@@ -356,7 +419,7 @@ Known weaknesses of the checks
 - ``scripts/four_state_sim.sh`` judges ``scan_out`` as a control output. Up to run r11 eight of the
   bits showed chain ends without reset and stayed unknown in function mode. The chains end
   on registers with reset since run r12, whose final netlist passed.
-- The idle-power twin holds the three root gates open. It has been seen to fail only on databases
+- The idle-power twin holds the four root gates open. It has been seen to fail only on databases
   where the good check also fails, so it does not show that the check can tell the two apart.
 
 Sign-off of the routed design
