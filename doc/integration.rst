@@ -52,9 +52,12 @@ Clock
 
 ``clk`` is the only clock. It runs at 1.0 GHz in function and at 100 MHz in scan shift. Inside,
 a trunk of ``BUFx8`` buffers, which runs whenever the clock does, takes the clock from the pin to
-the three root clock gates (``u_gate_wr``, ``u_gate_dp`` and ``u_gate_cfg``). Each gate is placed
-at the centre of the registers of its branch, so a gated branch starts in the middle of its
-registers and has few levels. The ungated branch starts at the pin, and so do three branches for
+the four root clock gates (``u_gate_wr``, ``u_gate_dp``, ``u_gate_cfg`` and ``u_gate_ctl``). Each
+gate is placed at the centre of the registers of its branch, so a gated branch starts in the
+middle of its registers and has few levels. The ``ctl`` gate holds the scheduler, the plan's
+queues and buffer control, and closes whenever no plan entry is queued or active, so in idle only
+the trunk, the ungated branch and the port branches toggle. Its branch is balanced to the
+ungated branch's arrival rather than to the latest branch. The ungated branch starts at the pin, and so do three branches for
 the port registers: ``west`` for the ``s_axis`` pin registers, ``east`` for the ``m_axis`` pin
 registers and ``scan`` for the registers at the chain ends. The branches are balanced at their
 roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so

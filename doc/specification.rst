@@ -714,9 +714,9 @@ Scan
 ----
 
 The design uses full scan with mux-D flops, shifted at 100 MHz in the shift mode. The flow
-replaces 15,741 flops with scan flops and stitches them into 16 chains (trial t18: 951 to 1,023
-flops; run r12, before chains beyond the SRAM row gave their falling-edge flops away: 983 or 984;
-run r11: 14,973 flops in chains of 935 or 936).
+replaces 15,742 flops with scan flops and stitches them into 16 chains of 983 or 984 flops
+(trial t23; trial t18 and runs r13 to r17, before the chains that give falling-edge flops away
+took rising-edge flops back: 951 to 1,023; run r11: 14,973 flops in chains of 935 or 936).
 ``SDFH`` flops (whose QN output makes the chains invert) serve the rising edge, and ``SDFL`` flops
 serve the 592 falling-edge SRAM input registers (a 128-bit write-data register for each bank
 pair, and for each bank an 8-bit address, a write enable and a chip enable). The falling-edge flops
@@ -732,13 +732,16 @@ stands at the centre of that branch inside the SRAM row, and the tree reaches th
 the row's ends last: on run r12 the head of chain 14, beyond the row's east end, arrived 75 ps
 after the register mean at sign-off, over the 50 ps that sign-off allows a port register. So a
 chain whose ``scan_in`` pin lies beyond the row's ends (chains 0, 1 and 14 on this floorplan)
-gives its falling-edge flops to the nearest chain within the row's span that has falling-edge
-flops of its own, after them, and starts on a rising-edge flop. In trial t18, from the netlist and
-floorplan of run r12, this moved the latest leaf of the ``wr`` gate's scan sub-branch from
-624.2 ps to 553.3 ps at SS after the tree, against a balancing target of 542.3 ps, and left the
-chains at 951 to 1,023 flops. The longest chain sets the shift time, 4% more than equal chains of
-984 flops; the floorplan check holds the chains within 8% of each other (5% before this change).
-The flops are not moved back between the chains to even them out.
+gives its falling-edge flops to the nearest chain within the row's span that starts on a
+falling-edge flop within that span, after them, and starts on a rising-edge flop. So does a chain
+whose falling-edge flops all lie beyond the row's ends (chain 13 in trial t23, whose 17
+write-data flops lay east of the row's end and whose head arrived 61.6 ps after the register
+mean at SS). A chain with falling-edge flops both within and beyond the span starts on the first
+within it. In trial t18, from the netlist and floorplan of run r12, the hand-over moved the
+latest leaf of the ``wr`` gate's scan sub-branch from 624.2 ps to 553.3 ps at SS after the tree,
+against a balancing target of 542.3 ps. The giving chain then takes as many rising-edge flops
+back from the receiving one, those nearest its ``scan_in`` pin, ahead of its last flop, so every
+chain keeps its stripe's length. The floorplan check holds the chains within 5% of each other.
 Every chain ends on the register with a synchronous reset that lies nearest its ``scan_out`` pin.
 The clock tree then puts the 32 scan pin registers on a balanced branch (see `Clocks, resets and
 modes`_).

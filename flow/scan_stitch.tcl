@@ -176,7 +176,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
   }
   lset chains $chain $order
-  puts "scan: chain $chain, its scan_in or its falling-edge flops beyond the SRAM row, gives $given falling-edge flops to chain $receiver"
+
+  # Take as many rising-edge flops back from the receiver, those nearest the giver's scan_in, so
+  # that both chains keep their stripe's length. They go ahead of the giver's last flop, north to
+  # south. Without this, chain 2 of trial t23 held 1,035 flops against 942 for chain 1.
+  set receiving [lindex $chains $receiver]
+  set candidates {}
+  for {set index [leading_count $receiving]} {$index < [llength $receiving] - 1} {incr index} {
+    lappend candidates [list $index [expr {abs([lindex $receiving $index 1] - $x)}]]
+  }
+  set taken [lmap entry [lrange [lsort -integer -index 1 $candidates] 0 [expr {$given - 1}]] {lindex $entry 0}]
+  set moved [lmap index $taken {lindex $receiving $index}]
+  foreach index [lsort -integer -decreasing $taken] {
+    set receiving [lreplace $receiving $index $index]
+  }
+  lset chains $receiver $receiving
+  set moved [lsort -integer -decreasing -index 2 $moved]
+  lset chains $chain [concat [lrange $order 0 end-1] $moved [lrange $order end end]]
+  puts "scan: chain $chain, its scan_in or its falling-edge flops beyond the SRAM row, gives $given falling-edge flops to chain $receiver and takes [llength $moved] rising-edge flops back"
 }
 
 # Connect the scan inputs, each flop to the next, and a buffer to each scan output

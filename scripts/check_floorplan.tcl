@@ -14,11 +14,10 @@ set target_channel 14.0
 set target_sram_count 8
 set target_top_layer M7
 set target_chains 16
-# The longest chain sets the shift time. A chain beyond the SRAM row's ends gives its
-# falling-edge flops to a chain within it (specification, "Scan"), which lengthened one chain
-# to 1,023 flops against 951 for the shortest (trial t18); 8% bounds that, about 4% more shift
-# time than equal chains of 984
-set chain_balance 0.08
+# The longest chain sets the shift time. A chain that gives its falling-edge flops to another
+# takes as many rising-edge flops back (specification, "Scan"), so the chains keep their stripes'
+# equal lengths; 5% leaves room for the stripes' rounding
+set chain_balance 0.05
 set pin_sides {s_axis_* west m_axis_* east * south}
 
 proc check {name ok detail} {
