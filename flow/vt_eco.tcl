@@ -258,6 +258,145 @@ if {$vt_eco_session eq "registers_FF"} {
   }
   exit 0
 }
+# Leaf clock drivers. A scan input path from one branch into another has no data cell to slow
+# down, and its registers keep RVT. Run r19 missed hold at FF by 7.2 ps on such a path, from the
+# west port branch into a coefficient register of the cfg branch, with 40 ps of skew between
+# them that extraction had raised past what the hold cells at global routing allowed for. A
+# faster flavor of the capture register's leaf gate or leaf buffer clocks its group earlier; on
+# r19's database the SLVT leaf gate took that path to +1.6 ps and left the group's outgoing paths
+# +7.4 ps of hold at FF. The leaf is taken where every path that its registers launch or capture
+# keeps the hold margin at FF, and a session at SS alone takes it back where setup of the group
+# or the gate's enable falls under the setup margin. Leaves of port registers stay, since their
+# arrival is held to the port skew budgets.
+set leaf_file [file rootname $eco_output].leaves
+# A leaf's swap changes no wire, so the finishing stage's extraction reads its paths as this one
+# does, and a smaller margin than the data cells' serves
+set leaf_hold_margin_ps 1.0
+proc leaf_of {inst} {
+  global root_gate_names
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[$driver getName] in $root_gate_names} {
+    return NULL
+  }
+  if {[string match ICG* $master] || [string match clock_leaf_* [$driver getName]]} {
+    return $driver
+  }
+  return NULL
+}
+proc leaf_registers {leaf} {
+  set output [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
+  set registers {}
+  foreach iterm [[[$leaf findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+set root_gate_names {u_gate_wr.u_icg u_gate_dp.u_icg u_gate_cfg.u_icg u_gate_ctl.u_icg}
+if {$vt_eco_session eq "leaves_FF"} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from [get_ports {s_axis_t* m_axis_tready scan_in*}] -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [sta::sta_to_db_inst $cell] ne "NULL"} {
+      dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+  set leaves {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $register_hold_margin_ps] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [lindex [flavor $inst] 0]]} continue
+    set leaf [leaf_of $inst]
+    if {$leaf eq "NULL" || [dict exists $leaves [$leaf getName]]} continue
+    puts [format "vt eco: at %s alone %s misses hold by %.1f ps, its leaf %s may go faster" $fast_corner \
+      [get_full_name $pin] [expr {-[get_property $path slack]}] [$leaf getName]]
+    dict set leaves [$leaf getName] $leaf
+  }
+  set changed {}
+  dict for {name leaf} $leaves {
+    set registers [leaf_registers $leaf]
+    set port 0
+    foreach register $registers {
+      if {[dict exists $port_registers [$register getName]]} {
+        set port 1
+      }
+    }
+    if {$port} {
+      puts "vt eco: leaf $name clocks port registers and keeps its flavor"
+      continue
+    }
+    set vt [lindex [flavor $leaf] 1]
+    set kept $vt
+    foreach faster {L SL} {
+      if {$faster eq $vt || ($vt eq "SL") || ($vt eq "L" && $faster eq "L")} continue
+      swap $leaf $faster
+      set hold 1e9
+      foreach register $registers {
+        set hold [expr {min($hold, [register_hold $register])}]
+      }
+      if {$hold >= $leaf_hold_margin_ps} {
+        set kept $faster
+        puts [format "vt eco: leaf %s from %s to %s, %d registers, hold at %s alone %.1f ps" $name $vt $faster \
+          [llength $registers] $fast_corner $hold]
+        break
+      }
+      puts [format "vt eco: leaf %s as %s would leave %.1f ps of hold at %s" $name $faster $hold $fast_corner]
+      swap $leaf $vt
+    }
+    if {$kept ne $vt} {
+      lappend changed "$name $vt"
+    }
+  }
+  set handle [open $leaf_file w]
+  puts $handle [join $changed \n]
+  close $handle
+  puts "vt eco: [llength $changed] leaf clock drivers changed flavor at $fast_corner alone"
+  if {[llength $changed]} {
+    write_db $eco_output
+  }
+  exit 0
+}
+if {$vt_eco_session eq "leaves_SS"} {
+  set restored 0
+  foreach line [split [string trim [read [open $leaf_file]]] \n] {
+    if {$line eq ""} continue
+    lassign $line name vt
+    set leaf [$block findInst $name]
+    set setup 1e9
+    foreach register [leaf_registers $leaf] {
+      foreach entry [register_pins $register] {
+        lassign $entry pin output
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+      }
+    }
+    if {[string match ICG* [[$leaf getMaster] getName]]} {
+      set setup [expr {min($setup, [get_property [get_pins $name/ENA] slack_max])}]
+    }
+    if {$setup < $setup_margin_ps} {
+      swap $leaf $vt
+      incr restored
+      puts [format "vt eco: leaf %s back to %s, setup at %s alone %.1f ps" $name $vt $slow_corner $setup]
+    } else {
+      puts [format "vt eco: leaf %s keeps its flavor, setup at %s alone %.1f ps" $name $slow_corner $setup]
+    }
+  }
+  if {$restored} {
+    write_db $eco_output
+  }
+  exit 0
+}
 if {$vt_eco_session in {check_SS check_FF}} {
   set kind [expr {$vt_eco_session eq "check_SS" ? "max" : "min"}]
   set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
@@ -343,6 +482,6 @@ proc run_session {session} {
   exec env VT_ECO_SESSION=$session ECO_INPUT=$eco_output ECO_OUTPUT=$eco_output ECO_SPEF=$eco_spef \
     openroad -no_init -exit flow/vt_eco.tcl >@ stdout 2>@ stderr
 }
-foreach session {registers_SS registers_FF check_SS check_FF} {
+foreach session {registers_SS registers_FF leaves_FF leaves_SS check_SS check_FF} {
   run_session $session
 }
