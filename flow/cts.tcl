@@ -769,6 +769,16 @@ if {$control_gap >= $leaf_pad_ps / 2 || $control_gap < -$leaf_pad_ps} {
 # past that arrival in trial t13b), so each buffer is measured before the next.
 estimate_parasitics -placement
 set leaf_target [arrival_quantile [leaf_arrivals] 0.5]
+
+# Aim the west branch 8 ps later than the others. Routing moves it earlier against the register
+# mean than the placement estimates show: the earliest s_axis register lay 6.2 ps before the mean
+# after the tree and 28.9 ps before it on the final views of run r16, 6.0 and 30.1 ps in run r19,
+# against a budget of 30 ps. The east branch moved 7 to 10 ps less.
+set branch_offsets {west 8.0}
+proc branch_target {branch target} {
+  global branch_offsets
+  return [expr {$target + ([dict exists $branch_offsets $branch] ? [dict get $branch_offsets $branch] : 0.0)}]
+}
 set branch_leaves {}
 foreach leaf $leaf_drivers {
   if {[port_branch [lindex $leaf 3]]} {
@@ -785,7 +795,7 @@ for {set round 1} {$round <= 12} {incr round} {
       set last [expr {max($last, [lindex $entry 1])}]
     }
     dict set branch_lasts $branch $last
-    if {$last >= $leaf_target - $leaf_pad_ps} continue
+    if {$last >= [branch_target $branch $leaf_target] - $leaf_pad_ps} continue
     set net [dict get $branch_nets $branch]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -836,13 +846,15 @@ set upsized_masters {
 set delay_chains 0
 proc balance_leaves {target rounds} {
   global leaf_drivers port_leaves leaf_tolerance_ps leaf_pad_ps leaf_pad_master upsized_masters delay_chains
+  set common_target $target
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [leaf_arrivals]
     set padded 0
     set upsized 0
     foreach leaf $leaf_drivers {
-      lassign $leaf inst input output
+      lassign $leaf inst input output branch
+      set target [branch_target $branch $common_target]
       lassign [dict get $arrivals $inst] count mean
       set master_name [[$inst getMaster] getName]
       if {$mean < $target - $leaf_tolerance_ps && $leaf in $port_leaves} {
@@ -858,7 +870,8 @@ proc balance_leaves {target rounds} {
         incr upsized
       }
     }
-    puts [format "clock: target %.1f ps, %d leaf drivers delayed, %d upsized" $target $padded $upsized]
+    puts [format "clock: target %.1f ps (west %.1f ps), %d leaf drivers delayed, %d upsized" $common_target \
+      [branch_target west $common_target] $padded $upsized]
   }
 }
 

@@ -118,9 +118,13 @@ puts "fanout: [count_wide_nets $max_fanout] signal nets over $max_fanout loads a
 # of slew at SS on the extracted wires, against 0.32 ns. On those same wires, read at SS alone,
 # the worst far pin came to 0.335 ns with an SLVT BUFx2, 0.257 ns with BUFx4f, 0.198 ns with
 # BUFx6f and 0.159 ns with BUFx12f. So every buffer that drives more than 24 loads is made at
-# least a BUFx6f here, in its own flavor, before the placement is legalized.
+# least a BUFx6f here, in its own flavor, before the placement is legalized. On run r19 one LVT
+# BUFx6f on 40 loads still reached 0.329 ns at SS, so a buffer on more than 32 loads is made a
+# BUFx12f.
 set wide_net_loads 24
 set wide_net_master BUFx6f
+set widest_net_loads 32
+set widest_net_master BUFx12f
 proc size_wide_net_buffers {limit master_base} {
   global block
   set sized 0
@@ -137,7 +141,8 @@ proc size_wide_net_buffers {limit master_base} {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> strength vt]} continue
-    if {$strength >= 6} continue
+    regexp {^BUFx(\d+)} $master_base -> wanted
+    if {$strength >= $wanted} continue
     set master [[ord::get_db] findMaster ${master_base}_ASAP7_75t_$vt]
     if {$master eq "NULL"} {
       error "fanout: no master ${master_base}_ASAP7_75t_$vt"
@@ -147,6 +152,7 @@ proc size_wide_net_buffers {limit master_base} {
   }
   return $sized
 }
+puts "fanout: [size_wide_net_buffers $widest_net_loads $widest_net_master] buffers on nets over $widest_net_loads loads made $widest_net_master"
 puts "fanout: [size_wide_net_buffers $wide_net_loads $wide_net_master] buffers on nets over $wide_net_loads loads made $wide_net_master"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
