@@ -224,12 +224,50 @@ the last stage it reached, after that stage's repair.
      - +2.9
      - 0
      - 0
+   * - t23
+     - RTL of d6dc041: the ``ctl`` root gate; flow to the clock tree and ``make idle-power``
+       (t23_control_gate.rst); trial t23b reran placement to the tree with the measured
+       balancing of the ``ctl`` branch
+     - clock tree
+     - 100,371
+     - 14,848
+     - +0.4
+     - 0.00
+     - 0
+     - +7.3
+     - n/a
+     - n/a
+   * - r18
+     - as t23 with the scan and tree fixes of 84a9a9a; stopped at its clock tree when CI on the
+       same commit failed the floorplan check's chain balance (r19_closure.rst)
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r19
+     - RTL of d6dc041; chains that give falling-edge flops away take rising-edge flops back
+       (f85d2be); make signoff from a clean clone, one invocation from an empty build folder,
+       SIGNOFF FAIL on hold, slew and the own s_axis skew (r19_closure.rst)
+     - GDS and full sign-off
+     - 105,813
+     - 15,253
+     - +6.9
+     - 0.00
+     - 0
+     - -7.2
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
 read with the slow corner alone in the flow, r12's setup is +3.8 ps, and sign-off read -0.6 ps
 (r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst); r14's reads
-+15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). r15's and r16's read +11.1 ps at SS alone and at sign-off, and hold +2.9 ps (r16_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
++15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). r15's and r16's read +11.1 ps at SS alone and at sign-off, and hold +2.9 ps (r16_closure.rst). r19's reads +6.1 ps at SS alone and at sign-off, and hold -7.2 ps (r19_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
