@@ -6,8 +6,11 @@ takes the channelizer's 128-bit stream on its west edge and drives the detector'
 from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
 clock, time, reset, test and power the block at the top level. The ports and the function behind
 them are specified in the interface specification, and the block's own plan in the
-specification. Figures marked r16 come from run r16, the routed design of commit 2d9532f built
-by ``make signoff`` in a clean clone, whose views are those of Release 1.0. Figures marked r12
+specification. Figures marked r21 come from run r21, the routed design of commit 8a80cdb built
+by ``make signoff`` in a clean clone, whose views are those of Release 1.1: the insertion delay,
+the Liberty model's clock-tree range, port skew, idle power and the scan chains' balance. Figures
+marked r16 come from run r16, the routed design of commit 2d9532f, whose views are those of
+Release 1.0, and were not read again on r21, whose RTL adds the ``ctl`` gate. Figures marked r12
 come from run r12, the routed design of commit 0d9629d, and were not read again on r16; the RTL
 is the same, and the clock tree and flow changed after r12. Where neither gave a figure, the
 figure is marked with the run that made it.
@@ -63,7 +66,7 @@ registers and ``scan`` for the registers at the chain ends. The branches are bal
 roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
 both streams see one clock arrival close to the mean of all registers.
 
-The insertion delay at each corner, from the pin to the registers, is given below (run r16, the
+The insertion delay at each corner, from the pin to the registers, is given below (run r21, the
 routed design with extracted parasitics). The mean is taken over every register, midway between
 its early and late arrival under the 5% derates, and it is the point from which the port budgets
 count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
@@ -73,17 +76,18 @@ branches included, without derate.
 ======  ====================  ============================
 Corner  Mean arrival (ps)     Range in the model (ps)
 ======  ====================  ============================
-SS      481.1                 395.0 to 579.7
-TT      339.1                 282.4 to 415.8
-FF      258.1                 217.6 to 321.3
+SS      498.0                 413.8 to 601.1
+TT      351.7                 295.5 to 426.0
+FF      268.3                 222.8 to 326.2
 ======  ====================  ============================
 
 The port registers lie close to that mean. Sign-off's clock check allows every port register
 50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
 (``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, the head of a chain beyond the SRAM row's east
 end), 38.5 ps at TT and 24.1 ps at FF. Since run r13 such chains start on a rising-edge flop, and
-the check passes in every mode and corner (r13 to r16; the project's own check on r16's final
-views puts the scan pin registers 27.8 ps from the mean of all registers at SS, r14's 27.0 ps). The project's own check holds the stream pin
+the check passes in every mode and corner (r13 to r16 and r21; sign-off read 29.0 ps at worst in
+r21, and the project's own check on r21's final views puts the ``s_axis``, ``m_axis`` and scan
+pin registers 18.9, 21.4 and 29.0 ps from the mean of all registers at SS). The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -92,7 +96,7 @@ views.
 
 Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
 arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
-0.90 fF at SS, 0.96 fF at TT and 1.04 fF at FF (r12).
+0.90 fF at SS, 0.96 fF at TT and 1.04 fF at FF (r12, and the same in r21's Liberty models).
 
 ``ncr_ref``, the 27 MHz network clock reference, is not a clock inside the block. It is sampled as
 data by a three-flop synchronizer, so route it as an asynchronous signal.
@@ -299,10 +303,12 @@ drop above the bumps, in the package and the bumps themselves, belongs to the ch
 adds to the block's. The IR report and its activity are handed off in the folder's ``ir``
 subfolder once sign-off has run.
 
-In idle (the stream at full rate and no slot scheduled) the standard cells draw 17.6% of their
-power in the ``workload`` run, 3.091 mW against 17.547 mW at TT on r16's final netlist with its
-extracted parasitics, which is over the specification's 15% (r11: 29.5%). Most of the idle power
-is the ungated clock tree to the leaf gates of the scheduler, buffer control and plan. The SRAMs
+In idle (the stream at full rate and no slot scheduled) the standard cells draw 8.4% of their
+power in the ``workload`` run, 1.478 mW against 17.497 mW at TT on r21's final netlist with its
+extracted parasitics, within the specification's 15% (release 1.0, run r16: 17.6%). The ``ctl``
+gate stops the scheduler, the plan's queues and buffer control in idle. Of the 0.801 mW of idle
+clock power, the ungated branch's buffers take 0.373 mW and its leaf buffers 0.172 mW, most of
+them for the 151 stream pin registers of ingest. The SRAMs
 add 1.117 mW in idle and 18.509 mW under the workload by their Liberty model, an estimate.
 
 Latency and throughput

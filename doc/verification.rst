@@ -321,9 +321,11 @@ variables, by default the final views of the flow (``build/flow/6_final.odb``, `
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
 which it must fail (``make CHECK-bad``).
 
-The last results are those of run r16, one ``make signoff`` from a clean clone of commit 2d9532f
-(see the run record of r16). Its summary listed 24 steps passed and 1 failed, idle power (17.6%);
-every bad twin failed as it should. The results of r12, whose summary listed 22 steps passed and
+The last results are those of run r21, one ``make signoff`` from a clean clone of commit 8a80cdb
+(see the run record of r21). Its summary listed 25 steps passed and 0 failed, idle power at 8.4%
+among them, and every bad twin failed as it should. The table below still gives the figures of
+run r16 (release 1.0) where r21's are not quoted in the run record of r21. Run r16's summary
+listed 24 steps passed and 1 failed, idle power (17.6%). The results of r12, whose summary listed 22 steps passed and
 3 failed (idle power, the sign-off run and the hand-off check's broken-input twin, which stopped
 on copying the IR subfolder and was corrected), stand below where r16's figures are the same.
 

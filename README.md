@@ -8,106 +8,107 @@ pulse, sliding correlator over both timing phases), estimates timing, frequency,
 amplitude, and sends the corrected matched-filter samples with a descriptor on a 64-bit
 AXI4-Stream to the trellis detector. It is one flat ASAP7 block on a 1.0 GHz core clock.
 
-![Routed layout of run r16, supply nets hidden](runs/routed.png)
+![Routed layout of run r21, supply nets hidden](runs/routed.png)
 
-**Release 1.0. Status: SIGNOFF PASS.** The figures of this release come from run r16, one
-`make signoff HANDOFF_RUN=r16 SIGNOFF_RUN_ARGS=--record` in a clean clone of commit 2d9532f, in
-one invocation from an empty build folder. Its sign-off run ended `SIGNOFF PASS lisboa_acq: 27
-passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
-(runs/r16_signoff_excerpt.txt). `make signoff`'s summary: 24 steps passed and 1 failed, idle
-power (17.6% against the specification's 15%), an own check that stays open on the pending list
-after three attempts; so `make signoff` exits non-zero. The commits after 2d9532f change the
-README, doc/, runs/ and the figures in the wording of the pending list's one row, none of them an
-input of a build stage; the sign-off run reads the pending list, whose row names are unchanged. Figures come from
-run r16 unless a row names another run; runs r15 (commit 954d720, same flow) and r16 gave the same
-figures wherever both were read (runs/r16_closure.rst). Run r17, `make signoff` from a clean clone
-of the Release 1.0 commit 94c8665 itself, ended SIGNOFF PASS with the same 27 checks and gave every
-figure of this README again; its summary was 24 passed and 1 failed, idle power.
+**Release 1.1. Status: SIGNOFF PASS, every own check passed.** The figures of this release come from run r21, one
+`make signoff HANDOFF_RUN=r21 SIGNOFF_RUN_ARGS=--record` in a clean clone of commit 8a80cdb, in
+one invocation from an empty build folder. Its sign-off run ended `SIGNOFF PASS lisboa_acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
+(runs/r21_signoff_excerpt.txt), and `make signoff`'s summary listed 25 steps passed and 0 failed. The commits
+after 8a80cdb change the README, doc/, runs/ and the pending list, none of them an input of a
+build stage. Figures come from run r21 unless a row names another run.
+
+Release 1.1 puts the control state of the scheduler, the plan and buffer control behind a fourth
+root clock gate, `ctl`, whose enable is work present, and brings idle standard-cell power from
+17.6% to 8.4% of the workload's (runs/t23_control_gate.rst, runs/r19_closure.rst,
+runs/r21_closure.rst). The ports behave as in release 1.0: the locked testbench passes unchanged
+on the RTL and both netlists.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | met, +11.1 ps, `u_buffer.slot_pending_q[14][1]_reg/QN` to `u_buffer.close_tick_q[12]_reg/D` (r14: +15.2 ps) | sign-off, r16 |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met, +2.9 ps, `u_mf.partial[1][50]_reg/QN` to `u_config.coef_mf0[57]_reg/SI` (r14: +3.7 ps) | sign-off, r16 |
-| Slew | at most 0.32 ns | met in both modes at every corner (electrical, 13 of 13 items; r14: 0.384 ns on 96 pins at SS) | sign-off, r16 |
-| Clock slew at the registers | at most 60 ps at TT | met (clocks check, 10 of 10 items) | sign-off, r16 |
-| Port-register clock skew (sign-off) | 5% of the period (50 ps) | met in every mode and corner | sign-off, r16 |
-| First corrected sample after the window closes | at most 128 cycles | 103 cycles, worst of 14 probes | `test=latency`, sign-off r16 |
-| Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload`, sign-off r16 |
-| Cells | about 48,000 (estimate), ceiling 96,000 in the limits | 87,082 synthesized; 105,391 routed (with the clock tree, repair buffers and 4,281 hold cells) | r16 |
-| SLVT share of cells | at most 32% | 1.1% (1,211 of 105,391 cells) | `make check-slvt`, r16 |
-| Starting utilization, width to height 1.3 | 53% | 53.90% in the core fixed at RTL freeze, 243.648 x 187.650 um, die 246.348 x 190.350 um (46,892.3 um2 against the goal of 46,893); 57.82% on the final database | `make check-utilization`, r16 |
-| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | 4.01 mV worst (0.57%) on VSS and 3.74 mV (0.53%) on VDD at the SRAM row, at the workload's power of 83.9 mW with the SRAMs, the bumps as the only sources; 5.02 mV (0.72%) at 1.25 times (runs/r16_ir_report.rst) | sign-off and `make ir-report`, r16 |
-| Idle standard-cell power over full load | at most 15% | missed: 17.6% (3.091 mW idle, 17.547 mW under the workload), final netlist, extracted parasitics (r14: 17.6%, r11: 29.5%); pending | `make idle-power`, r16 |
-| Port-register skew against the mean arrival (own check, budget per group) | streams 30 ps, scan pin registers 300 ps | after the tree at SS: `s_axis` 18.9 ps, `m_axis` 13.2 ps, scan pin registers 20.5 ps from the register mean; on the final views with extracted parasitics, SS: `s_axis` 28.9 ps, `m_axis` 18.2 ps, scan pin registers 27.8 ps from the register mean; TT and FF pass | `make port-skew` and `make check-port-skew`, r16 |
-| Line and branch coverage | at least 90% | met (coverage, 3 of 3 items) | sign-off, r16 |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | met, +9.3 ps at SS, worst endpoint `u_output.tid_q[1]_reg/D` in the flow's reading at SS alone (release 1.0: +11.1 ps) | sign-off, r21 |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met, +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone (release 1.0: +2.9 ps) | sign-off, r21 |
+| Slew | at most 0.32 ns | met in both modes at every corner (electrical, 13 of 13 items; r19: 0.329 ns on one 40-load net) | sign-off, r21 |
+| Clock slew at the registers | at most 60 ps at TT | met (clocks, 10 of 10 items, 54.4 ps) | sign-off, r21 |
+| Port-register clock skew (sign-off) | 5% of the period (50 ps) | met in every mode and corner | sign-off, r21 |
+| First corrected sample after the window closes | at most 128 cycles | 103 cycles, worst of 14 probes | `test=latency`, sign-off r21 |
+| Throughput, 16 carriers at 31 Msymbol/s | at least 496 Msymbol/s | 496 | `test=workload`, sign-off r21 |
+| Cells | about 48,000 (estimate), ceiling 96,000 in the limits | 86,860 synthesized; 105,905 routed (with the clock tree, repair buffers and 4,561 hold cells) | r21 |
+| SLVT share of cells | at most 32% | 1.1% | `make check-slvt`, r21 |
+| Starting utilization, width to height 1.3 | 53% | 53.90% in the core fixed at RTL freeze, 243.648 x 187.650 um, die 246.348 x 190.350 um (46,892.3 um2 against the goal of 46,893); 58.01% on the final database | `make check-utilization`, r21 |
+| Static IR drop at 1.25 x power-virus power | 3% (2.4% at the virus power) | 4.07 mV worst (0.58%) on VSS and 3.73 mV on VDD, at the workload's power of 83.9 mW with the SRAMs, the bumps as the only sources; 5.09 mV (0.73%) at 1.25 times (runs/r21_ir_report.rst) | sign-off and `make ir-report`, r21 |
+| Idle standard-cell power over full load | at most 15% | met, 8.4% (1.478 mW idle, 17.497 mW under the workload), final netlist, extracted parasitics; idle clock power 0.801 mW (release 1.0: 17.6%, 2.405 mW) | `make idle-power`, r21 |
+| Port-register skew against the mean arrival (own check, budget per group) | streams 30 ps, scan pin registers 300 ps | on the final views with extracted parasitics, SS: `s_axis` 18.9 ps, `m_axis` 21.4 ps, scan pin registers 29.0 ps from the register mean (release 1.0: 28.9, 18.2, 27.8 ps); TT and FF pass; after the tree at SS: `s_axis` 28.7 ps, `m_axis` 12.7 ps, scan 35.4 ps | `make port-skew` and `make check-port-skew`, r21 |
+| Line and branch coverage | at least 90% | met (coverage, 3 of 3 items, with the idle-wake bench) | sign-off, r21 |
 
-Run r16's sign-off figures (runs/signoff.csv, written with --record): setup slack 0.011094 ns,
-hold slack 0.002935 ns, power 83.916 mW, cell area 15,199 um2, wire length 685,010 um, 67,995
-timed endpoints. The flow took 4,512 s to GDS on a machine of the same kind laid anew (detailed
-routing 2,075 s, 39,525 MB at peak on 14 threads), the sign-off run 1,344 s.
+Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slack 0.009268 ns, hold slack 0.000966 ns, power 83.861 mW, cell area 15,287 um2, wire length 681,223 um, 68,091 timed endpoints. The flow took
+5,511 s to GDS (detailed routing 2,132 s, 39,445 MB at peak on 14 threads), the sign-off run
+1,725 s.
+
+## Releases
+
+| Release | Commit | Run | Sign-off | Idle power | Setup, hold | Cells routed |
+|---|---|---|---|---|---|---|
+| 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
+| 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
+
+Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
+builds its figures (run r17 did so).
 
 ## Closed and open
 
 Closed:
 - The specification with its derivations, the interface, the integration notes, the design review
-  and the verification plan (doc/).
+  (with the control gate's review, P1 to P4 and Q1 to Q6) and the verification plan (doc/).
 - The bit-exact reference model and case generator (model/), and the RTL at CORR_SPAN 24 with the
-  changes after RTL freeze that the design review's "Changes after run r11" lists: a write-data
-  register for each SRAM bank pair, a copy of the last reset stage for the root gates' enables,
-  the late lane at offset W - P left out of the peak search, and the correlator's constant and
-  unread register bits left out.
-- The self-checking testbench: all twelve runs pass on the RTL and, in sign-off's gate-level runs,
-  on the synthesized and the final netlists (24 of 24 items, run r16). Coverage and both mutant
-  sets pass; mutant 30 of the general draw survives, and doc/verification.rst gives the reasoning
-  by which no function-mode input can show it (the check's own proof left it undecided). The
-  latency run probes the last candidates on both lanes and first reads that meet bank writes,
-  every probe exact, worst 103 cycles.
-- `make signoff` as one command from a clean checkout, to GDS, the hand-off views, the sign-off
-  run and every own check, in one invocation from an empty build folder (runs r15 to r17).
-- Release 1.0 (commit 94c8665): its clean-clone `make signoff` (run r17) gave every figure of the README of that commit.
-- Sign-off: SIGNOFF PASS at the one level, lisboa_acq (run r16, commit 2d9532f).
-- Setup and hold (slack, 42 of 42 items, since r14). The threshold-voltage repair found nothing
-  to swap on r16's routed wires (setup +11.1 ps at SS, hold +2.9 ps at FF, each read alone).
-- Slew (since r15): global routing makes every buffer on a net of more than 24 loads at least a
-  BUFx6f after the repair that splits wide nets (519 buffers in r16), and no pin misses the
-  limit at sign-off.
-- Sign-off's port skew (since r13), the root clock gates' enables, the SRAM write path, clock slew
-  at TT, and slew on the scan enable net.
-- The rtl check (7 of 7 items), equivalence, crossings, LVS, DRC, routing, the power grid, IR and
-  power (sign-off, r16).
-- The four-state run of the final netlist and scan shift through all 16 chains of it (r16).
-- The own port-skew check with each group's budget derived in the specification.
-- The hand-off views from `make handoff` and their check (r16; runs/r16_handoff_manifest.txt).
-- CI with coverage (`make ci`, 8 steps side by side): passed on commit 2d9532f in 801 s (13 min,
-  run ci18, beside run r16), within the aim of 20 minutes.
+  changes after RTL freeze that the design review lists, and the `ctl` root gate of release 1.1.
+- Idle standard-cell power: 8.4% (1.478 mW idle, 17.497 mW under the workload), final netlist, extracted parasitics; idle clock power 0.801 mW (release 1.0: 17.6%, 2.405 mW) (release 1.0: 17.6%).
+- The locked testbench: all twelve runs pass on the RTL and, in sign-off's gate-level runs, on
+  the synthesized and the final netlists (gatesim, 24 of 24 items). The idle-wake bench
+  (`lisboa_acq_idle_wake_tb`, five runs) wakes the slice from idle spans of over 3,000 cycles,
+  resets it with the control gate closed and holds a plan entry at the edge of a counter step; it
+  runs in sign-off's coverage and mutant checks. Mutants: 29 of 30 and 20 of 20; mutant 29 of the
+  general draw (the wr-gate enable) survives as in release 1.0, and doc/verification.rst gives the
+  reasoning by which no function-mode input can show it.
+- `make signoff` as one command from a clean checkout, in one invocation from an empty build
+  folder (runs r16, r17, r19 and r21).
+- Sign-off: SIGNOFF PASS, 27 checks at the one level, lisboa_acq (run r21, commit 8a80cdb).
+- Setup and hold in both modes at both corners, slew, clock slew at TT, sign-off's port skew, the
+  rtl check, equivalence, crossings, LVS, DRC, routing, the power grid, IR and power (r21).
+- Own checks of r21: floorplan (16 chains of 983 or 984 flops), utilization, SLVT, scan shift
+  through all 16 chains, four-state on the final netlist and the RTL, idle power, port skew
+  after the tree and on the final views, the IR report, the hand-off views and their check, each
+  with its failing twin.
+- CI (`make ci`, 8 steps side by side): passed on commit f85d2be in 963 s (run ci21, beside run
+  r19's synthesis to clock tree); the commits after it change no step's input except the flow
+  scripts of the stages after placement, which CI does not run.
 
-Open (each with its figure in signoff/pending or the run records):
-- Idle standard-cell power: 17.6% against 15% (r16, as r12 to r14; r11 29.5%), after three
-  attempts (runs/t13_clock_tree.rst, r12_idle_power.rst, t15_idle_power.rst). 1.680 mW of the
-  2.405 mW of idle clock power is the ungated branch's tree to the 723 leaf gates of the
-  scheduler, buffer control and plan. This is the one step of `make signoff` that fails.
+Open:
+- Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
+  branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
+  late at the tree so that the `s_axis` pin registers stay within their 30 ps after routing
+  (18.9 ps on the final views at SS). Both rest on the figures of runs r16 and r19, not on a rule
+  that holds for any placement.
 - The ECO stage (`make eco`): its repair works on the routed database, but its detailed route
-  still visits the whole die in its first iteration, and stops with DRT-1231 on scan enable pins
-  of registers that the repair did not touch (run r12, and trial t22 on r16's routed database:
-  4 hold buffers, 8 nets to route, and a new such pin in each of the first three attempts; the
-  fourth routed clean, with hold at FF from +2.9 to +5.8 ps in the flow's two-corner reading, but
-  the four attempts took 84 minutes on 6 threads and 37,409 MB at peak; runs/r16_closure.rst).
-  The result was not finished or signed off. Finishing reads the threshold-voltage repair's database, which r16
-  did not need to change; the last violations have not been closed by ECO on any run.
-- Detailed routing needs 39,525 MB at peak on 14 threads of a 48 GB machine (r16), with 29,994
-  markers after the first iteration; trial t14 found no change that made it cheaper
-  (runs/t14_routing.rst).
+  visits the whole die in its first iteration and has stopped with DRT-1231 on untouched scan
+  enable pins (runs r12 and t22). Finishing reads the threshold-voltage repair's database, which
+  changes no wire; the last violations of r19 and r21 were closed there, not by the ECO stage.
+- Detailed routing needs 39,445 MB at peak on 14 threads of a 48 GB machine (r21).
 - The cell count is about 87,000 after synthesis against the 48,000-cell estimate
   (runs/sizing.rst).
-- Known weaknesses: the scan chains are 951 to 1,023 flops long since the hand-over, and the
-  floorplan check allows 8% between them (5% before); the flops are not moved back to even them
-  out. The hold cells' bound of 25 ps of skew also takes many paths within one branch (4,239 pins
-  in the first round of r16). The flow's sessions of global routing and finishing read the
-  constraints before the extracted wires or estimates, which moves the port budgets' reference
-  (9.5 ps on r13's routed database) against sign-off's; only the threshold-voltage repair reads in
-  sign-off's order. The 50 um bump array leaves up to 74 um to a bump of each net, not the planned
-  35 um. The Liberty models carry no 5% derate. Sign-off's rtl check rests 211 of 48,883 compare
-  points on 20,000 random cycles, not on a full proof (its own note).
+- The mean clock arrival of all registers moved by 6 ps at SS after the tree against release 1.0
+  (512.5 against 506.5 ps), not within the 1 ps that the design review asked for: the `wr` and
+  `dp` branches, to which the others are balanced, came out 10 to 19 ps later with the new
+  placement. The port groups stay within their budgets.
+- The plan's work flag keeps the control branch clocked while any entry is queued, even many
+  ticks ahead (design review Q6).
+- Known weaknesses: the hold cells' bound of 25 ps of skew also takes many paths within one
+  branch (4,465 pins in the first round of r21). The flow's sessions of global routing and
+  finishing read the constraints before the extracted wires or estimates, which moves the port
+  budgets' reference; only the threshold-voltage repair reads in sign-off's order. The 50 um bump
+  array leaves up to 74 um to a bump of each net, not the planned 35 um. The Liberty models carry
+  no 5% derate. Sign-off's rtl check rests some compare points on random cycles, not on a full
+  proof (its own note). The idle-wake bench repeats much of the locked testbench's code, since
+  the locked file cannot be split.
 
 ## Tools
 
@@ -148,17 +149,19 @@ run with the twelve-thread split (the Makefile of the commit after 954d720, appl
 954d720) ran at nice 5 beside run r15's placement and clock tree on 8 threads. The run for
 commit 2d9532f (run ci18) was on a machine of the same kind laid anew, at nice 5 beside run r16's
 synthesis, placement, clock tree and global routing on 8 threads; the same steps ran about twice
-as fast there as on the machine of the earlier columns. Times are in seconds.
+as fast there as on the machine of the earlier columns. The runs for commits 84a9a9a (ci20) and f85d2be (ci21) ran at nice 5 and 10 on the machine of
+this session, beside run r18's or r19's synthesis, placement and clock tree on 8 threads; ci20
+failed the floorplan check on chain balance, which f85d2be fixed. Times are in seconds.
 
-| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side | 48ad6de, side by side | 954d720 + twelve threads, side by side | 2d9532f, side by side |
-|---|---|---|---|---|---|---|---|---|
-| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow | 736 with coverage, beside the flow | 419 with coverage, beside the flow | 222 with coverage, beside the flow |
-| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 | 1,550 | 1,395 | 733 |
-| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run | 64 and 66, beside the early run | 57 and 46, beside the early run | 20 and 20, beside the early run |
-| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run | 62, beside the early run | 42, beside the early run | 20, beside the early run |
-| Early run | 224 | 265 | 429 | 244 | 199 | 329 | 144 | 55 |
-| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run | 10 and 23, beside the early run | 3 and 10, beside the early run |
-| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) | 1,563 (26 min) | 801 (13 min) |
+| Step | b2fc4d2, one step after another | c2ebeba, side by side | f8bc9d7, side by side | 314cfca, side by side | 662870a, side by side | 48ad6de, side by side | 954d720 + twelve threads, side by side | 2d9532f, side by side | 84a9a9a, side by side | f85d2be, side by side |
+|---|---|---|---|---|---|---|---|---|---|---|
+| RTL checks | 460, without coverage | 857 with coverage, beside the flow | 2,604 with coverage (mutants 2,541), beside the flow | 1,972 with coverage, beside the flow | 723 with coverage, beside the flow | 736 with coverage, beside the flow | 419 with coverage, beside the flow | 222 with coverage, beside the flow | 272 with coverage, beside the flow | 294 with coverage, beside the flow |
+| Flow to global placement | 1,569 | 1,411 | 2,351 | 1,572 | 1,296 | 1,550 | 1,395 | 733 | 794 | 867 |
+| Flow checks, both modes | 98 | 54 and 56, beside the early run | 45 and 47, beside the early run | 39 and 46, beside the early run | 39 and 39, beside the early run | 64 and 66, beside the early run | 57 and 46, beside the early run | 20 and 20, beside the early run | 23 and 24, beside the early run | 28 and 29, beside the early run |
+| Flow checks' counter-example | not run | 45, beside the early run | 47, beside the early run | 36, beside the early run | 37, beside the early run | 62, beside the early run | 42, beside the early run | 20, beside the early run | 25, beside the early run | 25, beside the early run |
+| Early run | 224 | 265 | 429 | 244 | 199 | 329 | 144 | 55 | 66 | 78 |
+| Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run | 10 and 23, beside the early run | 3 and 10, beside the early run | 4 (failed: chains of 942 to 1,035 flops) and 13, beside the early run | 5 and 14, beside the early run |
+| Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) | 1,563 (26 min) | 801 (13 min) | 877 (7 of 8 passed) | 963 (16 min) |
 
 CI met its aim of 20 minutes in run ci18 (801 s on commit 2d9532f, beside a layout run), on the
 machine laid anew; on the machine of the earlier columns it took 25 to 46 minutes. The flow to
@@ -177,7 +180,7 @@ iteration took 550 of the 908 s, and `check_power_grid` about 190 of the power g
 | rtl/ | SystemVerilog, one module per file; top `lisboa_acq` |
 | tb/ | testbench `lisboa_acq_tb` and the plain-write model of `fakeram_256x128` |
 | model/ | Python reference model and the generator of tests/cases |
-| tests/ | generated bench vectors (tests/cases) and the inputs of the own checks |
+| tests/ | the idle-wake bench, generated bench vectors (tests/cases) and the inputs of the own checks |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
 | scripts/ | own checks that the sign-off command does not make |
@@ -197,7 +200,7 @@ manifest. It prints each step with its result and exits non-zero on any failure.
 
 The flow's stages are make targets, and each restarts only when the content of its inputs
 changes: `synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts` (with the port-skew report),
-`global-route`, `route`, `vt-eco` (threshold-voltage swaps, no wire changed), `eco` (repair on
+`global-route`, `route`, `vt-eco` (threshold-voltage swaps of data cells and of the leaf clock drivers of hold misses, no wire changed), `eco` (repair on
 the routed wires, legalizing and rerouting only what changed), and `finish` (GDS, DEF, netlist,
 SPEF and layout picture). Finishing reads the threshold-voltage repair's database by default;
 `make finish FINISH_SOURCE=6_3_eco` finishes from the ECO stage instead, whose whole-die detailed
