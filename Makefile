@@ -159,11 +159,12 @@ bumps-check: $(FLOW_DIR)/3_pdn.odb
 
 # Continuous integration
 CI_DIR := build/ci
-CI_STEPS := signoff-rtl flow signoff-early ci-flow-func ci-flow-shift ci-flow-bad check-floorplan check-floorplan-bad
+CI_STEPS := signoff-rtl signoff-rtl-eco flow signoff-early ci-flow-func ci-flow-shift ci-flow-bad check-floorplan check-floorplan-bad
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
-# Threads of each step, twelve in all at most on the 15 cores: the RTL sign-off run beside the
-# flow, then the early run beside one single-thread check at a time. The flow's sessions take
+# Threads of each step, twelve in all at most on the 15 cores: the RTL sign-off runs of the base
+# and of the ECO, one after the other, beside the flow, then the early run beside one
+# single-thread check at a time. The flow's sessions take
 # their count from .ci/threads.tcl in place of the thread count in flow/config.tcl. Each count is
 # fixed, so that a CI run repeats exactly.
 CI_JOBS ?= 2
@@ -200,6 +201,13 @@ endef
 ci-step-signoff-rtl:
 	$(call ci_step,signoff-rtl,,nice -n 10 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) \
 	  -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff-rtl)
+
+# The ECO's RTL checks run on the patched copy once the base's have ended, so the two never
+# share the cores with the flow at once
+ci-step-signoff-rtl-eco: ci-step-signoff-rtl
+	$(call ci_step,signoff-rtl-eco,,nice -n 10 $(MAKE) --no-print-directory eco-sources && \
+	  nice -n 10 $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_THREADS) \
+	  --out $(CI_DIR)/signoff-rtl-eco)
 
 ci-step-flow:
 	$(call ci_step,flow,,$(call ci_flow_env,$(CI_FLOW_THREADS)) $(MAKE) --no-print-directory global-place)
@@ -250,3 +258,6 @@ include flow/handoff.mk
 
 # Full sign-off from a clean checkout
 include scripts/signoff.mk
+
+# Functional ECO on the final database
+include flow/eco.mk

@@ -725,3 +725,96 @@ The other cases worked through came out correct:
 
 Not checked by the review: routed timing, sign-off, gate-level simulation, equivalence, scan
 shift and ``CORR_SPAN`` 48.
+
+Counter clear
+-------------
+
+Release 1.2 adds configuration packet type 5 (STATUS_CLEAR), which asks for a status beat as
+STATUS does and restarts the four status counters once that beat is loaded (interface
+specification, "Counter clear"). It is made as a functional ECO on release 1.1's routed
+database (specification, "Counter clear as an ECO"). The plan's review gave E1 to E4. The change
+as designed, with its cycles, was then reviewed before its RTL was written, by working eight
+cases through it against release 1.1's RTL: back-to-back clearing and plain requests, a clear at
+saturation with several late entries, drops and a bad packet, a clear during thousands of cycles
+of ``m_axis_tready`` low, 15 waiting requests and a 16th, reset with requests waiting, a clear
+with ``ctl`` closed, ``scan_en`` and ``test_mode`` changes, and the paths from ``m_axis_tready``
+and to the ``ctl`` gate. The request flags and ``count_bad`` were simulated as designed, with a
+queue of expected request types as the check. That gave E5 and E6, and the other six cases held.
+The RTL of the patch was written with both fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - STATUS_CLEAR then STATUS back to back with ``m_axis_tready`` high. The clearing beat is
+       loaded with N at edge r and a registered clear acts at edge r + 1, the very edge at which
+       the STATUS beat would be loaded from the counters, so it reports N again plus the events
+       of cycle r. Two clears in a row report N twice.
+     - high
+     - No status beat is loaded while ``clear_q`` is set, a register term off the
+       ``m_axis_tready`` path.
+     - config_errors (clear, status, clear, clear in consecutive cycles), backpressure (after
+       about 370 cycles of ``m_axis_tready`` low)
+   * - E2
+     - ``count_refused_plan`` at 4,090 and a COUNTER_LOAD that jumps past 16 heads. The 16 late
+       entries land in the loading cycle and saturate the counter, and a clear computed as the
+       counter less the beat leaves 5, so 11 events are lost. A step register behind ``ctl``
+       keeps 16 after the gate closes and starts a later idle clear at 16.
+     - high
+     - Each counter keeps the increment of the cycle before in a register on the ungated
+       clock, loaded in every cycle, and at the clearing edge loads that plus the current
+       increment.
+     - counter_wrap (both clears of the run, from saturated counters, with late entries, a drop
+       and a bad packet in the loading cycle and in the cycle after); idle (a clear with ``ctl``
+       closed)
+   * - E3
+     - Shift and gating logic driven from ``send_status`` adds about 16 loads to the select of
+       the worst setup endpoint, ``u_output.tid_q[1]_reg/D`` (+9.3 ps at SS in run r21). New
+       cells of the patch land wherever there is room, and a resized start cell can move.
+     - high
+     - ``send_status`` drives only two new register inputs (``clear_q`` and ``status_sent_q``),
+       and the flags shift a cycle later from ``status_sent_q``. The new cells are placed beside
+       their loads with every start cell locked, and the ``m_axis_tready`` paths are timed on
+       the ECO placement before routing.
+     - sign-off slack at SS on the ECO database; the timing report of the ECO placement in the
+       run record
+   * - E4
+     - A 45-minute target with only the touched nets rerouted. OpenROAD's detailed router visits
+       the whole die in its first pass, and earlier ECO attempts stopped on DRT-1231 at pins of
+       nets that they had not touched.
+     - medium
+     - The target is 60 minutes from the start database to GDS in one make invocation, with the
+       time recorded. A route attempt that stops on DRT-1231 takes the wires off those pins'
+       nets and routes again.
+     - the ECO run's record: stage times, nets rerouted, peak memory
+   * - E5
+     - Fifteen requests wait behind ``m_axis_tready`` low and requests keep arriving. In the
+       cycle after a send, with ``status_sent_q`` set and 15 waiting, a beat is sent and a
+       request arrives, which release 1.1 accepts. Written at index ``status_sent_q`` + count
+       before the shift, its flag lands at index 16, which does not exist, and fifteen sends
+       later a clear goes out as a plain STATUS beat or the reverse. The simulation of the flags
+       as designed gave 98 beats of the wrong type in 3,784 sends.
+     - high
+     - A request writes its flag at the place that it takes after the shift, which is the count
+       of waiting requests and never above 15.
+     - backpressure (16 mixed requests behind ``m_axis_tready`` low); the E5 cycle itself is not
+       shown to occur in a committed run
+   * - E6
+     - The step taken as the counter's increment, ``packet_bad & ~&count_bad_q``, is 0 at 4,095.
+       With ``count_bad`` saturated and a bad packet in the loading cycle and in the cycle after,
+       the new interval starts at 0 instead of 2, and both packets are counted in neither
+       interval. ``count_refused_coef`` fails alike.
+     - medium
+     - The step is the event itself (``packet_bad``, ``coef_refused``, ``refused_increment``,
+       ``drop_total``), never masked by saturation, and only the sum saturates.
+     - counter_wrap (a clear from ``count_bad`` at 4,095 with a bad packet in the loading cycle)
+
+The path from ``clear_q`` to the ``ctl`` gate's enable has about 420 ps at SS, since the gate is
+clocked about 450 ps before the registers that launch it. No new path runs from
+``m_axis_tready`` to that gate.

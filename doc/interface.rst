@@ -30,7 +30,8 @@ Port               Dir  Width  Edge   Function
 ``m_axis_tvalid``  out  1      east   detector stream, beat valid
 ``m_axis_tready``  in   1      east   detector stream, ready
 ``m_axis_tdata``   out  64     east   descriptor, two corrected samples, trailer or status
-``m_axis_tid``     out  4      east   carrier of the beat; 0 on a status beat
+``m_axis_tid``     out  4      east   carrier of the beat; on a status beat 0, or 1 if it clears
+                                      the counters (release 1.2)
 ``m_axis_tuser``   out  2      east   beat kind: 0 descriptor, 1 samples, 2 trailer, 3 status
 ``m_axis_tlast``   out  1      east   1 on a trailer and on a status beat
 ``scan_en``        in   1      south  scan shift enable
@@ -77,7 +78,7 @@ reset, or after a configuration beat with ``s_axis_tlast``, is a header.
 Header bits            Field       Value
 =====================  ==========  ==============================================================
 [15:0]                 marker      must be 0xA5C3
-[23:16]                type        1 PLAN, 2 COEF, 3 COUNTER_LOAD, 4 STATUS
+[23:16]                type        1 PLAN, 2 COEF, 3 COUNTER_LOAD, 4 STATUS, 5 STATUS_CLEAR
 [31:24]                length      beats after the header: 1 for COEF, 0 for every other type
 =====================  ==========  ==============================================================
 
@@ -93,7 +94,11 @@ COEF           payload [2k]               1 means r_i[k] = -1, else +1 (k = 0 to
 COEF           payload [2k + 1]           1 means r_q[k] = -1, else +1
 COUNTER_LOAD   header [63:32]             value loaded into the slot counter at the next tick
 STATUS                                    no fields
+STATUS_CLEAR                              no fields
 =============  =========================  ==================================================
+
+Type 5 (STATUS_CLEAR) exists from release 1.2; release 1.1 counts it as a bad packet. Type 0 and
+types 6 to 255 are bad.
 
 Every other bit is ignored. The COEF payload is the preamble, whose properties are required under
 "Estimator" in the specification.
@@ -123,6 +128,10 @@ A good packet takes effect when its last beat has passed the checks:
   counting up.
 * STATUS requests one status beat on ``m_axis``. Up to 15 requests can wait for the output
   register, and a request beyond them is lost.
+* STATUS_CLEAR requests one status beat as STATUS does, and the four 12-bit counters restart
+  from zero once that beat is loaded into the output register (see "Counter clear"). The beat
+  carries ``m_axis_tid`` = 1. STATUS and STATUS_CLEAR requests wait in the same queue of 15, in
+  the order in which their headers were accepted, and each is answered with its own beat.
 
 Output stream
 -------------
@@ -140,7 +149,11 @@ Descriptor  0                 carrier         0
 Samples     1                 carrier         0
 Trailer     2                 carrier         1
 Status      3                 0               1
+Clearing    3                 1               1
 ==========  ================  ==============  ================
+
+A clearing beat has the fields of a status beat. Since a lost request leaves no beat, the
+``m_axis_tid`` of each status beat tells you which counts were cleared.
 
 ===========  =========  =======================================================================
 Beat         Bits       Field
@@ -186,11 +199,38 @@ Drop count               4      the same drops for one carrier, reported in its 
 Slot counter             32     ticks of ``ncr_ref``, or the value of a COUNTER_LOAD
 =======================  =====  ===============================================================
 
-The four 12-bit counters saturate at 4,095 and only a reset clears them. Every event is counted,
-also when several fall in the same cycle (for example late entries of several carriers at one tick).
-Each carrier's drop count saturates at 15. A close event carries the count gathered since that
+The four 12-bit counters saturate at 4,095. A reset clears them, and a STATUS_CLEAR packet
+restarts them. Every event is counted, also when several fall in the same cycle (for example late
+entries of several carriers at one tick). Each carrier's drop count saturates at 15 and is not
+touched by STATUS_CLEAR. A close event carries the count gathered since that
 carrier's previous close event and then clears it, and the descriptor of that burst reports it. The
 slot counter wraps modulo 2\ :sup:`32`.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A clearing beat splits each counter's events into two intervals without losing or repeating one,
+also when the counter is saturated. Let r be the edge at which the clearing beat is loaded into
+the output register (``m_axis_tvalid`` is high with the beat after edge r).
+
+=========================================  ==================================================
+Event                                      Counted in
+=========================================  ==================================================
+reaches its counter at edge r - 1 or       the clearing beat, as a status beat loaded at
+earlier                                    edge r would carry it
+reaches its counter at edge r or later     the new interval, which starts from zero
+=========================================  ==================================================
+
+After edge r + 1 each counter holds exactly the events that reached it at edges r and r + 1,
+however many there were and whatever the counter held before. No status beat is loaded at edge
+r + 1. The next status beat, of either type, can be loaded at edge r + 2 and carries the new
+interval's counts.
+
+With the output register free and no request waiting, a STATUS or STATUS_CLEAR header accepted at
+edge a loads its beat at edge a + 3, so for a clear r = a + 3. A bad packet reaches ``count_bad``
+one edge after the beat that fails its check is accepted. Two clearing requests in a row give
+beats at edges r and r + 2, and two STATUS requests in a row still give beats at consecutive
+edges.
 
 Where requests meet
 -------------------
@@ -267,6 +307,20 @@ Where requests meet
      - a status beat and burst beats
      - The status beat goes out when the output register is free, ahead of queued burst beats.
        Its order against burst beats is free.
+   * - Status request queue
+     - STATUS and STATUS_CLEAR requests
+     - They are answered in the order in which their headers were accepted, each with its own
+       type. A request that finds 15 waiting is lost.
+   * - Status request queue
+     - a request and a sent beat in the same cycle, with 15 waiting
+     - The beat leaves the queue and the request takes its place, so no request is lost.
+   * - Counters
+     - an event and a STATUS_CLEAR
+     - The event is in exactly one interval, given by the edge at which it reaches its counter
+       (see "Counter clear").
+   * - ``m_axis``
+     - a status request waiting when a clearing beat is loaded
+     - Its beat is loaded two edges after the clearing beat, not one.
    * - ``m_axis``
      - ``m_axis_tready`` low
      - The reader stops issuing pairs. No beat is lost, and the datapath never stalls inside.
@@ -288,7 +342,7 @@ A reset clears:
 * every window, burst, job and context, and the output FIFO,
 * ``m_axis_tvalid``,
 * the configuration parser, so that the next configuration beat is taken as a header,
-* every counter.
+* every counter, and every waiting STATUS and STATUS_CLEAR request, which then gets no beat.
 
 After a reset you reload the slot counter with a COUNTER_LOAD packet, then the coefficients and
 the plan. The descriptor's window-open tick lets you check that the slice follows network time

@@ -291,9 +291,9 @@ wr      falling-edge SRAM input registers, read register   a write or read in th
                                                            as possible while a fetch is active
                                                            or a segment is offered)
 cfg     the two coefficient sets                           a coefficient beat being stored
-ctl     the scheduler, the plan's queues, check stage and  a new plan entry, or work present in the
-        refusal count, buffer control's carrier state,     cycle before (see below)
-        window records, close, abort and drop events
+ctl     the scheduler, the plan's queues, check stage and  a new plan entry, work present in the
+        refusal count, buffer control's carrier state,     cycle before (see below), or a counter
+        window records, close, abort and drop events       clear (release 1.2)
 ======  =================================================  =========================================
 
 A root gate is clocked near the clock root, about 450 ps at SS before the registers that launch
@@ -304,7 +304,8 @@ carry nothing across a closed gate, so extra edges leave the function unchanged.
 testbench runs pass with the wr gate held open.
 
 The ctl gate holds the control state that stands still while no plan entry is queued or active.
-Its enable is ``gate_rst | entry_valid | ctl_work_q``. The register ``ctl_work_q``, on the
+Its enable is ``gate_rst | entry_valid | ctl_work_q``, and from release 1.2
+``gate_rst | entry_valid | ctl_work_q | status_clear``. The register ``ctl_work_q``, on the
 ungated branch, is loaded in every cycle with ``entry_valid`` and the work flags of the plan, the
 buffer and the scheduler, together with the busy flags of the reader, the datapath and the output
 unit. A unit's work flag is set while any of its gated state can change without a new input from
@@ -591,6 +592,52 @@ late at the next step. A header accepted at e + 2 or later meets the new value a
 when stored. The ``idle_wake_step`` run of the idle-wake bench holds an entry at edge e after a
 long idle, with the control gate closed until its header arrives.
 
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.2 adds the counter clear (interface specification, "Counter clear"). The output unit
+keeps one flag per waiting request (``status_flag_q``, 16 flags, 1 for STATUS_CLEAR) beside the
+request count ``status_pending_q``. A send in cycle r - 1 loads the beat at edge r with
+``m_axis_tid`` set to the head flag, and sets two registers at edge r: ``status_sent_q`` (a copy
+of the send) and ``clear_q`` (the send of a clearing beat). These are the only new loads of
+``send_status``, which lies on the ``m_axis_tready`` path to the pin registers.
+
+The flags shift one place at the edge after a send, so while ``status_sent_q`` is set the head is
+flag 1 and the waiting requests are flags 1 to ``status_pending_q``. Otherwise the head is flag 0.
+A new request is written at the place that it takes after the shift, which is
+``status_pending_q`` and never above 15. With 15 waiting and no send, the request is lost and its
+flag lands past the waiting ones, where the next accepted request overwrites it before it is read.
+``send_status`` is low while ``clear_q`` is set, so no status beat is loaded at edge r + 1, when
+the counters still hold the old interval.
+
+Each counter has a step register on the ungated clock, loaded in every cycle with the counter's
+increment of that cycle, taken before saturation:
+
+=========================  ==================  ====  =========================  ==============
+Counter                    Step register       Bits  Increment                  Counter clock
+=========================  ==================  ====  =========================  ==============
+``count_bad``              ``bad_step_q``      1     a bad packet               clk
+``count_refused_coef``     ``coef_step_q``     1     a refused COEF header      clk
+``count_refused_plan``     ``refused_step_q``  5     late pops (up to 16) and   ctl
+                                                     a refused entry
+``count_dropped``          ``dropped_step_q``  5     open drops (up to 16) and  ctl
+                                                     a guard drop
+=========================  ==================  ====  =========================  ==============
+
+At edge r + 1, while ``clear_q`` is set, each counter loads its step register (the increment of
+cycle r - 1) plus its increment of cycle r, in place of its saturating sum. The clearing beat
+carried the counter as it stood in cycle r - 1, which holds every increment up to cycle r - 2,
+so the two intervals meet without a gap or an overlap, also at 4,095. The plan's and the
+buffer's step registers are on the ungated clock, because a register behind ``ctl`` would keep a
+stale increment while the gate is closed and start a later idle clear from it. The increments
+that feed them come from the refusal and drop event registers, which are in the work flags and
+are zero whenever ``ctl`` is closed. ``clear_q`` is in the ``ctl`` enable, so the two gated
+counters get the clearing edge while the slice is idle, which is when software polls.
+
+The clear adds 31 flops, all with a synchronous reset and all scanned: 16 flags,
+``status_sent_q``, ``clear_q``, ``status_clear_request`` in the configuration decoder and 12 step
+bits.
+
 Power grid and bump array
 -------------------------
 
@@ -814,6 +861,70 @@ Pins              ``s_axis_*`` (136) on M4 on the west edge beside the logic str
 Routing           signals on M2 to M7 (M5 to M7 over the macros), clocks on M4 to M7, power alone
                   on M8 and M9
 ================  =================================================================================
+
+Counter clear as an ECO
+-----------------------
+
+Release 1.2 reaches the layout as a functional ECO on release 1.1's routed database, as a late
+change reaches a block that is already laid out. Release 1.1's RTL, testbench, constraints and
+flow scripts stay as they are, so ``make`` rebuilds its final database in ``build/flow`` as the
+start. ``make eco-signoff`` then compares that start with run r21's final database by the
+checksum of its DEF, applies the ECO in ``build/eco`` and signs it off with
+``signoff/lisboa_acq_eco.toml``.
+
+The ECO stages are these:
+
+==============  ===================================================================================
+Stage           Work
+==============  ===================================================================================
+sources         copy the project's sources, scripts and tests to ``build/eco/src`` and apply
+                ``eco/*.patch`` (RTL, model, cases, testbench)
+synthesis       synthesize the patched RTL with the release's script; this netlist is the ECO's
+                ``files.synth``
+netlist patch   ``flow/eco_netlist.py`` compares the release's and the patched netlists endpoint by
+                endpoint and writes the cells and connections of the patch
+patch           ``flow/eco_patch.tcl`` patches the start database, places the new cells, hangs the
+                new registers on the clock, splices them into the chains, repairs the new cells and
+                routes the changed nets globally
+route           ``flow/eco_route.tcl`` routes the unwired nets in detail
+repair          extraction and the release's threshold-voltage repair (``flow/vt_eco.tcl``)
+finish          the release's final stage: DEF, netlist, SPEF, GDS and picture
+==============  ===================================================================================
+
+Flat synthesis restructures logic far from a change, so the two netlists are compared by function
+and not by structure. Both are simulated on the same random values of every register output and
+input port, 8,192 patterns with bit probabilities from 1/64 to 63/64 so that wide conjunctions
+such as a saturated counter are exercised. A register input whose values differ gets the
+patched cone. Registers that synthesis merged under another name are matched by their next state,
+a group at a time where a register reads itself. A net of the patched cone whose values, or whose
+complement's, a net of the start netlist has, taken where the routed database still holds its
+driver, comes from the database, and the rest is copied. Sign-off's equivalence check then proves
+the ECO database against the patched netlist.
+
+The patch stage works on the start database as follows:
+
+* The new cells are created, the changed register inputs are moved onto the patched cones, and a
+  gate group whose enable changed gets the new enable on the gate and on every copy of it. A
+  register that leaves its gate group (the plan's and the buffer's counters, whose enable gains
+  the clear) gets a new leaf gate beside each gate that clocks it. Cells that then drive nothing
+  are removed.
+* Each new cell is placed at the centre of the cells that it connects to, and legalized with
+  every start cell locked, so no start cell moves.
+* Each input of a new cell is taken from the nearest net of its signal's buffer tree.
+* A new register hangs on the leaf clock driver of the nearest start register with the same
+  clock and enable, as the release's tree would have placed it.
+* New registers are spliced into the scan chains in pairs ahead of the nearest rising-edge flop
+  that is neither the first nor the last of its chain, so a chain keeps its ends and its number
+  of inversions modulo two, and ``build/eco/4_1_global_place.chains`` lists the new chains.
+* The new logic cells take the SLVT flavor. Setup is repaired with every start cell
+  dont_touch, and hold by one hold cell in front of a new or spliced register's pin.
+* The wires of every net whose pins changed are destroyed, and the incremental global router
+  routes them.
+
+The ECO's sign-off configuration includes the locked limits. Its ``[frozen]`` table keeps the
+ports, pins, pin order, outline and placement of the start, and names the start cells that the
+patch removes. The clock tree cannot be kept, because the new registers are new sinks of its leaf
+drivers.
 
 Sizes and margins
 -----------------

@@ -313,6 +313,76 @@ Known weaknesses
   such writes away from every probe.
 * The bank-write probes cover L = P only.
 
+Counter clear
+-------------
+
+Release 1.2 verifies the counter clear on the patched copy of the sources that ``make
+eco-sources`` writes into ``build/eco/src``, with the model, the cases and the testbench changed by
+``eco/model.patch``, ``eco/cases.patch`` and ``eco/tb.patch``. The testbench in ``tb/`` stays as
+locked. The patched testbench only takes its case folder from ``+cases=``, since sign-off runs it
+from the project's root, and the ECO's design description adds ``+cases=build/eco/src/tests/cases/``
+to every run. You run these checks with ``signoff run signoff/lisboa_acq_eco.toml --only
+design,bench,mutants,coverage`` after ``make eco-sources``.
+
+The model runs the status request queue and the output pin register cycle by cycle, with each
+counter event at the edge at which the RTL's counter moves, and predicts the clearing beats, their
+``m_axis_tid``, the restart from the step registers and the held beat after a clear. Its new test
+``test_status_clear`` passes with the other 18. The generator names type 5 ``READ_CLEAR``, since
+its ``STATUS_CLEAR`` is an idle-span margin of 100 cycles. The clearing requests are added to five
+of the twelve runs, which stay twelve. Every other run, and the five runs of the idle-wake bench,
+keep their expected output byte for byte.
+
+=============  ==============================================================================
+Run            Clearing requests and what they cover
+=============  ==============================================================================
+config_errors  type 5 with length 1, type 5 without ``s_axis_tlast`` and type 6, each bad and
+               counted once; then clear, status, bad, clear, clear, bad, status, bad, bad,
+               status, bad in consecutive cycles with ``m_axis_tready`` high (E1, back-to-back
+               clears)
+counter_wrap   ``count_bad`` at 4,095 and ``count_refused_plan`` at 4,090, a COUNTER_LOAD that
+               passes two queued entries on each of carriers 0 to 11 and drops on carriers 14
+               and 15; one clear loads in the cycle in which 12 late entries, a drop and a bad
+               packet land, and one a cycle before the next such cycle (E2, E6)
+backpressure   a clear while idle, then a status beat held by about 370 cycles of
+               ``m_axis_tready`` low with 16 mixed requests behind it, so 15 wait and the 16th is
+               lost, and bad packets around the release (E1, E5)
+reset          a clear, a status and a clear waiting behind a burst beat, dropped by the test-mode
+               reset, then a status and a clear after the release
+idle           a bad packet and a refused entry, then a clear at cycle 5,417 with ``ctl`` closed,
+               then a status (E2's idle case)
+=============  ==============================================================================
+
+The ECO configuration has a fault entry that decodes the clear as type 9, which no case sends as
+a clear. The ``idle`` run must then fail, because its clearing packet becomes a bad packet, which
+shows that the cases' type-5 packets reach the RTL's decoder. Note that the release's
+``config_errors`` run sends type 9 as its unknown type, so it also fails under that fault.
+
+Sign-off's checks of the patched RTL passed on the patched copy (``--only
+lock,design,bench,mutants,coverage``): bench 15 of 15 items, coverage with 100.0% of lines and
+99.8% of branches, and mutants at 29 of 30 (all) and 20 of 20 (control). The one survivor is the
+release's ``u_buffer.write_request_q`` mutant, described under "Mutants and coverage". One drawn
+mutant fell in the new logic (a bit of the flag write index, caught by ``backpressure``). The
+twelve runs took 1.8 s of simulation in sign-off's bench.
+
+Hand-made mutants of the new logic were run on the five changed runs. Eighteen were caught: the
+E1 term, the tid bit inverted or held at 0, the head flag without ``status_sent_q``, no flag
+shift, no full-queue check, each step register of each counter left out, each counter left
+uncleared, the clear request without the header check, a clear on every status send, and
+``status_clear`` left out of the ``ctl`` enable. Two survived, and both are equivalent as far as
+the RTL shows: the flags without a reset, since every flag is written before it is read, and the
+plan's and the buffer's step registers moved behind ``ctl``, since the registered work flag keeps
+the gate open one edge after any increment, so those registers return to 0 before it closes.
+Neither the hand-made mutants nor their script are kept in the repository.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The E5 cycle (15 waiting, ``status_sent_q`` set, a send and a request in the same cycle) is
+  not shown to occur in a committed run. A directed testbench outside the repository hit it 25
+  times and found no wrong beat.
+* A request that arrives with 15 waiting in the cycle held after a clear is lost, as any request
+  that finds the queue full. No case checks that cycle on its own.
+
 Own checks
 ----------
 

@@ -16,7 +16,7 @@ puts "eco route: [llength $nets_to_route] nets to route"
 # Take the wires off the nets of pins that an earlier attempt found without an access point. The
 # router stops with DRT-1231 on such a pin of a net that repair did not touch, and routes it once
 # the net has no wire; the net keeps its guides from the first global route.
-set unwire_file $flow_dir/6_3_eco.unwire
+set unwire_file [expr {[info exists ::env(ECO_UNWIRE)] ? $::env(ECO_UNWIRE) : "$flow_dir/6_3_eco.unwire"}]
 if {[file exists $unwire_file]} {
   foreach pin [split [string trim [read [open $unwire_file]]] \n] {
     if {$pin eq ""} continue
@@ -40,7 +40,7 @@ if {[file exists $unwire_file]} {
 # first iteration still visits every worker of the die.
 detailed_route \
   -droute_end_iter 30 \
-  -output_drc $flow_dir/6_3_eco.drc.rpt \
+  -output_drc [file rootname $eco_output].drc.rpt \
   -verbose 1
 
 # Check that every net with two pins or more has a wire
@@ -56,5 +56,5 @@ if {$unwired} {
   error "eco route: $unwired nets are not routed"
 }
 
-check_antennas -report_file $flow_dir/6_3_eco.antenna.rpt
+check_antennas -report_file [file rootname $eco_output].antenna.rpt
 write_db $eco_output
