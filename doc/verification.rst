@@ -374,6 +374,10 @@ plan's and the buffer's step registers moved behind ``ctl``, since the registere
 the gate open one edge after any increment, so those registers return to 0 before it closes.
 Neither the hand-made mutants nor their script are kept in the repository.
 
+``make eco-frozen-check`` compares the ``[frozen]`` except list of the ECO configuration with the
+start cells that the patch stage removed, resized or moved. It failed as it should on a copy of
+the configuration with one of the 705 names taken out ("1 missing").
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
