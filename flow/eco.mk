@@ -80,12 +80,12 @@ $(ECO_DIR)/7_1_patch.odb: $(ECO_DIR)/7_1_patch.json
 # Route the unwired nets in detail, on jemalloc as the release's router. An attempt that stops
 # on a pin without an access point (DRT-1231) adds that pin to the list whose nets lose their
 # wires, and the next attempt routes them too.
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_PATCH_ROUTE_ATTEMPTS ?= 8
 $(ECO_DIR)/7_2_route.odb: export LD_PRELOAD = $(JEMALLOC)
 $(ECO_DIR)/7_2_route.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
 $(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_1_patch.odb
 	@rm -f $(ECO_DIR)/7_2_route.unwire; touch $(ECO_DIR)/7_2_route.unwire
-	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	@for attempt in $$(seq $(ECO_PATCH_ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_DIR)/logs/eco_route_$$attempt.log; \
 	  echo "eco route: attempt $$attempt, log in $$log"; start=$$(date +%s); \
 	  if ECO_PLACED=$< ECO_ROUTED=$@ ECO_UNWIRE=$(ECO_DIR)/7_2_route.unwire FLOW_DIR=$(ECO_DIR) \
@@ -99,7 +99,7 @@ $(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_1_patch.odb
 	  echo "eco route: no access point on $$pins, their nets lose their wires"; \
 	  echo "$$pins" >> $(ECO_DIR)/7_2_route.unwire; \
 	done; \
-	echo "eco route: failed after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+	echo "eco route: failed after $(ECO_PATCH_ROUTE_ATTEMPTS) attempts"; exit 1
 
 # Extract the routed ECO database, repair it by threshold-voltage swaps as the release flow does,
 # and finish it with the release's stage

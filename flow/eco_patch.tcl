@@ -499,7 +499,15 @@ dict for {chain order} $chains {
 }
 close $handle
 
-# Legalize the new cells between locked start cells, without fill
+# Legalize the new cells between locked start cells, without fill. The fill is recorded first,
+# to be put back where no new cell lands.
+set old_fill {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DECAP* $master_name] || [string match FILLER* $master_name]} {
+    lappend old_fill [list [$inst getName] $master_name {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -833,14 +841,87 @@ if {$unguided} {
   error "eco: the incremental global router left $unguided nets without guides"
 }
 
-# Fill the rows again, as before the first detailed route
+# Fill every gap with filler cells, then put the start's fill and decap cells back where no new
+# cell lies, in place of the fillers that cover their sites. Fill placed afresh put decap cells
+# under the start's M1 wires, and the detailed router then ripped up and rerouted nets far beyond
+# the changed ones. The placer takes fill cells for empty sites, so the start's fill is put back
+# after the fillers, not before.
 set fill_cells {}
 foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
 filler_placement $fill_cells
+set fillers {}
+set filler_width 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match FILLER* [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  dict set fillers "$x,$y" $inst
+  set filler_width [expr {max($filler_width, [$master getWidth])}]
+}
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set bins {}
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    dict lappend bins "$bx,[expr {[$box yMin] / $bin}]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set restored 0
+set fill_removed {}
+foreach fill $old_fill {
+  lassign $fill name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set covered 0
+  for {set bx [expr {$x / $bin}]} {$bx <= $x1 / $bin && !$covered} {incr bx} {
+    set key "$bx,[expr {$y / $bin}]"
+    if {![dict exists $bins $key]} continue
+    foreach box [dict get $bins $key] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $bx1 > $x && $by0 < $y1 && $by1 > $y} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {$covered} {
+    lappend fill_removed $name
+    continue
+  }
+  for {set sx [expr {$x - $filler_width + $site_width}]} {$sx < $x1} {incr sx $site_width} {
+    if {![dict exists $fillers "$sx,$y"]} continue
+    set filler [dict get $fillers "$sx,$y"]
+    dict unset fillers "$sx,$y"
+    set box [$filler getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x1} {
+      odb::dbInst_destroy $filler
+    } else {
+      dict set fillers "$sx,$y" $filler
+    }
+  }
+  set namesake [$block findInst $name]
+  if {$namesake ne "NULL"} {
+    $namesake rename "${name}_eco"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco: $restored of [llength $old_fill] start fill and decap cells put back, [llength $fill_removed] under new cells"
+set handle [open $flow_dir/7_1_patch.cells a]
+foreach name $fill_removed {
+  puts $handle "removed [string map {\\ {}} $name]"
+}
+close $handle
 global_connect
 check_placement
 
