@@ -376,7 +376,7 @@ Neither the hand-made mutants nor their script are kept in the repository.
 
 ``make eco-frozen-check`` compares the ``[frozen]`` except list of the ECO configuration with the
 start cells that the patch stage removed, resized or moved. It failed as it should on a copy of
-the configuration with one of the 705 names taken out ("1 missing").
+the configuration with one of the names taken out ("1 missing").
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
