@@ -77,18 +77,23 @@ $(ECO_DIR)/7_1_patch.odb: $(ECO_DIR)/7_1_patch.json
 	echo "eco patch: finished in $$(( $$(date +%s) - start )) s"
 	@grep -E '^eco: ' $(ECO_DIR)/logs/eco_patch.log | grep -v spliced
 
-# Route the unwired nets in detail, on jemalloc as the release's router. An attempt that stops
-# on a pin without an access point (DRT-1231) adds that pin to the list whose nets lose their
-# wires, and the next attempt routes them too.
+# Route the unwired nets in detail, on jemalloc as the release's router. The router stops with
+# DRT-1231 (a pin without an access point) on some pins of release 1.1's database whenever it
+# reroutes it, even unchanged: flow/eco_unwire.txt lists those found so far, and their nets lose
+# their wires before the first attempt. An attempt that stops on another such pin adds it to the
+# list, and the next attempt routes its net too.
 ECO_PATCH_ROUTE_ATTEMPTS ?= 8
 $(ECO_DIR)/7_2_route.odb: export LD_PRELOAD = $(JEMALLOC)
 $(ECO_DIR)/7_2_route.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
-$(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_1_patch.odb
-	@rm -f $(ECO_DIR)/7_2_route.unwire; touch $(ECO_DIR)/7_2_route.unwire
+$(ECO_DIR)/7_2_route.sum: $(ECO_DIR)/7_1_patch.odb FORCE
+	$(call stamp,$(ECO_DIR)/7_1_patch.odb flow/eco_unwire.txt flow/eco_route.tcl flow/config.tcl)
+
+$(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_2_route.sum
+	@grep -v '^#' flow/eco_unwire.txt > $(ECO_DIR)/7_2_route.unwire
 	@for attempt in $$(seq $(ECO_PATCH_ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_DIR)/logs/eco_route_$$attempt.log; \
 	  echo "eco route: attempt $$attempt, log in $$log"; start=$$(date +%s); \
-	  if ECO_PLACED=$< ECO_ROUTED=$@ ECO_UNWIRE=$(ECO_DIR)/7_2_route.unwire FLOW_DIR=$(ECO_DIR) \
+	  if ECO_PLACED=$(ECO_DIR)/7_1_patch.odb ECO_ROUTED=$@ ECO_UNWIRE=$(ECO_DIR)/7_2_route.unwire FLOW_DIR=$(ECO_DIR) \
 	      /usr/bin/time -v $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
 	    echo "eco route: finished in $$(( $$(date +%s) - start )) s"; \
 	    grep -E '^eco route: |^\[INFO DRT-0199\]|Maximum resident' $$log | tail -4; \
@@ -103,24 +108,33 @@ $(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_1_patch.odb
 
 # Extract the routed ECO database, repair it by threshold-voltage swaps as the release flow does,
 # and finish it with the release's stage
-$(ECO_DIR)/7_2_route.spef: $(ECO_DIR)/7_2_route.odb
+$(ECO_DIR)/7_2_extract.sum: $(ECO_DIR)/7_2_route.odb FORCE
+	$(call stamp,$(ECO_DIR)/7_2_route.odb flow/extract.tcl flow/config.tcl)
+
+$(ECO_DIR)/7_2_route.spef: $(ECO_DIR)/7_2_extract.sum
 	@echo "eco extract: running, log in $(ECO_DIR)/logs/extract.log"
-	@EXTRACT_DATABASE=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ECO_DIR)/logs/extract.log 2>&1 || \
+	@EXTRACT_DATABASE=$(ECO_DIR)/7_2_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ECO_DIR)/logs/extract.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/logs/extract.log; echo "eco extract: failed"; exit 1; }
 
-$(ECO_DIR)/7_3_vt_eco.odb: $(ECO_DIR)/7_2_route.spef flow/vt_eco.tcl
+$(ECO_DIR)/7_3_vt_eco.sum: $(ECO_DIR)/7_2_route.spef FORCE
+	$(call stamp,$(ECO_DIR)/7_2_route.odb $(ECO_DIR)/7_2_route.spef flow/vt_eco.tcl $(BACKEND_COMMON))
+
+$(ECO_DIR)/7_3_vt_eco.odb: $(ECO_DIR)/7_3_vt_eco.sum
 	@echo "eco vt_eco: running, log in $(ECO_DIR)/logs/vt_eco.log"
 	@start=$$(date +%s); \
-	ECO_INPUT=$(ECO_DIR)/7_2_route.odb ECO_SPEF=$< ECO_OUTPUT=$@ FLOW_DIR=$(ECO_DIR) \
+	ECO_INPUT=$(ECO_DIR)/7_2_route.odb ECO_SPEF=$(ECO_DIR)/7_2_route.spef ECO_OUTPUT=$@ FLOW_DIR=$(ECO_DIR) \
 	  $(OPENROAD) flow/vt_eco.tcl > $(ECO_DIR)/logs/vt_eco.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/logs/vt_eco.log; echo "eco vt_eco: failed"; exit 1; }; \
 	echo "eco vt_eco: finished in $$(( $$(date +%s) - start )) s"
 	@grep -E '^vt eco: ' $(ECO_DIR)/logs/vt_eco.log || true
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_3_vt_eco.odb flow/finish.tcl
+$(ECO_DIR)/6_final.sum: $(ECO_DIR)/7_3_vt_eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/7_3_vt_eco.odb flow/finish.tcl $(BACKEND_COMMON))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sum
 	@echo "eco finish: running, log in $(ECO_DIR)/logs/finish.log"
 	@start=$$(date +%s); \
-	FINISH_DATABASE=$< FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 || \
+	FINISH_DATABASE=$(ECO_DIR)/7_3_vt_eco.odb FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/logs/finish.log; echo "eco finish: failed"; exit 1; }; \
 	echo "eco finish: finished in $$(( $$(date +%s) - start )) s"
 	@grep -E '^finish: ' $(ECO_DIR)/logs/finish.log || true
