@@ -15,6 +15,20 @@ come from run r12, the routed design of commit 0d9629d, and were not read again 
 is the same, and the clock tree and flow changed after r12. Where neither gave a figure, the
 figure is marked with the run that made it.
 
+Release 1.2
+-----------
+
+Release 1.2 adds configuration packet type 5 (STATUS_CLEAR), which asks for a status beat and
+restarts the four status counters once that beat is loaded (interface specification, "Counter
+clear"). A clearing beat carries ``m_axis_tid`` = 1, and a plain status beat keeps 0, so software
+that reads status beats must take ``m_axis_tid`` into account. Release 1.1 counts type 5 as a bad
+packet. The change is made as an ECO on release 1.1's routed database, so the outline, the pins,
+their order and the placement of every cell that the patch keeps stay as in release 1.1
+(specification, "Counter clear as an ECO"). The patch adds 31 scan flops, spliced into chains 12
+and 13 ahead of existing flops, so those two chains grow and chain 12 changes its inversion; the
+hand-off folder's ``lisboa_acq.scan`` of the ECO database gives the chains as built. The tables
+below are those of release 1.1. No ECO database is signed off yet, so no release 1.2 views exist.
+
 Outline and pins
 ----------------
 

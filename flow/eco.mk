@@ -221,3 +221,12 @@ eco-frozen: $(ECO_DIR)/7_1_patch.odb
 
 eco-frozen-check: $(ECO_DIR)/7_1_patch.odb
 	@python3 flow/eco_frozen.py compare $(ECO_DIR)/7_1_patch.cells $(ECO_SIGNOFF_CONFIG)
+
+# Layout picture of the ECO database with the patch's new cells marked
+eco-image: $(ECO_DIR)/6_final_marked.png
+
+$(ECO_DIR)/6_final_marked.png: $(ECO_DIR)/6_final.odb flow/image.tcl flow/image.py
+	@IMAGE_DATABASE=6_final.odb IMAGE_MARK=$(ECO_DIR)/7_1_patch.cells FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/image.tcl \
+	  > $(ECO_DIR)/logs/image.log 2>&1
+	@$(PYTHON_EXE) flow/image.py $(ECO_DIR)/6_final.boxes $@ >> $(ECO_DIR)/logs/image.log 2>&1
+	@echo "eco image: $@"

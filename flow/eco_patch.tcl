@@ -516,7 +516,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Keep a site free beside each new logic cell. Their targets gather around few centres, and
+# packed there they left the router of trial t24 with 341 violations after nine iterations.
+set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 set legalized [catch {detailed_placement} message]
+set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -16,6 +16,7 @@ KINDS = [
     ("gate", 0xe03030),
     ("macro", 0x30a040),
     ("pin", 0xffffff),
+    ("marked", 0xff30ff),
 ]
 
 # Read the boxes into one layer a kind

@@ -276,6 +276,43 @@ the last stage it reached, after that stage's repair.
      - +1.0
      - 0
      - 0
+   * - r22
+     - RTL of d6dc041 with the counter clear as an ECO (babf5bb); make eco-signoff from a clean
+       clone, stopped in its start's power grid stage to take the fill correction of 6b9a9c6
+     - power grid (start)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r23
+     - as r22 on 18abe78; make eco-signoff from a clean clone, stopped in its start's global
+       route when trial t24 showed that the ECO's detailed route stops on DRT-1231 pins that its
+       route stage did not yet know
+     - global route (start)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t24
+     - the counter clear as an ECO on r21's final database, ECO stages run one by one while their
+       scripts were corrected (t24_counter_clear_eco.rst)
+     - ECO patch and global route; detailed route of the ECO in progress
+     - 106,231 after the patch
+     - n/a
+     - -7.1 at placement estimates
+     - -0.02
+     - n/a
+     - +1.0
+     - 0
+     - 67 after 15 iterations
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
@@ -298,6 +335,8 @@ r12_ir_report.rst and r12_handoff_manifest.txt. t13_clock_tree.rst records the c
 that r12 carries, t14_routing.rst (with t14_window.tcl and t14_eco_trial.diff) where the
 detailed router's markers lie and the windowed ECO routing that was tried, and
 t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated clock gates whole.
+t24_counter_clear_eco.rst records the counter clear's ECO on r21's database, with
+t24_patch_marked.png, the placement of the patch with its new cells marked.
 r13_closure.rst records run r13 against r12's misses, with r13_signoff_excerpt.txt and
 r13_handoff_manifest.txt; its trials t17 (hold cells without the skew filter, stopped) and t18
 (the tree with the new chains, which became r13's own clone) are recorded there.

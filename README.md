@@ -10,12 +10,18 @@ AXI4-Stream to the trellis detector. It is one flat ASAP7 block on a 1.0 GHz cor
 
 ![Routed layout of run r21, supply nets hidden](runs/routed.png)
 
-**Release 1.1. Status: SIGNOFF PASS, every own check passed.** The figures of this release come from run r21, one
+**Release 1.1 is the signed-off release. Status: SIGNOFF PASS, every own check passed.** The figures of this release come from run r21, one
 `make signoff HANDOFF_RUN=r21 SIGNOFF_RUN_ARGS=--record` in a clean clone of commit 8a80cdb, in
 one invocation from an empty build folder. Its sign-off run ended `SIGNOFF PASS lisboa_acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
-(runs/r21_signoff_excerpt.txt), and `make signoff`'s summary listed 25 steps passed and 0 failed. The commits
-after 8a80cdb change the README, doc/, runs/ and the pending list, none of them an input of a
-build stage. Figures come from run r21 unless a row names another run.
+(runs/r21_signoff_excerpt.txt), and `make signoff`'s summary listed 25 steps passed and 0 failed.
+Figures come from run r21 unless a row names another run.
+
+**Release 1.2 (counter clear, made as a functional ECO on release 1.1's routed database) is not
+released.** Its RTL, model, case and testbench changes are in eco/, its ECO stages and sign-off
+configuration are in place, and its RTL passes sign-off's bench, coverage and mutant checks on the
+patched copy. The ECO's detailed route of trial t24 on run r21's database had not ended when
+these figures were written (see "Closed and open" and runs/t24_counter_clear_eco.rst), so no ECO
+database has been signed off, and `make eco-signoff` has not run from a clean clone.
 
 Release 1.1 puts the control state of the scheduler, the plan and buffer control behind a fourth
 root clock gate, `ctl`, whose enable is work present, and brings idle standard-cell power from
@@ -51,8 +57,16 @@ Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slac
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
 
+| 1.2 | not released | trial t24 on r21's database (not the release run) | not run | | | |
+
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
-builds its figures (run r17 did so).
+builds its figures (run r17 did so). Release 1.1's rtl/, tb/, constraints and flow stages are
+unchanged since 8a80cdb, so `make signoff` builds release 1.1 from this commit too, into
+build/flow. `make eco-signoff` builds release 1.2: it rebuilds release 1.1's final database as
+the start, compares it with run r21's by the checksum of its DEF (`runs/r21_final_def.sha256`),
+applies the ECO into build/eco, builds the ECO's hand-off views and runs the ECO's sign-off
+configuration (`signoff/lisboa_acq_eco.toml`) with every own check in the patched copy of the
+sources.
 
 ## Closed and open
 
@@ -83,6 +97,22 @@ Closed:
   scripts of the stages after placement, which CI does not run.
 
 Open:
+- Release 1.2, the counter clear as a functional ECO (configuration packet type 5,
+  STATUS_CLEAR). Landed: the patches in eco/ (RTL, model, five changed case runs, a testbench
+  change that takes the case folder from a plusarg), the design review's E1 to E6
+  (doc/design_review.rst), the interface and specification of the clear's cycles, the ECO stages
+  (`flow/eco_netlist.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco.mk`), the ECO
+  configuration with its `[frozen]` table and fault entry, and CI's RTL checks of the patched
+  copy. On the patched copy sign-off's bench passes 15 of 15 items, coverage 100.0% of lines and
+  99.8% of branches, mutants 29 of 30 and 20 of 20, and the idle-wake bench five of five
+  (run of commit 13e915f's sources). The patch stage on r21's database adds 1,031 cells, removes
+  705 and moves or resizes none, and leaves 2,055 of 107,412 nets (1.91%) to route in 336 to
+  389 s (trial t24). Open: the detailed route. Every attempt stopped with DRT-1231 on a scan pin
+  of a net that the patch did not touch, and a route of r21's database without any change stopped
+  on the first of those pins too; six pins are now unwired before the route
+  (`flow/eco_unwire.txt`), and the attempts took 5 to 29 minutes each. No ECO database is routed
+  or signed off, the 60-minute target of the ECO stage is not met, and `make eco-signoff` has not
+  run from a clean clone.
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
   branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
   late at the tree so that the `s_axis` pin registers stay within their 30 ps after routing
