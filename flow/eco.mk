@@ -128,13 +128,28 @@ $(ECO_DIR)/7_3_vt_eco.odb: $(ECO_DIR)/7_3_vt_eco.sum
 	echo "eco vt_eco: finished in $$(( $$(date +%s) - start )) s"
 	@grep -E '^vt eco: ' $(ECO_DIR)/logs/vt_eco.log || true
 
-$(ECO_DIR)/6_final.sum: $(ECO_DIR)/7_3_vt_eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/7_3_vt_eco.odb flow/finish.tcl $(BACKEND_COMMON))
+# Route again the nets of the violations that the detailed router left, on jemalloc
+$(ECO_DIR)/7_4_drc_repair.sum: $(ECO_DIR)/7_3_vt_eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/7_3_vt_eco.odb $(ECO_DIR)/7_2_route.drc.rpt flow/eco_drc_repair.tcl flow/config.tcl)
+
+$(ECO_DIR)/7_4_drc_repair.odb: export LD_PRELOAD = $(JEMALLOC)
+$(ECO_DIR)/7_4_drc_repair.odb: export MALLOC_CONF = $(JEMALLOC_CONF)
+$(ECO_DIR)/7_4_drc_repair.odb: $(ECO_DIR)/7_4_drc_repair.sum
+	@echo "eco drc repair: running, log in $(ECO_DIR)/logs/drc_repair.log"
+	@start=$$(date +%s); \
+	REPAIR_INPUT=$(ECO_DIR)/7_3_vt_eco.odb REPAIR_REPORT=$(ECO_DIR)/7_2_route.drc.rpt REPAIR_OUTPUT=$@ FLOW_DIR=$(ECO_DIR) \
+	  $(OPENROAD) flow/eco_drc_repair.tcl > $(ECO_DIR)/logs/drc_repair.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/logs/drc_repair.log; echo "eco drc repair: failed"; exit 1; }; \
+	echo "eco drc repair: finished in $$(( $$(date +%s) - start )) s"
+	@grep -E '^drc repair: |^\[INFO DRT-0199\]' $(ECO_DIR)/logs/drc_repair.log | tail -4
+
+$(ECO_DIR)/6_final.sum: $(ECO_DIR)/7_4_drc_repair.odb FORCE
+	$(call stamp,$(ECO_DIR)/7_4_drc_repair.odb flow/finish.tcl $(BACKEND_COMMON))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sum
 	@echo "eco finish: running, log in $(ECO_DIR)/logs/finish.log"
 	@start=$$(date +%s); \
-	FINISH_DATABASE=$(ECO_DIR)/7_3_vt_eco.odb FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 || \
+	FINISH_DATABASE=$(ECO_DIR)/7_4_drc_repair.odb FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl > $(ECO_DIR)/logs/finish.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/logs/finish.log; echo "eco finish: failed"; exit 1; }; \
 	echo "eco finish: finished in $$(( $$(date +%s) - start )) s"
 	@grep -E '^finish: ' $(ECO_DIR)/logs/finish.log || true

@@ -304,15 +304,15 @@ the last stage it reached, after that stage's repair.
    * - t24
      - the counter clear as an ECO on r21's final database, ECO stages run one by one while their
        scripts were corrected (t24_counter_clear_eco.rst)
-     - ECO patch and global route; detailed route of the ECO in progress
+     - GDS of the ECO after six route attempts; partial sign-off
      - 106,231 after the patch
      - n/a
-     - -7.1 at placement estimates
-     - -0.02
-     - n/a
-     - +1.0
+     - -138.7
+     - -3.08
+     - 68
+     - +0.9
      - 0
-     - 67 after 15 iterations
+     - 2
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
@@ -336,7 +336,8 @@ that r12 carries, t14_routing.rst (with t14_window.tcl and t14_eco_trial.diff) w
 detailed router's markers lie and the windowed ECO routing that was tried, and
 t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated clock gates whole.
 t24_counter_clear_eco.rst records the counter clear's ECO on r21's database, with
-t24_patch_marked.png, the placement of the patch with its new cells marked.
+t24_patch_marked.png and t24_routed_marked.png, the placed and the routed ECO with the patch's
+cells marked.
 r13_closure.rst records run r13 against r12's misses, with r13_signoff_excerpt.txt and
 r13_handoff_manifest.txt; its trials t17 (hold cells without the skew filter, stopped) and t18
 (the tree with the new chains, which became r13's own clone) are recorded there.

@@ -5,7 +5,8 @@ Trial t24 applied the counter clear (configuration packet type 5) to run r21's f
 release 1.1's, which ``make`` rebuilds from this repository as the ECO's start (the DEF checksum
 of r21 is in ``runs/r21_final_def.sha256``). It ran the ECO stages of ``flow/eco.mk`` with
 ``START_DIR`` at r21's flow folder and ``ECO_DIR`` in a scratch folder, on the patch of
-``eco/rtl.patch``. It is a development run: its stages ran as separate make invocations while
+``eco/rtl.patch``, with the ECO scripts of commit 6b9a9c6 (the padding of the next commit was
+tried on a second placement only). It is a development run: its stages ran as separate make invocations while
 the scripts were corrected, as recorded below, so it is not the one-command release run.
 
 Netlist comparison
@@ -84,20 +85,80 @@ Corrections found on the way
 Detailed route
 --------------
 
-Each route attempt stopped with DRT-1231 on a pin of a net that the patch did not touch, 10 to
-158 um from the nearest new cell:
+Each route attempt stopped with DRT-1231 on a scan pin of a net that the patch did not touch, 10
+to 158 um from the nearest new cell, and the next attempt started with that net's wires taken
+off:
 
-=======  ================================================  ==========================
-Attempt  Pins without an access point                      Stopped
-=======  ================================================  ==========================
-1        ``u_ingest.beat_data_q[0]_reg/SE``,               iteration 0, at 20%
+=======  ================================================  ====================  ==========  =========
+Attempt  Pin without an access point                       Stopped               Wall time   Peak RSS
+=======  ================================================  ====================  ==========  =========
+1        ``u_ingest.beat_data_q[0]_reg/SE``,               iteration 0, at 20%   5 min 15    39.8 GB
          ``u_buffer.slot_tick_q[8][43]_reg/SE``
-2        ``u_corr.corr_sums[141]_reg/SE``                  iteration 0, at 70%
-3        ``u_reader.report_phase[19]_reg/SE``              iteration 0, at 90%
-4        ``u_sched.context_correlated_q[1]_reg/SI``        iteration 2
-=======  ================================================  ==========================
+2        ``u_corr.corr_sums[141]_reg/SE``                  iteration 0, at 70%   11 min 25   40.0 GB
+3        ``u_reader.report_phase[19]_reg/SE``              iteration 0, at 90%   15 min 00   40.0 GB
+4        ``u_sched.context_correlated_q[1]_reg/SI``        iteration 2           31 min 28   40.5 GB
+5        ``u_sched.record_tick_q[8][13]_reg/SE``           iteration 2           29 min 16   40.4 GB
+6        none; ended with 2 violations                     after 17 iterations   98 min 46   40.4 GB
+=======  ================================================  ====================  ==========  =========
 
 A detailed route of r21's final database without any change, on 6 threads, stopped on
 ``u_ingest.beat_data_q[0]_reg/SE`` too, in its first iteration. The stop is therefore the
-router's, on rerouting the released database, and not the patch's. ``flow/eco_unwire.txt`` lists
-the five pins, whose nets lose their wires before the first attempt.
+router's, on rerouting the released database, and not the patch's. The six pins are listed in
+``flow/eco_unwire.txt``, and the route stage takes their nets' wires off before its first
+attempt. The pin access of r21's database in a session of its own gave every one of its 364,538
+connected pins a preferred access point, so the list cannot be read from the database in
+advance.
+
+The sixth attempt's violations fell from 9,119 after the first iteration to 2,329, 1,694, 980,
+731, 493, 403, 360 and 341, and more slowly after that. The full route of r21 went from 21,744 to
+0 in five iterations. Two violations were left: a short on M2 between ``net7309`` and
+``net17318`` at (220.28, 28.22) um and a spacing of ``eco__046867_`` to VSS on M4, both in the
+cluster of new cells south-east of the output unit (runs/t24_patch_marked.png). The stage
+``flow/eco_drc_repair.tcl`` that routes such nets again on the routed database is written and
+was not run.
+
+A second placement of the patch with one free site beside each new logic cell (the padding in
+``flow/eco_patch.tcl``) gave the same placed timing (setup -4.6 ps after repair, hold +1.0 ps)
+and 2,639 violations at 30% of its first route iteration against 2,657, so the spread did not
+change the router's start. Its route was stopped there.
+
+Routed timing
+-------------
+
+On the routed wires the ECO misses setup at SS by far more than the placement estimates said:
+
+==================================  ==========  =================================
+Stage                               Setup (SS)  Hold (FF)
+==================================  ==========  =================================
+after the patch stage (estimates)   -7.1 ps     +1.0 ps
+routed, extracted                   -138.6 ps   +0.9 ps
+after the threshold-voltage repair  -138.7 ps   +0.9 ps (98 cells changed flavor)
+==================================  ==========  =================================
+
+The threshold-voltage repair listed 68 capture registers that miss setup at SS, all of them the
+output unit's pin and queue registers behind the new cones::
+
+  vt eco: at SS alone u_output.tlast_q_reg/D misses setup by 141.9 ps, its register may go faster
+  vt eco: at SS alone u_output.tdata_q[59]_reg/D misses setup by 123.3 ps, its register may go faster
+  vt eco: at SS alone u_output.queue_count_q[4]_reg/D misses setup by 120.9 ps, its register may go faster
+  vt eco: at SS alone u_output.tuser_q[0]_reg/D misses setup by 114.2 ps, its register may go faster
+  vt eco: at SS alone u_output.tid_q[1]_reg/D misses setup by 83.0 ps, its register may go faster
+
+The paths are those of the 754 new cells of the ``tdata_q`` cones and the send select, which
+sit packed south-east of the output unit, where the route detoured. The estimate of the patch
+stage saw them within 7 ps. The fix is in the patch, not in routing: its cone of the 64
+``tdata_q`` next states copies the output queue's whole read multiplexer, because no net of the
+start netlist carries the patched select, where a hand edit would gate the one select net of the
+start with ``clear_q``.
+
+The ECO's stages took 389 s for the patch, 191 minutes for the six route attempts, 39 s for
+extraction, 427 s for the threshold-voltage repair and 145 s to finish (GDS), about 208 minutes
+from the start database to GDS against the target of 60.
+
+What was not run
+----------------
+
+The ECO database of t24 was not signed off in full. Sign-off's checks that do not need the
+decks were started on it (see the README for their outcome where it came in time). The
+own checks of the ECO in the patched copy, the hand-off views of the ECO and ``make
+eco-signoff`` from a clean clone were not run.

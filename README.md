@@ -19,9 +19,10 @@ Figures come from run r21 unless a row names another run.
 **Release 1.2 (counter clear, made as a functional ECO on release 1.1's routed database) is not
 released.** Its RTL, model, case and testbench changes are in eco/, its ECO stages and sign-off
 configuration are in place, and its RTL passes sign-off's bench, coverage and mutant checks on the
-patched copy. The ECO's detailed route of trial t24 on run r21's database had not ended when
-these figures were written (see "Closed and open" and runs/t24_counter_clear_eco.rst), so no ECO
-database has been signed off, and `make eco-signoff` has not run from a clean clone.
+patched copy. Trial t24 ran the ECO on run r21's database to GDS, but its routed
+wires miss setup by 138.7 ps at SS and its route left 2 violations (see "Closed and open" and
+runs/t24_counter_clear_eco.rst), so no ECO database is signed off, and `make eco-signoff` has not
+run from a clean clone.
 
 Release 1.1 puts the control state of the scheduler, the plan and buffer control behind a fourth
 root clock gate, `ctl`, whose enable is work present, and brings idle standard-cell power from
@@ -57,7 +58,7 @@ Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slac
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
 
-| 1.2 | not released | trial t24 on r21's database (not the release run) | not run | | | |
+| 1.2 | not released | trial t24 on r21's database, not a release run | not run in full | | -138.7 ps, +0.9 ps (routed, flow's reading) | 106,231 after the patch |
 
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
 builds its figures (run r17 did so). Release 1.1's rtl/, tb/, constraints and flow stages are
@@ -98,21 +99,28 @@ Closed:
 
 Open:
 - Release 1.2, the counter clear as a functional ECO (configuration packet type 5,
-  STATUS_CLEAR). Landed: the patches in eco/ (RTL, model, five changed case runs, a testbench
-  change that takes the case folder from a plusarg), the design review's E1 to E6
-  (doc/design_review.rst), the interface and specification of the clear's cycles, the ECO stages
-  (`flow/eco_netlist.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`, `flow/eco.mk`), the ECO
-  configuration with its `[frozen]` table and fault entry, and CI's RTL checks of the patched
-  copy. On the patched copy sign-off's bench passes 15 of 15 items, coverage 100.0% of lines and
-  99.8% of branches, mutants 29 of 30 and 20 of 20, and the idle-wake bench five of five
-  (run of commit 13e915f's sources). The patch stage on r21's database adds 1,031 cells, removes
-  705 and moves or resizes none, and leaves 2,055 of 107,412 nets (1.91%) to route in 336 to
-  389 s (trial t24). Open: the detailed route. Every attempt stopped with DRT-1231 on a scan pin
-  of a net that the patch did not touch, and a route of r21's database without any change stopped
-  on the first of those pins too; six pins are now unwired before the route
-  (`flow/eco_unwire.txt`), and the attempts took 5 to 29 minutes each. No ECO database is routed
-  or signed off, the 60-minute target of the ECO stage is not met, and `make eco-signoff` has not
-  run from a clean clone.
+  STATUS_CLEAR), is not released. Landed: the patches in eco/ (RTL, model, five changed case
+  runs, a testbench change that takes the case folder from a plusarg), the design review's E1
+  to E6 (doc/design_review.rst), the interface and specification of the clear's cycles, the ECO
+  stages (`flow/eco_netlist.py`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`,
+  `flow/eco_drc_repair.tcl`, `flow/eco.mk`), the ECO configuration with its `[frozen]` table,
+  goal and fault entry, and CI's RTL checks of the patched copy. On the patched copy sign-off's
+  bench passes 15 of 15 items, coverage 100.0% of lines and 99.8% of branches, and mutants 29 of
+  30 and 20 of 20 (sources of commit 13e915f). Trial t24 ran the ECO on run r21's database
+  (runs/t24_counter_clear_eco.rst, runs/t24_routed_marked.png; the ECO scripts of commit
+  6b9a9c6): the patch adds 1,031 cells,
+  removes 705 and moves or resizes none, leaves 2,055 of 107,412 nets (1.91%) to route, and
+  places with setup -7.1 ps and hold +1.0 ps on estimates. Open:
+  - The detailed route stopped five times with DRT-1231 on scan pins of nets that the patch did
+    not touch (a route of r21's database without any change stops on the first of them too),
+    then routed in 99 minutes with 2 violations left in the new cells' cluster. The ECO took
+    about 208 minutes from the start to GDS against the 60-minute target.
+  - On the routed wires setup misses by 138.7 ps at SS on 68 output-unit registers behind the
+    copied `tdata_q` cones (hold +0.9 ps at FF). The cause is the patch's size: it copies the
+    output queue's whole read multiplexer, since no net of the start carries the patched select.
+  - The ECO database was not signed off in full, its own checks and hand-off views were not
+    run, and `make eco-signoff` has not run from a clean clone (runs r22 and r23 were stopped in
+    their start stages once the route's stops were seen).
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
   branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
   late at the tree so that the `s_axis` pin registers stay within their 30 ps after routing
@@ -152,7 +160,9 @@ only its SIGNOFF PASS is signed off.
     make ci
 
 This runs the RTL checks of the sign-off command (`signoff run signoff/lisboa_acq.toml --only
-lock,design,bench,mutants,coverage`) beside the flow through global placement. Once the placed
+lock,design,bench,mutants,coverage`) beside the flow through global placement, and after them
+the same checks of the counter clear's patched copy (`make eco-sources`, then `signoff run
+signoff/lisboa_acq_eco.toml` with the same checks). Once the placed
 database is written, it runs `signoff run --early` on it, the flow's constraint, macro and supply
 checks in both modes (`make ci-flow`), the floorplan check, and the failing counter-examples of both
 checks (`make ci-flow-bad`, `make check-floorplan-bad`). Every line that a step prints starts with
