@@ -898,8 +898,11 @@ such as a saturated counter are exercised. A register input whose values differ 
 patched cone. Registers that synthesis merged under another name are matched by their next state,
 a group at a time where a register reads itself. A net of the patched cone whose values, or whose
 complement's, a net of the start netlist has, taken where the routed database still holds its
-driver, comes from the database, and the rest is copied. Sign-off's equivalence check then proves
-the ECO database against the patched netlist.
+driver, comes from the database, and the rest is copied. Only literal constants and tie cells
+are constants. Random values rarely meet a condition as narrow as a type-5 header, so a register
+whose next state changes only there can be taken as unchanged: sign-off's equivalence check
+against the patched netlist is what proves the ECO database, and on trial t24 it did not pass
+(runs/t24_counter_clear_eco.rst).
 
 The patch stage works on the start database as follows:
 

@@ -386,6 +386,9 @@ Known weaknesses
   times and found no wrong beat.
 * A request that arrives with 15 waiting in the cycle held after a clear is lost, as any request
   that finds the queue full. No case checks that cycle on its own.
+* The ECO's netlist comparison (``flow/eco_netlist.py``) decides by random simulation which
+  registers changed. It has no formal confirmation, and on trial t24 sign-off's equivalence check
+  found 62 registers whose next states differ (runs/t24_counter_clear_eco.rst).
 
 Own checks
 ----------

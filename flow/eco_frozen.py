@@ -2,6 +2,8 @@
 
 """Copies the start cells that the ECO's patch stage removed, resized or moved (its .cells report)
 into the except list of the ECO sign-off configuration's [frozen] table, or compares the two.
+Fill and decap cells under new cells are left out, since sign-off's frozen check does not count
+fill (trial t24).
 
     python3 flow/eco_frozen.py copy|compare build/eco/7_1_patch.cells signoff/lisboa_acq_eco.toml
 """
@@ -21,7 +23,7 @@ def main():
         kind, _, name = line.partition(" ")
         if kind in ("removed", "resized", "moved"):
             names.append(name)
-        elif kind != "added":
+        elif kind not in ("added", "fill"):
             sys.exit(f"eco frozen: unread line in {report}: {line}")
     names = sorted(set(names))
     text = Path(config).read_text()

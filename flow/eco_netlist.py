@@ -384,8 +384,10 @@ def main():
             return references[net]
         value = patched_sim.of(net)
         driver = patched.drivers.get(net)
-        if value in (0, MASK):
-            ref = {"const": 1 if value else 0}
+        literal = constant(net)
+        tie = driver is not None and footprint(patched.cells[driver[0]][0]) in TIE
+        if literal is not None or tie:
+            ref = {"const": literal if literal is not None else TIE[footprint(patched.cells[driver[0]][0])]}
         elif driver is None:
             ref = {"port": net}
         elif driver[0] in added_cells:

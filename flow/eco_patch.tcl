@@ -923,7 +923,7 @@ foreach fill $old_fill {
 puts "eco: $restored of [llength $old_fill] start fill and decap cells put back, [llength $fill_removed] under new cells"
 set handle [open $flow_dir/7_1_patch.cells a]
 foreach name $fill_removed {
-  puts $handle "removed [string map {\\ {}} $name]"
+  puts $handle "fill [string map {\\ {}} $name]"
 }
 close $handle
 global_connect

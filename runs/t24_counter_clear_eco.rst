@@ -155,10 +155,48 @@ The ECO's stages took 389 s for the patch, 191 minutes for the six route attempt
 extraction, 427 s for the threshold-voltage repair and 145 s to finish (GDS), about 208 minutes
 from the start database to GDS against the target of 60.
 
+Partial sign-off
+----------------
+
+``signoff run signoff/lisboa_acq_eco.toml --only
+lock,design,frozen,equiv,structure,crossings,slack,electrical,clocks,goals`` on t24's ECO
+database, with the patched copy's sources:
+
+===========  ======================  =====================================================================
+Check        Result                  Cause
+===========  ======================  =====================================================================
+lock         pass, 2 of 2
+design       pass, 14 of 14
+structure    pass, 6 of 6
+crossings    pass, 5 of 5
+frozen       fail, 5 of 6            placement kept except the 705 listed cells; the 1,087 fill names in
+                                     the except list match no change, since the check does not count fill
+equiv        fail, 5 of 6            62 of 15,822 registers' next states differ from the patched netlist:
+                                     the four counters and their steps, ``status_clear_request``, the
+                                     output unit's pin, queue and request registers
+electrical   fail, 9 of 13           slew on 138 pins at SS, worst 0.546 ns at ``eco__110141_/B``: new
+                                     cells drive their nets unrepaired
+slack        fail, 37 of 42          setup -131.1 ps at SS (``m_axis_tready`` to
+                                     ``u_output.tlast_q_reg/D``, 61 endpoints); hold -4.8 ps at SS and
+                                     -1.5 ps at TT on scan inputs of new registers
+===========  ======================  =====================================================================
+
+The equivalence failure has one certain cause in ``flow/eco_netlist.py``. A net whose simulated
+values were all 0 or all 1 was taken as a constant, and a net that is rarely 1 is such a net:
+``status_clear_request``'s next state, which needs the 16-bit marker and type 5 at once, was tied
+low, and the clear never reached the counters. The script now takes as constants only literal
+constants and tie cells. The same blindness weakens the comparison itself: a register whose next
+state changes only under so rare a condition (a type-5 header) is taken as unchanged. The
+comparison needs a formal confirmation of the endpoints that it takes as unchanged, or the
+registers of the changed modules as candidates, before it can be trusted without sign-off's
+equivalence check. Neither is written. The except list now leaves fill out (``fill`` lines of the
+patch stage's report). Hold on the new registers' scan inputs was padded at FF only, and new nets
+were not repaired for slew.
+
 What was not run
 ----------------
 
-The ECO database of t24 was not signed off in full. Sign-off's checks that do not need the
-decks were started on it (see the README for their outcome where it came in time). The
-own checks of the ECO in the patched copy, the hand-off views of the ECO and ``make
-eco-signoff`` from a clean clone were not run.
+The decks, power, IR, gate-level runs, coverage, mutants and faults of the ECO configuration
+were not run on t24's database, nor the own checks of the ECO in the patched copy, the ECO's
+hand-off views, or ``make eco-signoff`` from a clean clone. None of the corrections above has run
+through the ECO again.

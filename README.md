@@ -118,6 +118,14 @@ Open:
   - On the routed wires setup misses by 138.7 ps at SS on 68 output-unit registers behind the
     copied `tdata_q` cones (hold +0.9 ps at FF). The cause is the patch's size: it copies the
     output queue's whole read multiplexer, since no net of the start carries the patched select.
+  - Sign-off's checks without the decks on t24's database: lock, design, structure and
+    crossings pass; equivalence fails on 62 registers, because the netlist comparison took a
+    rarely-set net (`status_clear_request`'s next state) for a constant, which the script no
+    longer does; the same random-simulation comparison can miss a register that changes only
+    under a rare condition, and has no formal confirmation yet; electrical fails on slew at 138
+    pins of unrepaired new nets; slack fails on setup (-131.1 ps) and on hold of new registers'
+    scan inputs (-4.8 ps at SS); frozen fails only on fill names in the except list, which the
+    list now leaves out. None of these corrections has run through the ECO again.
   - The ECO database was not signed off in full, its own checks and hand-off views were not
     run, and `make eco-signoff` has not run from a clean clone (runs r22 and r23 were stopped in
     their start stages once the route's stops were seen).
