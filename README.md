@@ -57,7 +57,6 @@ Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slac
 |---|---|---|---|---|---|---|
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
-
 | 1.2 | not released | trial t24 on r21's database, not a release run | not run in full | | -138.7 ps, +0.9 ps (routed, flow's reading) | 106,231 after the patch |
 
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
