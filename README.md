@@ -92,9 +92,8 @@ Closed:
   through all 16 chains, four-state on the final netlist and the RTL, idle power, port skew
   after the tree and on the final views, the IR report, the hand-off views and their check, each
   with its failing twin.
-- CI (`make ci`, 8 steps side by side): passed on commit f85d2be in 963 s (run ci21, beside run
-  r19's synthesis to clock tree); the commits after it change no step's input except the flow
-  scripts of the stages after placement, which CI does not run.
+- CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): passed on commit d80466b in
+  892 s (run ci22); the commits after it change only the README.
 
 Open:
 - Release 1.2, the counter clear as a functional ECO (configuration packet type 5,
@@ -209,6 +208,11 @@ failed the floorplan check on chain balance, which f85d2be fixed. Times are in s
 | Early run | 224 | 265 | 429 | 244 | 199 | 329 | 144 | 55 | 66 | 78 |
 | Floorplan check and its counter-example | 24 | 11 and 24, beside the early run | 10 and 20, beside the early run | 6 and 18, beside the early run | 6 and 17, beside the early run | 11 and 29, beside the early run | 10 and 23, beside the early run | 3 and 10, beside the early run | 4 (failed: chains of 942 to 1,035 flops) and 13, beside the early run | 5 and 14, beside the early run |
 | Whole run | 2,392 (40 min) | 1,688 (28 min) | 2,780 (46 min) | 1,972 (33 min) | 1,495 (25 min) | 1,879 (31 min) | 1,563 (26 min) | 801 (13 min) | 877 (7 of 8 passed) | 963 (16 min) |
+
+Run ci22, on a clean clone of commit d80466b with an empty HOME at nice 5 and no other job on
+the machine, passed 9 of 9 steps in 892 s: the RTL checks 256 s, the ECO's RTL checks 245 s after
+them, the flow to global placement 811 s, the early run 66 s, the flow checks 23 and 23 s, their
+counter-example 23 s, and the floorplan check and its counter-example 4 and 11 s.
 
 CI met its aim of 20 minutes in run ci18 (801 s on commit 2d9532f, beside a layout run), on the
 machine laid anew; on the machine of the earlier columns it took 25 to 46 minutes. The flow to
