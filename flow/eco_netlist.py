@@ -12,12 +12,26 @@ structure: both netlists are simulated on the same random values of every regist
 input port, with bit probabilities from 1/64 to 63/64 so that wide conjunctions such as a
 saturated counter are exercised. A register whose next state, test input or clock enable gives
 other values gets the patched cone. Registers that synthesis merged under another name are
-matched by their next state. Nets of the patched cone whose values a net of the start netlist
-has, with a driver that the routed database still holds, are taken from the database. Sign-off's
-equivalence check proves the result against the patched netlist.
+matched by their next state.
+
+Before cones are copied, the routed database's own netlist is searched for rectification
+points: a net whose loads, moved onto one net of the patched design, give every changed endpoint
+behind it its patched value and every other endpoint behind it its old value. Candidates are
+tried in the order of the changed endpoints that they reach; each is simulated with the net
+forced to 0 and to 1, which gives the values that the replacement must have where it matters,
+and the cheapest net of the patched design with those values is built. A rectification is kept
+where it saves at least RECTIFY_SAVING cells against copies of the cones that it mends. The
+endpoints left get the patched cone. Nets of a patched cone whose values a net of the routed
+database has are taken from the database.
+
+The patch is then applied to the routed database's netlist in memory and simulated: every
+endpoint must read its patched value, and every other input of a register, clock gate, SRAM or
+output port its old one, or the script fails. This is a random simulation on PATTERNS patterns,
+not a proof; sign-off's equivalence check proves the result against the patched netlist.
 """
 
 import gzip
+import os
 import json
 import re
 import sys
@@ -27,6 +41,11 @@ from pathlib import Path
 ROOT_GATE = re.compile(r"^u_gate_[a-z]+\.u_icg$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 TIE = {"TIEHIx1": 1, "TIELOx1": 0}
+DEBUG = bool(os.environ.get("ECO_NETLIST_DEBUG"))
+# A rectification must save this many cells against copies of the cones that it mends
+RECTIFY_SAVING = 8
+# ECO_NETLIST_FAULT=drop-load seeds a wrong patch, to see the final simulation fail
+FAULT = os.environ.get("ECO_NETLIST_FAULT", "")
 
 
 def clean(token):
@@ -161,10 +180,12 @@ class Simulation:
 
     def of(self, net):
         stack = [net]
+        waiting = set()
         while stack:
             current = stack[-1]
             if current in self.value:
                 stack.pop()
+                waiting.discard(current)
                 continue
             value = constant(current)
             driver = self.netlist.drivers.get(current)
@@ -186,6 +207,9 @@ class Simulation:
                     inputs = {p: n for p, n in pins.items() if p not in self.netlist.outputs_of(master)}
                     missing = [n for n in inputs.values() if n not in self.value]
                     if missing:
+                        if current in waiting:
+                            sys.exit(f"eco netlist: combinational loop through net {current}")
+                        waiting.add(current)
                         stack.extend(missing)
                         continue
                     code = self.functions.get((base, pin))
@@ -195,6 +219,7 @@ class Simulation:
             if value is None:
                 sys.exit(f"eco netlist: no source value for net {current}")
             self.value[current] = value
+            waiting.discard(current)
             stack.pop()
         return self.value[net]
 
@@ -366,22 +391,154 @@ def main():
     if any(name == "port" for name, _ in changed):
         sys.exit("eco netlist: an output port changed its cone")
 
-    # Index the start netlist's nets by value, where the routed database still has the driver
-    start_nets = {}
-    for net, (name, pin) in start.drivers.items():
-        if name in final.cells and footprint(final.cells[name][0]) == footprint(start.cells[name][0]):
-            value = start_sim.of(net)
-            if value not in (0, MASK):
-                start_nets.setdefault(value, (name, pin))
+    # The routed database's netlist, simulated on the same values. Its endpoints must read what
+    # the start netlist's do before the patch.
+    for name in added_cells:
+        master, pins = patched.cells[name]
+        if "QN" in pins:
+            final.cells[name] = (master, {"QN": "eco_" + pins["QN"]})
+            final.drivers["eco_" + pins["QN"]] = (name, "QN")
+    final_sim = Simulation(final, functions, sources)
+    for net in list(final.drivers):
+        final_sim.of(net)
+    final_ports = defaultdict(list)
+    for port in final.ports_out:
+        final_ports[final.net(port)].append(port)
+
+    def is_end(netlist, simulation, name):
+        return simulation.is_cut(name) or footprint(netlist.cells[name][0]).startswith("ICG")
+
+    def final_endpoints(simulation):
+        result = {}
+        for name, (master, pins) in final.cells.items():
+            if not is_end(final, simulation, name):
+                continue
+            for pin, net in pins.items():
+                if pin != "CLK" and pin not in outputs[footprint(master)]:
+                    result[(name, pin)] = simulation.of(net)
+        for port in final.ports_out:
+            result[("port", port)] = simulation.of(final.net(port))
+        return result
+
+    original_ends = final_endpoints(final_sim)
+    differ = sorted(key for key, value in start_ends.items()
+                    if key[1] != "CLK" and key in original_ends and original_ends[key] != value)
+    for name, pin in differ[:20]:
+        print(f"eco netlist: the routed database differs from the start netlist at {name}/{pin}")
+    if differ:
+        sys.exit(f"eco netlist: {len(differ)} endpoints of the routed database differ from the start netlist")
+    targets = dict(original_ends)
+    for name, pin in changed:
+        if pin != "CLK":
+            if (name, pin) not in targets:
+                sys.exit(f"eco netlist: changed endpoint {name}/{pin} is not in the routed database")
+            targets[(name, pin)] = patched_ends[(name, pin)]
+
+    # A leaf gate whose registers all change their enable alike takes the patched enable: its
+    # enable pin, and those of the gates in the database that share its enable net, may change
+    gate_members = defaultdict(set)
+    for name in start_registers:
+        if clock_of(start, name)["enables"]:
+            gate_members[start.drivers[start.cells[name][1]["CLK"]][0]].add(name)
+    reverse_merged = {v: k for k, v in merged.items()}
+    for name, pin in changed:
+        if pin != "CLK":
+            continue
+        gate = start.drivers[start.cells[name][1]["CLK"]][0]
+        new_clock = clock_of(patched, reverse_merged.get(name, name))
+        if gate not in final.cells or len(new_clock["enables"]) != 1:
+            continue
+        keys = {clock_key(patched_sim, reverse_merged.get(m, m)) for m in gate_members[gate]
+                if reverse_merged.get(m, m) in patched.cells}
+        if len(keys) != 1:
+            continue
+        enable_net = final.cells[gate][1].get("ENA")
+        for other, pin_name in final.loads.get(enable_net, []):
+            if pin_name == "ENA" and footprint(final.cells[other][0]).startswith("ICG"):
+                targets[(other, "ENA")] = patched_sim.of(new_clock["enables"][0])
+
+    # Index the routed database's nets by value. Drivers that the start netlist has come first,
+    # then repair buffers; a net that only scan inputs or nothing read is left out.
+    blocked = set()
+    final_nets = {}
+
+    def index_final(simulation):
+        final_nets.clear()
+        ranked = []
+        for net, (name, pin) in final.drivers.items():
+            loads = final.loads.get(net, [])
+            if not loads or all(p in ("SI", "SE") for _, p in loads):
+                continue
+            master = footprint(final.cells[name][0])
+            if master.startswith("ICG") or simulation.is_cut(name):
+                continue
+            value = simulation.of(net)
+            if value in (0, MASK):
+                continue
+            ranked.append((0 if name in start.cells else 1, net, name, pin, value))
+        for rank, net, name, pin, value in sorted(ranked):
+            final_nets.setdefault(value, []).append((name, pin, net))
+
+    def lookup(value):
+        for name, pin, net in final_nets.get(value, []):
+            if net not in blocked:
+                return name, pin
+        return None
+
+    index_final(final_sim)
 
     # Walk the patched cones and decide, net by net, whether to take it from the database
     new_cells = {}
     new_nets = set()
     references = {}
 
+    # Whether a net of the routed database's netlist reads a blocked net through logic
+    taint_memo = {}
+
+    def tainted(net):
+        if not blocked:
+            return False
+        key = (net, len(blocked), next(iter(blocked)))
+        if key in taint_memo:
+            return taint_memo[key]
+        seen = set()
+        stack = [net]
+        result = False
+        while stack and not result:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in blocked:
+                result = True
+                break
+            driver = final.drivers.get(current)
+            if driver is None or is_end(final, final_sim, driver[0]):
+                continue
+            master, pins = final.cells[driver[0]]
+            stack.extend(n for p, n in pins.items() if p not in outputs[footprint(master)])
+        taint_memo[key] = result
+        return result
+
+    def usable(ref):
+        if "pin" in ref:
+            return final.cells[ref["pin"][0]][1].get(ref["pin"][1]) not in blocked
+        if "net" in ref and ref["net"] in final.drivers:
+            return not tainted(ref["net"])
+        return True
+
+    copies_made = [0]
+
     def reference(net):
+        suffix = ""
         if net in references:
-            return references[net]
+            ref = references[net]
+            if usable(ref):
+                return ref
+            # The existing copy reads a net that the rectification in progress replaces: make
+            # another copy
+            copies_made[0] += 1
+            suffix = f"_copy{copies_made[0]}"
         value = patched_sim.of(net)
         driver = patched.drivers.get(net)
         literal = constant(net)
@@ -392,39 +549,299 @@ def main():
             ref = {"port": net}
         elif driver[0] in added_cells:
             ref = {"net": "eco_" + net}
-            new_nets.add(net)
+            new_nets.add("eco_" + net)
         elif patched_sim.is_cut(driver[0]):
             ref = {"pin": [merged.get(driver[0], driver[0]), driver[1]]}
-        elif value in start_nets:
-            ref = {"pin": list(start_nets[value])}
-        elif MASK ^ value in start_nets:
-            ref = {"net": "eco_" + net}
-            new_nets.add(net)
-            new_cells["inverted " + net] = {"name": f"eco_inverter_{len(new_cells)}", "master": "INVx1_ASAP7_75t_L",
-                                           "pins": {"A": {"pin": list(start_nets[MASK ^ value])}, "Y": ref}}
+        elif lookup(value):
+            ref = {"pin": list(lookup(value))}
+        elif lookup(MASK ^ value):
+            ref = {"net": "eco_" + net + suffix}
+            new_nets.add(ref["net"])
+            new_cells["inverted " + net + suffix] = {"name": f"eco_inverter_{len(new_cells)}",
+                                                    "master": "INVx1_ASAP7_75t_L",
+                                                    "pins": {"A": {"pin": list(lookup(MASK ^ value))}, "Y": ref}}
         else:
             name, pin = driver
-            ref = {"net": "eco_" + net}
-            new_nets.add(net)
-            if name not in new_cells:
-                new_cells[name] = None
+            ref = {"net": "eco_" + net + suffix}
+            new_nets.add(ref["net"])
+            if name + suffix not in new_cells:
+                new_cells[name + suffix] = None
                 master, pins = patched.cells[name]
-                new_cells[name] = {"name": "eco_" + name, "master": master,
-                                   "pins": {p: reference(n) for p, n in pins.items()}}
+                references[net] = ref
+                new_cells[name + suffix] = {"name": "eco_" + name + suffix, "master": master,
+                                            "pins": {p: reference(n) for p, n in pins.items()}}
         references[net] = ref
         return ref
 
+    # Cells that a reference would add, without adding them
+    def cost(net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = 0
+        if net in references and usable(references[net]):
+            return 0
+        driver = patched.drivers.get(net)
+        value = patched_sim.of(net)
+        if constant(net) is not None or driver is None or driver[0] in added_cells or patched_sim.is_cut(driver[0]) \
+                or footprint(patched.cells[driver[0]][0]) in TIE or lookup(value):
+            result = 0
+        elif lookup(MASK ^ value):
+            result = 1
+        else:
+            master, pins = patched.cells[driver[0]]
+            result = 1 + sum(cost(n, memo) for p, n in pins.items() if p not in outputs[footprint(master)])
+        memo[net] = result
+        return result
+
     sys.setrecursionlimit(100000)
 
-    # Endpoints whose data cone changed
+    # Mirror the patch in the routed database's netlist, so that it can be simulated
+    applied = set()
+
+    def ref_to_final(ref):
+        kind, value = next(iter(ref.items()))
+        if kind == "pin":
+            return final.cells[value[0]][1][value[1]]
+        if kind == "net":
+            return value
+        if kind == "port":
+            return final.net(value)
+        return f"1'b{value}"
+
+    def move_pin(name, pin, net):
+        pins = final.cells[name][1]
+        old = pins.get(pin)
+        if old is not None and (name, pin) in final.loads.get(old, []):
+            final.loads[old].remove((name, pin))
+        pins[pin] = net
+        final.loads[net].append((name, pin))
+
+    def apply_new_cells():
+        for key, cell in list(new_cells.items()):
+            if cell is None or key in applied:
+                continue
+            applied.add(key)
+            pins = {}
+            for pin, ref in cell["pins"].items():
+                pins[pin] = ref_to_final(ref)
+            final.cells[cell["name"]] = (cell["master"], {})
+            for pin, net in pins.items():
+                if pin in outputs[footprint(cell["master"])]:
+                    final.cells[cell["name"]][1][pin] = net
+                    final.drivers[net] = (cell["name"], pin)
+                else:
+                    move_pin(cell["name"], pin, net)
+
+    # Rectify at a shared net where one can: find a net of the routed database whose
+    # replacement by a net of the patched design, on every load, gives every endpoint behind it
+    # its patched value. The cells of that net's cone then replace the copies of every cone
+    # behind it.
+    def fanout(net):
+        nets = [net]
+        seen = {net}
+        cells = []
+        ends = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for port in final_ports.get(current, []):
+                ends.add(("port", port))
+            for name, pin in final.loads.get(current, []):
+                master = final.cells[name][0]
+                if is_end(final, final_sim, name):
+                    if pin != "CLK":
+                        ends.add((name, pin))
+                    continue
+                if name in cells:
+                    continue
+                cells.append(name)
+                for out_pin in outputs[footprint(master)]:
+                    out = final.cells[name][1].get(out_pin)
+                    if out is not None and out not in seen:
+                        seen.add(out)
+                        nets.append(out)
+                        stack.append(out)
+        cell_set = set(cells)
+        order = []
+        done = set()
+
+        def visit(name):
+            if name in done:
+                return
+            done.add(name)
+            master, pins = final.cells[name]
+            for pin, net_in in pins.items():
+                if pin not in outputs[footprint(master)] and net_in in final.drivers:
+                    driver = final.drivers[net_in][0]
+                    if driver in cell_set:
+                        visit(driver)
+            order.append(name)
+        for name in cells:
+            visit(name)
+        return set(nets), order, ends
+
+    def forced(net, value, order):
+        values = {net: value}
+        for name in order:
+            master, pins = final.cells[name]
+            base = footprint(master)
+            inputs = {p: values[n] if n in values else final_sim.of(n)
+                      for p, n in pins.items() if p not in outputs[base]}
+            for out_pin in outputs[base]:
+                out = pins.get(out_pin)
+                if out is not None and out != net:
+                    values[out] = eval(functions[(base, out_pin)], {}, inputs) & MASK
+        return values
+
+    def endpoint_value(key, values):
+        name, pin = key
+        net = final.net(pin) if name == "port" else final.cells[name][1][pin]
+        return values[net] if net in values else final_sim.of(net)
+
+    rectified = []
     reconnect = []
+    for round_number in range(16):
+        current_ends = final_endpoints(final_sim)
+        open_ends = [key for key in targets if key in current_ends and current_ends[key] != targets[key]]
+        if not open_ends:
+            break
+        index = {key: i for i, key in enumerate(open_ends)}
+        reach = defaultdict(int)
+        for key, i in index.items():
+            if key[0] == "port":
+                continue
+            stack = [final.cells[key[0]][1][key[1]]]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                reach[net] |= 1 << i
+                driver = final.drivers.get(net)
+                if driver is None or is_end(final, final_sim, driver[0]):
+                    continue
+                master, pins = final.cells[driver[0]]
+                stack.extend(n for p, n in pins.items() if p not in outputs[footprint(master)])
+        candidates = sorted((net for net in reach if net in final.drivers and net not in final_ports
+                             and not is_end(final, final_sim, final.drivers[net][0])),
+                            key=lambda n: (-bin(reach[n]).count("1"), n))
+        best = None
+        tested = 0
+        for net in candidates:
+            covered = bin(reach[net]).count("1")
+            if tested >= 400:
+                break
+            tested += 1
+            nets, order, ends = fanout(net)
+            low = forced(net, 0, order)
+            high = forced(net, MASK, order)
+            # Endpoints that must keep their values bind; a changed endpoint that the net cannot
+            # mend is left to a copy of its cone
+            must_high = must_low = 0
+            failed = False
+            fixed = []
+            for key in sorted(ends, key=lambda k: targets.get(k) == original_ends.get(k), reverse=True):
+                target = targets.get(key)
+                if target is None:
+                    failed = True
+                    break
+                miss_low = endpoint_value(key, low) ^ target
+                miss_high = endpoint_value(key, high) ^ target
+                changed_end = target != original_ends[key]
+                if miss_low & miss_high or (must_high | miss_low) & (must_low | miss_high):
+                    if changed_end:
+                        continue
+                    failed = True
+                    break
+                must_high |= miss_low
+                must_low |= miss_high
+                if changed_end:
+                    fixed.append(key)
+            if failed or not fixed:
+                if DEBUG:
+                    print(f"eco netlist debug: {net} covers {covered}, {len(ends)} ends, no single replacement")
+                continue
+            covered = len(fixed)
+            care = must_high | must_low
+            blocked.clear()
+            blocked.update(nets)
+            # The cheapest net of the patched design with those values where they matter
+            memo = {}
+            choice = None
+            for other, value in final_sim.value.items():
+                if other in nets or other not in final.drivers or constant(other) is not None:
+                    continue
+                if not (value ^ must_high) & care:
+                    driver = final.drivers[other]
+                    if not footprint(final.cells[driver[0]][0]).startswith("ICG") and not tainted(other):
+                        choice = (0, "final", other)
+                        break
+            if choice is None:
+                for other, value in patched_sim.value.items():
+                    if not (value ^ must_high) & care:
+                        price = cost(other, memo)
+                        if choice is None or price < choice[0]:
+                            choice = (price, "patched", other)
+            if choice is None:
+                if DEBUG:
+                    print(f"eco netlist debug: {net} covers {covered}, no net has the values")
+                continue
+            # What the cones behind it would cost as copies
+            copies = 0
+            copy_memo = {}
+            blocked.clear()
+            for key in fixed:
+                patched_name = reverse_merged.get(key[0], key[0])
+                if patched_name in patched.cells and key[1] in patched.cells[patched_name][1]:
+                    copies += cost(patched.cells[patched_name][1][key[1]], copy_memo)
+            if DEBUG:
+                print(f"eco netlist debug: {net} covers {covered}, {choice} against copies {copies}")
+            if copies - choice[0] < RECTIFY_SAVING:
+                continue
+            if best is None or copies - choice[0] > best["copies"] - best["price"]:
+                best = {"net": net, "covered": covered, "price": choice[0], "choice": choice, "nets": nets,
+                        "copies": copies}
+        blocked.clear()
+        if best is None:
+            break
+        blocked.update(best["nets"])
+        price, kind, other = best["choice"]
+        if kind == "final":
+            ref = {"pin": list(final.drivers[other])}
+        else:
+            ref = reference(other)
+        apply_new_cells()
+        new_net = ref_to_final(ref)
+        loads = list(final.loads.get(best["net"], []))
+        best["moved"] = loads
+        for name, pin in loads:
+            reconnect.append({"inst": name, "pin": pin, "to": ref})
+            move_pin(name, pin, new_net)
+        blocked.clear()
+        rectified.append(best)
+        print(f"eco netlist: net {best['net']} ({len(loads)} loads) rectified by {kind} net {other}: "
+              f"{best['covered']} endpoints, {price} cells against {best['copies']} for copies of their cones")
+        final_sim = Simulation(final, functions, sources)
+        for net in list(final.drivers):
+            final_sim.of(net)
+        index_final(final_sim)
+    print(f"eco netlist: {len(rectified)} nets rectified")
+
+    # Endpoints whose data cone changed and that no rectified net mends get the patched cone
+    current_ends = final_endpoints(final_sim)
     clock_changed = set()
     for name, pin in changed:
         patched_name = next((k for k, v in merged.items() if v == name), name)
         if pin == "CLK":
             clock_changed.add(patched_name)
             continue
-        reconnect.append({"inst": name, "pin": pin, "to": reference(patched.cells[patched_name][1][pin])})
+        if current_ends[(name, pin)] == targets[(name, pin)]:
+            continue
+        ref = reference(patched.cells[patched_name][1][pin])
+        reconnect.append({"inst": name, "pin": pin, "to": ref})
+        apply_new_cells()
+        move_pin(name, pin, ref_to_final(ref))
 
     # Registers whose clock enable changed: every register of the start gate must change alike
     start_groups = defaultdict(set)
@@ -451,6 +868,11 @@ def main():
             enable_changes.append({"gate": gate, "registers": sorted(members),
                                    "enable": reference(new["enables"][0])})
             handled.update(members)
+            apply_new_cells()
+            enable_net = final.cells[gate][1]["ENA"]
+            for other, pin_name in list(final.loads.get(enable_net, [])):
+                if pin_name == "ENA" and footprint(final.cells[other][0]).startswith("ICG"):
+                    move_pin(other, "ENA", ref_to_final(enable_changes[-1]["enable"]))
             continue
 
         # The group splits: the registers whose enable changed get gates of their own beside
@@ -498,7 +920,30 @@ def main():
         else:
             sys.exit(f"eco netlist: new register {name} has {len(clock['enables'])} enables and no class")
         new_registers.append(register)
-        new_nets.add(pins["QN"])
+        new_nets.add("eco_" + pins["QN"])
+        apply_new_cells()
+        move_pin(name, "D", ref_to_final(register["D"]))
+        targets[(name, "D")] = patched_sim.of(pins["D"])
+    apply_new_cells()
+
+    if FAULT == "drop-load" and rectified:
+        # Seeded fault: the first rectification's first load goes back to its old net, which the
+        # simulation of the patched database must catch
+        name, pin = rectified[0]["moved"][0]
+        print(f"eco netlist: seeded fault, {name}/{pin} back on {rectified[0]['net']}")
+        move_pin(name, pin, rectified[0]["net"])
+
+    # Simulate the routed database's netlist with the patch: every endpoint must read its
+    # patched value, and every other input of a register, gate, SRAM or port its start value
+    final_sim = Simulation(final, functions, sources)
+    final_now = final_endpoints(final_sim)
+    wrong = sorted(key for key, value in targets.items() if final_now.get(key) != value)
+    for name, pin in wrong[:20]:
+        print(f"eco netlist: patched database reads a wrong value at {name}/{pin}")
+    if wrong:
+        sys.exit(f"eco netlist: {len(wrong)} endpoints of the patched database read wrong values")
+    print(f"eco netlist: the patched database's {len(targets)} endpoints read their patched values "
+          f"on {PATTERNS} patterns")
 
     patch = {
         "reconnect": reconnect,
@@ -506,7 +951,7 @@ def main():
         "regates": regates,
         "new_registers": new_registers,
         "new_cells": [cell for cell in new_cells.values() if cell is not None],
-        "new_nets": sorted("eco_" + net for net in new_nets),
+        "new_nets": sorted(new_nets),
         "merged": merged,
         "classes": [classes[key] for key in class_keys],
     }

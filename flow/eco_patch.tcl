@@ -629,7 +629,7 @@ foreach inst $touchable {
 report_stage "repaired for setup"
 
 # Pad hold by hand, one hold cell in front of each D or SI pin of a new register, and each SI
-# pin that a splice moved, with its hold slack at FF under the margin and the test pins free.
+# pin that a splice moved, with its hold slack at FF or SS under the margin and the test pins free.
 # repair_timing -hold stops (RSZ-3009) where it would buffer a new register's output, whose
 # loads include dont_touch start cells. The kit's hold cells and their delay at FF on a short
 # net, as the release's scan padding takes them; the platform bars them from repair.
@@ -643,12 +643,21 @@ foreach inst $new_insts {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 for {set round 0} {$round < 3} {incr round} {
-  set candidates {}
-  foreach path [find_timing_paths -path_delay min -scenes $fast_corner -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max [expr {$hold_margin_ps * 1e-12}]] {
-    set pin [$path pin]
-    lappend candidates [list $pin [expr {$hold_margin_ps - [sta::time_sta_ui [$path slack]]}]]
+  # Both corners: a new register's scan input misses hold at SS as well where its clock comes
+  # late from its leaf gate, and the worse deficit of the two is padded
+  set deficits {}
+  foreach corner [list $fast_corner $slow_corner] {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin_ps * 1e-12}]] {
+      set pin [$path pin]
+      set deficit [expr {$hold_margin_ps - [sta::time_sta_ui [$path slack]]}]
+      set key [get_full_name $pin]
+      if {![dict exists $deficits $key] || [lindex [dict get $deficits $key] 1] < $deficit} {
+        dict set deficits $key [list $pin $deficit]
+      }
+    }
   }
+  set candidates [dict values $deficits]
   set pins {}
   foreach candidate $candidates {
     lassign $candidate pin deficit
