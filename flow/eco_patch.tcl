@@ -590,6 +590,67 @@ foreach inst $new_insts {
 }
 puts "eco: $faster new logic cells given the SLVT flavor"
 
+# Buffer each net that a new cell drives to more than 16 loads: its loads split in halves across
+# the longer side of their box until a group has at most 12, and each group behind a BUFx4f at
+# its centre. repair_design cannot do it here (RSZ-3006 in front of dont_touch start cells), and
+# trial t24's unbuffered new nets broke the slew limit at 138 pins.
+set fanout_limit 16
+set group_limit 12
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+set fanout_buffers 0
+set fanout_nets 0
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach inst [lrange $new_insts 0 end] {
+  if {[regexp {^(ICG|TIE)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $load $x $y]
+    }
+    if {[llength $loads] <= $fanout_limit || [llength [$net getBTerms]]} continue
+    incr fanout_nets
+    foreach group [split_loads $loads $group_limit] {
+      set sx 0
+      set sy 0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      set buffer [odb::dbInst_create $block $buffer_master "eco_fanout_[incr fanout_buffers]"]
+      set buffered_net [odb::dbNet_create $block "eco_fanout_${fanout_buffers}_out"]
+      foreach load $group {
+        set load_iterm [lindex $load 0]
+        $load_iterm disconnect
+        $load_iterm connect $buffered_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered_net
+      $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $buffer setPlacementStatus PLACED
+      lappend new_insts $buffer
+    }
+  }
+}
+puts "eco: $fanout_nets new nets of over $fanout_limit loads split behind $fanout_buffers buffers"
+
 # Time the start's wires from its extraction and the new ones from placement
 estimate_parasitics -placement
 foreach corner [list $slow_corner $fast_corner] {
