@@ -60,7 +60,8 @@ def footprint(master):
 def read_library(lib_dir):
     outputs = defaultdict(set)
     functions = {}
-    files = sorted(Path(lib_dir).glob("*RVT_SS*.lib*")) + sorted(Path(lib_dir).glob("*SRAM_SS*.lib*"))
+    files = sorted(Path(lib_dir).glob("*RVT_SS*.lib*")) + sorted(Path(lib_dir).glob("*SRAM_SS*.lib*")) + \
+        sorted(Path(lib_dir).glob("fakeram*.lib"))
     if not files:
         sys.exit(f"eco netlist: no Liberty files in {lib_dir}")
     for path in files:
@@ -73,7 +74,7 @@ def read_library(lib_dir):
                 if match:
                     cell = footprint(match.group(1))
                     continue
-                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
                 if match:
                     pin = match.group(1)
                     continue
@@ -116,6 +117,13 @@ class Netlist:
                 continue
             pins = {}
             for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+                net = net.strip()
+                if net.startswith("{"):
+                    # A bus pin joined to a concatenation: one pin a bit, the first the highest
+                    bits = [clean(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                    continue
                 net = clean(net)
                 if net:
                     pins[pin] = net
@@ -149,6 +157,8 @@ class Netlist:
             for pin, net in pins.items():
                 net = self.net(net)
                 pins[pin] = net
+                if pin not in outputs[footprint(master)] and pin.split("[")[0] in outputs[footprint(master)]:
+                    outputs[footprint(master)].add(pin)
                 if pin in outputs[footprint(master)]:
                     self.drivers[net] = (name, pin)
                 else:
@@ -421,8 +431,11 @@ def main():
         return result
 
     original_ends = final_endpoints(final_sim)
+    # The scan outputs are tied low in the synthesized netlists and driven by the chains' last
+    # flops in the database: they keep the database's values
     differ = sorted(key for key, value in start_ends.items()
-                    if key[1] != "CLK" and key in original_ends and original_ends[key] != value)
+                    if key[1] != "CLK" and key in original_ends and original_ends[key] != value
+                    and not (key[0] == "port" and key[1].startswith("scan_out")))
     for name, pin in differ[:20]:
         print(f"eco netlist: the routed database differs from the start netlist at {name}/{pin}")
     if differ:
