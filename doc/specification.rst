@@ -894,20 +894,41 @@ finish          the release's final stage: DEF, netlist, SPEF, GDS and picture
 Flat synthesis restructures logic far from a change, so the two netlists are compared by function
 and not by structure. Both are simulated on the same random values of every register output and
 input port, 8,192 patterns with bit probabilities from 1/64 to 63/64 so that wide conjunctions
-such as a saturated counter are exercised. A register input whose values differ gets the
-patched cone. Registers that synthesis merged under another name are matched by their next state,
-a group at a time where a register reads itself. A net of the patched cone whose values, or whose
-complement's, a net of the start netlist has, taken where the routed database still holds its
-driver, comes from the database, and the rest is copied. Only literal constants and tie cells
-are constants. Random values rarely meet a condition as narrow as a type-5 header, so a register
-whose next state changes only there can be taken as unchanged: sign-off's equivalence check
-against the patched netlist is what proves the ECO database, and on trial t24 it did not pass
-(runs/t24_counter_clear_eco.rst).
+such as a saturated counter are exercised. A register input whose values differ is a changed
+endpoint. Registers that synthesis merged under another name are matched by their next state, a
+group at a time where a register reads itself. Only literal constants and tie cells are
+constants.
+
+Before any cone is copied, the routed database's own netlist is searched for rectification
+points. A candidate is a net in the fan-in of changed endpoints, tried in the order of the
+changed endpoints that it reaches. It is simulated forced to 0 and to 1; every endpoint behind it
+that must keep its value, and each changed endpoint that it can mend, then gives the values that
+a replacement must have where it matters. The cheapest net of the patched netlist with those
+values is built, and every load of the candidate moves onto it. A rectification is kept where it
+saves at least eight cells against copies of the cones that it mends. The changed endpoints left
+get copies of their patched cones. A net of a patched cone whose values, or whose complement's,
+a net of the routed database carries comes from the database, and the rest is copied.
+
+For the counter clear on run r21's database (trial t25), the first rectification point is the
+output unit's "no status request waiting" net: given the clear, it turns ``send_status`` and
+``pop`` into their patched forms for all 78 output-unit endpoints with five cells, where copies
+of those cones would take 2,026 (trial t24 copied them, 754 cells of them the output queue's
+read multiplexer). A second one mends four endpoints with one cell against 41. The counters,
+the request flags and the gate enables get copies: 300 new logic cells and 31 registers in all.
+
+The patch is then applied to the routed database's netlist in memory and simulated on the same
+patterns: every changed endpoint must read its patched value, every other input of a register,
+clock gate, SRAM or output port its old one, and no combinational loop may form, or the script
+fails. With ``ECO_NETLIST_FAULT=drop-load`` it puts one moved load back, and failed on 78
+endpoints when run on the synthesized start netlist in place of the database's. This simulation is not a proof: a register whose next state changes only under a
+condition that random values rarely meet can be taken as unchanged. Sign-off's equivalence check
+against the patched netlist is what proves the ECO database; on trial t24, whose comparison took
+a rarely-set net for a constant, it did not pass (runs/t24_counter_clear_eco.rst).
 
 The patch stage works on the start database as follows:
 
-* The new cells are created, the changed register inputs are moved onto the patched cones, and a
-  gate group whose enable changed gets the new enable on the gate and on every copy of it. A
+* The new cells are created, the loads of each rectified net and the changed register inputs
+  left are moved onto their new nets, and a gate group whose enable changed gets the new enable on the gate and on every copy of it. A
   register that leaves its gate group (the plan's and the buffer's counters, whose enable gains
   the clear) gets a new leaf gate beside each gate that clocks it. Cells that then drive nothing
   are removed.
@@ -920,7 +941,8 @@ The patch stage works on the start database as follows:
   that is neither the first nor the last of its chain, so a chain keeps its ends and its number
   of inversions modulo two, and ``build/eco/4_1_global_place.chains`` lists the new chains.
 * The new logic cells take the SLVT flavor. Setup is repaired with every start cell
-  dont_touch, and hold by one hold cell in front of a new or spliced register's pin.
+  dont_touch, and hold by one hold cell in front of a new or spliced register's pin, where its
+  hold slack at FF or at SS is under 8 ps.
 * The wires of every net whose pins changed are destroyed, and the incremental global router
   routes them.
 

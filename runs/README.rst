@@ -313,6 +313,18 @@ the last stage it reached, after that stage's repair.
      - +0.9
      - 0
      - 2
+   * - t25
+     - the counter clear as an ECO with rectification on r21's database rebuilt from this
+       repository (t25_counter_clear_eco.rst)
+     - placed; detailed route running when recorded
+     - 106,196 after the patch
+     - n/a
+     - +8.2 (placed, estimates)
+     - 0
+     - 0
+     - +0.2 (placed, estimates)
+     - 0
+     - n/a
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
@@ -337,7 +349,8 @@ detailed router's markers lie and the windowed ECO routing that was tried, and
 t15_idle_power.rst (with t15_cts_trial.diff) the trial that keeps the ungated clock gates whole.
 t24_counter_clear_eco.rst records the counter clear's ECO on r21's database, with
 t24_patch_marked.png and t24_routed_marked.png, the placed and the routed ECO with the patch's
-cells marked.
+cells marked, and t25_counter_clear_eco.rst the ECO with rectification on a rebuild of r21's
+database.
 r13_closure.rst records run r13 against r12's misses, with r13_signoff_excerpt.txt and
 r13_handoff_manifest.txt; its trials t17 (hold cells without the skew filter, stopped) and t18
 (the tree with the new chains, which became r13's own clone) are recorded there.

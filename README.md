@@ -19,10 +19,12 @@ Figures come from run r21 unless a row names another run.
 **Release 1.2 (counter clear, made as a functional ECO on release 1.1's routed database) is not
 released.** Its RTL, model, case and testbench changes are in eco/, its ECO stages and sign-off
 configuration are in place, and its RTL passes sign-off's bench, coverage and mutant checks on the
-patched copy. Trial t24 ran the ECO on run r21's database to GDS, but its routed
-wires miss setup by 138.7 ps at SS and its route left 2 violations (see "Closed and open" and
-runs/t24_counter_clear_eco.rst), so no ECO database is signed off, and `make eco-signoff` has not
-run from a clean clone.
+patched copy. Trial t25 (ECO scripts of commit 2853446) rebuilt release 1.1's database, which
+equals run r21's by the checksum of its DEF, and patched it with 367 cells where trial t24 needed
+1,031, since the netlist comparison now rectifies at a shared net before it copies cones; placed
+setup reads +8.2 ps at SS on estimates. Its detailed route had not ended when these figures were
+written, so no ECO database is signed off, and `make eco-signoff` has not run from a clean clone
+(see "Closed and open", runs/t25_counter_clear_eco.rst and runs/t24_counter_clear_eco.rst).
 
 Release 1.1 puts the control state of the scheduler, the plan and buffer control behind a fourth
 root clock gate, `ctl`, whose enable is work present, and brings idle standard-cell power from
@@ -57,7 +59,7 @@ Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slac
 |---|---|---|---|---|---|---|
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
-| 1.2 | not released | trial t24 on r21's database, not a release run | not run in full | | -138.7 ps, +0.9 ps (routed, flow's reading) | 106,231 after the patch |
+| 1.2 | not released | trials t24 and t25 on r21's database, not release runs | not run in full | | t24 routed: -138.7 ps, +0.9 ps; t25 placed: +8.2 ps, +0.2 ps (estimates) | t25: 106,196 after the patch (105,905 + 367 - 76) |
 
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
 builds its figures (run r17 did so). Release 1.1's rtl/, tb/, constraints and flow stages are
@@ -108,25 +110,32 @@ Open:
   (runs/t24_counter_clear_eco.rst, runs/t24_routed_marked.png; the ECO scripts of commit
   6b9a9c6): the patch adds 1,031 cells,
   removes 705 and moves or resizes none, leaves 2,055 of 107,412 nets (1.91%) to route, and
-  places with setup -7.1 ps and hold +1.0 ps on estimates. Open:
-  - The detailed route stopped five times with DRT-1231 on scan pins of nets that the patch did
-    not touch (a route of r21's database without any change stops on the first of them too),
-    then routed in 99 minutes with 2 violations left in the new cells' cluster. The ECO took
-    about 208 minutes from the start to GDS against the 60-minute target.
-  - On the routed wires setup misses by 138.7 ps at SS on 68 output-unit registers behind the
-    copied `tdata_q` cones (hold +0.9 ps at FF). The cause is the patch's size: it copies the
-    output queue's whole read multiplexer, since no net of the start carries the patched select.
-  - Sign-off's checks without the decks on t24's database: lock, design, structure and
-    crossings pass; equivalence fails on 62 registers, because the netlist comparison took a
-    rarely-set net (`status_clear_request`'s next state) for a constant, which the script no
-    longer does; the same random-simulation comparison can miss a register that changes only
-    under a rare condition, and has no formal confirmation yet; electrical fails on slew at 138
-    pins of unrepaired new nets; slack fails on setup (-131.1 ps) and on hold of new registers'
-    scan inputs (-4.8 ps at SS); frozen fails only on fill names in the except list, which the
-    list now leaves out. None of these corrections has run through the ECO again.
-  - The ECO database was not signed off in full, its own checks and hand-off views were not
-    run, and `make eco-signoff` has not run from a clean clone (runs r22 and r23 were stopped in
-    their start stages once the route's stops were seen).
+  places with setup -7.1 ps and hold +1.0 ps on estimates; its route stopped five times on
+  DRT-1231 at untouched scan pins (now listed in `flow/eco_unwire.txt`), then ended with 2
+  violations, setup -138.7 ps at SS behind the copied `tdata_q` cones, and sign-off's
+  equivalence, electrical (slew on 138 pins of unbuffered new nets) and slack (hold -4.8 ps at
+  SS on new scan inputs) checks failing, each now addressed in the scripts. Trial t25
+  (runs/t25_counter_clear_eco.rst; the ECO scripts of commit 2853446) ran the corrected stages
+  on a rebuild of release 1.1 from this repository, whose DEF has r21's checksum:
+  - The netlist comparison found two rectification points in the database's netlist. The output
+    unit's "no status request waiting" net, given the clear, mends 78 endpoints with 5 cells
+    where t24 copied the `tdata_q` cones; the patch has 300 logic cells, 31 registers, 6 leaf
+    gates, 2 fanout buffers and 26 hold cells, removes 76 start cells, and moves or resizes none.
+    The patched database's netlist read its patched values at all 51,220 endpoints on 8,192
+    random patterns; this simulation is not a proof.
+  - 565 of 107,377 nets (0.53%) to route; placed setup +8.2 ps at SS and hold +0.2 ps at FF on
+    estimates; the `m_axis_tready` paths +10.6 ps at SS. Patch stage 490 s.
+  - The detailed route did not stop on DRT-1231 in its first attempt, but its first iteration
+    still visits the whole die (4,853 violations after it, 663 after the third); it had run
+    about 50 minutes when these figures were written. The ECO's time target of 60 minutes is
+    missed by this alone.
+  Open for release 1.2:
+  - The ECO's route to its end, extraction, repair, finish, and sign-off of the ECO
+    configuration on the ECO database, with its own checks and hand-off views; then
+    `make eco-signoff` from a clean clone.
+  - Sign-off's equivalence check has not run on a t25 database; on t24 it failed, for a cause
+    that is corrected (a rarely-set net taken for a constant).
+  - The ECO's 60-minute target: the router's first iteration over the whole die.
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
   branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
   late at the tree so that the `s_axis` pin registers stay within their 30 ps after routing
