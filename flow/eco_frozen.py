@@ -23,6 +23,9 @@ def main():
         kind, _, name = line.partition(" ")
         if kind in ("removed", "resized", "moved"):
             names.append(name)
+        elif kind == "renamed":
+            # A merged register that takes the patched netlist's name: its start name is gone
+            names.append(name.split()[0])
         elif kind not in ("added", "fill"):
             sys.exit(f"eco frozen: unread line in {report}: {line}")
     names = sorted(set(names))

@@ -999,6 +999,48 @@ close $handle
 global_connect
 check_placement
 
+# Give each register that synthesis of the patched RTL merged under another name of its group the
+# patched netlist's name, so that sign-off's equivalence check pairs it (on trial t25 it left
+# u_sched.context_step_q[4][23]_reg without a partner and failed a register that reads it). This
+# comes last: no wire changes, and the nets' pin lists above were read with the start's names.
+# Two passes, since a patched name can be another start register's name.
+set renames {}
+dict for {patched_name start_name} [dict get $patch merged] {
+  if {$patched_name ne $start_name} {
+    lappend renames [list [find_inst $start_name] $patched_name $start_name]
+  }
+}
+foreach entry $renames {
+  lassign $entry inst patched_name start_name
+  $inst rename "[db_name $start_name]_eco_rename"
+}
+set handle [open $flow_dir/7_1_patch.cells a]
+foreach entry $renames {
+  lassign $entry inst patched_name start_name
+  if {[$block findInst [db_name $patched_name]] ne "NULL"} {
+    error "eco: cannot rename $start_name to $patched_name, which another cell has"
+  }
+  $inst rename [db_name $patched_name]
+  puts $handle "renamed $start_name $patched_name"
+}
+close $handle
+puts "eco: [llength $renames] merged registers take the patched netlist's names"
+
+# The chains' file names the registers by their new names
+if {[llength $renames]} {
+  set map {}
+  foreach entry $renames {
+    lassign $entry inst patched_name start_name
+    dict set map [db_name $start_name] [db_name $patched_name]
+  }
+  set handle [open $flow_dir/4_1_global_place.chains]
+  set lines [split [read $handle] \n]
+  close $handle
+  set handle [open $flow_dir/4_1_global_place.chains w]
+  puts -nonewline $handle [join [lmap line $lines {expr {[dict exists $map $line] ? [dict get $map $line] : $line}}] \n]
+  close $handle
+}
+
 write_db $eco_output
 set handle [open $flow_dir/7_1_patch.nets w]
 puts $handle [join [lsort [dict keys $nets_to_route]] \n]

@@ -316,15 +316,15 @@ the last stage it reached, after that stage's repair.
    * - t25
      - the counter clear as an ECO with rectification on r21's database rebuilt from this
        repository (t25_counter_clear_eco.rst)
-     - placed; detailed route running when recorded
+     - GDS of the ECO in one route attempt; equivalence on the patch stage's database
      - 106,196 after the patch
      - n/a
-     - +8.2 (placed, estimates)
-     - 0
-     - 0
-     - +0.2 (placed, estimates)
-     - 0
+     - -186.3 (SS alone, after the threshold-voltage repair)
+     - -1.63
      - n/a
+     - -26.6
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;

@@ -71,11 +71,12 @@ estimates the parasitics again, and the figure after it, +8.2 ps, is the stage's
 ``[frozen]`` except list of ``signoff/lisboa_acq_eco.toml`` now names the 76 removed cells
 (``make eco-frozen``; ``make eco-frozen-check`` passes).
 
-Detailed route
---------------
+Detailed route and finish
+-------------------------
 
 The route's first attempt took the wires off the six nets of ``flow/eco_unwire.txt`` and did not
-stop on DRT-1231. Its first iteration still visits the whole die:
+stop on DRT-1231; it ended with no violation in 3,690 s on 14 threads, 40.2 GB at peak. Its first
+iteration still visits the whole die:
 
 ==========  ==========
 Iteration   Violations
@@ -83,12 +84,53 @@ Iteration   Violations
 0           4,853
 1           830
 2           663
+3           114
+4           17
+5 to 7      5, 1, 1
+8           0
 ==========  ==========
 
-It was still running at the time of this record, about 50 minutes after it started; the stages
-after it (extraction, threshold-voltage repair, the router's last violations, finish) and the
-ECO's sign-off have not run on t25.
+Extraction, the threshold-voltage repair (981 s), the router's last violations (none) and finish
+(340 s) followed. ``make eco-final`` took 5,883 s from the start database to GDS, the netlist
+comparison included, against the 60-minute target.
 
-The placed patch is in ``t25_patch_marked.png`` (the patch stage's database, new cells in
-magenta): one small cluster east of the die's centre beside the output unit and the counters,
-where t24's copied read multiplexer covered a larger area south-east of it.
+========================================  ==========================================================
+Timing of the routed ECO                  Figure
+========================================  ==========================================================
+setup at SS before the repair             -280.8 ps (both corners loaded)
+setup at SS alone after it                -186.3 ps, ``m_axis_tready`` to ``u_output.tid_q[0]_reg/D``
+hold at FF alone                          -26.6 ps, ``u_output.clear_q_reg/SI``
+hold at SS, test pins free                -46.1 ps, ``u_buffer.slot_valid_q[3][1]_reg`` to
+                                          ``u_output.clear_q_reg`` (shift path)
+========================================  ==========================================================
+
+The placement estimates (+8.2 ps) did not hold on the routed wires. The worst path runs from
+``m_axis_tready`` through the start's ``send_status`` logic into the copied ``tid_q`` cone, where
+a new NOR2x1 drives 13.9 fF (54.9 ps) into a new OR4x1 that drives 12.9 fF (116.2 ps): new cells
+of drive strength 1, as synthesis chose them, on long wires between cells that the patch placed
+apart. The plan's refusal count (-125.1 ps) shows the second cause: the start's OR3x1 ``_108771_``
+drives new loads as well as its own, 27.0 fF with a 232 ps slew. Setup repair at the patch stage
+ran on placement estimates and could not see either.
+
+Equivalence
+-----------
+
+Sign-off's equivalence check, run with ``--only equiv`` on the patch stage's database (its
+netlist is the ECO database's, without the route's changes), failed on 15 registers:
+
+* ``u_config.count_bad_q[0..11]_reg`` and the new ``u_config.bad_step_q_reg``: a type-5 header
+  is no longer bad, which the random simulation did not meet, since it needs the 16-bit marker as
+  well as the type; the patch kept the start's bad-packet net.
+* ``u_sched.context_step_q[8][20]_reg``, which reads ``u_sched.context_step_q[4][23]_reg``: that
+  register is one of the 23 that synthesis of the patched RTL merged under another name of its
+  group (``u_sched.seg_step_q[22]_reg``), and the check found no partner for it.
+
+Fixes, not yet run through an ECO: the patch stage now gives the 23 merged registers the patched
+netlist's names at its end (the except list names their start names); the rare condition needs
+the comparison to copy a cone structurally where a formal check finds a difference, which is not
+written.
+
+Sign-off
+--------
+
+``make eco-signoff-run`` on the t25 ECO database was running when this record was written.

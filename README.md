@@ -22,8 +22,9 @@ configuration are in place, and its RTL passes sign-off's bench, coverage and mu
 patched copy. Trial t25 (ECO scripts of commit 2853446) rebuilt release 1.1's database, which
 equals run r21's by the checksum of its DEF, and patched it with 367 cells where trial t24 needed
 1,031, since the netlist comparison now rectifies at a shared net before it copies cones; placed
-setup reads +8.2 ps at SS on estimates. Its detailed route had not ended when these figures were
-written, so no ECO database is signed off, and `make eco-signoff` has not run from a clean clone
+setup read +8.2 ps at SS on estimates, but the routed database misses setup by 186.3 ps at SS and
+sign-off's equivalence check fails on 15 registers, so no ECO database is signed off, and
+`make eco-signoff` has not run from a clean clone
 (see "Closed and open", runs/t25_counter_clear_eco.rst and runs/t24_counter_clear_eco.rst).
 
 Release 1.1 puts the control state of the scheduler, the plan and buffer control behind a fourth
@@ -59,7 +60,7 @@ Run r21's sign-off figures (runs/signoff.csv, written with --record): setup slac
 |---|---|---|---|---|---|---|
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6%, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% | +9.3 ps, +1.0 ps | 105,905 |
-| 1.2 | not released | trials t24 and t25 on r21's database, not release runs | not run in full | | t24 routed: -138.7 ps, +0.9 ps; t25 placed: +8.2 ps, +0.2 ps (estimates) | t25: 106,196 after the patch (105,905 + 367 - 76) |
+| 1.2 | not released | trials t24 and t25 on r21's database, not release runs | not run in full | | t24 routed: -138.7 ps, +0.9 ps; t25 routed: -186.3 ps at SS, -26.6 ps at FF | t25: 106,196 after the patch (105,905 + 367 - 76) |
 
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
 builds its figures (run r17 did so). Release 1.1's rtl/, tb/, constraints and flow stages are
@@ -125,16 +126,23 @@ Open:
     random patterns; this simulation is not a proof.
   - 565 of 107,377 nets (0.53%) to route; placed setup +8.2 ps at SS and hold +0.2 ps at FF on
     estimates; the `m_axis_tready` paths +10.6 ps at SS. Patch stage 490 s.
-  - The detailed route did not stop on DRT-1231 in its first attempt, but its first iteration
-    still visits the whole die (4,853 violations after it, 663 after the third); it had run
-    about 50 minutes when these figures were written. The ECO's time target of 60 minutes is
-    missed by this alone.
+  - The detailed route did not stop on DRT-1231; it ended with no violation in 3,690 s (40.2 GB),
+    but its first iteration still visits the whole die (4,853 violations after it). The ECO
+    took 5,883 s from the start database to GDS against the 60-minute target.
+  - On the routed wires setup misses by 186.3 ps at SS (`m_axis_tready` to `u_output.tid_q[0]_reg`
+    through new drive-1 cells on long wires; the plan's refusal count -125.1 ps, a start OR3x1
+    loaded with new cells), and hold by 26.6 ps at FF and 46.1 ps at SS on new registers' scan
+    inputs. The patch stage's setup repair read placement estimates (+8.2 ps) and saw neither.
+  - Sign-off's equivalence check on the patch stage's database failed on 15 registers: the
+    bad-packet count and its new step register (a type-5 header is no longer bad, a condition
+    the random simulation did not meet), and one register that reads a merged register without
+    a partner. The merged registers now take the patched netlist's names in the patch stage
+    (not yet run); the rare condition has no fix yet.
   Open for release 1.2:
-  - The ECO's route to its end, extraction, repair, finish, and sign-off of the ECO
-    configuration on the ECO database, with its own checks and hand-off views; then
-    `make eco-signoff` from a clean clone.
-  - Sign-off's equivalence check has not run on a t25 database; on t24 it failed, for a cause
-    that is corrected (a rarely-set net taken for a constant).
+  - Closing the routed ECO's setup and hold (sizing of new cells and buffering of loaded start
+    nets on global-route parasitics, hold on the spliced scan inputs after routing), the rare
+    condition in the netlist comparison, then a route, sign-off of the ECO configuration with
+    its own checks and hand-off views, and `make eco-signoff` from a clean clone.
   - The ECO's 60-minute target: the router's first iteration over the whole die.
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
   branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
