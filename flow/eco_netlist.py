@@ -46,6 +46,8 @@ DEBUG = bool(os.environ.get("ECO_NETLIST_DEBUG"))
 RECTIFY_SAVING = 8
 # ECO_NETLIST_FAULT=drop-load seeds a wrong patch, to see the final simulation fail
 FAULT = os.environ.get("ECO_NETLIST_FAULT", "")
+# Registers that a formal check found changed, one a line
+FORCED_FILE = os.environ.get("ECO_NETLIST_FORCED", "flow/eco_forced.txt")
 
 
 def clean(token):
@@ -841,6 +843,54 @@ def main():
         index_final(final_sim)
     print(f"eco netlist: {len(rectified)} nets rectified")
 
+    # Registers whose next state a formal check found changed where the random values read it
+    # unchanged get their patched cone copied cell for cell, down to registers and ports, since
+    # a net of the database with the same random values can differ under the rare condition
+    forced = set()
+    if FORCED_FILE and Path(FORCED_FILE).exists():
+        for line in Path(FORCED_FILE).read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                if line not in patched.cells:
+                    sys.exit(f"eco netlist: {FORCED_FILE} names {line}, which the patched netlist does not have")
+                forced.add(line)
+    print(f"eco netlist: {len(forced)} registers' cones copied cell for cell ({FORCED_FILE})")
+    changed = sorted(set(changed) | {(merged.get(name, name), "D") for name in forced
+                                     if merged.get(name, name) in start.cells})
+    structural = {}
+
+    def reference_structural(net):
+        if net in structural:
+            return structural[net]
+        driver = patched.drivers.get(net)
+        literal = constant(net)
+        if literal is not None or (driver is not None and footprint(patched.cells[driver[0]][0]) in TIE):
+            ref = {"const": literal if literal is not None else TIE[footprint(patched.cells[driver[0]][0])]}
+        elif driver is None:
+            ref = {"port": net}
+        elif driver[0] in added_cells:
+            ref = {"net": "eco_" + net}
+            new_nets.add("eco_" + net)
+        elif patched_sim.is_cut(driver[0]):
+            ref = {"pin": [merged.get(driver[0], driver[0]), driver[1]]}
+        else:
+            name, pin = driver
+            ref = {"net": "eco_" + net + "_exact"}
+            new_nets.add(ref["net"])
+            structural[net] = ref
+            master, pins = patched.cells[name]
+            new_cells[name + "_exact"] = {"name": "eco_" + name + "_exact", "master": master,
+                                          "pins": {p: reference_structural(n) for p, n in pins.items()
+                                                   if p not in outputs[footprint(master)]}}
+            new_cells[name + "_exact"]["pins"].update({p: {"net": "eco_" + n + "_exact"} for p, n in pins.items()
+                                                       if p in outputs[footprint(master)]})
+            for p_out, n_out in pins.items():
+                if p_out in outputs[footprint(master)]:
+                    new_nets.add("eco_" + n_out + "_exact")
+                    structural[n_out] = {"net": "eco_" + n_out + "_exact"}
+        structural[net] = ref
+        return ref
+
     # Endpoints whose data cone changed and that no rectified net mends get the patched cone
     current_ends = final_endpoints(final_sim)
     clock_changed = set()
@@ -848,6 +898,12 @@ def main():
         patched_name = next((k for k, v in merged.items() if v == name), name)
         if pin == "CLK":
             clock_changed.add(patched_name)
+            continue
+        if patched_name in forced and pin == "D":
+            ref = reference_structural(patched.cells[patched_name][1][pin])
+            reconnect.append({"inst": name, "pin": pin, "to": ref})
+            apply_new_cells()
+            move_pin(name, pin, ref_to_final(ref))
             continue
         if current_ends[(name, pin)] == targets[(name, pin)]:
             continue
@@ -920,7 +976,8 @@ def main():
         key = clock_key(patched_sim, name)
         clock = clock_of(patched, name)
         register = {"name": name, "master": master, "root": clock["root"],
-                    "D": reference(pins["D"]), "QN": "eco_" + pins["QN"]}
+                    "D": reference_structural(pins["D"]) if name in forced else reference(pins["D"]),
+                    "QN": "eco_" + pins["QN"]}
         if key in classes:
             register["class"] = class_index(key)
         elif len(clock["enables"]) == 1:
