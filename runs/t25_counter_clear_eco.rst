@@ -126,11 +126,58 @@ netlist is the ECO database's, without the route's changes), failed on 15 regist
   group (``u_sched.seg_step_q[22]_reg``), and the check found no partner for it.
 
 Fixes, not yet run through an ECO: the patch stage now gives the 23 merged registers the patched
-netlist's names at its end (the except list names their start names); the rare condition needs
-the comparison to copy a cone structurally where a formal check finds a difference, which is not
-written.
+netlist's names at its end (the except list names their start names), and
+``flow/eco_forced.txt`` lists the 13 ``u_config`` registers of the first cause, whose cones
+``flow/eco_netlist.py`` now copies cell for cell down to registers and ports (359 new logic cells
+on r21's database in place of 300; not placed or routed).
 
-Sign-off
---------
+Sign-off of the ECO database
+----------------------------
 
-``make eco-signoff-run`` on the t25 ECO database was running when this record was written.
+``make eco-signoff-run`` (``signoff run signoff/lisboa_acq_eco.toml``) on the t25 ECO database,
+at commit 58b4229 with the ECO database of the scripts of 2853446. The checks that had ended
+when this record was written:
+
+===========  =========  ==================================================================================
+Check        Verdict    Finding
+===========  =========  ==================================================================================
+lock         pass
+design       pass       14 of 14
+bench        pass       15 of 15, the patched RTL
+coverage     pass       lines 100.0%, branches 99.8%, the design's own bench
+mutants      pass       2 of 2
+size         pass
+structure    pass       6 of 6
+crossings    pass       5 of 5
+placement    pass       4 of 4
+macros       pass       7 of 7
+grid         pass       7 of 7
+parasitics   pass
+corners      pass       11 of 11
+power        pass
+lvs          pass       7 of 7
+drc          pass       3 of 3
+ir           pass       2 of 2
+sdc          pass       22 of 22
+constrained  pass       19 of 19
+exceptions   pass       3 of 3
+frozen       pass       6 of 6: ports, pins, pin order, outline and placement kept, the 76 removed cells
+                        under except
+equiv        fail       the same 15 registers as on the patch database
+gatesim      fail       19 of 24: the final netlist fails the five runs with clearing requests (idle, reset,
+                        config_errors, backpressure, counter_wrap); in idle the clearing beat reads bad 2
+                        for 1 at cycle 5418, the type-5 header counted as bad, the equivalence finding
+slack        fail       setup -186.3 ps at SS (67 endpoints), -16.0 ps at TT; hold -46.1 ps at SS, -32.8 ps
+                        at TT and -26.6 ps at FF, ``u_buffer.slot_valid_q[3][1]_reg`` to
+                        ``u_output.clear_q_reg/SI``
+electrical   fail       slew at SS on 23 pins, worst ``u_config.count_refused_q[1]_reg/D`` 0.405 ns and
+                        ``eco__134076_/Y`` 0.393 ns against 0.32 ns
+clocks       fail       port skew at SS: ``u_output.clear_q_reg/CLK`` 60.1 ps from the mean against 50 ps
+                        (it captures from ``m_axis_tready``); clock slew at TT 115.2 ps at
+                        ``u_output.status_flag_q[5]_reg/CLK``, 30 pins over 60 ps
+===========  =========  ==================================================================================
+
+The clock findings come from the way the new registers join the tree: each hangs on the leaf
+driver of its nearest start register, which can lie far from where the patch placed it, and one
+leaf driver then drives a long wire. The registers need a leaf driver of their own beside them,
+or their placement needs to follow the leaf that clocks them.

@@ -136,13 +136,22 @@ Open:
   - Sign-off's equivalence check on the patch stage's database failed on 15 registers: the
     bad-packet count and its new step register (a type-5 header is no longer bad, a condition
     the random simulation did not meet), and one register that reads a merged register without
-    a partner. The merged registers now take the patched netlist's names in the patch stage
-    (not yet run); the rare condition has no fix yet.
+    a partner. The merged registers now take the patched netlist's names in the patch stage,
+    and the cones of the registers that the check found changed are copied cell for cell
+    (`flow/eco_forced.txt`, 359 new logic cells); neither has been placed or routed yet.
+  - Sign-off of the ECO configuration on the t25 database (runs/t25_counter_clear_eco.rst):
+    frozen passes (ports, pins, pin order, outline, placement; the 76 removed cells under
+    except), as do DRC, LVS, IR, power, structure, crossings, bench, coverage and mutants;
+    equivalence fails as above, the final netlist's gate-level runs fail the five runs with
+    clearing requests (the type-5 header counted as bad), slack, electrical (slew on 23 pins)
+    and clocks (clock slew at TT 115.2 ps on new registers, port skew 60.1 ps on `clear_q`)
+    fail.
   Open for release 1.2:
   - Closing the routed ECO's setup and hold (sizing of new cells and buffering of loaded start
-    nets on global-route parasitics, hold on the spliced scan inputs after routing), the rare
-    condition in the netlist comparison, then a route, sign-off of the ECO configuration with
-    its own checks and hand-off views, and `make eco-signoff` from a clean clone.
+    nets on global-route parasitics, hold on the spliced scan inputs after routing), a leaf
+    clock driver beside the new registers, an ECO run with the rename and the cell-for-cell
+    copies, then sign-off of the ECO configuration with its own checks and hand-off views, and
+    `make eco-signoff` from a clean clone.
   - The ECO's 60-minute target: the router's first iteration over the whole die.
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
   branch a faster flavor in the threshold-voltage repair, and the west branch is aimed 8 ps
