@@ -135,8 +135,9 @@ Sign-off of the ECO database
 ----------------------------
 
 ``make eco-signoff-run`` (``signoff run signoff/lisboa_acq_eco.toml``) on the t25 ECO database,
-at commit 58b4229 with the ECO database of the scripts of 2853446. The checks that had ended
-when this record was written:
+at commit 58b4229 with the ECO database of the scripts of 2853446, ended
+``SIGNOFF FAIL lisboa_acq_eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack,
+clocks, electrical, record; not applicable: antenna, rebuilt, levels``:
 
 ===========  =========  ==================================================================================
 Check        Verdict    Finding
@@ -163,7 +164,14 @@ constrained  pass       19 of 19
 exceptions   pass       3 of 3
 frozen       pass       6 of 6: ports, pins, pin order, outline and placement kept, the 76 removed cells
                         under except
+goals        pass       6 of 6: nets rerouted 951 (at most 2,148), die outline, latency, throughput
+faults       pass       1 of 1: the bench fails with type 5 changed to 9
+routing      pass       6 of 6
 equiv        fail       the same 15 registers as on the patch database
+rtl          fail       13 registers' next states differ from the RTL: ``u_config.bad_step_q`` and
+                        ``u_config.count_bad_q[0..11]``, the same cause
+record       fail       no row of ``runs/signoff.csv`` for the ECO configuration; a development run is
+                        not recorded
 gatesim      fail       19 of 24: the final netlist fails the five runs with clearing requests (idle, reset,
                         config_errors, backpressure, counter_wrap); in idle the clearing beat reads bad 2
                         for 1 at cycle 5418, the type-5 header counted as bad, the equivalence finding
@@ -176,6 +184,10 @@ clocks       fail       port skew at SS: ``u_output.clear_q_reg/CLK`` 60.1 ps fr
                         (it captures from ``m_axis_tready``); clock slew at TT 115.2 ps at
                         ``u_output.status_flag_q[5]_reg/CLK``, 30 pins over 60 ps
 ===========  =========  ==================================================================================
+
+Sign-off's frozen figures: 367 cells added, 76 removed, 0 moved, 300 resized. The patch stage
+counted no start cell resized, and the threshold-voltage repair after routing reported 232 flavor
+swaps in its rounds; where the check's 300 comes from is not yet read from its report.
 
 The clock findings come from the way the new registers join the tree: each hangs on the leaf
 driver of its nearest start register, which can lie far from where the patch placed it, and one

@@ -139,13 +139,14 @@ Open:
     a partner. The merged registers now take the patched netlist's names in the patch stage,
     and the cones of the registers that the check found changed are copied cell for cell
     (`flow/eco_forced.txt`, 359 new logic cells); neither has been placed or routed yet.
-  - Sign-off of the ECO configuration on the t25 database (runs/t25_counter_clear_eco.rst):
-    frozen passes (ports, pins, pin order, outline, placement; the 76 removed cells under
+  - Sign-off of the ECO configuration on the t25 database (runs/t25_counter_clear_eco.rst)
+    ended `SIGNOFF FAIL`, 24 passed: frozen passes (ports, pins, pin order, outline, placement; the 76 removed cells under
     except), as do DRC, LVS, IR, power, structure, crossings, bench, coverage and mutants;
-    equivalence fails as above, the final netlist's gate-level runs fail the five runs with
+    goals pass (951 nets rerouted against at most 2,148); equivalence and the rtl check fail on
+    the bad-packet count, the final netlist's gate-level runs fail the five runs with
     clearing requests (the type-5 header counted as bad), slack, electrical (slew on 23 pins)
     and clocks (clock slew at TT 115.2 ps on new registers, port skew 60.1 ps on `clear_q`)
-    fail.
+    fail, and record fails, since a development run has no row in runs/signoff.csv.
   Open for release 1.2:
   - Closing the routed ECO's setup and hold (sizing of new cells and buffering of loaded start
     nets on global-route parasitics, hold on the spliced scan inputs after routing), a leaf
