@@ -891,6 +891,12 @@ def main():
         structural[net] = ref
         return ref
 
+    # A gate enable of a forced register is copied cell for cell as well
+    def enable_reference(net, registers):
+        if any(name in forced or reverse_merged.get(name, name) in forced for name in registers):
+            return reference_structural(net)
+        return reference(net)
+
     # Endpoints whose data cone changed and that no rectified net mends get the patched cone
     current_ends = final_endpoints(final_sim)
     clock_changed = set()
@@ -935,7 +941,7 @@ def main():
         keys = {clock_key(patched_sim, reverse.get(m, m)) for m in members if reverse.get(m, m) in patched.cells}
         if len(keys) == 1:
             enable_changes.append({"gate": gate, "registers": sorted(members),
-                                   "enable": reference(new["enables"][0])})
+                                   "enable": enable_reference(new["enables"][0], members)})
             handled.update(members)
             apply_new_cells()
             enable_net = final.cells[gate][1]["ENA"]
@@ -953,7 +959,7 @@ def main():
                 by_key[clock_key(patched_sim, patched_member)].append(member)
         for key, names in by_key.items():
             enable = clock_of(patched, reverse.get(names[0], names[0]))["enables"][0]
-            regates.append({"gate": gate, "registers": sorted(names), "enable": reference(enable)})
+            regates.append({"gate": gate, "registers": sorted(names), "enable": enable_reference(enable, names)})
             handled.update(names)
         handled.add(start_name)
 
@@ -981,7 +987,7 @@ def main():
         if key in classes:
             register["class"] = class_index(key)
         elif len(clock["enables"]) == 1:
-            register["enable"] = reference(clock["enables"][0])
+            register["enable"] = enable_reference(clock["enables"][0], [name])
             any_gate = (clock["root"], "any gate")
             if any_gate not in classes:
                 classes[any_gate] = [m for k, members in list(classes.items())
