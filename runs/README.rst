@@ -315,7 +315,8 @@ the last stage it reached, after that stage's repair.
      - 2
    * - t25
      - the counter clear as an ECO with rectification on r21's database rebuilt from this
-       repository (t25_counter_clear_eco.rst)
+       repository (t25_counter_clear_eco.rst, with trial t26, the patch stage alone with the
+       equivalence fixes, which passes sign-off's equivalence check)
      - GDS of the ECO in one route attempt; equivalence on the patch stage's database
      - 106,196 after the patch
      - n/a

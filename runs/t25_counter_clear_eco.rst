@@ -193,3 +193,30 @@ The clock findings come from the way the new registers join the tree: each hangs
 driver of its nearest start register, which can lie far from where the patch placed it, and one
 leaf driver then drives a long wire. The registers need a leaf driver of their own beside them,
 or their placement needs to follow the leaf that clocks them.
+
+Trial t26: the patch stage again, with the equivalence fixes
+------------------------------------------------------------
+
+Trial t26 ran only the patch stage (``make ECO_DIR=build/eco2 build/eco2/7_1_patch.odb``) on the
+same rebuilt start, with the ECO scripts of commit c20c694: the merged registers renamed, the
+cones of ``flow/eco_forced.txt`` copied cell for cell, and their gate enables too. Sign-off's
+equivalence check, run alone on its patch-stage database (``signoff run --only equiv`` on a copy
+of the ECO configuration pointed at it), passed 6 of 6 items; on the scripts of 3dfa9b7, without
+the enables, it had still failed on the 12 bad-packet counters while the step register and the
+merged register passed.
+
+=====================================  ===========================================================
+Figure                                 t26 patch stage
+=====================================  ===========================================================
+new logic cells                        361 (2 rectification points, 13 registers copied cell for
+                                       cell)
+cells added, removed, renamed          435 added, 95 removed, 23 merged registers renamed; 0 moved
+                                       or resized
+placed timing (estimates)              setup +8.7 ps at SS, hold +1.0 ps at FF after repair
+nets to route                          663 of 107,426 (0.62%)
+stage time                             625 s on 8 threads
+=====================================  ===========================================================
+
+The ``[frozen]`` except list now names the 118 start cells of this patch stage (95 removed, 23
+renamed). t26 was not routed; the routed timing, slew and clock findings of t25 are expected to
+repeat on it, since their causes are not yet addressed.

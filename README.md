@@ -137,8 +137,10 @@ Open:
     bad-packet count and its new step register (a type-5 header is no longer bad, a condition
     the random simulation did not meet), and one register that reads a merged register without
     a partner. The merged registers now take the patched netlist's names in the patch stage,
-    and the cones of the registers that the check found changed are copied cell for cell
-    (`flow/eco_forced.txt`, 359 new logic cells); neither has been placed or routed yet.
+    and the cones and gate enables of the registers that the check found changed are copied cell
+    for cell (`flow/eco_forced.txt`). Trial t26 ran the patch stage alone with these scripts
+    (commit c20c694): equivalence passes on its database (6 of 6 items), with 435 cells added,
+    95 removed, 23 renamed and 663 nets (0.62%) to route; it was not routed.
   - Sign-off of the ECO configuration on the t25 database (runs/t25_counter_clear_eco.rst)
     ended `SIGNOFF FAIL`, 24 passed: frozen passes (ports, pins, pin order, outline, placement; the 76 removed cells under
     except), as do DRC, LVS, IR, power, structure, crossings, bench, coverage and mutants;
@@ -150,8 +152,7 @@ Open:
   Open for release 1.2:
   - Closing the routed ECO's setup and hold (sizing of new cells and buffering of loaded start
     nets on global-route parasitics, hold on the spliced scan inputs after routing), a leaf
-    clock driver beside the new registers, an ECO run with the rename and the cell-for-cell
-    copies, then sign-off of the ECO configuration with its own checks and hand-off views, and
+    clock driver beside the new registers, a routed ECO with t26's patch, then sign-off of the ECO configuration with its own checks and hand-off views, and
     `make eco-signoff` from a clean clone.
   - The ECO's 60-minute target: the router's first iteration over the whole die.
 - Thin margins of r21: hold at FF reads +1.0 ps at FF, `u_ingest.beat_data_q[50]_reg/QN` to `u_config.coef_ref0[36]_reg/SI` in the flow's reading at FF alone, reached by giving five leaf gates of the `cfg`
