@@ -923,7 +923,13 @@ fails. With ``ECO_NETLIST_FAULT=drop-load`` it puts one moved load back, and fai
 endpoints when run on the synthesized start netlist in place of the database's. This simulation is not a proof: a register whose next state changes only under a
 condition that random values rarely meet can be taken as unchanged. Sign-off's equivalence check
 against the patched netlist is what proves the ECO database; on trial t24, whose comparison took
-a rarely-set net for a constant, it did not pass (runs/t24_counter_clear_eco.rst).
+a rarely-set net for a constant, it did not pass (runs/t24_counter_clear_eco.rst), and on trial
+t25 it found the bad-packet count changed (a type-5 header is no longer bad, which needs the
+16-bit marker as well). ``flow/eco_forced.txt`` lists such registers, copied from that check's
+report; their next-state cones and gate enables are copied cell for cell down to registers and
+ports. Registers that synthesis of the patched RTL merged under another name of their group take
+the patched netlist's name at the end of the patch stage, so that the check pairs them. With both,
+the check passed on trial t26's patch-stage database (runs/t25_counter_clear_eco.rst).
 
 The patch stage works on the start database as follows:
 
