@@ -58,7 +58,10 @@
       "+test=window_edges",
       "+test=freq_offset",
       "+test=counter_wrap",
-      "+test=random"
+      "+test=random",
+      "+test=abort_burst",
+      "+test=plan_edge",
+      "+test=abort_drops"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid: rails on M1 and M2, straps on M5 to M7, narrow straps at minimum spacing on
+# Standard cell grid: rails on M1 and M2, straps on M5 to M7, and 1.6 um straps 1.0 um apart on
 # M8 and M9, which carry the bump current across the block
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $grid_rail_width -followpins

@@ -62,6 +62,7 @@ module acq_buffer #(
   logic [1:0]   slot_sent_q [16];
   logic         oldest_q [16];
   logic [3:0]   drop_count_q [16];
+  logic [3:0]   close_count_q [16];
   logic [15:0]  oldest_index;
   logic [15:0]  filling_any;
 
@@ -372,8 +373,9 @@ module acq_buffer #(
     logic [7:0] count_next;
     logic [1:0] valid_next;
     logic       oldest_next;
+    logic       abort_here;
     logic [1:0] drop_increment;
-    logic [4:0] drop_sum;
+    logic [5:0] drop_sum;
     logic       carrier_event;
     logic       offset_event;
 
@@ -381,6 +383,7 @@ module acq_buffer #(
     assign drop_here = guard_drop & view_select_q[c];
     assign retire_here = retire_valid & (retire_carrier == 4'(c)) & (|slot_valid_q[c]);
     assign emit_here = emit_valid & (emit_carrier == 4'(c));
+    assign abort_here = abort_now & view_select_q[c];
 
     // Free the retired oldest and the dropped newest
     assign free_mask[0] = (retire_here & ~oldest_index[c]) | (drop_here & ~newest_slot);
@@ -402,7 +405,13 @@ module acq_buffer #(
     assign valid_next = valid_after | alloc_mask;
     assign oldest_next = ((|alloc_mask) & valid_after[1]) | (~(|alloc_mask) & oldest_q[c]);
     assign drop_increment = {1'b0, open_drop[c]} + {1'b0, drop_here};
-    assign drop_sum = (emit_here ? 5'd0 : {1'b0, drop_count_q[c]}) + {3'd0, drop_increment};
+    // A close event takes the count and restarts it. When the guard drops
+    // that burst after its close, the count it carried comes back, so every
+    // drop reaches the next descriptor that goes out. A burst dropped while
+    // its close event is sent keeps the count unchanged.
+    assign drop_sum = ((emit_here & ~abort_here) ? 6'd0 : {2'd0, drop_count_q[c]})
+                    + ((abort_here & ~emit_here) ? {2'd0, close_count_q[c]} : 6'd0)
+                    + {4'd0, drop_increment};
 
     // Hold the carrier state between its events
     // Every term below keeps its value when none of these fire, so the
@@ -429,7 +438,14 @@ module acq_buffer #(
         slot_pending_q[c] <= (slot_pending_q[c] | close_mask) & ~emit_mask & ~free_mask & ~alloc_mask;
         slot_sent_q[c] <= (slot_sent_q[c] | emit_mask) & ~free_mask & ~alloc_mask;
         oldest_q[c] <= oldest_next;
-        drop_count_q[c] <= drop_sum[3:0] | {4{drop_sum[4]}};
+        drop_count_q[c] <= drop_sum[3:0] | {4{|drop_sum[5:4]}};
+      end
+    end
+
+    // The count carried by the carrier's last close event
+    always_ff @(posedge ctl_gclk) begin
+      if (emit_here) begin
+        close_count_q[c] <= drop_count_q[c];
       end
     end
 

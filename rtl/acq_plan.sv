@@ -52,6 +52,8 @@ module acq_plan (
   logic        entry_sign_counter;
   logic [15:0] entry_select;
   logic [31:0] selected_head_tick;
+  logic [15:0] head_moves;
+  logic [15:0] head_stays;
   logic        head_top_differ;
   logic        head_low_less;
   logic        head_low_same;
@@ -194,14 +196,19 @@ module acq_plan (
   // The compares against the counter and the entry ahead are registered.
   // The head must first be selected, so its compare is split in halves
   // like the step compare, and the second stage adds the fill state.
+  // The fill and the head are judged on one queue state, the one after the
+  // edge that ends this cycle: where a pop at that edge moves the second
+  // entry up, the entry is compared with the second entry.
   assign entry_sign_counter = entry_tick[31] ^ counter_q[31] ^ (entry_tick[30:0] < counter_q[30:0]);
   assign entry_select = 16'd1 << entry_carrier;
+  assign head_moves = pop & next_valid_q;
+  assign head_stays = head_valid_q & ~(pop & ~next_valid_q);
 
   // Select with a decoded carrier to keep the select fanout low
   always_comb begin
     selected_head_tick = 32'd0;
     for (int c = 0; c < 16; c++) begin
-      selected_head_tick = selected_head_tick | (head_tick_q[c] & {32{entry_select[c]}});
+      selected_head_tick = selected_head_tick | ((head_moves[c] ? next_tick_q[c] : head_tick_q[c]) & {32{entry_select[c]}});
     end
   end
 
@@ -226,7 +233,7 @@ module acq_plan (
       check_length_q <= entry_length;
       check_tick_q <= entry_tick;
       check_late_q <= entry_sign_counter | (entry_tick == counter_q);
-      check_head_valid_q <= |(head_valid_q & entry_select);
+      check_head_valid_q <= |(head_stays & entry_select);
       check_top_differ_q <= head_top_differ;
       check_low_less_q <= head_low_less;
       check_low_same_q <= head_low_same;

@@ -154,6 +154,8 @@ module acq_sched #(
   logic                 load_pass_two;
   logic [3:0]           load_carrier;
 
+  logic [3:0]             search_carrier [QUEUE_DEPTH];
+  logic [5:0]             search_count;
   logic [QUEUE_DEPTH-1:0] queue_match;
   logic [QUEUE_DEPTH-1:0] queue_newest;
   logic [QUEUE_DEPTH-1:0] queue_behind;
@@ -321,12 +323,25 @@ module acq_sched #(
   // last entry. That entry and every entry behind it move up one place. The
   // search is registered and applied a cycle later. The head is held in
   // both cycles, so no pop moves the entries under the mask, and a push
-  // always lands behind the mask's start.
+  // always lands behind the mask's start. A kill applied in the cycle of
+  // the search moves entries too, so the search reads the queue as that
+  // kill leaves it: entry j + 1 where the kill shifts entry j, and the
+  // count less one.
+  for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_search_view
+    if (j < QUEUE_DEPTH - 1) begin : g_inner
+      assign search_carrier[j] = (kill_valid_q & kill_shift_q[j]) ? queue_carrier_q[j + 1] : queue_carrier_q[j];
+    end else begin : g_last
+      assign search_carrier[j] = queue_carrier_q[j];
+    end
+  end
+
+  assign search_count = queue_count_q - {5'd0, kill_valid_q};
+
   always_comb begin
     logic found;
     found = 1'b0;
     for (int j = QUEUE_DEPTH - 1; j >= 0; j--) begin
-      queue_match[j] = (6'(j) < queue_count_q) & (queue_carrier_q[j] == abort_pending_carrier_q);
+      queue_match[j] = (6'(j) < search_count) & (search_carrier[j] == abort_pending_carrier_q);
       queue_newest[j] = queue_match[j] & ~found;
       found = found | queue_match[j];
     end

@@ -211,7 +211,8 @@ module lisboa_acq #(
     .rst_sync_n (rst_sync_n)
   );
 
-  // These flops have no reset of their own and stay off the scan chains.
+  // These flops have no reset of their own. The two reset stages stay off
+  // the scan chains; tready_q is scanned.
   (* keep *)
   always_ff @(posedge clk) begin
     reset_stage_a <= rst_sync_n;
