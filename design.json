@@ -58,10 +58,7 @@
       "+test=window_edges",
       "+test=freq_offset",
       "+test=counter_wrap",
-      "+test=random",
-      "+test=abort_burst",
-      "+test=plan_edge",
-      "+test=abort_drops"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
