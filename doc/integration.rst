@@ -135,8 +135,8 @@ Ports                              Budget                     Reason
 =================================  =========================  ======================================
 
 An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
-edge reaches the block's registers on average, that is 881 ps after the edge at the ``clk`` pin
-at SS (481.1 + 400 in r16). An output delay of 500 ps leaves you 500 ps of the next cycle for your
+edge reaches the block's registers on average, that is 898 ps after the edge at the ``clk`` pin
+at SS (498.0 + 400 in r21). An output delay of 500 ps leaves you 500 ps of the next cycle for your
 wire and your capture register's setup, counted from the same mean arrival. The block was closed
 with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is
 weaker, or a load that is larger, eats into the budget.

@@ -64,7 +64,9 @@ Bits of ``s_axis_tdata``      Field
 ============================  ===================================================
 
 A sample beat is written to the burst buffer only while one of its carrier's windows needs words.
-Other sample beats are accepted and discarded.
+Other sample beats are accepted and discarded. A carrier's beats must keep coming at its symbol
+rate while one of its windows needs words. A carrier that stops holds every carrier's pass one
+until it resumes.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +127,8 @@ A good packet takes effect when its last beat has passed the checks:
   its ``s_axis_tlast`` and is counted once, in ``count_refused_coef``. A COEF header that fails a
   check is bad, and counts in ``count_bad`` even while the inactive set is in use.
 * COUNTER_LOAD sets a pending load. At the next tick the slot counter takes the value instead of
-  counting up.
+  counting up. A header accepted at edge e or earlier, where e is the first edge that samples
+  ``ncr_ref`` high, is taken at that step. A header accepted later waits for the next step.
 * STATUS requests one status beat on ``m_axis``. Up to 15 requests can wait for the output
   register, and a request beyond them is lost.
 * STATUS_CLEAR requests one status beat as STATUS does, and the four 12-bit counters restart
@@ -162,8 +165,8 @@ Descriptor   [15:0]     window-open tick T, bits 15:0
 Descriptor   [31:16]    theta_end, end-of-preamble phase (2\ :sup:`16` is one turn)
 Descriptor   [47:32]    delta = theta2 - theta1, signed
 Descriptor   [59:48]    amp
-Descriptor   [63:60]    windows of this carrier dropped since its previous close event,
-                        saturating at 15
+Descriptor   [63:60]    windows of this carrier dropped since the close event of its previous
+                        burst that went out, saturating at 15
 Samples      [15:0]     I of y'[2n + p], the 14-bit value sign-extended to 16 bits
 Samples      [31:16]    Q of y'[2n + p]
 Samples      [47:32]    I of y'[2n + p + 1]
@@ -203,8 +206,10 @@ The four 12-bit counters saturate at 4,095. A reset clears them, and a STATUS_CL
 restarts them. Every event is counted, also when several fall in the same cycle (for example late
 entries of several carriers at one tick). Each carrier's drop count saturates at 15 and is not
 touched by STATUS_CLEAR. A close event carries the count gathered since that
-carrier's previous close event and then clears it, and the descriptor of that burst reports it. The
-slot counter wraps modulo 2\ :sup:`32`.
+carrier's previous close event and then clears it, and the descriptor of that burst reports it.
+When the write guard drops that burst after its close event, the count that the event carried
+returns to the carrier, with the dropped burst added, so every drop reaches the next descriptor
+that goes out. The slot counter wraps modulo 2\ :sup:`32`.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -227,8 +232,24 @@ r + 1. The next status beat, of either type, can be loaded at edge r + 2 and car
 interval's counts.
 
 With the output register free and no request waiting, a STATUS or STATUS_CLEAR header accepted at
-edge a loads its beat at edge a + 3, so for a clear r = a + 3. A bad packet reaches ``count_bad``
-one edge after the beat that fails its check is accepted. Two clearing requests in a row give
+edge a loads its beat at edge a + 3, so for a clear r = a + 3. Each event reaches its counter at
+these edges:
+
+=========================================  =========================  ==========================
+Event                                      Counter                    Edge
+=========================================  =========================  ==========================
+bad packet                                 ``count_bad``              b + 1, where b accepts the
+                                                                      beat that fails its check
+PLAN entry refused when stored             ``count_refused_plan``     a + 4
+entry popped late                          ``count_refused_plan``     E0 + 7 of its step
+refused COEF header                        ``count_refused_coef``     a + 1
+window dropped at its open                 ``count_dropped``          E0 + 7
+window dropped by the write guard          ``count_dropped``          b + 3, where b accepts the
+                                                                      refused beat
+=========================================  =========================  ==========================
+
+Here a is the edge that accepts the header's last beat and E0 the first edge that samples
+``ncr_ref`` high for the step. Two clearing requests in a row give
 beats at edges r and r + 2, and two STATUS requests in a row still give beats at consecutive
 edges.
 
@@ -257,7 +278,12 @@ Where requests meet
        plus 8 or the burst's last needed word is written.
    * - Bursts of a carrier
      - a window open while two bursts of the carrier are in flight
-     - The new window is dropped and counted.
+     - The new window is dropped and counted. Let r be the edge that loads the older burst's
+       trailer into the output register. With ``m_axis_tready`` high and no other beat queued, a
+       third window whose compare edge (E0 + 4) is r - 1 or later is served, and one at r - 2 or
+       earlier is dropped. When ``m_axis_tready`` holds the trailer back, the burst retires
+       earlier, once its trailer is queued for the output register, so a window at r - 1 or later
+       is always served.
    * - Words of a carrier
      - two open windows of one carrier (back-to-back late bursts)
      - Both take the same beats, each from its own start word.
@@ -270,8 +296,10 @@ Where requests meet
    * - Plan queue and a tick
      - a PLAN packet stored near a tick
      - A header accepted at edge a is judged against the counter just before edge a + 2 and
-       joins the queue at edge a + 3. It is compared at a step if the counter takes the step's
-       value at edge a + 3 or later ("Late plan entries" in the specification).
+       joins the queue at edge a + 3. The queue's fill and head are read as they stand after edge
+       a + 2, so a head that leaves at edge a + 3 still counts. The entry is compared at a step if
+       the counter takes the step's value at edge a + 3 or later ("Late plan entries" in the
+       specification).
    * - Slot counter
      - a COUNTER_LOAD pending at a tick
      - The counter takes the loaded value, and the plan compares against it.
@@ -313,7 +341,9 @@ Where requests meet
        type. A request that finds 15 waiting is lost.
    * - Status request queue
      - a request and a sent beat in the same cycle, with 15 waiting
-     - The beat leaves the queue and the request takes its place, so no request is lost.
+     - The beat leaves the queue and the request takes its place, so no request is lost. A header
+       accepted at edge a requests in the cycle before edge a + 2. With 15 waiting, it is kept when
+       a beat is loaded at edge a + 2 or earlier, and lost otherwise.
    * - Counters
      - an event and a STATUS_CLEAR
      - The event is in exactly one interval, given by the edge at which it reaches its counter
@@ -333,7 +363,10 @@ Reset
 
 ``rst_n`` resets the whole slice, which has one clock domain. The edges at which
 ``s_axis_tready`` falls and rises around a reset, in function and with ``test_mode`` high, and the
-beats that a reset discards, are given under "Reset pipeline" in the specification.
+beats that a reset discards, are given under "Reset pipeline" in the specification. A step of
+the slot counter counts if the counter would take its value at edge f4 or later (f2 with
+``test_mode`` high), also when ``ncr_ref`` was first sampled high while the internal reset was
+still asserted. An earlier step is lost.
 
 A reset clears:
 

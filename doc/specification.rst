@@ -47,7 +47,7 @@ carriers together, and runs each burst twice:
 Pass two reads only words that are already written. When it reaches the carrier's write count it
 yields the datapath and resumes when eight more words, or the burst's last word, are written.
 Overload never corrupts a burst. A window that cannot be served is dropped and counted, and the
-count travels in the carrier's next descriptor.
+count travels in the carrier's next descriptor that goes out.
 
 Rates and sizes
 ~~~~~~~~~~~~~~~
@@ -202,7 +202,9 @@ Before word n is written, the write guard checks the carrier's older burst in fl
 burst's pending passes still need word n - 128 (``floor <= n - 128 < end`` of the older burst), the
 word is not written, the carrier's write count stays where it was, and the newest window is dropped
 and counted. If its close event was already sent, the buffer sends an abort event and the
-scheduler discards the queued pass-one job. The scheduler's floor is the start word S until pass
+scheduler discards the queued pass-one job, and the drop count that the close event carried
+returns to the carrier. Abort events can reach the scheduler in consecutive cycles, and each
+searches the queue as the previous one leaves it. The scheduler's floor is the start word S until pass
 two starts, and then the word that holds the first sample of the next resume. A burst never trips
 the guard with its own words, since it spans at most 72 words.
 
@@ -365,8 +367,8 @@ by 6.3 ps in trial t15c and failed the ``s_axis`` skew budget.
 Idle means that the channelizer stream runs at full rate with noise-like samples and no plan entry
 is active. Only the ungated branch then toggles, together with the trunk up to the four root
 gates. The specification's limit on idle standard-cell
-power is 15% of the workload's, both taken at the typical corner, which is also sign-off's power
-corner. The verification plan gives the measured share.
+power is 15% of the workload's, both taken at SS (0.63 V, 100 C), the target corner, where
+leakage is seven to ten times that at TT. The verification plan gives the measured share.
 
 Datapath registers have no reset. Control state and every valid and ready bit have a synchronous
 reset, because ASAP7 scan flops have no asynchronous reset. The reset pipeline is specified under
@@ -572,6 +574,12 @@ partial taps, which no burst uses. A window that opens in the same cycle as the 
 may bind to either set. The host waits one slot between coefficient loads, and completes a
 coefficient packet at least one tick away from any start tick.
 
+A burst stays in flight until its trailer has been handed to the output unit. Let r be the edge
+that loads the trailer into the output register. With ``m_axis_tready`` high and no other beat
+queued, a COEF header accepted at edge r or earlier finds the set in use, and one accepted at
+r + 1 or later does not. When ``m_axis_tready`` holds the trailer back, the burst retires earlier,
+once its trailer is queued, so a header at r + 1 or later never finds the set in use.
+
 Late plan entries
 ~~~~~~~~~~~~~~~~~
 
@@ -697,10 +705,8 @@ M1, M2      horizontal  rails of the cell rows, 0.018 um
 The denser M5 and M7 straps cover the span from 50% to 85% of the core's width, which the
 floorplan gives the correlator. M8 and M9 carry power alone.
 
-The M8 and M9 straps as built break the kit's DRC deck. Rules M8.S.8 and M9.S.8 ask 1 um of
-spacing beside every M8 or M9 edge longer than 1 um, whatever the width, and the straps stand
-0.04 um apart. The grid must change to straps 1.6 um wide at 1.0 um spacing before the block is
-routed for sign-off, and the IR budget below is given for both grids.
+The M8 and M9 straps keep 1.0 um between them, because rules M8.S.8 and M9.S.8 of the kit's DRC
+deck ask 1 um of spacing beside every M8 or M9 edge longer than 1 um, whatever the width.
 
 IR budget
 ~~~~~~~~~
@@ -718,7 +724,7 @@ lower.
 
 The model rests on this power-virus estimate, at 0.7 V and 1 GHz:
 
-* Standard cells draw 52.0 mW. The estimate takes the 86,479 synthesized cells, of which 15,210
+* Standard cells draw 54.0 mW. The estimate takes the 89,584 synthesized cells, of which 15,814
   are flops. Each flop costs 2.0 fJ of clock energy a cycle (about 0.75 fJ of clock-pin energy in
   the typical Liberty of ``SDFHx1``, its 0.48 fF pin and its share of the tree), and every cell
   toggles 0.25 times a cycle at 1.0 fJ a toggle. Across the logic strip the density follows the
@@ -726,35 +732,32 @@ The model rests on this power-virus estimate, at 0.7 V and 1 GHz:
   at 1.3 times the mean.
 * The eight SRAMs draw 6 mW each, 48 mW in all, spread over their footprints, as sign-off counts
   them.
-* The total is 100.0 mW, or 142.9 mA.
+* The total is 102.0 mW, or 145.7 mA.
 
 The script solves M8 and M9 together as a sheet on a 1 um mesh, with each net's share of the
-layers (46.2% for the built straps) giving 0.867 ohm/sq in each direction and the bump pads held
+layers (30.8% for the built straps) giving 1.300 ohm/sq in each direction and the bump pads held
 at the bump's potential, once for VDD and once for VSS. It checks the current balance of each
 solution. V8 adds less than 0.01 mV and is left out. M5 to M7 and the layers below are modelled
 locally in each region, as strap segments loaded along their length between the crossings that
 feed them, plus the vias at each crossing. Below M5 a cell's current runs along the M1 rail to a
 stack of one cut on each of V1 to V4, and a macro's current runs from its M4 pins through V4.
 
-The run ``python3 scripts/ir_budget.py`` on the built floorplan and grid gave:
+The run ``python3 scripts/ir_budget.py`` on the floorplan and grid of run r24 gave:
 
 ==========================  =============  =================  =============
 Level                       Modelled drop  Where              Budget
 ==========================  =============  =================  =============
-M8 and M9                   4.03 mV        VSS at the core's  14.8 mV
+M8 and M9                   6.31 mV        VSS at the core's  15.1 mV
                                            south-east corner
-M5 to M7                    0.25 mV        SRAM row           0.9 mV
-M4 and below (rails, V1     0.30 mV        datapath strip     1.0 mV
+M5 to M7                    0.37 mV        SRAM row           0.8 mV
+M4 and below (rails, V1     0.31 mV        datapath strip     0.7 mV
 to V4, macro pins)
-Sum                         4.58 mV                           16.7 mV
+Sum                         6.99 mV                           16.6 mV
 ==========================  =============  =================  =============
 
-The worst single point, with the local drops of its own region added, reads 4.50 mV. The margin to
+The worst single point, with the local drops of its own region added, reads 6.87 mV. The margin to
 16.8 mV is divided in proportion to each level's modelled drop and rounded down to 0.1 mV, so each
-level keeps the same relative margin. With the DRC-clean M8 and M9 straps (the run
-``python3 scripts/ir_budget.py --upper-strap 1.6 1.0``) each net's share of the layers falls to
-30.8%, the M8 and M9 drop rises to 6.05 mV and the sum to 6.72 mV, and the budgets become 15.1,
-0.9 and 0.7 mV. The model is an estimate. The IR check at sign-off, with the bumps as sources and
+level keeps the same relative margin. The model is an estimate. The IR check at sign-off, with the bumps as sources and
 the workload run's activity, decides. The script is rerun when the die is fixed at RTL freeze.
 
 Scan
