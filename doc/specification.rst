@@ -368,7 +368,7 @@ Idle means that the channelizer stream runs at full rate with noise-like samples
 is active. Only the ungated branch then toggles, together with the trunk up to the four root
 gates. The specification's limit on idle standard-cell
 power is 15% of the workload's, both taken at SS (0.63 V, 100 C), the target corner, where
-leakage is seven to ten times that at TT. The verification plan gives the measured share.
+leakage is about ten times that at TT. The verification plan gives the measured share.
 
 Datapath registers have no reset. Control state and every valid and ready bit have a synchronous
 reset, because ASAP7 scan flops have no asynchronous reset. The reset pipeline is specified under

@@ -26,7 +26,7 @@ Besides comparing its two timing corners, the model refuses stimulus that would 
 depend on what the specification leaves free. A configuration packet, a reset or a release must lie
 clear of a counter step, and a sample beat must lie clear of a window boundary unless the run
 probes that boundary on purpose. When a window closes, the model checks that the burst's last
-needed sample lies inside its N(L) words, for the peak that it found. Its 18 tests cover the
+needed sample lies inside its N(L) words, for the peak that it found. Its 19 tests cover the
 derived constants (N(256) = 72 among them), the sine and cosine tables, the CORDIC in every
 quadrant, the wrap of delta, the square root, a zero input, a clean burst's peak, a known answer,
 the last candidates of the peak search at P = 24, 32 and 48 (a preamble on the late lane at
@@ -34,7 +34,9 @@ W - P is reported on the early lane), the other spans, the vector formats, the d
 corrupted beat by the comparison, the reset and test-mode release edges, a reset that cuts an
 output burst, the window-open boundary and the configuration errors, and the latency table of the
 specification ("Latency"), including which word positions add a cycle and that the candidate left
-out of the search has no figure. All 18 pass. With the late lane at W - P put back into the search,
+out of the search has no figure, and a burst dropped by the write guard after its close event,
+whose carried drop count must reach the carrier's next close event. All 19 pass, and the last one
+fails on the model before that count was returned. With the late lane at W - P put back into the search,
 the last-candidate and latency-table tests fail.
 
 Testbench runs
@@ -188,6 +190,85 @@ bench reaches inside the top. That the gate closes in idle is shown by ``make id
 an RTL simulation outside the repository that counted its open cycles: 24 of 6,050 in ``idle``
 (the reset), 18,279 of 19,961 in ``workload``.
 
+Control runs
+~~~~~~~~~~~~
+
+Three runs cover the abort search of the scheduler, the plan check and the drop count carried by
+an aborted burst. Sign-off runs them on the idle-wake bench's harness as a second extra bench, so
+the testbench keeps its twelve runs. Each run therefore opens with an idle span of about 3,600
+cycles before its first PLAN header. The locked testbench ignores the span and runs the same cases.
+
+``abort_burst`` and ``abort_drops`` hold the datapath in the same way. A full-length burst on
+carrier 1 stalls in pass two behind ``m_axis_tready`` low, and a second window of carrier 1, which
+rereads its preamble, waits at the head of the pass-one queue. No other pass one can start, so the
+floor of every queued burst stays at its start word S, and the write guard refuses the newer
+window's word S + 128, which is beat 128 of the older window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What it covers
+     - What it prints or checks
+   * - ``abort_burst``
+     - All carriers send their beats in one group, one cycle apart. Each aborting carrier has an
+       older full-length window and a newer one that opens on the beat after the older burst's
+       last word and closes before the guard refuses it. Round 1 aborts carriers 8, 13, 7, 12 and
+       2 in cycles t, t + 1, t + 3, t + 4 and t + 5, in the order of their queued jobs. Round 2
+       aborts the 15 carriers other than carrier 1 in 15 consecutive cycles, with each pair of
+       neighbours in the queue aborted in swapped order. Then one fresh burst on every carrier.
+     - The refused beat and cycle of each abort, each newer burst closed before it, the older
+       bursts still queued at the last abort and delivered exact, status counts (0, 0, 0, 5) and
+       (0, 0, 0, 20), and all 16 fresh bursts, with 1 drop in each descriptor of a carrier
+       aborted in round 2.
+   * - ``plan_edge``
+     - Carrier 0 holds entries T and T + 100, and a PLAN header with T + 50 is accepted at
+       E0 + 4 of the step that fires T. Then carriers 1 to 7 at one step, with their T + 50
+       headers at E0 + 1 to E0 + 7. Each carrier gets T + 200 two ticks after its step.
+     - Every T + 50 refused at once, with status counts (0, 1, 0, 0) and (0, 8, 0, 0) taken
+       before T + 200 is sent. Each T window opens at its step, and the bursts of T, T + 100 and
+       T + 200 are delivered on all eight carriers.
+   * - ``abort_drops``
+     - Burst A on carrier 6 queued behind the held datapath, burst B from the beat after A's last
+       word, and a third window between B's open and its close, dropped with two bursts in
+       flight. The guard drops B after its close. Then burst C (L = 100) on carrier 6 and a burst
+       on carrier 11.
+     - B's close event carries 1 drop and precedes its abort, A is still queued at the abort,
+       C's descriptor reports 2 drops, A's and carrier 11's report 0, status counts
+       (0, 0, 0, 2).
+
+The model judges a PLAN header in the cycle that accepts it, while the RTL reads the queue two
+edges later. In ``plan_edge`` both readings refuse T + 50 (the queue is full before the pop, and
+T + 50 is not later than T + 100 after it), so the generator lifts the model's margin report for
+those headers alone.
+
+Each run fails on the RTL before the mends of the abort search, the plan check and the carried
+drop count, and passes with them. The results below come from the locked testbench, run through
+sign-off's bench check on scratch checkouts whose design.json lists the three runs, and from the
+idle-wake harness built with the same Verilator options. Both benches gave the same first failure.
+Sign-off's RTL checks with the three runs (``--only lock,design,bench,mutants,coverage`` on the
+sources of commit 7f2a56b with these cases) passed: coverage 100.0% of lines and 99.8% of
+branches, mutants 28 of 30 (all, two more proved equivalent) and 20 of 20 (control). The patched
+copy of the counter clear gave the same.
+
+=================  ===========================================================  ==========
+Run                Before the mends (first failure)                             With them
+=================  ===========================================================  ==========
+``abort_burst``    carrier 13's second descriptor is its aborted newer burst     pass
+                   of round 1 (tick 402, 0 drops) instead of its round 2 burst
+                   (tick 821, 1 drop), 38 failures in all
+``plan_edge``      first status beat ``refused_plan 0``, 1 expected, and the     pass
+                   T + 200 bursts of carriers 0 and 4 never come
+``abort_drops``    C's descriptor reports 1 drop, 2 expected                     pass
+=================  ===========================================================  ==========
+
+Round 2 of ``abort_burst`` was also built alone into a scratch folder. It fails before the mends
+(carrier 2's second descriptor is an aborted burst) and passes with them. With its 15 aborts in
+the order of their queued jobs instead, it passes before the mends as well, because each kill
+that lands one place too far removes the next aborted job and the last one removes the tail of
+the queue. Round 2 swaps neighbours for that reason.
+
 Latency probes
 ~~~~~~~~~~~~~~
 
@@ -291,6 +372,22 @@ Raising ``scan_en`` between the removed edge and the next one would lose the lat
 ``scan_en`` holds the macros idle. That is scan shift, outside function mode, and sign-off holds
 ``scan_en`` at 0 in its proofs. The mutant check's own proof leaves instances such as the macros
 out, and it left this mutant undecided.
+
+Mutant 20 of the general draw also survives. It inverts bit 2 of ``queue_carrier_q[31]`` where the
+abort search reads the queue as a concurrent kill leaves it, that is in ``search_carrier[30]``.
+That value decides a match only when entry 30 is valid under a kill, so only with 32 jobs queued
+in the cycle of a kill. By the following reasoning over the RTL, the queue never holds 32 jobs,
+and no test can show the mutant. It is not proved, and the mutant check's own proof left it
+undecided.
+
+1. A queued job is a burst in flight, and a carrier has at most two bursts in flight, so 32 jobs
+   need two queued on every carrier.
+2. A burst in pass one, or with pass two pending or running, is in flight outside the queue, so
+   while the datapath is busy or any context is active, its carrier has at most one job queued
+   and the queue holds 31 at most.
+3. With the datapath free and no context active, pass one starts from the head in the next cycle,
+   except in the two cycles that each abort event holds the head. Every abort removes a job, so
+   aborts cannot hold the head while the queue fills to 32.
 
 The argument was checked by simulation in trial t15-tb. Every run was simulated with the term
 removed in a copy of the RTL and with the RTL as it is, through a copy of the testbench that prints

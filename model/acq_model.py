@@ -1036,6 +1036,10 @@ class Slice:
         decisions = [self.guard(shadow, live, written) for shadow in self.shadows]
         if self.agree(cycle, decisions, f"write guard on carrier {carrier} word {written}"):
             newest = live[-1]
+
+            # Return the count that its close event took, since that burst's descriptor never goes out.
+            if newest.close_cycle is not None:
+                self.carrier_drops[carrier] = min(self.carrier_drops[carrier] + newest.close_drops, DROP_LIMIT)
             newest.dropped = "write guard"
             newest.drop_cycle = cycle
             newest.drop_beat = beat.index

@@ -288,6 +288,52 @@ def test_window_boundary():
     assert run.write_counts[3] == 1
 
 
+def test_abort_returns_drops():
+    span = model.Span(32)
+    run = model.Slice(span, [], [], 0)
+    carrier = 3
+    words = span.burst_words(256)
+    index = 0
+
+    def feed(count):
+        nonlocal index
+        for _ in range(count):
+            cycle = 1000 + 200 * index
+            run.sample_beat(cycle, model.Beat(cycle, carrier, 0, 0, carrier, index), index)
+            index += 1
+
+    # open A and write it whole, then open B on the next beat
+    run.open_window(990, carrier, 10, 256)
+    feed(words)
+    older = run.bursts[0]
+    run.open_window(1000 + 200 * index - 10, carrier, 11, 256)
+    feed(1)
+    newer = run.bursts[1]
+    assert (older.close_cycle is not None, newer.start) == (True, words), (older.close_cycle, newer.start)
+
+    # drop a third window with two in flight, so that B's close event carries one drop
+    run.open_window(1000 + 200 * index - 10, carrier, 12, 32)
+    assert run.bursts[2].dropped == "two in flight"
+    feed(span.window_words - 1)
+    assert (newer.close_cycle is not None, newer.close_drops, run.carrier_drops[carrier]) == (True, 1, 0)
+
+    # reach A's first word: the guard drops B after its close and gives its count back
+    feed(model.REGION_WORDS - words - span.window_words)
+    assert newer.dropped == "" and run.carrier_drops[carrier] == 0
+    feed(1)
+    assert newer.dropped == "write guard" and newer.drop_beat == model.REGION_WORDS, newer.drop_beat
+    assert (run.carrier_drops[carrier], run.dropped) == (2, 2), (run.carrier_drops[carrier], run.dropped)
+
+    # retire A and check that C's close event carries both drops
+    for shadow in run.shadows:
+        shadow.jobs[older.ident].retire_cycle = 1000 + 200 * index
+    run.open_window(1000 + 200 * index - 10, carrier, 13, 100)
+    feed(span.window_words)
+    later = run.bursts[3]
+    assert (later.close_cycle is not None, later.close_drops) == (True, 2), later.close_drops
+    assert not run.problems, run.problems
+
+
 def test_config_errors():
     plan = model.header_data(model.PLAN) | model.plan_fields(1, 64, 9)
     beats = [
@@ -311,8 +357,10 @@ TESTS = [test_span_constants, test_tables, test_latency_table, test_cordic_quadr
 
 
 def main():
+    # Later tests join the list here, because the counter-clear patch rewrites TESTS.
+    tests = TESTS + [test_abort_returns_drops]
     failures = 0
-    for test in TESTS:
+    for test in tests:
         try:
             test()
         except AssertionError as error:
@@ -320,7 +368,7 @@ def main():
             print(f"FAIL {test.__name__}: {error}")
             continue
         print(f"pass {test.__name__}")
-    print(f"test_model: {len(TESTS) - failures} of {len(TESTS)} passed")
+    print(f"test_model: {len(tests) - failures} of {len(tests)} passed")
     sys.exit(1 if failures else 0)
 
 
