@@ -108,7 +108,8 @@ check-utilization-bad: | $(CHECKS_DIR)
 	  UTILIZATION_FLOORPLAN=$(CHECKS_DIR)/utilization_bad_floorplan.odb UTILIZATION_RANGE="$(UTILIZATION_RANGE)" \
 	  $(check_openroad) scripts/utilization.tcl,^utilization)
 
-# Idle against workload power at the typical corner, with the idle clock power by section of the tree
+# Idle against workload power at SS (POWER_CORNER=TT or FF for another corner), with the idle
+# clock power by section of the tree
 idle-power: | $(CHECKS_DIR)
 	$(call run_check,POWER_DATABASE=$(CHECK_DATABASE) $(if $(CHECK_NETLIST),POWER_NETLIST=$(CHECK_NETLIST)) \
 	  $(if $(CHECK_SPEF),POWER_SPEF=$(CHECK_SPEF)) $(check_openroad) scripts/idle_power.tcl,^idle_power,^idle_power: PASS$$)

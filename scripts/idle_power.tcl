@@ -5,6 +5,14 @@ source tests/cell_models.tcl
 
 # The specification's limit on idle standard-cell power, as a fraction of the workload's
 set idle_limit 0.15
+
+# Judge at the requirements' target corner unless POWER_CORNER names another
+set power_corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "SS"}]
+if {$power_corner ni {SS TT FF}} {
+  puts "idle_power: POWER_CORNER must be SS, TT or FF, not $power_corner"
+  puts "idle_power: FAIL"
+  exit 1
+}
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set bench_runs {idle workload}
 set activity_scope power_activity_tb/bench/dut
@@ -310,9 +318,12 @@ foreach run $bench_runs {
   puts "idle_power: $run passed in $seconds s: $summary"
 }
 
-# Load the typical corner
-foreach library $typical_libraries {
-  read_liberty $library
+# Load the power corner
+puts "idle_power: power at the $power_corner corner"
+foreach vt $flow_vts {
+  foreach library [corner_libs $power_corner $vt] {
+    read_liberty $library
+  }
 }
 read_liberty $macro_lib
 read_sdc constraints/lisboa_acq_func.sdc
@@ -559,8 +570,8 @@ if {$workload <= 0.0} {
   finish FAIL "the workload's standard-cell power is not positive"
 }
 set ratio [expr {$idle / $workload}]
-set figure [format "idle standard-cell power %.1f%% of the workload's, limit %.0f%%, parasitics %s" \
-  [expr {100 * $ratio}] [expr {100 * $idle_limit}] $parasitics]
+set figure [format "idle standard-cell power %.1f%% of the workload's at %s, limit %.0f%%, parasitics %s" \
+  [expr {100 * $ratio}] $power_corner [expr {100 * $idle_limit}] $parasitics]
 if {$ratio > $idle_limit} {
   finish FAIL $figure
 }
