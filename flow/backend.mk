@@ -9,22 +9,25 @@ EXTRACT_INPUTS := $(FLOW_DIR)/6_2_route.odb flow/config.tcl flow/extract.tcl
 ECO_PLACE_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/eco.tcl
 ECO_INPUTS := $(FLOW_DIR)/6_3_eco.placed.odb flow/config.tcl flow/eco_route.tcl
 VT_ECO_INPUTS := $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/vt_eco.tcl
-# The routed database that finishing reads: 6_3_vt_eco after the threshold-voltage repair, which
-# changes no wire. make finish FINISH_SOURCE=6_3_eco finishes from the ECO stage, which repairs
-# and reroutes only what changed, and FINISH_SOURCE=6_2_route straight from the router. The ECO
-# stage is not in the default chain, since its detailed route has not yet ended on run r12.
-FINISH_SOURCE ?= 6_3_vt_eco
+LEAKAGE_ECO_INPUTS := $(FLOW_DIR)/6_3_vt_eco.odb $(FLOW_DIR)/6_2_route.spef $(BACKEND_COMMON) flow/leakage_eco.tcl
+# The routed database that finishing reads: 6_4_leakage after the threshold-voltage repair and the
+# leakage recovery, neither of which changes a wire. make finish FINISH_SOURCE=6_3_vt_eco finishes
+# without the leakage recovery, FINISH_SOURCE=6_3_eco from the ECO stage, which repairs and
+# reroutes only what changed, and FINISH_SOURCE=6_2_route straight from the router. The ECO stage
+# is not in the default chain, since its detailed route has not yet ended on run r12.
+FINISH_SOURCE ?= 6_4_leakage
 FINISH_INPUTS := $(FLOW_DIR)/$(FINISH_SOURCE).odb $(BACKEND_COMMON) flow/finish.tcl
 PORT_SKEW_INPUTS := $(FLOW_DIR)/5_cts.odb $(BACKEND_COMMON) scripts/port_skew.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/,6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds 6_final.png)
 
-.PHONY: cts global-route route eco vt-eco finish views port-skew port-skew-bad
+.PHONY: cts global-route route eco vt-eco leakage-eco finish views port-skew port-skew-bad
 
 cts: $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/5_cts.port_skew.rpt
 global-route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
 eco: $(FLOW_DIR)/6_3_eco.odb
 vt-eco: $(FLOW_DIR)/6_3_vt_eco.odb
+leakage-eco: $(FLOW_DIR)/6_4_leakage.odb
 finish: $(FLOW_DIR)/6_final.odb
 # The abstract and the timing models are written with the other hand-off views (flow/handoff.mk)
 views: handoff
@@ -123,6 +126,14 @@ $(FLOW_DIR)/6_3_vt_eco.sum: $(VT_ECO_INPUTS) FORCE
 $(FLOW_DIR)/6_3_vt_eco.odb: $(FLOW_DIR)/6_3_vt_eco.sum
 	$(call backend_stage,vt_eco)
 	@grep -E '^vt eco: ' $(FLOW_DIR)/logs/vt_eco.log || true
+
+$(FLOW_DIR)/6_4_leakage.sum: $(LEAKAGE_ECO_INPUTS) FORCE
+	$(call stamp,$(LEAKAGE_ECO_INPUTS))
+
+# Give LVT logic with setup slack to spare its RVT flavor; no wire changes
+$(FLOW_DIR)/6_4_leakage.odb: $(FLOW_DIR)/6_4_leakage.sum
+	$(call backend_stage,leakage_eco)
+	@grep -E '^leakage eco: ' $(FLOW_DIR)/logs/leakage_eco.log || true
 
 $(FLOW_DIR)/6_final.sum: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS))
