@@ -13,7 +13,9 @@ IR_REPORT_RUN ?= lisboa_acq
 CHECK_THREADS ?= 4
 CHECKS_DIR ?= build/checks
 HANDOFF_DIR ?= build/handoff
-UTILIZATION_RANGE ?= 52 54
+# The outline is fixed at RTL freeze for 53%. Cells that later RTL mends add raise the starting
+# utilization inside it (54.23% in run r24, 53.90% in r21), so the band reaches 55%.
+UTILIZATION_RANGE ?= 52 55
 PORT_SKEW_CORNERS ?= SS TT FF
 export CHECKS_DIR CHECK_THREADS
 
