@@ -1210,6 +1210,15 @@ at FF. This is the one place where a flop leaves RVT. Its sessions read the extr
 before the constraints, since the port budgets count from the registers' mean clock arrival as
 it stands when the constraints are read.
 
+The leakage recovery (``flow/leakage_eco.tcl``) then gives LVT logic the RVT flavor where setup
+at SS has slack to spare, again with every wire in place. Idle power is judged at SS, where LVT
+logic gives nine tenths of the standard-cell leakage and an RVT cell leaks about a tenth of its
+LVT twin. The stage swaps the cells whose output has at least 150, then 90, then 50 ps of slack
+at SS, and gives LVT back to every swapped cell on a path that ends below 15 ps, and to every
+swapped cell whose output slew passes 250 ps or whose load breaks a limit. Clock cells, flops and
+clock gates keep their flavor. On run r24 it gave 57,783 of 72,991 LVT logic cells RVT and took
+the standard-cell leakage at SS from 869.5 to 442.7 uW (report_power with default activity).
+
 The port budgets, drivers and loads are listed in the integration notes. The clock-pin slew is at
 most 60 ps at the typical corner. SLVT cells are at most 32% of all cells. RVT
 comes first for flops and clock buffers, and LVT is unrestricted.
