@@ -7,7 +7,7 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} continue
+  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} continue
   set master [$db findMaster $twin]
   if {$master ne "NULL" && [$inst swapMaster $master]} {
     incr swapped
