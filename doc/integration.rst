@@ -6,9 +6,12 @@ takes the channelizer's 128-bit stream on its west edge and drives the detector'
 from its east edge, on one clock ``clk`` at 1.0 GHz. These notes give what you need to place,
 clock, time, reset, test and power the block at the top level. The ports and the function behind
 them are specified in the interface specification, and the block's own plan in the
-specification. Figures marked r21 come from run r21, the routed design of commit 8a80cdb built
-by ``make signoff`` in a clean clone, whose views are those of Release 1.1: the insertion delay,
-the Liberty model's clock-tree range, port skew, idle power and the scan chains' balance. Figures
+specification. Figures marked r24 come from run r24, the routed design of release 1.1.1 built
+by ``make signoff`` in a clean clone (commit 357e393), whose views are those of Release 1.1.1:
+the insertion delay, the Liberty model's clock-tree range, the ``clk`` pin's capacitance, port
+skew, IR drop and idle power. Figures marked r21 come from run r21, the routed design of commit
+8a80cdb, whose views are those of Release 1.1, and were not read again on r24, whose RTL carries
+three control mends and whose logic is mostly RVT after the leakage recovery. Figures
 marked r16 come from run r16, the routed design of commit 2d9532f, whose views are those of
 Release 1.0, and were not read again on r21, whose RTL adds the ``ctl`` gate. Figures marked r12
 come from run r12, the routed design of commit 0d9629d, and were not read again on r16; the RTL
@@ -22,12 +25,12 @@ Release 1.2 adds configuration packet type 5 (STATUS_CLEAR), which asks for a st
 restarts the four status counters once that beat is loaded (interface specification, "Counter
 clear"). A clearing beat carries ``m_axis_tid`` = 1, and a plain status beat keeps 0, so software
 that reads status beats must take ``m_axis_tid`` into account. Release 1.1 counts type 5 as a bad
-packet. The change is made as an ECO on release 1.1's routed database, so the outline, the pins,
+packet. The change is planned as an ECO on the release's routed database, so the outline, the pins,
 their order and the placement of every cell that the patch keeps stay as in release 1.1
 (specification, "Counter clear as an ECO"). The patch adds 31 scan flops, spliced into chains 12
 and 13 ahead of existing flops, so those two chains grow and chain 12 changes its inversion; the
 hand-off folder's ``lisboa_acq.scan`` of the ECO database gives the chains as built. The tables
-below are those of release 1.1. No ECO database is signed off yet, so no release 1.2 views exist.
+below are those of release 1.1.1. No ECO database is signed off yet, so no release 1.2 views exist.
 
 Outline and pins
 ----------------
@@ -80,7 +83,7 @@ registers and ``scan`` for the registers at the chain ends. The branches are bal
 roots by delay buffers. Only the leaf drivers of port registers get delay buffers of their own, so
 both streams see one clock arrival close to the mean of all registers.
 
-The insertion delay at each corner, from the pin to the registers, is given below (run r21, the
+The insertion delay at each corner, from the pin to the registers, is given below (run r24, the
 routed design with extracted parasitics). The mean is taken over every register, midway between
 its early and late arrival under the 5% derates, and it is the point from which the port budgets
 count. The range is the one that the Liberty model states in its ``min_clock_tree_path`` and
@@ -90,18 +93,18 @@ branches included, without derate.
 ======  ====================  ============================
 Corner  Mean arrival (ps)     Range in the model (ps)
 ======  ====================  ============================
-SS      498.0                 413.8 to 601.1
-TT      351.7                 295.5 to 426.0
-FF      268.3                 222.8 to 326.2
+SS      484.8                 387.2 to 594.7
+TT      342.7                 274.6 to 422.8
+FF      261.8                 207.3 to 324.4
 ======  ====================  ============================
 
 The port registers lie close to that mean. Sign-off's clock check allows every port register
 50 ps from it in function mode. In r12 it measured 75.1 ps at SS on one scan pin register
 (``u_buffer.g_pair[3].sram_write_data_q[31]_reg``, the head of a chain beyond the SRAM row's east
 end), 38.5 ps at TT and 24.1 ps at FF. Since run r13 such chains start on a rising-edge flop, and
-the check passes in every mode and corner (r13 to r16 and r21; sign-off read 29.0 ps at worst in
-r21, and the project's own check on r21's final views puts the ``s_axis``, ``m_axis`` and scan
-pin registers 18.9, 21.4 and 29.0 ps from the mean of all registers at SS). The project's own check holds the stream pin
+the check passes in every mode and corner (r13 to r16, r21 and r24; sign-off read 26.9 ps at
+worst in r24, and the project's own check on r24's final views puts the ``s_axis``, ``m_axis``
+and scan pin registers 20.7, 14.7 and 26.9 ps from the mean of all registers at SS). The project's own check holds the stream pin
 registers to 30 ps and the scan pin registers to 300 ps, the budgets of the modes in which their
 ports carry data. Right after r12's tree, with parasitics estimated from placement, the stream pin
 registers lay within 17.8 ps of the mean of all registers at SS, 10.8 ps at TT and 13.4 ps at FF,
@@ -110,7 +113,8 @@ views.
 
 Balance the top's tree to the block's ``clk`` pin, not to the block's registers. The model's
 arcs already hold the block's tree, as the next section shows. The ``clk`` pin presents
-0.90 fF at SS, 0.96 fF at TT and 1.04 fF at FF (r12, and the same in r21's Liberty models).
+1.07 fF at SS, 1.13 fF at TT and 1.21 fF at FF (r24's Liberty models; r12 and r21 gave 0.90,
+0.96 and 1.04 fF).
 
 ``ncr_ref``, the 27 MHz network clock reference, is not a clock inside the block. It is sampled as
 data by a three-flop synchronizer, so route it as an asynchronous signal.
@@ -135,8 +139,8 @@ Ports                              Budget                     Reason
 =================================  =========================  ======================================
 
 An input delay of 400 ps means that your data may arrive at the pin up to 400 ps after the clock
-edge reaches the block's registers on average, that is 898 ps after the edge at the ``clk`` pin
-at SS (498.0 + 400 in r21). An output delay of 500 ps leaves you 500 ps of the next cycle for your
+edge reaches the block's registers on average, that is 885 ps after the edge at the ``clk`` pin
+at SS (484.8 + 400 in r24). An output delay of 500 ps leaves you 500 ps of the next cycle for your
 wire and your capture register's setup, counted from the same mean arrival. The block was closed
 with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every output. A driver that is
 weaker, or a load that is larger, eats into the budget.
@@ -310,20 +314,21 @@ correlator.
 
 The specification's IR-drop limit covers the block's static drop from the bumps to the cell and
 macro pins. It is 3% at 1.25 times the power-virus power, that is 16.8 mV at the power-virus power
-itself. Sign-off of run r16 read 4.01 mV of worst drop on VSS (0.57% of 0.7 V) and 3.74 mV on VDD
-(0.53%), both at the SRAM row, at the 83.9 mW of the ``workload`` run, which is the power virus,
-with the bumps as the only sources. At 1.25 times that power the drop is 5.02 mV (0.72%). Any
+itself. Sign-off of run r24 read 4.00 mV of worst drop on VSS (0.57% of 0.7 V) and 3.74 mV on VDD
+(0.53%) at the 83.6 mW of the ``workload`` run, which is the power virus, with the bumps as the
+only sources. At 1.25 times that power the drop is 5.00 mV (0.71%). Any
 drop above the bumps, in the package and the bumps themselves, belongs to the chip's budget and
 adds to the block's. The IR report and its activity are handed off in the folder's ``ir``
 subfolder once sign-off has run.
 
-In idle (the stream at full rate and no slot scheduled) the standard cells draw 8.4% of their
-power in the ``workload`` run, 1.478 mW against 17.497 mW at TT on r21's final netlist with its
-extracted parasitics, within the specification's 15% (release 1.0, run r16: 17.6%). The ``ctl``
-gate stops the scheduler, the plan's queues and buffer control in idle. Of the 0.801 mW of idle
-clock power, the ungated branch's buffers take 0.373 mW and its leaf buffers 0.172 mW, most of
-them for the 151 stream pin registers of ingest. The SRAMs
-add 1.117 mW in idle and 18.509 mW under the workload by their Liberty model, an estimate.
+In idle (the stream at full rate and no slot scheduled) the standard cells draw 12.6% of their
+power in the ``workload`` run at SS, 1.763 mW against 14.024 mW on r24's final netlist with its
+extracted parasitics, within the specification's 15%. At TT the share is 8.4% (1.441 mW against 17.216 mW). Leakage is 0.690 mW of the
+idle figure at SS, after the leakage recovery gave most LVT logic the RVT flavor. The ``ctl``
+gate stops the scheduler, the plan's queues and buffer control in idle. Of the 0.656 mW of idle
+clock power at SS, the ungated branch's buffers take 0.296 mW and its leaf buffers 0.136 mW, most
+of them for the 151 stream pin registers of ingest. The SRAMs add 1.117 mW in idle and 18.509 mW
+under the workload by their typical-only Liberty model, an estimate.
 
 Latency and throughput
 ----------------------

@@ -495,10 +495,12 @@ variables, by default the final views of the flow (``build/flow/6_final.odb``, `
 ``6_final.spef``). Each fails on a missing tool, file or report line, and each has a bad input on
 which it must fail (``make CHECK-bad``).
 
-The last results are those of run r21, one ``make signoff`` from a clean clone of commit 8a80cdb
-(see the run record of r21). Its summary listed 25 steps passed and 0 failed, idle power at 8.4%
-among them, and every bad twin failed as it should. The table below still gives the figures of
-run r16 (release 1.0) where r21's are not quoted in the run record of r21. Run r16's summary
+The last results are those of run r24, whose last ``make signoff`` ran at commit 357e393 on the
+database that the same clone had built (see the run record of r24). Its summary listed 25 steps
+passed and 0 failed, idle power at 12.6% at SS among them, and every bad twin failed as it
+should. Before that, run r21 (commit 8a80cdb) listed 25 passed and 0 failed, with idle power at
+8.4% at TT. The table below still gives the figures of run r16 (release 1.0) where neither r24's
+nor r21's are quoted in their run records. Run r16's summary
 listed 24 steps passed and 1 failed, idle power (17.6%). The results of r12, whose summary listed 22 steps passed and
 3 failed (idle power, the sign-off run and the hand-off check's broken-input twin, which stopped
 on copying the IR subfolder and was corrected), stand below where r16's figures are the same.
@@ -537,22 +539,25 @@ on copying the IR subfolder and was corrected), stand below where r16's figures 
      - ``tests/cases/floorplan_bad``
      - r16: pass (r13 and r14: 71 items on the placed design; r12: 54 at the floorplan and 71 placed)
    * - ``scripts/utilization.tcl``
-     - Starting utilization of cells and macros between 52% and 54%, aspect ratio, and the die and
-       core of the final database equal to the floorplan's.
+     - Starting utilization of cells and macros between 52% and 55% (52% to 54% up to run r21; the
+       outline is fixed at RTL freeze, and later RTL mends add cells inside it), aspect ratio, and
+       the die and core of the final database equal to the floorplan's.
      - ``tests/cases/utilization_bad``
-     - r16: pass, 53.90% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
-       unchanged, 57.82% on the final database (r11: 53.20%)
+     - r24: pass, 54.23% at the floorplan in the core fixed at RTL freeze, die 246.348 x 190.350 um
+       unchanged, 58.41% on the final database (r16: 53.90%; r11: 53.20%)
    * - ``scripts/slvt_share.tcl``
      - SLVT cells at most 32% of the standard cells.
-     - ``tests/cases/slvt_share_bad``
-     - r16: pass, 1.1%, 1,211 of 105,391 cells (r12: 1.3%; r11: 2.0%)
+     - ``tests/cases/slvt_share_bad`` (every RVT and LVT cell that may change made SLVT)
+     - r24: pass, 2.2% of 108,136 cells (r16: 1.1%; r12: 1.3%; r11: 2.0%)
    * - ``scripts/idle_power.tcl``
-     - Idle standard-cell power at most 15% of the workload's, at the typical corner, with the
-       activity of the ``idle`` and ``workload`` runs on the netlist and its extracted parasitics.
+     - Idle standard-cell power at most 15% of the workload's, at SS (``POWER_CORNER`` gives
+       another corner's figure), with the activity of the ``idle`` and ``workload`` runs on the
+       netlist and its extracted parasitics.
      - ``tests/cases/idle_power_bad`` (root gates held open) and ``idle_power_breakdown_bad`` (a
        root gate renamed)
-     - r16: fail, 17.6% (3.091 mW idle against 17.547 mW, of which 2.405 mW idle clock; r12:
-       17.6%; r11: 29.5%); on the pending list after three attempts
+     - r24: pass, 12.6% at SS (1.763 mW idle against 14.024 mW, of which 0.690 mW idle leakage;
+       15.8% at SS on r24's clock-tree database before the leakage recovery). At TT: r21 8.4%,
+       r16 17.6%
    * - ``scripts/port_skew.tcl``
      - Clock arrival at the port registers (stream pin registers and scan chain ends) at SS, TT
        and FF, a falling-edge register on its falling edge. Each group is held to the budget that

@@ -326,12 +326,26 @@ the last stage it reached, after that stage's repair.
      - -26.6
      - 0
      - 0
+   * - r24
+     - RTL with the three control mends (60a2f4e), idle power judged at SS, leakage recovery
+       after the threshold-voltage repair (7606766); stages of one clean clone at 7f2a56b and
+       7606766, make signoff at 357e393, SIGNOFF PASS and every own check passed, release 1.1.1
+       (r24_control_mends.rst)
+     - GDS and full sign-off
+     - 108,136
+     - 15,472
+     - +10.5
+     - 0.00
+     - 0
+     - +1.1
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
 read with the slow corner alone in the flow, r12's setup is +3.8 ps, and sign-off read -0.6 ps
 (r12_closure.rst); r13's reads -5.3 ps at SS alone and at sign-off (r13_closure.rst); r14's reads
-+15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). r15's and r16's read +11.1 ps at SS alone and at sign-off, and hold +2.9 ps (r16_closure.rst). r19's reads +6.1 ps at SS alone and at sign-off, and hold -7.2 ps (r19_closure.rst); r21's reads +9.3 ps at SS alone and at sign-off, and hold +1.0 ps (r21_closure.rst). Their DRC column is the detailed router's violation count; the sign-off
++15.2 ps at SS alone and at sign-off, and hold +3.7 ps (r14_closure.rst). r15's and r16's read +11.1 ps at SS alone and at sign-off, and hold +2.9 ps (r16_closure.rst). r19's reads +6.1 ps at SS alone and at sign-off, and hold -7.2 ps (r19_closure.rst); r21's reads +9.3 ps at SS alone and at sign-off, and hold +1.0 ps (r21_closure.rst); r24's reads +15.0 ps at SS alone after the leakage recovery and at sign-off, and hold +1.1 ps (r24_control_mends.rst). Their DRC column is the detailed router's violation count; the sign-off
 DRC results are in r09_first_routed.rst, r10_routed.rst, r11_clean_signoff.rst and signoff.csv.
 
 Records: sizing.rst (cell counts and the choice of CORR_SPAN), r01_first_placement.rst,
@@ -366,7 +380,9 @@ The placed layout of r06 is placed.png, and its worst setup paths are in r06_pla
 t23_control_gate.rst records the control gate's trial at the clock tree, r19_closure.rst run
 r19 with r19_signoff_excerpt.txt, and r21_closure.rst run r21 with r21_signoff_excerpt.txt,
 r21_handoff_manifest.txt, r21_ir_report.rst and r21_ir_drop.png.
-The routed layout of r21 is routed.png (supply nets hidden), the picture that flow/finish.tcl
+r24_control_mends.rst records run r24, release 1.1.1, with r24_signoff_excerpt.txt,
+r24_handoff_manifest.txt, r24_ir_report.rst and r24_ir_drop.png.
+The routed layout of r24 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
-the figures of run r21's sign-off run, made with --record. r21_ir_report.rst and
-r21_ir_drop.png are its IR report, written by scripts/ir_report.sh.
+the figures of run r24's sign-off run, made with --record. r24_ir_report.rst and
+r24_ir_drop.png are its IR report, written by scripts/ir_report.sh.
