@@ -104,8 +104,10 @@ Closed:
   and the plan check's queue state. They were confirmed by directed simulation of the mended RTL
   outside the repository; the retirement bounds hold as first drafted only with `m_axis_tready`
   high, and the documents give the bound that always holds.
-- CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): passed on commit d80466b in
-  892 s (run ci22); it has not yet run on release 1.1.1's commits.
+- CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): run ci23, `.ci/run` on a clean
+  clone of commit 69873d8 with an empty HOME at nice 5 and no other job on the machine, passed 9
+  of 9 steps in 862 s (RTL checks 248 s, the ECO's RTL checks 269 s, flow to global placement
+  778 s, early run 68 s). The commits after 69873d8 change only the README.
 
 Open:
 - Release 1.1.1 was not built in one invocation from an empty build folder: its stages ran at
