@@ -297,9 +297,9 @@ Where requests meet
      - a PLAN packet stored near a tick
      - A header accepted at edge a is judged against the counter just before edge a + 2 and
        joins the queue at edge a + 3. The queue's fill and head are read as they stand after edge
-       a + 2, so a head that leaves at edge a + 3 still counts. The entry is compared at a step if
-       the counter takes the step's value at edge a + 3 or later ("Late plan entries" in the
-       specification).
+       a + 2, so a head that leaves at edge a + 3 still counts. A head that fires or is popped
+       late leaves at edge E0 + 6 of its step. The entry is compared at a step if the counter
+       takes the step's value at edge a + 3 or later ("Late plan entries" in the specification).
    * - Slot counter
      - a COUNTER_LOAD pending at a tick
      - The counter takes the loaded value, and the plan compares against it.

@@ -597,8 +597,10 @@ edge c. The counter takes a step's value at edge e + 3, where e is the first edg
 ``ncr_ref`` high, so a header accepted at edge e or earlier is compared at that step. A header
 accepted at e + 1 is stored (the counter still reads T - 1) but misses that compare and is popped
 late at the next step. A header accepted at e + 2 or later meets the new value and is refused
-when stored. The ``idle_wake_step`` run of the idle-wake bench holds an entry at edge e after a
-long idle, with the control gate closed until its header arrives.
+when stored. A head that fires or is popped late leaves its queue at edge e + 6 of its step, so
+a header accepted at e + 3 or earlier is judged with that head still queued, and one accepted at
+e + 4 or later without it. The ``idle_wake_step`` run of the idle-wake bench holds an entry at
+edge e after a long idle, with the control gate closed until its header arrives.
 
 Counter clear
 ~~~~~~~~~~~~~
