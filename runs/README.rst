@@ -340,6 +340,18 @@ the last stage it reached, after that stage's repair.
      - +1.1
      - 0
      - 0
+   * - r25
+     - as r24, built in one invocation from an empty build folder in a clean clone of c1c1d52,
+       SIGNOFF PASS and every own check passed, every figure equal to r24's (r25_rebuild.rst)
+     - GDS and full sign-off
+     - 108,136
+     - 15,472
+     - +10.5
+     - 0.00
+     - 0
+     - +1.1
+     - 0
+     - 0
 
 Rows r09 to r11 count failing endpoints as n/a and 0: the finishing report gives only WNS and
 TNS, and the TNS of r10 and r11 is 0. Rows r12 to r16 give the finishing report's two-corner figures;
@@ -381,7 +393,9 @@ t23_control_gate.rst records the control gate's trial at the clock tree, r19_clo
 r19 with r19_signoff_excerpt.txt, and r21_closure.rst run r21 with r21_signoff_excerpt.txt,
 r21_handoff_manifest.txt, r21_ir_report.rst and r21_ir_drop.png.
 r24_control_mends.rst records run r24, release 1.1.1, with r24_signoff_excerpt.txt,
-r24_handoff_manifest.txt, r24_ir_report.rst and r24_ir_drop.png.
+r24_handoff_manifest.txt, r24_ir_report.rst and r24_ir_drop.png. r25_rebuild.rst records run
+r25, which built release 1.1.1 again in one invocation from an empty build folder, with
+r25_signoff_excerpt.txt and r25_handoff_manifest.txt.
 The routed layout of r24 is routed.png (supply nets hidden), the picture that flow/finish.tcl
 writes, reduced to 1200 pixels and 256 colours with ImageMagick's convert. runs/signoff.csv holds
 the figures of run r24's sign-off run, made with --record. r24_ir_report.rst and

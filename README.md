@@ -18,8 +18,10 @@ and 7606766 (leakage recovery and finishing), and whose last `make signoff HANDO
 SIGNOFF_RUN_ARGS=--record`, at commit 357e393, rebuilt nothing, ran every check on that database
 and ended `SIGNOFF PASS lisboa_acq: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
 levels, faults, record`, with `make signoff`'s summary at 25 steps passed and 0 failed
-(runs/r24_signoff_excerpt.txt). No stage input differs between those commits and 357e393, but the
-release was not built in one invocation from an empty build folder, as releases 1.0 and 1.1 were.
+(runs/r24_signoff_excerpt.txt). Run r25 then built the release again in one invocation, `make
+signoff HANDOFF_RUN=r25 SIGNOFF_RUN_ARGS=--record` in a clean clone of commit c1c1d52 from an
+empty build folder, in 2 h 51 min. It ended with the same verdict, the summary at 25 passed and 0
+failed, and the same figures (runs/r25_rebuild.rst).
 Figures come from run r24 unless a row names another run.
 
 The mends, each with a case that fails on release 1.1's RTL and passes now (doc/verification.rst,
@@ -70,7 +72,7 @@ finishing 183 s, and the last sign-off run 1,394 s.
 |---|---|---|---|---|---|---|
 | 1.0 | 94c8665 (figures of 2d9532f) | r16, repeated by r17 | SIGNOFF PASS, 27 checks | 17.6% at TT, missed | +11.1 ps, +2.9 ps | 105,391 |
 | 1.1 | the commit after 8a80cdb that first says "Release 1.1" (figures of 8a80cdb) | r21 | SIGNOFF PASS, 27 checks | 8.4% at TT (not read at SS) | +9.3 ps, +1.0 ps | 105,905 |
-| 1.1.1 | the commit after 357e393 that first says "Release 1.1.1" (figures of 357e393) | r24 | SIGNOFF PASS, 27 checks | 12.6% at SS | +15.0 ps, +1.1 ps | 108,136 |
+| 1.1.1 | the commit after 357e393 that first says "Release 1.1.1" (figures of 357e393) | r24, repeated by r25 at c1c1d52 | SIGNOFF PASS, 27 checks | 12.6% at SS | +15.0 ps, +1.1 ps | 108,136 |
 | 1.2 | not released | trials t24 to t26 on r21's database, not release runs | not run in full | | t25 routed: -186.3 ps at SS, -26.6 ps at FF | |
 
 Release 1.0 stays reproducible from its own commit: `make signoff` in a clean clone of 94c8665
@@ -93,6 +95,9 @@ Closed:
   survivors argued in doc/verification.rst (release 1.0's wr-gate enable, and a bit of the abort
   search's view of queue entry 31, which only a 32-job queue would read).
 - Sign-off: SIGNOFF PASS, 27 checks at the one level, lisboa_acq (run r24, commit 357e393).
+- Release 1.1.1 built in one invocation from an empty build folder: run r25, a clean clone of
+  commit c1c1d52. Its figures equal r24's, and its hand-off views have r24's checksums except for
+  dates (runs/r25_rebuild.rst).
 - Setup and hold in both modes at both corners, slew, clock slew at TT, sign-off's port skew, the
   rtl check, equivalence, crossings, LVS, DRC, routing, the power grid, IR and power (r24).
 - Own checks of r24: floorplan (16 chains), utilization, SLVT, scan shift through all 16 chains,
@@ -104,14 +109,13 @@ Closed:
   and the plan check's queue state. They were confirmed by directed simulation of the mended RTL
   outside the repository; the retirement bounds hold as first drafted only with `m_axis_tready`
   high, and the documents give the bound that always holds.
-- CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): run ci23, `.ci/run` on a clean
-  clone of commit 69873d8 with an empty HOME at nice 5 and no other job on the machine, passed 9
-  of 9 steps in 862 s (RTL checks 248 s, the ECO's RTL checks 269 s, flow to global placement
-  778 s, early run 68 s). The commits after 69873d8 change only the README.
+- CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): run ci25, `.ci/run` on a clean
+  clone of commit c1c1d52 with an empty HOME at nice 5, passed 9 of 9 steps in 1,316 s while run
+  r25 shared the machine (RTL checks 412 s, the ECO's RTL checks 387 s, flow to global placement
+  1,217 s, early run 82 s). Run ci23, on 69873d8 with no other job on the machine, took 862 s.
+  The commits after c1c1d52 change only the README and runs/.
 
 Open:
-- Release 1.1.1 was not built in one invocation from an empty build folder: its stages ran at
-  7f2a56b and 7606766, and the checks at 357e393, with no stage input changed in between.
 - Starting utilization is 54.23% in the outline fixed at RTL freeze for 53%; the own checks'
   band was widened from 52 to 54% to 52 to 55% for the cells that the mends added.
 - Thin margins: hold at FF reads +1.1 ps, held by the leaf-gate flavors of the threshold-voltage
