@@ -112,8 +112,9 @@ Closed:
 - CI (`make ci`, 9 steps side by side, with the ECO's RTL checks): run ci25, `.ci/run` on a clean
   clone of commit c1c1d52 with an empty HOME at nice 5, passed 9 of 9 steps in 1,316 s while run
   r25 shared the machine (RTL checks 412 s, the ECO's RTL checks 387 s, flow to global placement
-  1,217 s, early run 82 s). Run ci23, on 69873d8 with no other job on the machine, took 862 s.
-  The commits after c1c1d52 change only the README and runs/.
+  1,217 s, early run 82 s). Run ci26, on a clean clone of commit 930a7d0 with no other job on the
+  machine, passed 9 of 9 in 850 s (267, 252, 764 and 68 s). The commits after 930a7d0 change only
+  the README.
 
 Open:
 - Starting utilization is 54.23% in the outline fixed at RTL freeze for 53%; the own checks'
